@@ -194,6 +194,41 @@ Signal                      Width Meaning
 in DS in cycle n uses the table as it stands in cycle n, so a commit at the end
 of cycle n - 1 is seen by that batch.
 
+5.8 Batch tracker
+-----------------
+
+``batch_tracker`` holds 128 slots, allocated in arrival order, so the slot is
+the count of accepted batches modulo 128. A batch takes its slot in DS.
+
+=========================== ===== =============================================
+Signal                      Width Meaning
+=========================== ===== =============================================
+``track_alloc``             1     a batch is in DS for the first time
+``track_batch``             15    its batch number
+``track_lanes``             4     its valid lanes
+``track_slot``              7     the slot that the next allocation takes
+``track_full``              1     128 batches are in flight, or will be once the
+                                  batches already accepted reach DS
+``done_valid``              4     L2 lane i sent a request (valid and ready)
+``done_slot[i]``            7     slot of that request
+``done_lanes[i]``           4     lanes that it covers
+``fault_hit_valid``         1     lanes of a batch fault in RS (hit without read
+                                  permission, disabled stream)
+``fault_hit_slot``          7
+``fault_hit_lanes``         4
+``fault_rep_valid``         1     lanes of a replayed record fault
+``fault_rep_slot``          7
+``fault_rep_lanes``         4
+``rel_valid``, ``rel_data``       release port, from the tracker's output
+                                  register and skid buffer
+=========================== ===== =============================================
+
+A slot is complete when every valid lane is done or faulted. The oldest slot is
+released when it is complete, one release a cycle, with the fault flag set if
+any lane faulted. A batch with no valid lane is complete at allocation. Done
+and fault marks take effect at the end of the cycle in which they are given,
+and the release register loads at the earliest one cycle later.
+
 5.7 Model composition
 ---------------------
 
