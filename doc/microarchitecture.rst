@@ -207,9 +207,9 @@ Signal                      Width Meaning
 ``track_batch``             15    its batch number
 ``track_lanes``             4     its valid lanes
 ``track_slot``              7     the slot that the next allocation takes
-``track_full``              1     fewer than two slots are free (from a flop),
-                                  so the batch in the input register still
-                                  finds a slot
+``track_free``              8     free slots in this cycle (from a flop);
+                                  ``batch_input`` counts its own batches not yet
+                                  allocated against it
 ``done_valid``              4     L2 lane i sent a request (valid and ready)
 ``done_slot[i]``            7     slot of that request
 ``done_lanes[i]``           4     lanes that it covers
