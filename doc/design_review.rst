@@ -1,0 +1,168 @@
+.. ===========================================================================
+.. design_review.rst: review findings against the plan and their fixes
+.. ===========================================================================
+
+=========================
+MALUKU-VTLB design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. Rows R1 to R10 come
+from that review. The miss queue and the changes to invalidate and permission
+that followed it were reviewed in the same way, and rows S1 to S4 come from
+that second review. The findings, their fixes and the bench runs of
+*MALUKU-VTLB test plan* that cover them are listed below. A case or run that
+does not exist yet is stated as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - An entry hands its last record to the replay engine in the cycle in
+       which a late group on its page appends to it. The entry frees, the
+       appended record is orphaned, and its batch is never released, so the
+       tracker fills and ``bat_ready`` stays low.
+     - serious
+     - The replay engine frees an entry only in a cycle with no append to it,
+       and the loop bypasses the entry freed in the cycle. A held group is
+       matched again every cycle.
+     - Murphi loop model, not written yet. Run ``replay``, which sweeps a
+       late batch across the cycle in which a replay ends.
+   * - R2
+     - An entry is walking when an invalidate of its ctx is accepted. After
+       ``mmu_inv_done`` a new batch on that page appends to it and is replayed
+       with the translation from before the invalidate.
+     - serious
+     - Stale entries take no appends, and a later group on the page waits and
+       walks again. Done waits for the scan, for old lookups and for every
+       stale entry. Which entries are marked was changed by S2.
+     - Murphi message model, whose check has not completed yet. Run
+       ``invalidate``, with walks outstanding and later batches on the stale
+       pages.
+   * - R3
+     - A hit batch behind a twelve-record replay, or behind fills to its bank,
+       leaves in cycle 11 to 72. An invalidate held accepted batches for up to
+       256 cycles, and the latency figure was taken on a cold miss.
+     - serious
+     - Lookups win the banks and hits win the L2 lanes. A filled entry keeps
+       its ppn until its TLB write. The scan waits for accepted batches to
+       pass XB. The figure is the largest clean-hit latency of the run, and
+       every clean hit is asserted.
+     - Run ``workload`` (``hit_latency_cycles``, at most 10), with the bound
+       asserted in every run. Run ``replay``, with hits accepted while a
+       replay runs.
+   * - R4
+     - With 64 tracker slots at most 256 records and 24 reserved tails were
+       live, so 232 of the 512 parked slots were always free. The short-slot
+       stall could never act, nor could the B stepping's reserve of 32.
+     - serious
+     - The tracker holds 128 batches, with a 7-bit slot tag, and physical
+       addresses are cut to 43 bits to keep a 48-bit L2 lane.
+     - Run ``exhaustion``. The B stepping's bench at reserve 32 and larger
+       values is not written yet.
+   * - R5
+     - A cold batch on pages 0x100 to 0x103 needs four entries and four head
+       records in one cycle, but the two parked SRAMs take two writes, and
+       nothing let RS retire part of a batch. Slots by s[8] put nearly every
+       record in one SRAM.
+     - serious
+     - Slots alternate between the SRAMs by s[0]. Misses now reach the loop
+       through the miss queue, one group a cycle, so one record is written a
+       cycle and the write wins its SRAM.
+     - Murphi loop model with the write-port limit, not written yet. Run
+       ``cold_miss``, with four-page batches.
+   * - R6
+     - The core acknowledges a register read, and a core reset then clears the
+       acknowledge and the read-data hold while ``reg_clk`` is synchronizing
+       it. The access completes with data 0.
+     - serious
+     - The read-data hold has no reset, and the core-side acknowledge is
+       cleared only once the synchronized request is low. An unserved access
+       waits until the reset and the TLB clear have ended.
+     - Run ``core_reset``, with reads in flight at several phases of the
+       handshake.
+   * - R7
+     - The macros put 34 mW into a band of 152 x 43 um, about 5 W/mm2. A
+       shared 40 um bump grid gives about 11% static drop and separate grids
+       about 5.6%, against 3% (estimate).
+     - serious
+     - Each rail has its own 40 um bump grid, each bump given as the strap
+       points under its 16 um pad. The M8 and M9 straps over the band are
+       sized from the estimate and measured on the first floorplan.
+     - IR run on the first floorplan, not run yet, then the sign-off IR
+       check.
+   * - R8
+     - A 44-bit base is written as two words about 20 core cycles apart, and
+       batches of that stream in between use a base that is neither old nor
+       new.
+     - minor
+     - Descriptor words are staged and committed together by the control
+       word.
+     - Run ``registers``, writing a descriptor while its stream has batches
+       in flight.
+   * - R9
+     - A 12 x 42 um channel between the parked SRAMs would hold 512 free-map
+       flops, 148 input flops and 740 hold buffers, 58% full before list
+       control and pin access.
+     - minor
+     - The channel holds input flops, hold buffers and read capture only.
+       Free maps and list control sit with ``miss_table``.
+     - Density map of the trial placement, not run yet.
+   * - R10
+     - The loop was estimated at about 950 ps at 16 entries and 1,010 ps at
+       24, so raising ``MISS_ENTRIES`` for size could break it.
+     - minor
+     - Kept in part. The required rule (nearest 50,000 placed cells within 12
+       to 24) stands, provided the loop closes, and the restructuring is
+       planned. If the count cannot close, the largest count that closes is
+       used and the estimate is corrected.
+     - Trial placement at the chosen count, within 5% of the period, not run
+       yet.
+   * - S1
+     - Batches A, B and C each miss four pages in four banks, and batch D
+       hits right after them. The misses are held in RS while their records
+       are written, and D's request leaves in cycle 11.
+     - serious
+     - A miss queue beside RS takes up to four missing groups a cycle, and
+       credits at ``bat_ready`` keep it from overflowing. Hits of later
+       batches pass queued misses.
+     - Run ``cold_miss``, with the latency bound asserted on every clean hit.
+       A case of exactly three four-page miss batches followed by a hit is
+       not written yet.
+   * - S2
+     - The MMU takes no new walk until ``mmu_inv_done``. A queued entry of the
+       invalidated ctx is marked stale, its walk is never taken, so it never
+       frees and done never pulses.
+     - serious
+     - Only entries whose walk the MMU has taken, in the accept cycle or
+       before, are marked stale. A queued entry's walk leaves after the
+       invalidate and returns the new translation.
+     - Murphi message model, whose check has not completed yet. Run
+       ``invalidate``, whose MMU holds new walks until ``mmu_inv_done``.
+   * - S3
+     - A hit looked up before the invalidate waits in an L2 output register or
+       skid buffer behind a low ``l2_req_ready``, and ``mmu_inv_done`` pulses
+       before it leaves with the old translation.
+     - serious
+     - Requests with a translation from before acceptance are tagged in the
+       output registers and skid buffers, and done waits until none is left.
+     - Run ``backpressure``, with invalidates accepted while the L2 lanes are
+       held back.
+   * - S4
+     - The first access to a page without read permission was replayed to L2
+       without a fault, and the read bit of perm was not defined.
+     - serious
+     - perm[0] is read permission, and replays check it as hits do. A fill
+       with status 0 and perm[0] clear is installed and faults its parked
+       lanes.
+     - Run ``faults``, with first accesses to unreadable pages.

@@ -1,0 +1,663 @@
+.. ===========================================================================
+.. specification.rst: MALUKU-VTLB datasheet
+.. ===========================================================================
+
+=========================
+MALUKU-VTLB specification
+=========================
+
+1 Design
+========
+
+MALUKU-VTLB translates the vertex-fetch addresses of one geometry front end.
+A batch of four 24-bit vertex indices arrives with a stream number and a batch
+number. Four address lanes form ``base + index x stride + offset`` from the
+descriptor of the stream, lanes that fall in one 64-byte line are merged, and
+the pages are looked up in a four-bank, two-way TLB of 1,024 entries for 64 KB
+pages. Hits leave at once as physical line requests to the L2 crossbar stop.
+Misses are merged per page in the miss-merge table (MMT), which sends one walk
+per page to the MMU, parks the waiting requests in per-miss lists and replays
+them when the fill returns, oldest miss first. A batch tracker releases the
+batch numbers in arrival order, each with a fault flag.
+
+Two invariants hold at the ports. No page is walked twice while its walk is
+outstanding, and batches are released in the order in which they were
+accepted. The block translates four lanes a cycle on hits to distinct banks.
+A hit without bank conflict or back-pressure leaves eight cycles after its
+batch is accepted, against a limit of ten.
+
+Streaming vertex traffic keeps about one page per active stream in its working
+set, and cold misses dominate short batches (*Analyzing Reverse Address
+Translation Overheads in Multi-GPU Scale-Up Pods*, sections "Translation
+Hierarchy Behavior" and "Architectural Insights: L2-TLB Provisioning and
+Locality"). With sixteen streams the capacity of the TLB is rarely the limit,
+so performance is set by the number of misses that the block can overlap. That
+number scales with the MMT size ``MISS_ENTRIES`` (section 12).
+
+The units are listed below in data-flow order. Their cycle contracts are in
+*MALUKU-VTLB microarchitecture and contracts*, which is not repeated here.
+
+======================== =====================================================
+Module                   Function
+======================== =====================================================
+``batch_input``          skid buffer, batch accept, miss-queue credits
+``stream_table``         16 committed descriptors (base, stride, offset, ctx,
+                         enable)
+``address_lane`` (x4)    multiply-add over two stages
+``line_merge``           line and page groups, leader lanes, bank split
+``bank_crossbar``        page groups to banks and hit data back
+``tlb_bank`` (x4)        two SRAM wrappers, tag compare, fill and clear port
+``tlb_replacement``      one most-recently-used bit per set and bank
+``tlb_clear``            clear after reset, invalidate-by-context scan
+``miss_handler``         miss queue, MMT, parked store, walks and replays
+``miss_queue``           missing page groups waiting for the MMT loop
+``miss_table``           the critical loop, parameter ``MISS_ENTRIES``
+``park_store``           two SRAM wrappers, free maps, list writes and reads
+``walk_port``            walk request queue and response intake
+``replay_engine``        drains the list of one filled entry at a time
+``l2_output``            per-lane output registers and skid buffers
+``batch_tracker``        128 slots, lane done masks, in-order release
+``register_port``        ``reg_clk`` front end and crossing
+``register_file``        registers, descriptor staging, counters
+======================== =====================================================
+
+The block is closed flat as one level named ``maluku_vtlb`` in ASAP7 at
+900 MHz at the SS corner (0.63 V, 100 C). At about 50,000 cells a partition
+would add abstracts and flat-timing work without shortening any run, so no
+part of it is hardened. Flat timing across a hierarchy is therefore not
+applicable. The B stepping ``maluku_vtlb_b`` is a second revision of the same
+layout, made by a scripted ECO on the routed base database (section 13).
+
+2 Ports
+=======
+
+Every port name starts with the prefix of its interface, and the budgets are
+bound by these prefixes. All ports except ``reg_*`` are timed to ``clk``. The
+interfaces are summarized in the table below. Every port, field, handshake and
+register is given in full in *MALUKU-VTLB interface*.
+
+================ ======================================== ===== ===========
+Interface        Ports                                    Edge  Clock
+================ ======================================== ===== ===========
+Batch input      ``bat_valid``, ``bat_ready``,            south ``clk``
+                 ``bat_data[127:0]``
+Release          ``rel_valid``, ``rel_ready``,            south ``clk``
+                 ``rel_data[15:0]``
+L2 requests      ``l2_req_valid[3:0]``,                   south ``clk``
+                 ``l2_req_ready[3:0]``,
+                 ``l2_req_data[191:0]``
+Walk request     ``mmu_req_valid``, ``mmu_req_ready``,    south ``clk``
+                 ``mmu_req_data[39:0]``
+Walk response    ``mmu_rsp_valid``, ``mmu_rsp_ready``,    south ``clk``
+                 ``mmu_rsp_data[39:0]``
+Invalidate       ``mmu_inv_valid``, ``mmu_inv_ready``,    south ``clk``
+                 ``mmu_inv_ctx[6:0]``, ``mmu_inv_done``
+Registers        ``reg_req``, ``reg_we``,                 west  ``reg_clk``
+                 ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+                 ``reg_ack``, ``reg_rdata[31:0]``
+Clocks, resets   ``clk``, ``rst_n``, ``reg_clk``,         west  none
+                 ``reg_rst_n``
+Scan             ``scan_en``, ``scan_in[15:0]``,          west  both, shift
+                 ``scan_out[15:0]``                             mode only
+================ ======================================== ===== ===========
+
+Every port is registered at the boundary. Inputs go straight into a flop or
+skid buffer placed near the pin, outputs and ``*_ready`` outputs come straight
+from flops, and an incoming ready reaches only its output skid buffer. The
+time left inside the block for each port path is derived below from the period,
+the setup uncertainty and the budget. Sign-off adds a 5% on-chip variation on
+top.
+
+============== ========== =========== ========== ==============
+Interface      Period     Uncertainty Budget     Left inside
+============== ========== =========== ========== ==============
+``bat_*``      1,111 ps   35 ps       450 ps     626 ps
+``rel_*``      1,111 ps   35 ps       390 ps     686 ps
+``l2_*``       1,111 ps   35 ps       555 ps     521 ps
+``mmu_*``      1,111 ps   35 ps       500 ps     576 ps
+``reg_*``      5,000 ps   150 ps      2,000 ps   2,850 ps
+============== ========== =========== ========== ==============
+
+No port accepts a transfer while the logic behind it is in reset or while the
+TLB is being cleared after a core reset (section 9.2).
+
+3 Memories
+==========
+
+The ten macros are the kit's fakeram views. A lookup reads both ways of one
+bank, and a fill or an invalidate writes one whole word, so no write mask or
+read-modify-write is needed. The stores are listed below.
+
+================= ==================== ===== ==================================
+Store             Macro                Count Organisation
+================= ==================== ===== ==================================
+TLB               ``fakeram7_128x64``  8     one per bank and way, bank is
+                                             VPN[1:0], set is VPN[8:2]
+Parked requests   ``fakeram_256x64``   2     512 slots, slot s is row s[8:1]
+                                             of SRAM s[0]
+================= ==================== ===== ==================================
+
+A TLB word holds valid, ctx[6:0], tag (VPN[27:9], 19 bits), perm[3:0] and
+ppn[26:0], 58 bits in all, and the six upper bits are written as zero. A parked
+record holds one batch's lanes on one page: the next slot (9 bits), the tracker
+slot (7 bits), lane_valid[3:0] and a 10-bit line offset per lane, 60 bits in
+all, laid out as listed below. Lanes that share a line are found again at
+replay by comparing offsets.
+
+======= ================= ===================================================
+Bits    Field             Meaning
+======= ================= ===================================================
+63:60   zero
+59:51   next[8:0]         slot of the next record of the list
+50:44   slot[6:0]         tracker slot of the batch
+43:40   lane_valid[3:0]   lanes of the batch on this page
+39:0    offsets           line offset VA[15:6] of lane i in bits 10i+9 to 10i
+======= ================= ===================================================
+
+Each MMT entry reserves the slot that its next record will use, so a record is
+written once, complete with its next pointer.
+
+Both macro types are single-port with a registered read. The RTL uses read data
+only in the cycle after the read and never assumes that it holds. Each macro
+sits behind a wrapper (``sram_128x64``, ``sram_256x64``). The kit ships no
+behavioural model of ``fakeram7_128x64``, so the testbench carries one with the
+pins of the view, whose write replaces the word.
+
+The kit gives these macros as an abstract layout view and a timing view at a
+typical condition only (0.7 V, 25 C). Every figure in this document that rests
+on SRAM timing at the SS corner is therefore an estimate. This covers the TC
+stage, the parked-store read capture and the hold buffers on the SRAM inputs.
+
+4 Pipeline and hit path
+=======================
+
+The hit path takes eight cycles from the accept cycle (0) to a valid line
+request. The stages are numbered by the cycle in which their logic works, as
+listed below.
+
+===== ====== =================================================================
+Cycle Stage  Work
+===== ====== =================================================================
+0     accept ``bat_data`` into the input register
+1     DS     descriptor read, tracker slot
+2, 3  AG     index x stride in carry-save form, then the 44-bit sum
+4     GR     line and page groups, bank per group, bank split
+5     XB     groups to banks, SRAM read issued
+6     TC     SRAM data, tag compare, way select, hit data back
+7     RS     hits to the L2 output registers, misses to the miss queue
+8            ``l2_req_valid`` at the port
+===== ====== =================================================================
+
+The accept cycle is followed by seven cycles of logic: one for the descriptor,
+two for the 24 x 12-bit product and the 44-bit sum, and one each for grouping,
+crossbar, tag compare and result select. The output register then presents
+the request in cycle 8, two cycles inside the limit of ten. The TC
+stage holds the SRAM access, the tag compare and the way select in one cycle,
+and its timing rests on the typical-only SRAM view, so its slack is an
+estimate until sign-off timing is run.
+
+Page groups in distinct banks, or lanes on one page, are looked up in one
+cycle. Where two or more groups share a bank, GR sends them in lane order, one
+per bank per cycle, and the stages before GR hold. A stall keeps SRAM read data
+in a register rather than reading it again.
+
+The bound of ten cycles holds on every hit whose batch meets no bank conflict
+and no back-pressure, for four reasons:
+
+- Lookups win each TLB bank over fill writes, so no fill delays a hit.
+- Hits win each L2 lane over replays, so no replay delays a hit.
+- Missing groups leave RS into a miss queue beside it (section 5.1). Hits of
+  later batches pass queued misses, and no miss holds RS.
+- An invalidate starts its TLB scan only once every accepted batch has passed
+  XB, so the scan holds no accepted batch (section 6).
+
+A hit is clean when its batch meets no bank conflict and no back-pressure
+between accept and its first line request. A bank split of the batch or of a
+batch just ahead of it, or a low ``l2_req_ready``, makes it unclean. The
+conditions under which the testbench asserts the bound are given in
+*MALUKU-VTLB test plan*, section 5.3.
+
+5 Miss handling and the critical loop
+=====================================
+
+5.1 Miss queue
+--------------
+
+Misses do not hold RS. Every page group that misses in TC is written at the end
+of RS into the miss queue, up to four groups a cycle, in lane order. The MMT
+loop takes at most one group a cycle from the queue head.
+
+``batch_input`` keeps the queue from overflowing by a counter of
+``MISS_QUEUE_DEPTH`` group credits. An accepted batch takes four credits. When
+the last part of a batch leaves RS, four less the number of groups that it
+wrote into the queue are returned, and each group that leaves the queue head
+returns one credit a cycle later. ``bat_ready`` is low while fewer than four
+credits would be left after the accept of the cycle. The depth is set so that
+a steady stream of hit batches, one a cycle, is never held. A hit batch holds
+its four credits for the eight cycles between accept and their return, so the
+depth is 32 groups.
+
+5.2 MMT entries and the loop
+----------------------------
+
+An MMT entry holds its state, ctx, VPN, head and reserved tail slots, the
+fill's ppn, perm and status, and a stale flag. The states are free, queued,
+walking, ready and replaying. A page is the pair of ctx and VPN. An entry is
+queued from allocation until the MMU takes its walk, walking until the
+response arrives, ready until the replay engine picks it, and replaying until
+its list is drained. The loop does four things in one cycle:
+
+1. It matches the group at the queue head against every entry not free,
+   including the entry allocated in the previous cycle, the entry being filled
+   in this cycle and the entry being freed in this cycle.
+2. It appends a record to the matching entry, or allocates a new entry with
+   two reserved slots (the head record and the next tail).
+3. It updates entry state, free maps and the free-slot count. It holds the
+   group where it finds no free entry or parked slot, or where its entry is
+   stale.
+4. It picks the oldest ready entry for the replay engine, by an age matrix.
+
+A page is walked once while its entry is queued or walking. Groups of one batch
+on one page were merged in GR, so they cannot allocate twice. A group that
+matches an entry in the ready or replaying state is appended and replayed by
+that entry without a walk. The replay engine frees an entry only in a cycle in
+which no group appends to it. Otherwise it goes on to the appended record, so
+no record is left on a free entry. A group held at the head is matched again
+every cycle against that cycle's table.
+
+Walk responses may return in any order. Each is matched by its ``id``, which is
+the index of the MMT entry. A response whose ``id`` names no walking entry is
+taken, dropped and counted (``COUNT[6]``).
+
+5.3 Parked store
+----------------
+
+Each parked-store SRAM takes one write or one read a cycle. The loop writes at
+most one record a cycle, and the write wins its SRAM, so the replay engine
+reads only from the other SRAM in that cycle. Slots alternate between the two
+SRAMs by s[0]. An allocation takes its head slot from the SRAM with more free
+slots and its reserved tail from the other one. An allocation needs two free
+slots and an append one.
+
+The store can run short. At most 128 batches are in flight, and each can park
+four records, so 512 records and one reserved tail per entry compete for the
+512 slots. Batches whose lanes fall on four missing pages, behind slow walks,
+fill it. The group at the queue head is then held until replays free slots,
+while hits go on.
+
+5.4 Fills and faults
+--------------------
+
+Bit 0 of perm is read permission, and it is the only bit of perm that the block
+reads. Replays check it exactly as hits do. A fill with status 0 and perm[0]
+clear is installed in the TLB, and its parked lanes fault without L2 requests,
+so a page without read permission faults every access, first or later. A fill
+with a status other than 0 is not installed and faults its lanes. The outcomes
+are tabled in *MALUKU-VTLB interface*, section 4. Lanes of a batch whose
+stream is not enabled fault without a lookup. A filled entry keeps
+its ppn until its TLB write is done, and it frees only after both the write and
+its replay. A fill waits at its bank while lookups read that bank. Its entry
+goes on replaying meanwhile, so no lane waits on the write.
+
+5.5 The critical loop and its restructuring
+-------------------------------------------
+
+The four steps of section 5.2 form one loop, and it is the timing-critical
+logic of the block. Before the miss queue, the loop had to match up to four
+groups a cycle, and it was estimated at about 950 ps at 16 entries and
+1,010 ps at 24. The cycle leaves 1,111 ps less 35 ps of uncertainty and about
+50 ps of on-chip variation, about 1,026 ps, so the loop at 24 entries would
+have had almost no margin. The loop now takes one group a cycle, which
+shortens the match. Its delay is an estimate until trial placement measures
+it.
+
+The restructuring is planned, not optional. The group that will be taken in the
+next cycle is matched one cycle early against the registered table. In the
+loop cycle only the corrections remain: the entry allocated in the last cycle,
+this cycle's fill and this cycle's free are applied as bypasses to the early
+match. Port behaviour stays identical, cycle for cycle, to the reference model.
+The restructuring is recorded on one page in *MALUKU-VTLB loop restructuring*,
+which also holds its measured delay.
+
+6 Invalidate by context
+=======================
+
+An invalidate is accepted (``mmu_inv_valid`` and ``mmu_inv_ready``) when no
+other clear runs and no earlier invalidate waits for its done, and
+``mmu_inv_ready`` stays low until this one's done. ``bat_ready`` is low from
+the next cycle until the scan has ended. In the accept cycle every entry of
+that ctx whose walk the MMU has taken, in that cycle or before, is marked
+stale. An entry whose walk is still queued, or offered on ``mmu_req`` and not
+taken, is left alone, because its walk reaches the MMU after the invalidate
+and returns the new translation. The MMU may therefore hold back new walks
+until ``mmu_inv_done`` without deadlocking the block.
+
+The scan starts once every accepted batch has passed XB. It reads every set of
+the eight TLB SRAMs and writes zero to each word whose ctx matches, reading a
+set in one cycle and writing it in the next, so it takes 256 cycles. A stale
+entry replays the requests that were parked before acceptance, is not written
+to the TLB, and takes no new appends. A later group on its page waits at the
+queue head until the stale entry is free, and then allocates a new walk.
+
+Requests that carry a translation from before acceptance are tagged. These are
+the hits looked up before acceptance and the replays of stale entries.
+``mmu_inv_done`` pulses for one cycle once all of the following hold:
+
+- The scan has finished.
+- No lookup from before acceptance remains between XB and the L2 output
+  registers.
+- No tagged request remains in an L2 output register or skid buffer.
+- No stale entry is left.
+
+The MMU must answer every walk it has taken while an invalidate is pending.
+
+7 Batch tracking and release
+============================
+
+The batch tracker holds 128 slots. A batch takes a slot in DS, in arrival
+order, so the slot is the count of accepted batches modulo 128. The slot is the
+tag on every L2 request of the batch, and it is unique because at most 128
+batches are in flight. The tracker keeps the batch number of each slot for the
+release.
+
+A lane is done when an L2 request that covers it is taken, or when it faults. A
+slot is complete when all its valid lanes are done. The oldest slot is released
+once complete, one release a cycle, with the fault flag set if any of its lanes
+faulted. A batch with no valid lane is complete at allocation. ``bat_ready`` is
+low while the tracker has no slot for the batch in the input register.
+
+8 Registers and crossing
+========================
+
+The registers sit behind a request and acknowledge port on ``reg_clk``. They
+hold an identification word, a status word, sixteen stream descriptors of four
+words each and eight event counters. The map, reset values and access types are
+in *MALUKU-VTLB interface*, section 5.
+
+The first three words of a descriptor are written into one staging register
+shared by all streams. A write of the control word commits the staged words and
+the control word to the stream together, so a batch never sees half a
+descriptor. A batch uses the descriptor committed before its DS cycle. The
+counters count the events listed in *MALUKU-VTLB microarchitecture and
+contracts*, section 5.5.
+
+The port crosses by a four-phase level handshake. The request level is
+synchronized into ``clk``, and address and data are held by the host and
+qualified by it. The core performs the access once and raises its acknowledge
+level, which returns through a synchronizer into ``reg_clk`` with the read data
+held. The core-side read-data hold has no reset, and a core reset clears the
+core-side acknowledge only once the synchronized request is low. An access
+acknowledged before a core reset therefore completes with its data.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks and modes
+--------------------
+
+Two clocks enter the block. The 1.8 GHz fabric clock does not enter it. The
+clocks are defined in each mode as listed below.
+
+=========== =========== ========================== ======== ==============
+Clock       Port        func                       shift    Setup / hold
+                                                            uncertainty
+=========== =========== ========================== ======== ==============
+``clk``     ``clk``     1.111 ns                   10 ns    35 / 8 ps
+``reg_clk`` ``reg_clk`` 5.0 ns, asynchronous to    10 ns    150 / 8 ps
+                        ``clk``
+=========== =========== ========================== ======== ==============
+
+The mode ``func`` holds ``scan_en`` at 0 by case analysis, and the mode
+``shift`` holds it at 1. In ``shift`` every port has a budget of 3.0 ns.
+
+9.2 Resets
+----------
+
+Each domain samples its own reset input through a two-flop synchronizer, and
+every other flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Clocks run during reset. The effect of each reset alone is
+listed below.
+
+==================== =============================== ===============================
+Effect               Core reset (``rst_n``)          Register reset (``reg_rst_n``)
+==================== =============================== ===============================
+Flops cleared        every ``clk`` flop but the      every ``reg_clk`` flop
+                     read-data hold, so registers,
+                     descriptors and counters read
+                     zero
+Memories cleared     the TLB, by a 128-cycle scan    none
+                     after reset
+Work lost            batches in flight, parked       the handshake of an access in
+                     records, outstanding walks      progress (a write that the core
+                                                     has done stands)
+Ports held           ``bat_ready``,                  ``reg_ack`` low
+                     ``mmu_rsp_ready`` and
+                     ``mmu_inv_ready`` low, output
+                     valids low, until the scan
+                     ends
+Register port        an acknowledged access          the core side returns to idle
+                     completes with its data, an     once it sees the request low
+                     unserved one waits for the
+                     end of the scan
+Other domain         register port front end runs    traffic runs, registers keep
+                                                     their values
+==================== =============================== ===============================
+
+A reset of one domain alone drops that side's handshake level, and the other
+side follows the handshake back to idle. Walks outstanding at a core reset are
+lost, so the MMU must drop this block's outstanding walks on the same reset. A
+response that still arrives names a free entry and is dropped and counted.
+Batches in flight at a core reset are never released, so the batch source and
+the L2 crossbar stop must treat them as lost.
+
+9.3 Scan
+--------
+
+Scan is full, with 16 chains stitched by placement. Chain 15 holds the
+``reg_clk`` flops, so no chain crosses between the clocks. Chains 0 to 14 hold
+the ``clk`` flops and are balanced within 5% of each other. At the present
+flop estimate (section 12) they carry about 880 flops each (estimate), and
+chain 15 is far shorter. No chain ends on the first stage of a synchronizer,
+so that stage drives no scan output pin. Resets are synchronous, so they are scanned as data.
+
+9.4 Clock gating
+----------------
+
+Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, with the
+test enable on ``scan_en``. They gate the descriptors, the MMT entries, the
+tracker slots, the counters and the replacement bits. The SRAM clock pins join
+the register tree rather than a tree of their own.
+
+10 Floorplan, pins and power grid
+=================================
+
+10.1 Outline
+------------
+
+The die is a 1.4:1 rectangle, sized so that cells and macros fill 53% of the
+core at floorplan, scan flops included. The outline is derived from the cell
+estimate of section 12 and is corrected when the first synthesis gives the
+count. The areas are listed below, with about 0.36 um2 a scan flop and
+0.08 um2 for other cells.
+
+===================== ======== ============ =========
+Item                  Count    Unit area    Area
+===================== ======== ============ =========
+scan flops            13,250   0.36 um2     4,770 um2
+other cells           39,050   0.08 um2     3,120 um2
+``fakeram7_128x64``   8        361.2 um2    2,890 um2
+``fakeram_256x64``    2        702.2 um2    1,400 um2
+total                                       12,180 um2
+===================== ======== ============ =========
+
+At 53% the core is about 23,000 um2, which at 1.4:1 gives about 180 x 128 um
+(estimate). The plan's estimate, made before the miss queue, gave about
+170 x 122 um. The macro areas come from the abstract view of the kit.
+
+10.2 Macros
+-----------
+
+The eight TLB SRAMs stand along the north edge in bank order from west to east,
+way 0 above way 1, in a band 43.2 um high. Their pins are on the west side of
+each macro on M4. Each bank column's pin edge faces a 10 um channel that holds
+its tag compare, input flops and hold buffers, with room for about five buffers
+on each SRAM input (estimate). The two parked-store SRAMs stand at the
+north-east corner beside the TLB band. They face each other across a 12 um
+channel that holds their input flops, hold buffers and read capture. Their free
+maps and list control sit with ``miss_table`` and ``replay_engine`` south of
+them, because the channel would otherwise be too full to route.
+
+The band takes four bank columns of 16.72 um with 10 um channels (106.9 um)
+and the parked pair of 16.72 um macros with its 12 um channel (45.4 um), about
+153 um of the north edge. The input stage, descriptors and address lanes sit in
+the south-west, the crossbar and RS in the centre, ``l2_output`` and
+``batch_tracker`` in the south centre, and ``walk_port`` in the south-east.
+
+10.3 Pins
+---------
+
+The south edge carries all 442 wide-port pins, in the order of the crossbar
+stop's port list, west to east: ``bat_*``, ``rel_*``, ``l2_req`` lanes 0 to 3,
+``mmu_req_*``, ``mmu_rsp_*`` and ``mmu_inv_*``. The abutment order is given in
+full in *MALUKU-VTLB integration notes*, section 1. On the 180 um south edge,
+less its corners, the mean pitch is about 0.38 um. The pins are on M5
+(0.048 um track pitch) and M7 (0.064 um), so each layer carries a pin about
+every 0.76 um. The west edge carries the 120 pins of the register port,
+clocks, resets and scan on M4 and M6.
+
+10.4 Power grid
+---------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and
+M8 and M9 straps that carry power alone. Feed points are the chip's bumps. Each
+rail has its own 40 um bump grid, with VSS offset from VDD by 20 um. Each bump
+is given to sign-off as the M9 strap points under its 16 um pad, not as whole
+straps. Static IR drop is held within 3% per rail, which is 18.9 mV at 0.63 V.
+The block is closed flat and fed straight from the bumps, so that limit is not
+shared out with another level of the block.
+
+The macros draw 3 mW per ``fakeram7_128x64`` and 5 mW per ``fakeram_256x64``,
+34 mW in all, in a band of about 152 x 43 um. That is about 5.2 W/mm2 (an
+estimate resting on the specification's macro powers). A reference drop of
+2.7% at 1.6 W/mm2 with one feed point per bump 50 um apart scales with the
+power density and with the area that each bump feeds. The table below applies
+that scaling to two bump arrangements over the band.
+
+================================ ================ ============ =========
+Bump arrangement                 Area per bump    Density      Drop
+================================ ================ ============ =========
+reference                        2,500 um2        1.6 W/mm2    2.7%
+shared 40 um grid, VDD and VSS   3,200 um2        5.2 W/mm2    11.2%
+separate 40 um grid per rail     1,600 um2        5.2 W/mm2    5.6%
+================================ ================ ============ =========
+
+A shared grid gives each rail only half of the bumps, so its drop is nearly
+four times the limit. Separate grids halve it, and the M8 and M9 straps over
+the band must lower the rest by a factor of about 1.9. The straps are sized
+from this estimate, and the drop is measured on the first floorplan before the
+grid is fixed. The logic's own power is not in this estimate and comes from the
+power run on the sustained workload.
+
+11 Verification and sign-off
+============================
+
+11.1 Reference model and testbench
+----------------------------------
+
+A Python reference model (``model/``) defines port behaviour cycle for cycle
+and writes the expected port traces. The self-checking top-level testbench,
+written from this specification by someone other than the RTL's author,
+replays those traces and compares every output in every cycle. It also checks,
+on its own, each translation against its page table, the two invariants and
+lane completeness. The runs, their stimuli and the figures that they print are
+given in *MALUKU-VTLB test plan*. The bench has at most twelve runs, which
+together take under 40 s.
+
+The sustained workload warms the TLB and then holds a steady phase of hits to
+distinct banks with no back-pressure. It gives the two figures of the
+specification and the activity for the power run. The figures are listed
+below, with their measured values to be added.
+
+================================== ========== ==============
+Figure                             Limit      Measured
+================================== ========== ==============
+``hit_translations_per_cycle``     at least 4 not measured yet
+``hit_latency_cycles``             at most 10 not measured yet
+================================== ========== ==============
+
+Every run asserts the latency bound on each clean hit (section 4). Each reset
+alone is tested in mid-traffic, with an access in the first cycle after it
+ends.
+
+11.2 Protocol models
+--------------------
+
+Walk, fill, replay and invalidate decide much of what the block does, so they
+are model-checked before the MMT RTL is written. One Murphi model covers the
+messages, and a second covers the RS loop cycle by cycle, with its tables and
+only the stalls and bypasses stated here. Both check ownership, data, order and
+deadlock and are run by ``make model`` outside CI. Their findings, the choices
+that their writer had to make and what each model leaves out are added to this
+section when they have run. Each counterexample becomes a bench run.
+
+11.3 Sign-off
+-------------
+
+Sign-off runs the installed sign-off command for each revision, configured in
+``signoff/`` with the specification's limits. It checks the testbench on the
+RTL and the netlists, coverage and mutants, equivalence, clock-domain
+crossings, setup and hold in every mode at the slow and fast corners with
+extracted parasitics and 5% OCV, port budgets, electrical limits, the layout,
+the power grid and static IR drop, DRC and LVS. The project's own scripts
+cover utilization, skew and insertion delay, the Vt mix (SLVT at most 25% of
+cells), pin sides and order, scan chains, a scan shift simulation through every
+chain, and a short four-state simulation in which no control output is unknown
+after reset. Flat timing across a hierarchy is not applicable, because the
+block is closed flat.
+
+Timing on paths into and out of the SRAMs rests on their typical-only view at
+every corner, so those slacks are estimates.
+
+12 Size estimate and MISS_ENTRIES
+=================================
+
+All cell counts are estimates. The estimate below is for mapped cells before
+the clock tree and repair, with the MMT at 16 entries. The tree, the SRAM hold
+buffers and repair are expected to add about 6,000 cells. The miss queue was
+not in the plan's estimate. Its row is for 32 groups of 86 bits (ctx, vpn,
+tracker slot, lane mask and four line offsets).
+
+====================================== ======= =======
+Unit                                   Flops   Cells
+====================================== ======= =======
+batch input, descriptors               1,600   4,000
+address lanes, line merge              950     9,000
+crossbar, TLB banks, replacement       1,100   6,000
+miss queue (32 groups)                 2,750   7,000
+miss table (16 entries)                1,700   7,000
+park store, walk port, replay          1,150   6,000
+L2 output, batch tracker (128 slots)   3,050   7,500
+registers, counters, crossing, clear   950     5,800
+total                                  13,250  52,300
+====================================== ======= =======
+
+``MISS_ENTRIES`` is set between 12 and 24 to come nearest 50,000 placed cells,
+provided that the loop closes at that count. If the count nearest 50,000
+cannot close, the largest count that closes is used and this estimate is
+corrected. The MMT costs about 440 cells an entry. At 16 entries the estimate
+gives about 58,300 placed cells, so the rule points to the lower end of the
+range, 12 entries. Without the miss queue it would have given 51,300 cells at
+16 entries and pointed to 13. The count is fixed from trial synthesis and trial placement, and
+this section then carries the measured figures.
+
+13 B stepping
+=============
+
+The B stepping adds a 9-bit parked-slot reserve register with a reset value of
+32. MMT allocation also waits while fewer parked slots are free than the
+register holds, so a full parked store cannot split a batch's requests. Its
+address in the register map is not fixed yet. The RTL and test changes are a
+patch applied to a copy of the base sources. The ECO script adds or moves at
+most 300 instances on the routed base database, and the clock tree, macros
+and pins stay as they are. New flops join existing clock leaves and scan
+chains. The B stepping has its own sign-off configuration with the same limits.
