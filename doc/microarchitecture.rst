@@ -135,8 +135,9 @@ Signal                      Width Meaning
 
 Lanes of a record with equal offsets form one line request, sent on the L2 lane
 of its lowest lane. A record is taken whole, when every L2 lane that it needs
-is free after this cycle's hits. A faulting record is taken at once and only
-marks its lanes done with the fault flag.
+is free after this cycle's hits. A faulting record is taken at once, unless
+RS gives a fault mark in the same cycle, and only marks its lanes done with
+the fault flag.
 
 5.4 Invalidate
 --------------
@@ -154,18 +155,18 @@ its walk leaves after the invalidate and returns the new translation.
 The units pulse these event inputs of ``register_file``, one cycle after the
 event, from flops.
 
-==================== ===== ===================================================
-Signal               Width Event
-==================== ===== ===================================================
-``event_batch``      1     a batch was accepted
-``event_hit_lanes``  3     lanes translated by a TLB hit
-``event_miss_groups`` 3    groups written into the miss queue
-``event_walk``       1     a walk request was taken by the MMU
-``event_fault_lanes`` 3    lanes released as faults in this cycle
-``event_replay``     1     a parked record was taken by the L2 output
-``event_rsp_drop``   1     a walk response named a free entry
-``event_inv``        1     ``mmu_inv_done`` pulsed
-==================== ===== ===================================================
+===================== ===== =========================================================
+Signal                Width Event
+===================== ===== =========================================================
+``event_batch``       1     a batch was accepted
+``event_hit_lanes``   3     lanes translated by a TLB hit
+``event_miss_groups`` 3     groups written into the miss queue
+``event_walk``        1     a walk request was taken by the MMU
+``event_fault_lanes`` 3     lanes given a fault mark (``fault_hit`` or ``fault_rep``)
+``event_replay``      1     a parked record was taken by the L2 output
+``event_rsp_drop``    1     a walk response named a free entry
+``event_inv``         1     ``mmu_inv_done`` pulsed
+===================== ===== =========================================================
 
 5.6 Descriptors and status
 --------------------------
@@ -324,3 +325,346 @@ run's fault threshold and h[4] is 1, or answers status 0 with perm 4'b0000
 (read permission clear) where h[3:0] is below the threshold and h[4] is 0.
 Otherwise the status is zero and perm is 4'b0001. Bit 0 of perm is read
 permission, the only bit that the block reads.
+
+9 Lookup decisions
+==================
+
+9.1 Stage holds
+---------------
+
+Every stage register loads at the end of the cycle in which its stage works.
+Two hold signals stop the pipeline, and both are computed from registers
+only. ``pipe_hold`` is high while RS holds a hit line request for an L2 lane
+whose skid buffer is full, and it holds every stage from DS to RS. GR raises
+a split while its batch has page groups left for a later cycle, and
+``front_hold`` (``pipe_hold`` or a split) then holds DS, AG1, AG2 and the GR
+batch. A held stage keeps its contents and no bubble is squeezed out.
+
+XB reads a bank only in a cycle in which it is not held. TC keeps each bank's
+result (hit, read permission and ppn) in a register from its first TC cycle
+on, so a held lookup never reads the SRAM again and a fill may write the bank
+meanwhile.
+
+9.2 Batch input
+---------------
+
+Behind the port sits one skid buffer and the input register (DS). A batch
+accepted in a cycle in which DS is held goes into the skid buffer. ``bat_ready``
+for cycle n+1 is high when all of the following hold in cycle n: the clear
+after reset is not running, no invalidate is accepted and none is draining or
+scanning, at least four credits are left after the cycle's accept and returns,
+the skid buffer is empty at the end of the cycle, and ``track_free`` exceeds
+the allocation of the cycle plus the batches in the skid buffer and in DS that
+are still without a slot. A batch that went through the skid buffer therefore
+costs one cycle without ``bat_ready``.
+
+A batch takes its tracker slot in its first DS cycle, even while DS is held,
+and reads its descriptor in the cycle in which it leaves DS. A commit at the
+end of that cycle is seen only by later batches.
+
+9.3 Address lanes
+-----------------
+
+AG1 reduces the twelve partial products of index x stride and the offset, 13
+rows, to a sum and a carry vector in five levels of 3:2 compressors. The
+vectors are 36 bits wide, which is exact because index x stride + offset is
+below 2^36. AG2 adds the base by one more 3:2 level and a 44-bit adder,
+modulo 2^44. Each lane keeps its own stride register, and the offset and base
+registers are shared.
+
+9.4 Grouping and bank split
+---------------------------
+
+A lane takes part when its lane_valid bit is set and its stream is enabled.
+Lanes with equal VA[43:6] form a line, and lanes with equal VA[43:16] a page
+group, each led by its lowest lane. Group k is the group whose lowest lane is
+k, so the groups of a batch are numbered in lane order with gaps. ``miss_push``
+bit k, ``miss_vpn[k]`` and ``miss_lanes[k]`` belong to that group.
+
+In each GR cycle every pending group is sent for which no lower pending group
+uses the same bank. A batch that needs more cycles leaves GR in parts, and its
+last part carries a flag. A batch of a disabled stream leaves as one part
+without groups, reads no bank, and faults its valid lanes in RS by
+``fault_hit``. A batch without valid lanes passes the pipeline in the same way
+and returns its four credits.
+
+9.5 TLB banks and replacement
+-----------------------------
+
+A way hits when its word is valid and its ctx and tag equal the lookup's.
+Where both ways hit, way 0 is used. A hit with perm[0] clear faults its lanes
+in RS and sends no line request.
+
+``fill_grant`` is high when a fill is offered, XB does not read its bank in
+the cycle, and neither the clear after reset nor an invalidate scan runs.
+Fills are granted while an invalidate drains or waits.
+
+The replacement bits reset to way 0, so the first fill into a set writes way 1.
+A fill makes its way the most recent one at the end of its grant cycle. A hit
+does so one cycle after its first TC cycle, from registers in ``tlb_bank``,
+whether or not TC is held. Where a fill and a hit update the same set in the
+same cycle, the fill's way is kept.
+
+9.6 RS and miss-queue credits
+-----------------------------
+
+Misses, hit faults and the hit-lane count of a part are given in its first RS
+cycle only, from RS registers, even when RS is then held by a full L2 lane.
+The hit lanes of ``event_hit_lanes`` are the lanes of page groups that hit,
+with or without read permission. When the last part of a batch leaves RS, the
+batch returns four credits less the groups that it wrote into the miss queue.
+
+A batch accepted in cycle 0 returns its credits at the end of cycle 7, so at
+one batch a cycle seven batches hold 28 credits and the next accept needs
+four more. ``MISS_QUEUE_DEPTH`` is therefore 32. The model gives 3.5
+translations a cycle in the sustained workload at 31 credits and 4.0 at 32.
+
+9.7 L2 output
+-------------
+
+Each L2 lane has an output register and a one-entry skid buffer. A lane takes
+a new request while its skid buffer is empty, and the incoming
+``l2_req_ready`` reaches only the lane's registers. A hit line request goes on
+the lane of its lowest lane.
+
+A lane is free for a replay when its skid buffer is empty and RS holds no hit
+request for it, whether or not RS leaves in the cycle. ``rep_ready`` is high
+for a record without a fault when every lane that the record needs is free.
+A faulting record is taken in any cycle in which RS gives no fault mark, and
+its lanes are given to the tracker as ``fault_rep`` in the same cycle, so at
+most four lanes fault in a cycle.
+
+The done marks (``done_valid``, ``done_slot``, ``done_lanes``) come from flops
+and are given in the cycle after the handshake on the lane.
+``event_fault_lanes`` counts, one cycle later, the lanes of the cycle's
+``fault_hit`` or ``fault_rep`` mark.
+
+9.8 Invalidate and the clear after reset
+----------------------------------------
+
+``tlb_clear`` has the states listed below.
+
+=========== ====================================================================
+State       Work
+=========== ====================================================================
+reset clear writes zero to both ways of set s in every bank in the cycle
+            s + 1 after the last reset cycle, for s = 0 to 127
+idle        ``mmu_inv_ready`` high, an accept marks entries and moves to drain
+drain       waits for the first cycle in which the skid buffer, DS, AG1, AG2,
+            GR and XB are empty, and the scan starts in the next cycle
+scan        reads set s of all eight SRAMs, then in the next cycle writes zero
+            to each way whose word is valid with the invalidated ctx, 256
+            cycles in all
+wait        pulses ``mmu_inv_done`` in the cycle after one in which no tagged
+            request is left and ``stale_any`` is low, and returns to idle
+=========== ====================================================================
+
+A request is tagged when it carries a translation from before the accept. At
+the accept every request in TC, RS, the L2 output registers and the skid
+buffers is tagged, lookups that enter TC while the invalidate drains are
+tagged, and a replay is tagged when ``rep_stale`` is set. ``bat_ready`` is low
+from the cycle after the accept to the cycle after the last scan cycle.
+
+``reset_clear`` is high from reset until the write of set 127, and
+``clear_busy`` is high while it or an invalidate scan runs. ``inv_busy`` is high
+from the cycle after an accept until ``mmu_inv_done`` has pulsed. The miss
+handler holds ``mmu_rsp_ready`` low in every cycle that follows one with
+``clear_busy`` high and ``inv_busy`` low. With the last reset cycle numbered
+0, the clear writes in cycles 1 to 128, and ``bat_ready``, ``mmu_inv_ready``
+and ``mmu_rsp_ready`` can rise first in cycle 130.
+
+9.9 Reset and unreset registers
+-------------------------------
+
+Valid flags, states, credits, port outputs and every register that no valid
+flag qualifies are reset. Data registers that are read only under a
+valid flag have no reset. These are the batch words of the skid buffer and
+DS, the descriptor fields of AG1 and AG2, the lane arithmetic, the data fields
+of XB, TC and RS, the lookup and hold registers of the banks, the L2 skid
+data and the done slots and lanes. An SRAM access in the cycle in which the
+core reset is first seen is harmless, because the clear after reset rewrites
+every word.
+
+9.10 Model
+----------
+
+``model/lookup_model.py`` holds one class per unit with ``regs()``,
+``comb(ins)`` and ``clock(ins)``, and ``LookupModel`` evaluates them in the
+order of section 5.7. ``VtlbModel(b_stepping=False, miss_entries=16)``
+composes it with the miss handler, the batch tracker and the register model.
+``core_edge`` and ``reg_edge`` take dictionaries keyed by port name, and an
+input that is left out reads zero. ``core_values(inputs)`` returns every
+internal net of the current cycle for checkers.
+
+9.11 Results
+------------
+
+The figures below were measured by the testbench on the RTL against the model's
+traces, with the miss handler's outputs replayed from the model until its RTL
+is complete.
+
+=============================== ======== =========
+Figure                          Limit    Measured
+=============================== ======== =========
+``hit_latency_cycles``          10       8
+``hit_translations_per_cycle``  4        4.000
+=============================== ======== =========
+
+11 Register and tracker decisions
+=================================
+
+11.1 Register crossing
+----------------------
+
+Every ``reg_*`` input enters a boundary flop in ``register_port``. The flops of
+``reg_we``, ``reg_addr`` and ``reg_wdata`` load only while the port is idle, so
+they hold the request words that cross into ``clk``, and they have no reset.
+The request level (``req_level``) rises in the cycle after the boundary flop of
+``reg_req`` is high, provided the port is idle and the returning acknowledge is
+low. It falls in the cycle in which the synchronized acknowledge is seen, and
+``reg_ack`` rises at the same edge with ``reg_rdata`` loaded from the core's
+read-data hold. ``reg_ack`` falls once the boundary flop of ``reg_req`` and the
+synchronized acknowledge are both low.
+
+In ``clk`` the level passes ``u_req_sync``. In the first cycle in which the
+synchronized level is high and the core is idle and out of its start-up wait
+(11.3), the request words are copied into core flops. The access is performed
+in the following cycle (the access cycle), and the core acknowledge level
+(``ack_level``) and the read-data hold (``ack_rdata``) load at its end. The
+acknowledge falls in the cycle after the synchronized level is seen low. Only
+the two levels cross through synchronizers. The request words are taken under
+the synchronized request, and ``reg_rdata`` under the synchronized acknowledge.
+Both are steady for at least two ``clk`` periods before they are sampled, so a
+maximum delay of one ``clk`` period on these data paths is sufficient.
+
+The table below gives the timing of one access with the core idle. Line numbers
+are those of ``reg_in.hex`` and ``reg_out.hex`` (section 8), and K is the first
+``clk`` edge after ``reg_clk`` edge j+2.
+
+================================================ =============================
+Event                                            Time
+================================================ =============================
+Host raises ``reg_req`` with the request words   ``reg_in`` line j
+``req_level`` high                               from ``reg_clk`` edge j+2
+Request words copied into the core               ``clk`` edge K+2
+Access cycle                                     ``clk`` cycle K+2
+``ack_level`` high                               from ``clk`` edge K+3
+``reg_ack`` high, ``reg_rdata`` valid            ``reg_out`` line j+5
+Host lowers ``reg_req``                          ``reg_in`` line m >= j+5
+``reg_ack`` low                                  ``reg_out`` line max(m+2, j+8)
+================================================ =============================
+
+Three ``clk`` periods are shorter than one ``reg_clk`` period, so the
+acknowledge line does not depend on the phase of the two clocks. A host that
+raises ``reg_req`` in the line in which it sees ``reg_ack`` low and lowers it in
+the line in which it sees ``reg_ack`` high completes one access every eight
+``reg_clk`` cycles. The host must raise ``reg_req`` only while ``reg_ack`` is
+low.
+
+11.2 Register accesses
+----------------------
+
+All 16 address bits are decoded, and an address with bits [1:0] not zero is
+unmapped. The rules below refer to the access cycle C (C = K+2 with the core
+idle).
+
+* A read returns the register as it stands in cycle C. STATUS returns
+  ``clear_busy`` and ``inv_busy`` of cycle C, and COUNT[i] includes every event
+  pulse up to cycle C-1.
+* A write to COUNT[i] sets the counter to the event pulse of cycle C, so no
+  event is lost. Counters wrap at 2^32.
+* A write to DESC_BASE_LO, DESC_BASE_HI or DESC_SHAPE of any stream loads the
+  shared staging register at the end of cycle C. A write to DESC_CTRL[s] raises
+  ``desc_commit`` in cycle C+1 with the staged words, the stream and the written
+  control word, so a batch in DS in cycle C+2 or later uses the new descriptor.
+* Writes to IDENT, STATUS and unmapped addresses are acknowledged and ignored.
+  Address 0x0008 stays unmapped in the base revision.
+* A write returns ``reg_rdata`` = 0. ``reg_rdata`` keeps the value of the last
+  acknowledged access until the next acknowledge.
+
+11.3 Resets of one domain
+-------------------------
+
+Each reset pin passes a two-flop synchronizer. With the pin low from line j to
+line m-1, the domain is in reset (``rst`` or ``reg_rst`` high) from cycle j+2
+to cycle m+1, and its flops are cleared from edge j+3 on.
+
+A core reset clears the capture, the counters, the staging register and
+``desc_commit``, and starts the start-up wait. It clears ``ack_level`` only in
+a cycle in which the synchronized request is low, and the read-data hold has no
+reset. After the reset no request is captured until the cycle after the first
+cycle in which ``clear_busy`` is low. ``tlb_clear`` must therefore hold
+``clear_busy`` high from the first cycle after ``rst`` falls until the scan
+after reset ends. If ``clear_busy`` is first low in cycle X, a waiting request
+is captured at edge X+2 at the earliest. An invalidate scan later on does not
+hold accesses, so STATUS[0] can read 1.
+
+A register-domain reset clears ``req_level``, ``reg_ack`` and ``reg_rdata``,
+so ``reg_ack`` is low from ``reg_out`` line j+3. The held request words keep
+their value. No request level is raised in the first two cycles after the
+reset, so that an acknowledge of a level dropped by the reset has fallen before
+a new request looks for one. An access raised on line m or later with
+``reg_ack`` low is acknowledged on line m+8 at the earliest. ``reg_rst_n`` must
+be low for at least two ``reg_clk`` cycles, because with a single cycle an
+acknowledge from before the reset can reach the pins after the host has raised
+a new request.
+
+The table below gives what the host sees when one domain alone is reset, by the
+phase that the access has reached in the last cycle before the reset acts.
+
+============================== ======================================= =======================================
+Phase of the access            Core reset alone                        Register-domain reset alone
+============================== ======================================= =======================================
+No access                      The next access waits for the end of    The next access is acknowledged on
+                               the reset and of the clear.             line m+8 at the earliest.
+Level raised, not yet copied   The access waits and is performed after The core performs the access if it
+                               the clear, on the reset values.         sees the level out of reset and
+                                                                       start-up. The host sees no
+                                                                       acknowledge.
+Copied, access cycle cut       The access is performed once, after the The access is performed. The host sees
+                               clear.                                  no acknowledge.
+Performed, not yet at the pins The access completes with the data read The host sees no acknowledge. The core
+                               before the reset. A write took effect   acknowledge falls once the dropped
+                               before the reset.                       level is seen low.
+``reg_ack`` high               The access completes normally.          ``reg_ack`` and ``reg_rdata`` are
+                                                                       cleared.
+============================== ======================================= =======================================
+
+11.4 Batch tracker
+------------------
+
+Each slot holds its pending lanes (the valid lanes not yet done or faulted, 4
+bits), its batch number (15 bits) and its fault flag. The 128 slots take 2,560
+flops, without reset, because a slot is read only between its allocation and
+its release. The pending lanes and fault flags are clock-gated in groups of
+eight slots, and each batch number by a gate of its own that opens on
+allocation. Allocation loads the pending lanes from ``track_lanes`` and clears
+the fault flag. A done or fault mark clears its lanes from the pending lanes,
+and a fault mark also sets the fault flag. A mark on a lane that is no longer
+pending changes nothing.
+
+The head slot is judged on its registered state. It enters the release output
+register, or the skid buffer while ``rel_valid`` is held by ``rel_ready`` low,
+at the end of the first cycle in which it is complete and the skid buffer is
+empty. Marks that complete the head slot in cycle n therefore give
+``rel_valid`` in cycle n+2 at the earliest, and so does a batch with no valid
+lane allocated in cycle n. With ``rel_ready`` high one batch is released every
+cycle. ``rel_data`` keeps the last release until the next one is loaded.
+
+``track_slot`` is the slot of the next allocation (reset 0). ``track_free``
+(reset 128) falls by one in the cycle after an allocation and rises by one in
+the cycle after a slot leaves for the output register or the skid buffer. A
+slot can thus be allocated again while its release still waits at the port.
+Allocation with ``track_free`` at zero is an error and is asserted in the RTL.
+
+11.5 Model calls
+----------------
+
+``RegisterModel`` has ``reg_regs()``, ``reg_comb(ins)`` and
+``reg_clock(ins)`` for ``reg_clk``, and ``core_regs()``, ``core_comb(ins)`` and
+``core_clock(ins)`` for ``clk``. ``reg_clock`` reads ``reg_rst`` and the
+``reg_*`` inputs. ``core_clock`` reads ``rst``, ``clear_busy``, ``inv_busy``,
+the ``event_*`` inputs and the ``desc_read_*`` fields. ``BatchTrackerModel``
+has ``regs()``, ``comb(ins)`` and ``clock(ins)``. Its ``done_slot`` and
+``done_lanes`` may be lists of four values or packed words (lane i at bit 7i
+and 4i).
