@@ -28,25 +28,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_maluku_vtlb",
-    "files": ["tb/models/fakeram7_128x64.sv", "tb/models/fakeram_256x64.sv", "tb/tb_maluku_vtlb.sv"],
+    "files": [
+      "tb/models/fakeram7_128x64.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/tb_maluku_vtlb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1fs",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cold_miss",
+      "+test=exhaustion",
+      "+test=replay",
+      "+test=faults",
+      "+test=invalidate",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=registers",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vtlb_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hit_translations_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_translations_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,312 @@
+.. ===========================================================================
+.. test_plan.rst: testbench runs, environment rules and checks
+.. ===========================================================================
+
+=====================
+MALUKU-VTLB test plan
+=====================
+
+1 Testbench
+===========
+
+The testbench ``tb_maluku_vtlb`` (``tb/tb_maluku_vtlb.sv``) drives one
+``maluku_vtlb`` instance, ``dut``, from a port trace written by the reference
+model. It compares every output of both clock domains with the trace in every
+cycle, and it checks the port activity against rules taken from the
+specification alone, without the model. It is written from the specification,
+not from the RTL, and it runs in Verilator with ``--binary --timing`` and a
+timescale of 1ns/1fs. It reads no internal signal of ``dut``, writes no file
+and overrides no parameter. The SRAM views come from ``tb/models/``.
+
+A run prints its figures and ends with ``BENCH PASS``. The first failed check
+prints the domain, the cycle, the port or rule, and the expected and actual
+values, followed by ``BENCH FAIL``, and ends the run. A watchdog ends the run
+with ``BENCH FAIL`` 200 core cycles after the trace would have ended.
+
+The bench takes the plusargs below. The sign-off command adds ``+period_ns``
+after the run's own plusargs.
+
+================== =========================================================
+Plusarg            Meaning
+================== =========================================================
+``+test=NAME``     replay ``tests/cases/NAME/``
+``+period_ns=P``   ``clk`` period in ns, which must be 1.111 within 1%
+================== =========================================================
+
+The runs are given to the sign-off command as ``+test=workload``,
+``+test=cold_miss``, ``+test=exhaustion``, ``+test=replay``, ``+test=faults``,
+``+test=invalidate``, ``+test=core_reset``, ``+test=reg_reset``,
+``+test=registers`` and ``+test=backpressure``.
+
+2 Traces
+========
+
+Each run is a folder ``tests/cases/RUN/`` with the five files of
+*MALUKU-VTLB microarchitecture and contracts*, section 8. The bench loads at
+most 8,192 core lines and 2,048 register lines. ``clk`` rises at
+(k+1) x P and ``reg_clk`` at j x 5 ns + 2.5005 ns. Input line k is driven 1 ps
+after edge k, and the outputs are compared 1 ps before edge k+1. Before the
+first edge of each clock, line 0 is driven.
+
+``meta.hex`` holds one 32-bit word per line, as listed below.
+
+====== ======================================================================
+Word   Contents
+====== ======================================================================
+0      core cycles in the trace
+1      register cycles in the trace
+2      fault threshold of the page table (section 3.3)
+3      first core cycle of the steady phase, or 0 where the run has none
+4      core cycle that ends the steady phase (exclusive)
+5      bit 0: the run drains, so every accepted batch must be released, every
+       walk answered and every invalidate done by the last cycle
+====== ======================================================================
+
+The traces are written by ``tests/gen_cases.py``, which runs the environment of
+section 3 against ``VtlbModel`` and is deterministic (fixed seeds). They are
+committed, and they are written again with ``python3 tests/gen_cases.py``
+whenever the model changes. Every file begins with a comment line that names
+the script and the run.
+
+3 Environment
+=============
+
+The environment stands in for the front end, the L2 crossbar stop, the MMU and
+the register host. It reads the model's outputs of a cycle before it chooses
+that cycle's inputs, and it calls the edges of both clocks in time order.
+
+3.1 Batch source
+----------------
+
+Every run has a list of batches, each with the earliest cycle at which it is
+offered, counted from the end of the host's set-up accesses. Batch numbers
+count from 0 in offer order. A batch is offered until it is accepted, through
+resets and clears too, so that the first batch after a core reset is accepted
+in the first cycle in which ``bat_ready`` is high.
+
+3.2 L2 and release sinks
+------------------------
+
+Each L2 lane and the release port has its own ready pattern. A pattern is
+always high, random with a given probability, or held low in given windows.
+
+3.3 MMU
+-------
+
+The MMU takes walk requests while its ready pattern allows, and it holds
+``mmu_req_ready`` low from the cycle in which it offers an invalidate until
+``mmu_inv_done`` where the run says so. It answers each walk at a due cycle set
+by the run, earliest due first, so answers return out of order. A response is
+offered until ``mmu_rsp_ready`` takes it, with its data fixed when it is first
+offered. Walks sent before an invalidate are answered in the usual way.
+
+The page table is a function of ctx, vpn and the generation g of the ctx, which
+counts the invalidates of that ctx accepted (``mmu_inv_valid`` and
+``mmu_inv_ready``) in cycles before the one in which the response is first
+offered. With
+
+    h = ((vpn ^ (ctx << 21) ^ (g << 12)) x 0x9E3779B1) mod 2^32,
+
+the response carries ppn = h[31:5]. Where h[3:0] is below the run's fault
+threshold, the walk answers status 3 with perm 0 if h[4] is 1, and status 0
+with perm 0 (read permission clear) if h[4] is 0. Otherwise it answers status 0
+with perm 1.
+
+From the first cycle of a core reset until two cycles after its last one, the
+MMU offers no response and forgets every walk it has taken. A response that
+names no walk (a dropped-response test) is offered only while no batch is in
+flight.
+
+3.4 Register host
+-----------------
+
+The host runs one four-phase access at a time. It raises ``reg_req`` only while
+``reg_ack`` is low and lowers it in the line in which it sees ``reg_ack`` high.
+A descriptor is always written as its four words, the control word last. On a
+register reset the host drops its request and abandons the access, and it
+raises the next one in the first line after ``reg_rst_n`` rises. Register
+resets last two to four ``reg_clk`` cycles.
+
+3.5 Resets
+----------
+
+Every run starts with ``rst_n`` low for 16 core cycles and ``reg_rst_n`` low
+for 4 register cycles. The host then reads IDENT and programs the streams of
+the run, and traffic starts once it has finished.
+
+4 Trace comparison
+==================
+
+A reset window of a domain begins in the first cycle whose input line holds its
+reset low and ends two cycles after the last such cycle, when the synchronizer
+has released the domain. Outputs are compared in every cycle after the first
+reset window, and in no cycle inside a window. The cycles from the fourth cycle
+of a window to its end are checked instead: every output of the domain must be
+zero there, because the reset has acted.
+
+5 Port checks
+=============
+
+The checks below use the port activity of compared cycles alone. The bench
+keeps its own copy of the descriptors written on the register port, the
+batches in flight by tracker slot, the outstanding walks by id and the
+invalidates accepted per ctx. A core reset clears all but the invalidate
+counts, and every stream is then disabled.
+
+5.1 Descriptors
+---------------
+
+A write of DESC_CTRL[s] makes a new version of stream s from the staged words.
+The version may be in use from the core cycle in which the host raised
+``reg_req`` and is certainly in use one cycle after the one in which
+``reg_ack`` rose. A batch reads its descriptor in DS, which is taken to lie at
+most 16 cycles after its accept cycle, so each batch has a short list of
+versions that it may have used (at most four). Every line request must fit one
+of them, and a version that a request does not fit is struck from the batch's
+list. A batch whose list runs empty used a descriptor that is neither old nor
+new.
+
+5.2 Rules
+---------
+
+The table below lists the rules. A version fits a request when the request
+meets every rule of the line-request row under that version.
+
+=============== ===============================================================
+Subject         Rule
+=============== ===============================================================
+line request    The lane mask is not zero and its lowest lane is the L2 lane.
+                The slot holds a batch in flight, and the mask names valid
+                lanes that no earlier request covered. The mask holds exactly
+                the valid lanes in the line of its lowest lane. The line offset
+                is VA[15:6] of that lane, and the physical page is h[31:5] of a
+                generation from the batch's accept cycle to the request cycle
+                in which the walk translates (h[3:0] not below the threshold).
+                The stream is enabled.
+walk request    No walk of the same ctx and vpn, and no walk with the same id,
+                is outstanding. Some lane of a batch in flight is on that page.
+release         Releases follow accept order with the accepted batch number.
+                The fault flag is set exactly when a valid lane got no line
+                request, and every such lane can fault: its stream is disabled
+                or its walk faults or is unreadable in some generation from
+                accept to release.
+tracker         No batch is accepted while its slot (accept count modulo 128)
+                still holds a batch.
+holds           A valid L2 lane, release or walk request not taken keeps its
+                valid and data in the next cycle.
+reset           In the 128 cycles after a core reset window, ``bat_ready``,
+                ``mmu_rsp_ready``, ``mmu_inv_ready``, ``rel_valid``,
+                ``l2_req_valid``, ``mmu_req_valid`` and ``mmu_inv_done`` are
+                low.
+invalidate      ``mmu_inv_done`` pulses only while an accepted invalidate has
+                not yet been answered.
+registers       IDENT reads 0x5654_0001, an unmapped address reads zero and a
+                write is acknowledged with ``reg_rdata`` zero.
+end of run      Where ``meta.hex`` word 5 bit 0 is set, no batch, walk or
+                invalidate is left open.
+=============== ===============================================================
+
+5.3 Hit latency
+---------------
+
+A batch is a clean hit when all of the following hold at its accept cycle A:
+
+* it has a valid lane, its descriptor version is known and its stream is
+  enabled;
+* its lanes' pages lie in distinct banks, and no batch accepted in the 12
+  cycles before it had two pages in one bank;
+* every page has a readable translation answered at least 64 cycles before A,
+  from a walk taken after the last invalidate of its ctx, with no walk of it
+  outstanding, and its set (vpn[8:0]) has taken at most two translations since
+  the last core reset;
+* ``l2_req_ready`` is all ones from A until its first line request.
+
+The first cycle in which a clean hit's slot shows on ``l2_req_valid`` must be
+at most 10 cycles after A, and the run fails otherwise. The largest such
+latency of the run is printed as a figure.
+
+6 Runs
+======
+
+The runs are listed below with their seeds and trace lengths for the current
+model. The last column names the findings of the plan review (R1 to R10) that
+each run covers.
+
+============== ==== ====== ============================================ ========
+Run            Seed Cycles Stimulus                                     Findings
+============== ==== ====== ============================================ ========
+workload       1    2822   Two streams, 16 pages warmed, then 1,600     R3
+                           batches, one a cycle, each with four lanes
+                           on resident pages in four banks. L2 and
+                           release always ready. Counter reads after.
+cold_miss      2    3243   Batches of four new pages in four banks or   R5
+                           one bank, lanes merging on shared lines,
+                           revisits and partial lane masks, walks of
+                           12 to 90 cycles.
+exhaustion     3    3397   96 pages behind 150 to 250 cycle walks fill  R4
+                           the miss-merge table. Then 300 four-page
+                           batches on 16 pages behind 700 to 900 cycle
+                           walks fill the parked store and all 128
+                           tracker slots.
+replay         4    2143   24 trials park 2 to 6 records on a page      R1, R3
+                           (faulting or good), answer the walk at a
+                           known cycle and send late batches on that
+                           page at a distance swept over the replay,
+                           so one lands in the cycle the replay ends.
+                           Clean hits are accepted while replays run.
+faults         5    1667   Threshold 6. First access to an unreadable   R1
+                           page, faulting and unreadable pages again,
+                           a disabled stream, then random traffic.
+invalidate     6    3019   Traffic on 14 pages, five invalidates, one   R2
+                           offered while another is pending, walks held
+                           by ``mmu_req_ready`` until done, and walks
+                           of four pages outlasting the clear so that
+                           later batches meet stale entries.
+core_reset     7    4168   Five core resets in mid-traffic with L2      R6
+                           back-pressure, a batch waiting through each,
+                           register reads caught at several phases of
+                           the handshake, descriptors written again.
+reg_reset      8    2349   Six register resets of 2 to 4 cycles in      R6
+                           mid-traffic at several handshake phases,
+                           with an access in the first line after.
+registers      9    2872   Eight streams with random 44-bit bases,      R8
+                           strides and offsets, read-back, unmapped
+                           addresses, counters read and cleared,
+                           stream 3 rewritten while its batches are in
+                           flight, disabled streams, two responses that
+                           name no walk.
+backpressure   10   3700   Random ready on L2 lanes (0.55), release     R2, R5
+                           (0.5) and walks (0.6) with low windows,
+                           threshold 3, walks of 4 to 120 cycles, two
+                           invalidates without a walk hold.
+============== ==== ====== ============================================ ========
+
+All ten runs together take about 2 s of simulation on the RTL.
+
+7 Figures
+=========
+
+The workload run prints the two figures of the specification, listed below.
+The other runs print ``hit_latency_cycles`` where they hold a clean hit.
+
+================================ ====================================== =========
+Figure                           Definition                             Goal
+================================ ====================================== =========
+``hit_translations_per_cycle``   lanes of the line requests taken on L2 at least 4
+                                 in the steady phase (``meta.hex``
+                                 words 3 and 4), divided by its length
+``hit_latency_cycles``           largest latency of a clean hit in the  at most 10
+                                 run (section 5.3)
+================================ ====================================== =========
+
+The current RTL gives 4.000 and 8 on the workload run.
+
+8 Limits
+========
+
+The checks of section 5 cover translations, walks, releases and resets. Counter
+values, STATUS and descriptor read-back are checked against the trace only. The
+scan outputs are not compared. The hit-latency bound is asserted only on
+batches that the bench can prove to be clean hits, so a hit that the bench
+cannot prove resident is left to the trace comparison. The B stepping's
+parked-slot reserve has no run here.
