@@ -142,11 +142,14 @@ the fault flag.
 5.4 Invalidate
 --------------
 
-``tlb_clear`` accepts ``mmu_inv_valid`` when no clear runs. In the accept
-cycle it raises ``inv_mark`` with ``inv_ctx``. The miss handler then marks stale
-every entry of that ctx whose walk request has already been sent (walking,
-ready or replaying). An entry still queued at acceptance is not marked, because
-its walk leaves after the invalidate and returns the new translation.
+``tlb_clear`` accepts ``mmu_inv_valid`` when no clear runs. In the cycle after
+the accept it raises ``inv_mark`` with ``inv_ctx``, both from flops, because
+the port enters flops only. The miss handler then marks stale every entry of
+that ctx that is walking, ready or replaying at the start of the ``inv_mark``
+cycle, which are the entries whose walk the MMU took by the end of the accept
+cycle. A walk taken in the ``inv_mark`` cycle itself is not marked. An entry
+still queued is not marked either, because its walk leaves after the
+invalidate and returns the new translation.
 ``stale_any`` from the miss handler is high while any stale entry remains.
 
 5.5 Counters
@@ -395,15 +398,19 @@ A way hits when its word is valid and its ctx and tag equal the lookup's.
 Where both ways hit, way 0 is used. A hit with perm[0] clear faults its lanes
 in RS and sends no line request.
 
-``fill_grant`` is high when a fill is offered, XB does not read its bank in
-the cycle, and neither the clear after reset nor an invalidate scan runs.
-Fills are granted while an invalidate drains or waits.
+``fill_grant`` is high when a fill is offered, XB holds no lookup for its bank
+(read in the cycle or held), and neither the clear after reset nor an
+invalidate scan runs. Fills are granted while an invalidate drains or waits.
 
 The replacement bits reset to way 0, so the first fill into a set writes way 1.
 A fill makes its way the most recent one at the end of its grant cycle. A hit
 does so one cycle after its first TC cycle, from registers in ``tlb_bank``,
 whether or not TC is held. Where a fill and a hit update the same set in the
 same cycle, the fill's way is kept.
+
+Every bank reads its own replacement bit at ``fill_set``, and the SRAM address
+does not depend on the grant or the way. This keeps the 512 replacement bits
+off the path from the miss handler's fill registers to the SRAM pins.
 
 9.6 RS and miss-queue credits
 -----------------------------
@@ -456,12 +463,13 @@ scan        reads set s of all eight SRAMs, then in the next cycle writes zero
             to each way whose word is valid with the invalidated ctx, 256
             cycles in all
 wait        pulses ``mmu_inv_done`` in the cycle after one in which no tagged
-            request is left and ``stale_any`` is low, and returns to idle
+            request is left and ``stale_any`` is low, and returns to idle,
+            so ``mmu_inv_ready`` rises with the pulse
 =========== ====================================================================
 
-A request is tagged when it carries a translation from before the accept. At
-the accept every request in TC, RS, the L2 output registers and the skid
-buffers is tagged, lookups that enter TC while the invalidate drains are
+A request is tagged when it carries a translation from before the accept. In
+the ``inv_mark`` cycle every request in TC, RS, the L2 output registers and the
+skid buffers is tagged, lookups that enter TC while the invalidate drains are
 tagged, and a replay is tagged when ``rep_stale`` is set. ``bat_ready`` is low
 from the cycle after the accept to the cycle after the last scan cycle.
 
@@ -499,9 +507,8 @@ internal net of the current cycle for checkers.
 9.11 Results
 ------------
 
-The figures below were measured by the testbench on the RTL against the model's
-traces, with the miss handler's outputs replayed from the model until its RTL
-is complete.
+The figures below were measured by the testbench on the whole RTL against the
+model's traces of the sustained workload.
 
 =============================== ======== =========
 Figure                          Limit    Measured
@@ -509,6 +516,180 @@ Figure                          Limit    Measured
 ``hit_latency_cycles``          10       8
 ``hit_translations_per_cycle``  4        4.000
 =============================== ======== =========
+
+10 Miss-path decisions
+======================
+
+``miss_handler`` groups ``miss_queue``, ``miss_table``, ``park_store``,
+``walk_port`` and ``replay_engine``. Its parameters are given below.
+
+==================== ======= ===============================================
+Parameter            Default Rule
+==================== ======= ===============================================
+``MISS_ENTRIES``     16      12 to 24, entry ids are 5 bits
+``MISS_QUEUE_DEPTH`` 32      equal to the credits of ``batch_input``
+==================== ======= ===============================================
+
+Besides the signals of section 5, the miss handler reads ``clear_busy`` and
+``inv_busy`` and drives ``event_miss_groups``, ``event_walk``,
+``event_replay`` and ``event_rsp_drop``.
+
+10.1 Queue and head register
+----------------------------
+
+The queue ends in a head register, and the loop works only on the group in
+that register. The head register loads at the end of every cycle in which it
+is empty or its group is taken. It loads the oldest queued group, or, with the
+queue empty, the lowest group pushed in that cycle. A miss that meets an empty
+queue in RS cycle n is therefore seen by the loop in cycle n+1. Queue and head
+register together hold ``MISS_QUEUE_DEPTH`` groups. ``miss_pop`` is high in
+cycle n+1 for a group taken in cycle n.
+
+10.2 Loop
+---------
+
+The loop compares the head group with every entry that is not free, using the
+table as registered at the start of the cycle. An entry allocated in the
+previous cycle is matched, and one freed at the end of the previous cycle is
+not. A page has at most one entry that is not free, so at most one entry
+matches. The outcomes are listed below.
+
+=================== ===================================== ==================
+Head group          Condition                             Outcome
+=================== ===================================== ==================
+matches, stale      none                                  held
+matches             at least one free slot                appended
+matches             no free slot                          held
+no match            a free entry and at least two free    allocated
+                    slots
+no match            otherwise                             held
+=================== ===================================== ==================
+
+An append writes the record into the entry's reserved tail slot, with the new
+slot as its next pointer, and the new slot becomes the tail. An allocation
+takes the lowest free entry, which becomes queued with the first slot as head
+and the second as tail, writes the record into the head slot and queues a
+walk. A held group is tried again in the next cycle against the table of that
+cycle. The loop writes at most one record a cycle and its write always wins
+its SRAM, so it never waits for a port. In the B stepping an allocation also
+waits while fewer slots are free than the reserve register.
+
+10.3 Parked slots
+-----------------
+
+Slots are chosen from the free maps as registered at the start of the cycle.
+The first slot is the lowest free row of the SRAM with more free slots (SRAM 0
+on a tie). The second slot is the lowest free row of the other SRAM, or the
+highest free row of the same SRAM when the other one has none. An append takes
+the first slot as its new tail. A record's slot is freed in the cycle in which
+``rep_valid`` and ``rep_ready`` are high, and an entry's reserved tail when
+the entry frees. A freed slot can be taken in the next cycle.
+
+The record is written one cycle after the loop's decision, from a register. A
+parked record is stored as follows, with bits 63 to 60 written as zero.
+
+============ =========== ====================================================
+Bits         Field       Contents
+============ =========== ====================================================
+59:51        next        slot of the next record or the entry's tail
+50:44        slot        tracker slot
+43:40        lanes       lanes of the group
+39:0         offsets     ``miss_offsets`` of the batch as pushed
+============ =========== ====================================================
+
+10.4 Walks
+----------
+
+Walks leave in allocation order. ``mmu_req_valid`` and ``mmu_req_data`` load
+when the port register is empty or taken, and an allocation in cycle n can be
+at the port in cycle n+1. A skid register between the walk queue and the port
+register keeps ``mmu_req_ready`` away from the queue and changes no port
+timing. The handshake is registered, and the entry is walking from the end of
+the cycle after the handshake.
+
+A response is taken when ``mmu_rsp_valid`` and ``mmu_rsp_ready`` are high and
+is applied in the next cycle. It fills its entry when the entry is walking or
+its handshake was in the cycle of the response, so the MMU may answer in the
+cycle in which it takes the request. Any other response is dropped and pulses
+``event_rsp_drop``. ``mmu_rsp_ready`` is low in reset and in each cycle after
+one with ``clear_busy`` high and ``inv_busy`` low.
+
+A walk request taken in the cycle of an invalidate accept counts as sent after
+the invalidate, so its entry is not marked stale. The integration notes must
+require the MMU to apply an invalidate before a walk request that it takes in
+the same cycle.
+
+10.5 TLB fill
+-------------
+
+An entry is filled when its response is applied. A status of zero, with the
+entry not stale, leaves the TLB write pending, and every other case counts as
+written at once. The fill register offers the oldest entry with a pending
+write, and it reloads in a cycle in which it is empty, granted, or its entry
+is marked stale. An entry marked while offered is withdrawn unless it is
+granted in that cycle, and a stale entry is never loaded.
+
+10.6 Replay
+-----------
+
+The engine replays one entry at a time. When it is idle, or in the cycle in
+which it frees its entry, it picks the oldest filled entry that no replay has
+started. It reads one record a cycle, at the engine's pointer or at the next
+pointer of the record read in the previous cycle. A read is issued when that
+slot is not the entry's tail, the buffer and the read in flight hold at most
+two records, and the SRAM is not written in the cycle. The read data go into a
+three-record buffer whose head drives ``rep_*``.
+
+A record takes ``rep_ppn`` from its entry when it is read. ``rep_fault`` is set
+when the status is not zero or perm[0] is clear, and ``rep_stale`` when the
+entry is stale or ``inv_mark`` is high in the read-data cycle. ``inv_mark``
+also marks every record already in the buffer.
+
+The engine frees its entry in a cycle with no read in flight, the pointer at
+the tail, the TLB write done and no append to that entry. The reserved tail
+slot is freed with it. A group appended in the cycle in which the replay
+reaches the tail is replayed by the same entry, and records still in the
+buffer after their entry frees keep their own fields.
+
+10.7 Invalidate
+---------------
+
+On ``inv_mark`` every entry of ``inv_ctx`` that is walking, filled or named by
+the registered handshake is marked stale at the end of the cycle. A queued
+entry is left alone. ``stale_any`` is high in cycle n+1 when in cycle n any
+entry that is not free is stale or any record in the replay buffer is stale.
+
+10.8 Loop restructuring
+-----------------------
+
+The compare of the head group with the table is made one cycle early. In each
+cycle the group that will enter the head register (the oldest queued group, or
+the first group pushed) is compared with every entry, and the result is
+registered. When the head is held, the corrected match of the cycle is
+registered instead. In the loop cycle only two corrections remain, both from
+registers: the entry allocated in the previous cycle uses the registered
+compare of the new head with the previous head, and entries freed since are
+masked by a registered busy bit. Fills and stale marks do not change which
+entry matches. The engine's free takes the append test of its own entry from
+the same registered bits, and the active entry's tail is kept in a register,
+so neither waits for the loop's OR trees. Counts and the replay buffer are
+formed for every outcome of the loop and of ``rep_ready``, which then select
+one.
+
+In trial synthesis of the miss handler alone, with LVT cells at the SS
+corner, the take decision is about 10 cells deep and the longest loop path
+about 18. The synthesis estimate meets the period at 16 and 24 entries with
+almost no margin, so the loop is timed again at the trial placement.
+
+10.9 Model
+----------
+
+``MissHandlerModel(miss_entries=16, queue_depth=32, b_stepping=False)`` keeps
+``regs()``, ``comb(ins)`` and ``clock(ins)``. ``comb`` returns nothing, because
+no output of the miss handler is combinational. ``clock`` reads ``rst`` and the
+inputs of section 5 by name, with ``miss_vpn`` and ``miss_lanes`` as lists of
+four values. With ``b_stepping`` set it also reads ``park_reserve`` (32 when
+absent).
 
 11 Register and tracker decisions
 =================================

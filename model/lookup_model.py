@@ -140,7 +140,7 @@ class BatchInputModel:
         self.event_batch = accept
         self.bat_ready = int(
             not ins["clear_hold_input"]
-            and not ins["inv_mark"]
+            and not ins["inv_accept"]
             and self.credits >= 4
             and not self.skid_valid
             and slots_left >= 1
@@ -522,7 +522,7 @@ class BankCrossbarModel:
             bank_request.append({"set": (vpn >> 2) & 0x7F, "tag": (vpn >> 9) & 0x7FFFF, "ctx": xb["ctx"]})
         fill_grant = int(
             ins["fill_valid"]
-            and not bank_read[ins["fill_bank"]]
+            and not (xb["valid"] and (xb["bank_used"] >> ins["fill_bank"]) & 1)
             and not ins["clear_owns"]
         )
         rs = self.rs
@@ -608,6 +608,7 @@ class TlbClearModel:
         self.ctx = 0
         self.inv_ready = 0
         self.inv_done = 0
+        self.inv_mark = 0
         self.event_inv = 0
 
     def regs(self):
@@ -615,6 +616,8 @@ class TlbClearModel:
         return {
             "mmu_inv_ready": self.inv_ready,
             "mmu_inv_done": self.inv_done,
+            "inv_mark": self.inv_mark,
+            "inv_ctx": self.ctx,
             "reset_clear": self.reset_clear,
             "clear_state": self.state,
             "clear_owns": int(self.reset_clear or scan),
@@ -628,8 +631,7 @@ class TlbClearModel:
         }
 
     def comb(self, ins):
-        mark = ins["mmu_inv_valid"] & self.inv_ready
-        return {"inv_mark": mark, "inv_ctx": ins["mmu_inv_ctx"]}
+        return {"inv_accept": ins["mmu_inv_valid"] & self.inv_ready}
 
     def way_writes(self, banks):
         if self.reset_clear:
@@ -644,6 +646,7 @@ class TlbClearModel:
             return
         self.event_inv = self.inv_done
         self.inv_done = 0
+        self.inv_mark = ins["inv_accept"]
         was_reset_clear = self.reset_clear
         if self.reset_clear:
             if self.set == 127:
@@ -652,7 +655,7 @@ class TlbClearModel:
             else:
                 self.set += 1
         elif self.state == CLEAR_IDLE:
-            if ins["inv_mark"]:
+            if ins["inv_accept"]:
                 self.ctx = ins["mmu_inv_ctx"]
                 self.state = CLEAR_DRAIN
         elif self.state == CLEAR_DRAIN:

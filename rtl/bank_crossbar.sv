@@ -3,83 +3,84 @@
 // ============================================================================
 
 module bank_crossbar (
-  input  logic                clk,
-  input  logic                rst,
+  input  logic             clk,
+  input  logic             rst,
 
   // pipeline control
-  input  logic                pipe_hold,
+  input  logic             pipe_hold,
 
   // XB register
-  input  logic                xb_valid,
-  input  logic [6:0]          xb_slot,
-  input  logic [6:0]          xb_ctx,
-  input  logic                xb_last,
-  input  logic [3:0]          xb_fault_lanes,
-  input  logic [3:0]          xb_lane_in_part,
-  input  logic [3:0]          xb_line_leader,
-  input  logic [3:0][3:0]     xb_line_mask,
-  input  logic [3:0][9:0]     xb_offset,
-  input  logic [3:0]          xb_page_leader,
-  input  logic [3:0][3:0]     xb_page_lanes,
-  input  logic [3:0][27:0]    xb_vpn,
-  input  logic [3:0]          xb_bank_used,
-  input  logic [3:0][3:0]     xb_bank_sel,
+  input  logic             xb_valid,
+  input  logic [6:0]       xb_slot,
+  input  logic [6:0]       xb_ctx,
+  input  logic             xb_last,
+  input  logic [3:0]       xb_fault_lanes,
+  input  logic [3:0]       xb_lane_in_part,
+  input  logic [3:0]       xb_line_leader,
+  input  logic [3:0][3:0]  xb_line_mask,
+  input  logic [3:0][9:0]  xb_offset,
+  input  logic [3:0]       xb_page_leader,
+  input  logic [3:0][3:0]  xb_page_lanes,
+  input  logic [3:0][27:0] xb_vpn,
+  input  logic [3:0]       xb_bank_used,
+  input  logic [3:0][3:0]  xb_bank_sel,
 
   // lookups into the banks (XB)
-  output logic [3:0]          bank_read,
-  output logic [3:0][6:0]     bank_read_set,
-  output logic [3:0][18:0]    bank_read_tag,
-  output logic [6:0]          bank_read_ctx,
+  output logic [3:0]       bank_read,
+  output logic [3:0][6:0]  bank_read_set,
+  output logic [3:0][18:0] bank_read_tag,
+  output logic [6:0]       bank_read_ctx,
 
   // results from the banks (TC)
-  input  logic [3:0]          bank_hit,
-  input  logic [3:0]          bank_perm,
-  input  logic [3:0][26:0]    bank_ppn,
+  input  logic [3:0]       bank_hit,
+  input  logic [3:0]       bank_perm,
+  input  logic [3:0][26:0] bank_ppn,
 
   // fill and clear writes
-  input  logic                fill_valid,
-  input  logic [1:0]          fill_bank,
-  input  logic [6:0]          fill_set,
-  input  logic [63:0]         fill_word,
-  input  logic                fill_way,
-  output logic                fill_grant,
-  input  logic                clear_owns,
-  input  logic                clear_write,
-  input  logic [6:0]          clear_set,
-  input  logic [3:0][1:0]     clear_way_write,
-  output logic [3:0][1:0]     bank_write,
-  output logic [3:0][6:0]     bank_write_set,
-  output logic [63:0]         bank_write_data,
+  input  logic             fill_valid,
+  input  logic [1:0]       fill_bank,
+  input  logic [6:0]       fill_set,
+  input  logic [63:0]      fill_word,
+  input  logic [3:0]       fill_way,
+  output logic             fill_grant,
+  input  logic             clear_owns,
+  input  logic             clear_write,
+  input  logic [6:0]       clear_set,
+  input  logic [3:0][1:0]  clear_way_write,
+  output logic [3:0][1:0]  bank_write,
+  output logic [3:0][6:0]  bank_write_set,
+  output logic [63:0]      bank_write_data,
 
   // invalidate tags
-  input  logic                inv_mark,
-  input  logic                clear_draining,
-  output logic                tc_old_any,
-  output logic                rs_old_any,
+  input  logic             inv_mark,
+  input  logic             clear_draining,
+  output logic             tc_old_any,
+  output logic             rs_old_any,
 
   // RS register to the L2 output
-  output logic                rs_valid,
-  output logic [6:0]          rs_slot,
-  output logic                rs_old,
-  output logic [3:0]          rs_req,
-  output logic [3:0][3:0]     rs_req_mask,
-  output logic [3:0][36:0]    rs_req_pa,
+  output logic             rs_valid,
+  output logic [6:0]       rs_slot,
+  output logic             rs_old,
+  output logic [3:0]       rs_req,
+  output logic [3:0][3:0]  rs_req_mask,
+  output logic [3:0][36:0] rs_req_pa,
 
   // RS register to the miss queue
-  output logic [3:0]          miss_push,
-  output logic [6:0]          miss_ctx,
-  output logic [6:0]          miss_slot,
-  output logic [3:0][27:0]    miss_vpn,
-  output logic [3:0][3:0]     miss_lanes,
-  output logic [39:0]         miss_offsets,
-  output logic [2:0]          credit_return,
+  output logic [3:0]       miss_push,
+  output logic [6:0]       miss_ctx,
+  output logic [6:0]       miss_slot,
+  output logic [3:0][27:0] miss_vpn,
+  output logic [3:0][3:0]  miss_lanes,
+  output logic [39:0]      miss_offsets,
+  output logic             credit_leave,
+  output logic [2:0]       credit_return,
 
   // RS faults to the tracker
-  output logic                fault_hit_valid,
-  output logic [6:0]          fault_hit_slot,
-  output logic [3:0]          fault_hit_lanes,
+  output logic             fault_hit_valid,
+  output logic [6:0]       fault_hit_slot,
+  output logic [3:0]       fault_hit_lanes,
 
-  output logic [2:0]          event_hit_lanes
+  output logic [2:0]       event_hit_lanes
 );
 
   logic advance;
@@ -110,18 +111,21 @@ module bank_crossbar (
   // Fill and clear writes
   // ==========================================================================
 
-  assign fill_grant = fill_valid && !bank_read[fill_bank] && !clear_owns;
+  // A fill also waits while XB is held on its bank, so that the L2 lanes do not
+  // reach the SRAM enables and the replacement bits through the grant.
+  assign fill_grant = fill_valid && !(xb_valid && xb_bank_used[fill_bank]) && !clear_owns;
 
+  // The write address does not wait for the grant or the way, because a bank
+  // that is not written ignores it.
   always_comb begin
     bank_write_data = clear_write ? 64'd0 : fill_word;
     for (int b = 0; b < 4; b++) begin
       bank_write[b]     = 2'b00;
-      bank_write_set[b] = fill_set;
+      bank_write_set[b] = clear_owns ? clear_set : fill_set;
       if (clear_write) begin
-        bank_write[b]     = clear_way_write[b];
-        bank_write_set[b] = clear_set;
+        bank_write[b] = clear_way_write[b];
       end else if (fill_grant && (fill_bank == 2'(b))) begin
-        bank_write[b][fill_way] = 1'b1;
+        bank_write[b][fill_way[b]] = 1'b1;
       end
     end
   end
@@ -280,7 +284,8 @@ module bank_crossbar (
   // A part pushes its misses in its first RS cycle, and they count towards
   // the batch from then on.
   assign miss_count    = 3'(rs_miss[0]) + 3'(rs_miss[1]) + 3'(rs_miss[2]) + 3'(rs_miss[3]);
-  assign credit_return = (rs_valid && advance && rs_last) ? 3'd4 - miss_total - miss_count : 3'd0;
+  assign credit_leave  = rs_valid && advance && rs_last;
+  assign credit_return = 3'd4 - miss_total - miss_count;
 
   assign tc_old_any = tc_valid && tc_old;
   assign rs_old_any = rs_valid && rs_old;

@@ -5,51 +5,52 @@
 module batch_input #(
   parameter int MISS_QUEUE_DEPTH = 32
 ) (
-  input  logic            clk,
-  input  logic            rst,
+  input  logic             clk,
+  input  logic             rst,
 
   // batch port
-  input  logic            bat_valid,
-  output logic            bat_ready,
-  input  logic [127:0]    bat_data,
+  input  logic             bat_valid,
+  output logic             bat_ready,
+  input  logic [127:0]     bat_data,
 
   // pipeline control
-  input  logic            front_hold,
-  output logic            input_busy,
+  input  logic             front_hold,
+  output logic             input_busy,
 
   // descriptor read in DS
-  output logic [3:0]      ds_stream,
-  input  logic [43:0]     ds_desc_base,
-  input  logic [11:0]     ds_desc_offset,
-  input  logic [6:0]      ds_desc_ctx,
-  input  logic            ds_desc_enable,
+  output logic [3:0]       ds_stream,
+  input  logic [43:0]      ds_desc_base,
+  input  logic [11:0]      ds_desc_offset,
+  input  logic [6:0]       ds_desc_ctx,
+  input  logic             ds_desc_enable,
 
   // tracker slot
-  output logic            track_alloc,
-  output logic [14:0]     track_batch,
-  output logic [3:0]      track_lanes,
-  input  logic [6:0]      track_slot,
-  input  logic [7:0]      track_free,
+  output logic             track_alloc,
+  output logic [14:0]      track_batch,
+  output logic [3:0]       track_lanes,
+  input  logic [6:0]       track_slot,
+  input  logic [7:0]       track_free,
 
   // AG1 and AG2 stages
   output logic [3:0][23:0] ds_index,
-  output logic [11:0]     ag1_offset,
-  output logic [43:0]     ag2_base,
-  output logic            ag2_valid,
-  output logic [6:0]      ag2_slot,
-  output logic [6:0]      ag2_ctx,
-  output logic            ag2_enable,
-  output logic [3:0]      ag2_lanes,
+  output logic [11:0]      ag1_offset,
+  output logic [43:0]      ag2_base,
+  output logic             ag2_valid,
+  output logic [6:0]       ag2_slot,
+  output logic [6:0]       ag2_ctx,
+  output logic             ag2_enable,
+  output logic [3:0]       ag2_lanes,
 
   // credits
-  input  logic [2:0]      credit_return,
-  input  logic            miss_pop,
+  input  logic             credit_leave,
+  input  logic [2:0]       credit_return,
+  input  logic             miss_pop,
 
   // invalidate and clear
-  input  logic            clear_hold_input,
-  input  logic            inv_mark,
+  input  logic             clear_hold_input,
+  input  logic             inv_accept,
 
-  output logic            event_batch
+  output logic             event_batch
 );
 
   localparam int CREDIT_BITS = $clog2(MISS_QUEUE_DEPTH + 1) + 1;
@@ -193,24 +194,37 @@ module batch_input #(
   // ==========================================================================
 
   logic [CREDIT_BITS-1:0] credits;
-  logic [CREDIT_BITS-1:0] credits_kept;
+  logic [CREDIT_BITS-1:0] credits_stay;
+  logic [CREDIT_BITS-1:0] credits_leave;
   logic [CREDIT_BITS-1:0] credits_next;
+  logic                   credits_ok;
   logic [1:0]             unallocated;
   logic [2:0]             slots_needed;
   logic                   slots_ok;
   logic                   bat_ready_next;
 
-  // The accept term enters last, so bat_valid sees only a mux.
-  assign credits_kept = credits + CREDIT_BITS'(credit_return) + CREDIT_BITS'(miss_pop);
-  assign credits_next = accept ? credits_kept - CREDIT_BITS'(4) : credits_kept;
+  // Both sums and their compares come from flops. Whether the last part of a
+  // batch leaves RS and whether a batch is accepted arrive late and only pick.
+  assign credits_stay  = credits + CREDIT_BITS'(miss_pop);
+  assign credits_leave = credits_stay + CREDIT_BITS'(credit_return);
+
+  always_comb begin
+    if (credit_leave) begin
+      credits_next = accept ? credits_leave - CREDIT_BITS'(4) : credits_leave;
+      credits_ok   = accept ? (credits_leave >= CREDIT_BITS'(8)) : (credits_leave >= CREDIT_BITS'(4));
+    end else begin
+      credits_next = accept ? credits_stay - CREDIT_BITS'(4) : credits_stay;
+      credits_ok   = accept ? (credits_stay >= CREDIT_BITS'(8)) : (credits_stay >= CREDIT_BITS'(4));
+    end
+  end
 
   assign unallocated  = 2'(skid_valid_next) + 2'(ds_valid_next && !ds_allocated_next);
   assign slots_needed = 3'(unallocated) + 3'(alloc);
   assign slots_ok     = track_free > 8'(slots_needed);
 
   assign bat_ready_next = !clear_hold_input
-                       && !inv_mark
-                       && (credits_next >= CREDIT_BITS'(4))
+                       && !inv_accept
+                       && credits_ok
                        && !skid_valid_next
                        && slots_ok;
 

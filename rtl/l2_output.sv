@@ -3,48 +3,48 @@
 // ============================================================================
 
 module l2_output (
-  input  logic                clk,
-  input  logic                rst,
+  input  logic             clk,
+  input  logic             rst,
 
   // L2 port
-  output logic [3:0]          l2_req_valid,
-  input  logic [3:0]          l2_req_ready,
-  output logic [191:0]        l2_req_data,
+  output logic [3:0]       l2_req_valid,
+  input  logic [3:0]       l2_req_ready,
+  output logic [191:0]     l2_req_data,
 
   // hits from RS
-  input  logic                rs_valid,
-  input  logic [6:0]          rs_slot,
-  input  logic                rs_old,
-  input  logic [3:0]          rs_req,
-  input  logic [3:0][3:0]     rs_req_mask,
-  input  logic [3:0][36:0]    rs_req_pa,
-  output logic                pipe_hold,
+  input  logic             rs_valid,
+  input  logic [6:0]       rs_slot,
+  input  logic             rs_old,
+  input  logic [3:0]       rs_req,
+  input  logic [3:0][3:0]  rs_req_mask,
+  input  logic [3:0][36:0] rs_req_pa,
+  output logic             pipe_hold,
 
   // replays
-  input  logic                rep_valid,
-  input  logic [6:0]          rep_slot,
-  input  logic [3:0]          rep_lanes,
-  input  logic [39:0]         rep_offsets,
-  input  logic [26:0]         rep_ppn,
-  input  logic                rep_fault,
-  input  logic                rep_stale,
-  output logic                rep_ready,
+  input  logic             rep_valid,
+  input  logic [6:0]       rep_slot,
+  input  logic [3:0]       rep_lanes,
+  input  logic [39:0]      rep_offsets,
+  input  logic [26:0]      rep_ppn,
+  input  logic             rep_fault,
+  input  logic             rep_stale,
+  output logic             rep_ready,
 
   // tracker marks
-  input  logic                fault_hit_valid,
-  input  logic [3:0]          fault_hit_lanes,
-  output logic                fault_rep_valid,
-  output logic [6:0]          fault_rep_slot,
-  output logic [3:0]          fault_rep_lanes,
-  output logic [3:0]          done_valid,
-  output logic [3:0][6:0]     done_slot,
-  output logic [3:0][3:0]     done_lanes,
+  input  logic             fault_hit_valid,
+  input  logic [3:0]       fault_hit_lanes,
+  output logic             fault_rep_valid,
+  output logic [6:0]       fault_rep_slot,
+  output logic [3:0]       fault_rep_lanes,
+  output logic [3:0]       done_valid,
+  output logic [3:0][6:0]  done_slot,
+  output logic [3:0][3:0]  done_lanes,
 
   // invalidate tags
-  input  logic                inv_mark,
-  output logic                output_old,
+  input  logic             inv_mark,
+  output logic             output_old,
 
-  output logic [2:0]          event_fault_lanes
+  output logic [2:0]       event_fault_lanes
 );
 
   logic [3:0]        out_valid;

@@ -3,37 +3,37 @@
 // ============================================================================
 
 module line_merge (
-  input  logic                clk,
-  input  logic                rst,
+  input  logic             clk,
+  input  logic             rst,
 
   // pipeline control
-  input  logic                pipe_hold,
-  output logic                front_hold,
-  output logic                merge_busy,
+  input  logic             pipe_hold,
+  output logic             front_hold,
+  output logic             merge_busy,
 
   // AG2 context and lane addresses
-  input  logic                ag2_valid,
-  input  logic [6:0]          ag2_slot,
-  input  logic [6:0]          ag2_ctx,
-  input  logic                ag2_enable,
-  input  logic [3:0]          ag2_lanes,
-  input  logic [3:0][43:0]    va,
+  input  logic             ag2_valid,
+  input  logic [6:0]       ag2_slot,
+  input  logic [6:0]       ag2_ctx,
+  input  logic             ag2_enable,
+  input  logic [3:0]       ag2_lanes,
+  input  logic [3:0][43:0] va,
 
   // XB register
-  output logic                xb_valid,
-  output logic [6:0]          xb_slot,
-  output logic [6:0]          xb_ctx,
-  output logic                xb_last,
-  output logic [3:0]          xb_fault_lanes,
-  output logic [3:0]          xb_lane_in_part,
-  output logic [3:0]          xb_line_leader,
-  output logic [3:0][3:0]     xb_line_mask,
-  output logic [3:0][9:0]     xb_offset,
-  output logic [3:0]          xb_page_leader,
-  output logic [3:0][3:0]     xb_page_lanes,
-  output logic [3:0][27:0]    xb_vpn,
-  output logic [3:0]          xb_bank_used,
-  output logic [3:0][3:0]     xb_bank_sel
+  output logic             xb_valid,
+  output logic [6:0]       xb_slot,
+  output logic [6:0]       xb_ctx,
+  output logic             xb_last,
+  output logic [3:0]       xb_fault_lanes,
+  output logic [3:0]       xb_lane_in_part,
+  output logic [3:0]       xb_line_leader,
+  output logic [3:0][3:0]  xb_line_mask,
+  output logic [3:0][9:0]  xb_offset,
+  output logic [3:0]       xb_page_leader,
+  output logic [3:0][3:0]  xb_page_lanes,
+  output logic [3:0][27:0] xb_vpn,
+  output logic [3:0]       xb_bank_used,
+  output logic [3:0][3:0]  xb_bank_sel
 );
 
   // ==========================================================================

@@ -171,10 +171,11 @@ module maluku_vtlb (
   logic [1:0]       fill_bank;
   logic [6:0]       fill_set;
   logic [63:0]      fill_word;
-  logic             fill_way;
+  logic [3:0]       fill_way;
   logic             fill_grant;
 
   // clear
+  logic             inv_accept;
   logic             inv_mark;
   logic [6:0]       inv_ctx;
   logic             stale_any;
@@ -207,6 +208,7 @@ module maluku_vtlb (
   logic [3:0][3:0]  miss_lanes;
   logic [39:0]      miss_offsets;
   logic             miss_pop;
+  logic             credit_leave;
   logic [2:0]       credit_return;
 
   // replays
@@ -269,10 +271,11 @@ module maluku_vtlb (
     .ag2_ctx          (ag2_ctx),
     .ag2_enable       (ag2_enable),
     .ag2_lanes        (ag2_lanes),
+    .credit_leave     (credit_leave),
     .credit_return    (credit_return),
     .miss_pop         (miss_pop),
     .clear_hold_input (clear_hold_input),
-    .inv_mark         (inv_mark),
+    .inv_accept       (inv_accept),
     .event_batch      (event_batch)
   );
 
@@ -401,6 +404,7 @@ module maluku_vtlb (
     .miss_vpn        (miss_vpn),
     .miss_lanes      (miss_lanes),
     .miss_offsets    (miss_offsets),
+    .credit_leave    (credit_leave),
     .credit_return   (credit_return),
     .fault_hit_valid (fault_hit_valid),
     .fault_hit_slot  (fault_hit_slot),
@@ -423,7 +427,6 @@ module maluku_vtlb (
       .recent_way    (recent_way[b]),
       .recent_set    (recent_set[b]),
       .clear_read    (clear_read),
-      .clear_set     (clear_set),
       .clear_ctx     (clear_ctx),
       .clear_match   (clear_match[b]),
       .write         (bank_write[b]),
@@ -452,6 +455,7 @@ module maluku_vtlb (
     .mmu_inv_ready    (mmu_inv_ready),
     .mmu_inv_ctx      (mmu_inv_ctx),
     .mmu_inv_done     (mmu_inv_done),
+    .inv_accept       (inv_accept),
     .inv_mark         (inv_mark),
     .inv_ctx          (inv_ctx),
     .stale_any        (stale_any),

@@ -81,7 +81,7 @@ module miss_handler #(
   logic [8:0]  release_record_slot;
   logic        read_request;
   logic [8:0]  read_slot;
-  logic [63:0] read_data;
+  logic [59:0] read_data;
   logic [1:0]  write_busy;
 
   // walks

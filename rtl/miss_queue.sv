@@ -93,6 +93,11 @@ module miss_queue #(
     logic [27:0] vpn;
     logic [3:0]  lanes;
     logic        store_clk;
+    logic [6:0]  ctx_q;
+    logic [27:0] vpn_q;
+    logic [6:0]  slot_q;
+    logic [3:0]  lanes_q;
+    logic [39:0] offsets_q;
 
     always_comb begin
       for (int k = 0; k < 4; k++) begin
@@ -115,12 +120,18 @@ module miss_queue #(
     );
 
     always_ff @(posedge store_clk) begin
-      store_ctx[i]     <= miss_ctx;
-      store_vpn[i]     <= vpn;
-      store_slot[i]    <= miss_slot;
-      store_lanes[i]   <= lanes;
-      store_offsets[i] <= miss_offsets;
+      ctx_q     <= miss_ctx;
+      vpn_q     <= vpn;
+      slot_q    <= miss_slot;
+      lanes_q   <= lanes;
+      offsets_q <= miss_offsets;
     end
+
+    assign store_ctx[i]     = ctx_q;
+    assign store_vpn[i]     = vpn_q;
+    assign store_slot[i]    = slot_q;
+    assign store_lanes[i]   = lanes_q;
+    assign store_offsets[i] = offsets_q;
   end
 
   // ==========================================================================
@@ -226,7 +237,7 @@ module miss_queue #(
   end
 
   // the credit counter of batch_input keeps the queue from overflowing
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     count_after_push <= (POINTER+1)'(DEPTH));
 
 endmodule

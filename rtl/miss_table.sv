@@ -207,7 +207,7 @@ module miss_table #(
   assign hit       = |match;
   assign hit_stale = |(match & stale);
 
-  // allocation condition, also the place for a reserve of parked slots
+  // free slots needed to allocate and to append
   assign allocation_slots_ok = free_count >= 10'd2;
   assign append_slots_ok     = free_count != 10'd0;
   assign entry_available     = !(&busy);
@@ -360,9 +360,16 @@ module miss_table #(
   assign granted  = (fill_valid && fill_grant) ? decode(fill_id) : '0;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic page_clk;
-    logic tail_clk;
-    logic fill_clk;
+    logic        page_clk;
+    logic        tail_clk;
+    logic        fill_clk;
+    logic [6:0]  ctx_q;
+    logic [27:0] vpn_q;
+    logic [8:0]  head_q;
+    logic [8:0]  tail_q;
+    logic [26:0] ppn_q;
+    logic [3:0]  perm_q;
+    logic [3:0]  status_q;
 
     clock_gate u_page_gate (
       .clk         (clk),
@@ -386,20 +393,28 @@ module miss_table #(
     );
 
     always_ff @(posedge page_clk) begin
-      entry_ctx[e]  <= head_ctx;
-      entry_vpn[e]  <= head_vpn;
-      entry_head[e] <= first_slot;
+      ctx_q  <= head_ctx;
+      vpn_q  <= head_vpn;
+      head_q <= first_slot;
     end
 
     always_ff @(posedge tail_clk) begin
-      entry_tail[e] <= new_tail;
+      tail_q <= new_tail;
     end
 
     always_ff @(posedge fill_clk) begin
-      entry_ppn[e]    <= rsp_ppn;
-      entry_perm[e]   <= rsp_perm;
-      entry_status[e] <= rsp_status;
+      ppn_q    <= rsp_ppn;
+      perm_q   <= rsp_perm;
+      status_q <= rsp_status;
     end
+
+    assign entry_ctx[e]    = ctx_q;
+    assign entry_vpn[e]    = vpn_q;
+    assign entry_head[e]   = head_q;
+    assign entry_tail[e]   = tail_q;
+    assign entry_ppn[e]    = ppn_q;
+    assign entry_perm[e]   = perm_q;
+    assign entry_status[e] = status_q;
 
     // busy repeats state != FREE in a flop of its own for the loop
     always_ff @(posedge clk) begin
@@ -528,6 +543,6 @@ module miss_table #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) $onehot0(match));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(match));
 
 endmodule

@@ -28,7 +28,7 @@ module park_store (
   // replay read
   input  logic        read_request,
   input  logic [8:0]  read_slot,
-  output logic [63:0] read_data,
+  output logic [59:0] read_data,
   output logic [1:0]  write_busy
 );
 
@@ -158,7 +158,6 @@ module park_store (
     end else begin
       for (int sram = 0; sram < 2; sram++) begin
         logic [255:0] map;
-        logic [8:0]   kept;
         map = free_map[sram];
         map = map & ~({256{take_low[sram]}} & low[sram]);
         map = map & ~({256{take_high[sram]}} & high[sram]);
@@ -237,9 +236,9 @@ module park_store (
     end
   end
 
-  assign read_data = sram_data[read_sram];
+  assign read_data = sram_data[read_sram][59:0];
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_request && write_busy[read_slot[0]]));
 
 endmodule

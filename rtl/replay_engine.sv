@@ -25,7 +25,7 @@ module replay_engine (
   // park store
   output logic        read_request,
   output logic [8:0]  read_slot,
-  input  logic [63:0] read_data,
+  input  logic [59:0] read_data,
   input  logic [1:0]  write_busy,
   output logic        release_record,
   output logic [8:0]  release_record_slot,

@@ -24,11 +24,10 @@ module tlb_bank (
 
   // clear scan
   input  logic        clear_read,
-  input  logic [6:0]  clear_set,
   input  logic [6:0]  clear_ctx,
   output logic [1:0]  clear_match,
 
-  // fill or clear write, one way each
+  // fill or clear write, one way each, and the set of a clear read
   input  logic [1:0]  write,
   input  logic [6:0]  write_set,
   input  logic [63:0] write_data
@@ -45,7 +44,7 @@ module tlb_bank (
     logic [6:0] address;
 
     assign enable  = read || clear_read || write[w];
-    assign address = write[w] ? write_set : (read ? read_set : clear_set);
+    assign address = read ? read_set : write_set;
 
     sram_128x64 u_sram (
       .clk        (clk),

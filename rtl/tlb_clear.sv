@@ -3,43 +3,44 @@
 // ============================================================================
 
 module tlb_clear (
-  input  logic           clk,
-  input  logic           rst,
+  input  logic            clk,
+  input  logic            rst,
 
   // invalidate port
-  input  logic           mmu_inv_valid,
-  output logic           mmu_inv_ready,
-  input  logic [6:0]     mmu_inv_ctx,
-  output logic           mmu_inv_done,
+  input  logic            mmu_inv_valid,
+  output logic            mmu_inv_ready,
+  input  logic [6:0]      mmu_inv_ctx,
+  output logic            mmu_inv_done,
 
-  // marks to the pipeline and the miss handler
-  output logic           inv_mark,
-  output logic [6:0]     inv_ctx,
-  input  logic           stale_any,
+  // accept to the input, marks to the pipeline and the miss handler
+  output logic            inv_accept,
+  output logic            inv_mark,
+  output logic [6:0]      inv_ctx,
+  input  logic            stale_any,
 
   // pipeline state
-  input  logic           input_busy,
-  input  logic           merge_busy,
-  input  logic           tc_old_any,
-  input  logic           rs_old_any,
-  input  logic           output_old,
+  input  logic            input_busy,
+  input  logic            merge_busy,
+  input  logic            tc_old_any,
+  input  logic            rs_old_any,
+  input  logic            output_old,
 
   // bank ownership and status
-  output logic           clear_owns,
-  output logic           clear_hold_input,
-  output logic           clear_draining,
-  output logic           clear_busy,
-  output logic           inv_busy,
+  output logic            clear_owns,
+  output logic            clear_hold_input,
+  output logic            clear_draining,
+  output logic            clear_busy,
+  output logic            inv_busy,
 
   // scan port of the banks
-  output logic           clear_read,
-  output logic           clear_write,
-  output logic [6:0]     clear_set,
-  output logic [6:0]     clear_ctx,
+  output logic            clear_read,
+  output logic            clear_write,
+  output logic [6:0]      clear_set,
+  output logic [6:0]      clear_ctx,
   input  logic [3:0][1:0] clear_match,
   output logic [3:0][1:0] clear_way_write,
 
-  output logic           event_inv
+  output logic            event_inv
 );
 
   typedef enum logic [1:0] {
@@ -59,8 +60,7 @@ module tlb_clear (
   logic         old_left;
   logic         done_next;
 
-  assign inv_mark = mmu_inv_valid && mmu_inv_ready;
-  assign inv_ctx  = mmu_inv_ctx;
+  assign inv_accept = mmu_inv_valid && mmu_inv_ready;
 
   assign old_left = tc_old_any || rs_old_any || output_old;
 
@@ -82,7 +82,7 @@ module tlb_clear (
     end else begin
       case (state)
         IDLE: begin
-          if (inv_mark) begin
+          if (inv_accept) begin
             state_next = DRAIN;
           end
         end
@@ -123,6 +123,7 @@ module tlb_clear (
       phase         <= 1'b0;
       mmu_inv_ready <= 1'b0;
       mmu_inv_done  <= 1'b0;
+      inv_mark      <= 1'b0;
       event_inv     <= 1'b0;
     end else begin
       state         <= state_next;
@@ -131,15 +132,20 @@ module tlb_clear (
       phase         <= phase_next;
       mmu_inv_ready <= !reset_clear && (state_next == IDLE);
       mmu_inv_done  <= done_next;
+      inv_mark      <= inv_accept;
       event_inv     <= mmu_inv_done;
     end
   end
 
+  // The port enters flops only, so the marks of the pipeline and the miss
+  // handler follow one cycle after the accept.
   always_ff @(posedge clk) begin
-    if (inv_mark) begin
+    if (inv_accept) begin
       clear_ctx <= mmu_inv_ctx;
     end
   end
+
+  assign inv_ctx = clear_ctx;
 
   // ==========================================================================
   // Bank port and status
