@@ -136,9 +136,11 @@ does not exist yet is stated as such.
      - A miss queue beside RS takes up to four missing groups a cycle, and
        credits at ``bat_ready`` keep it from overflowing. Hits of later
        batches pass queued misses.
-     - Run ``cold_miss``, with the latency bound asserted on every clean hit.
-       A case of exactly three four-page miss batches followed by a hit is
-       not written yet.
+     - Run ``exhaustion``, with three four-page miss batches and a clean hit
+       batch accepted in consecutive cycles on an idle table, with every MMT
+       entry walking and with the parked store full. The latency bound is
+       asserted on the hit batch. Run ``cold_miss``, with the bound asserted
+       on every clean hit.
    * - S2
      - The MMU takes no new walk until ``mmu_inv_done``. A queued entry of the
        invalidated ctx is marked stale, its walk is never taken, so it never
@@ -148,7 +150,9 @@ does not exist yet is stated as such.
        before, are marked stale. A queued entry's walk leaves after the
        invalidate and returns the new translation.
      - Murphi message model, whose check has not completed yet. Run
-       ``invalidate``, whose MMU holds new walks until ``mmu_inv_done``.
+       ``invalidate``, in which walks of ctx 3 wait at the port when its
+       invalidate is accepted, batches accepted just before still need new
+       walks, and the MMU takes no walk until ``mmu_inv_done``.
    * - S3
      - A hit looked up before the invalidate waits in an L2 output register or
        skid buffer behind a low ``l2_req_ready``, and ``mmu_inv_done`` pulses
@@ -156,8 +160,11 @@ does not exist yet is stated as such.
      - serious
      - Requests with a translation from before acceptance are tagged in the
        output registers and skid buffers, and done waits until none is left.
-     - Run ``backpressure``, with invalidates accepted while the L2 lanes are
-       held back.
+     - Run ``invalidate``, in which hits of ctx 3 and then the last record of
+       a stale entry wait in the lane 0 output register past the scan, and
+       the testbench fails any request taken after ``mmu_inv_done`` with a
+       translation from before the invalidate. Run ``backpressure``, with
+       invalidates accepted while the L2 lanes are held back.
    * - S4
      - The first access to a page without read permission was replayed to L2
        without a fault, and the read bit of perm was not defined.
@@ -165,4 +172,5 @@ does not exist yet is stated as such.
      - perm[0] is read permission, and replays check it as hits do. A fill
        with status 0 and perm[0] clear is installed and faults its parked
        lanes.
-     - Run ``faults``, with first accesses to unreadable pages.
+     - Run ``faults``, with first accesses to unreadable pages alone, beside
+       good lanes and parked behind a long walk, and later hits on them.

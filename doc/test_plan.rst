@@ -68,6 +68,13 @@ committed, and they are written again with ``python3 tests/gen_cases.py``
 whenever the model changes. Every file begins with a comment line that names
 the script and the run.
 
+The script logs the handshakes of the model's ports. Runs that carry a
+directed case (section 6.1) check that log after the simulation, and the
+script stops with an error when the case did not take place as planned, for
+example when batches meant to be accepted in consecutive cycles were not. A
+change of the model that moves such a case is therefore seen when the traces
+are written.
+
 3 Environment
 =============
 
@@ -149,9 +156,10 @@ zero there, because the reset has acted.
 
 The checks below use the port activity of compared cycles alone. The bench
 keeps its own copy of the descriptors written on the register port, the
-batches in flight by tracker slot, the outstanding walks by id and the
-invalidates accepted per ctx. A core reset clears all but the invalidate
-counts, and every stream is then disabled.
+batches in flight by tracker slot, the outstanding walks by id, and the
+invalidates accepted per ctx with the cycle of each one's ``mmu_inv_done``. A
+core reset clears all but the invalidate history, and every stream is then
+disabled. An invalidate that was pending at the reset is never done.
 
 5.1 Descriptors
 ---------------
@@ -199,7 +207,9 @@ reset           In the 128 cycles after a core reset window, ``bat_ready``,
                 ``l2_req_valid``, ``mmu_req_valid`` and ``mmu_inv_done`` are
                 low.
 invalidate      ``mmu_inv_done`` pulses only while an accepted invalidate has
-                not yet been answered.
+                not yet been answered, and it answers the oldest one. A line
+                request taken in a cycle after the done of an invalidate of
+                its ctx must fit a generation that counts that invalidate.
 registers       IDENT reads 0x5654_0001, an unmapped address reads zero and a
                 write is acknowledged with ``reg_rdata`` zero.
 end of run      Where ``meta.hex`` word 5 bit 0 is set, no batch, walk or
@@ -229,43 +239,58 @@ latency of the run is printed as a figure.
 ======
 
 The runs are listed below with their seeds and trace lengths for the current
-model. The last column names the findings of the plan review (R1 to R10) that
-each run covers.
+model. The last column names the findings of the two plan reviews (R1 to R10
+and S1 to S4) that each run covers.
 
-============== ==== ====== ============================================ ========
+============== ==== ====== ============================================ ==========
 Run            Seed Cycles Stimulus                                     Findings
-============== ==== ====== ============================================ ========
-workload       1    2822   Two streams, 16 pages warmed, then 1,600     R3
+============== ==== ====== ============================================ ==========
+workload       1    3322   Two streams, 16 pages warmed, then 2,100     R3
                            batches, one a cycle, each with four lanes
                            on resident pages in four banks. L2 and
-                           release always ready. Counter reads after.
-cold_miss      2    3243   Batches of four new pages in four banks or   R5
-                           one bank, lanes merging on shared lines,
-                           revisits and partial lane masks, walks of
-                           12 to 90 cycles.
-exhaustion     3    3397   96 pages behind 150 to 250 cycle walks fill  R4
-                           the miss-merge table. Then 300 four-page
-                           batches on 16 pages behind 700 to 900 cycle
-                           walks fill the parked store and all 128
-                           tracker slots.
+                           release always ready. Counter reads after,
+                           with ``COUNT[0]`` past 2,048.
+cold_miss      2    3806   Three pages in set 118 of bank 2, where the  R5
+                           third fill must replace the least recently
+                           used page. Then batches of four new pages in
+                           four banks or one bank, lanes merging on
+                           shared lines, revisits and partial lane
+                           masks, walks of 12 to 90 cycles.
+exhaustion     3    4545   Three four-page miss batches and a hit       R4, S1
+                           batch in consecutive cycles, on an idle
+                           table and with all 16 entries walking. 96
+                           pages behind 150 to 250 cycle walks fill the
+                           miss-merge table. Then 300 four-page batches
+                           on 16 pages behind 700 to 900 cycle walks
+                           fill the parked store and all 128 tracker
+                           slots, with the S1 batches again once the
+                           store is full.
 replay         4    2143   24 trials park 2 to 6 records on a page      R1, R3
                            (faulting or good), answer the walk at a
                            known cycle and send late batches on that
                            page at a distance swept over the replay,
                            so one lands in the cycle the replay ends.
                            Clean hits are accepted while replays run.
-faults         5    1667   Threshold 6. First access to an unreadable   R1
-                           page, faulting and unreadable pages again,
-                           a disabled stream, then random traffic.
-invalidate     6    3019   Traffic on 14 pages, five invalidates, one   R2
+faults         5    2629   Threshold 6. First access to an unreadable   R1, S4
+                           page, alone, beside good lanes and as three
+                           batches parked behind an 80-cycle walk, then
+                           hits on these pages, faulting pages again, a
+                           disabled stream and random traffic. Last,
+                           600 batches of the disabled stream take
+                           ``COUNT[4]`` past 2,048.
+invalidate     6    4552   Traffic on 14 pages, five invalidates, one   R2, S2, S3
                            offered while another is pending, walks held
                            by ``mmu_req_ready`` until done, and walks
                            of four pages outlasting the clear so that
-                           later batches meet stale entries.
+                           later batches meet stale entries. Then
+                           three invalidates of ctx 3 (section 6.1).
 core_reset     7    4168   Five core resets in mid-traffic with L2      R6
                            back-pressure, a batch waiting through each,
                            register reads caught at several phases of
                            the handshake, descriptors written again.
+                           Before two resets the L2 lanes are held low,
+                           so that replayed records wait in the replay
+                           buffer when the reset comes.
 reg_reset      8    2349   Six register resets of 2 to 4 cycles in      R6
                            mid-traffic at several handshake phases,
                            with an access in the first line after.
@@ -275,13 +300,52 @@ registers      9    2872   Eight streams with random 44-bit bases,      R8
                            stream 3 rewritten while its batches are in
                            flight, disabled streams, two responses that
                            name no walk.
-backpressure   10   3700   Random ready on L2 lanes (0.55), release     R2, R5
+backpressure   10   3718   Random ready on L2 lanes (0.55), release     R2, R5, S3
                            (0.5) and walks (0.6) with low windows,
                            threshold 3, walks of 4 to 120 cycles, two
                            invalidates without a walk hold.
-============== ==== ====== ============================================ ========
+============== ==== ====== ============================================ ==========
 
 All ten runs together take about 2 s of simulation on the RTL.
+
+6.1 Directed cases
+------------------
+
+The cases of the second plan review are placed in the runs listed below. Each
+is checked from the ports by the rules of section 5 and by the trace, and the
+script checks that it took place as described (section 2).
+
+==== ============ ================================================================
+Case Run          Stimulus and check
+==== ============ ================================================================
+S1   exhaustion   Batches A, B and C each miss four pages in four banks, and D
+                  hits four banks. They are accepted in consecutive cycles three
+                  times: on an idle table, with all 16 entries walking (16 walks
+                  outstanding at A), and with the parked store full. In the last
+                  case 124 batches have parked 496 records beside 16 reserved
+                  tails, so D takes the last of the 128 tracker slots. D's pages
+                  are warmed in sets that no other stream uses, so D is a clean
+                  hit and the 10-cycle bound of section 5.3 is asserted on it.
+S2   invalidate   The walk of a new ctx 3 page waits at the port while
+                  ``mmu_req_ready`` is low, and an invalidate of ctx 3 is
+                  accepted. Two batches accepted 3 and 4 cycles before it miss
+                  on new pages and on the queued page. The MMU takes no walk
+                  until ``mmu_inv_done``. All 11 walks must then go out, be
+                  answered and release their batches (end-of-run rule).
+S3   invalidate   Lane 0 is held low from the cycle in which the request of a hit
+                  batch of ctx 3 reaches it until past the end of the scan of
+                  the next invalidate of ctx 3, and a second hit batch is
+                  accepted two cycles before that invalidate. Then six lane 0 records of ctx 3 are answered
+                  before a third invalidate, four lane 0 handshakes after it let
+                  the last record of the stale entry into the lane, and lane 0
+                  is held low past the scan. The invalidate rule of section 5.2
+                  fails any old translation taken after ``mmu_inv_done``.
+S4   faults       Three batches park eight lanes on an unreadable page (status 0,
+                  perm[0] clear) behind an 80-cycle walk, with lanes that share
+                  a line and a lane on a good page. Two batches hit the page
+                  after the fill. A line request on that page fits no
+                  translation, and each release must carry the fault flag.
+==== ============ ================================================================
 
 7 Figures
 =========
@@ -310,3 +374,57 @@ scan outputs are not compared. The hit-latency bound is asserted only on
 batches that the bench can prove to be clean hits, so a hit that the bench
 cannot prove resident is left to the trace comparison. The B stepping's
 parked-slot reserve has no run here.
+
+9 Mutants
+=========
+
+The sign-off mutant check runs every run on mutants drawn from the RTL. In the
+current draw all 30 mutants over all modules are caught and 18 of the 20 in
+control logic, with one mutant set aside by the check's rule for SRAM
+addresses and two proved equivalent. Survivors of earlier draws were answered
+by the stimulus listed below.
+
+================================================ ==============================
+Mutant                                           Answered by
+================================================ ==============================
+``register_file``: bit 11 of the ``COUNT[4]``    ``faults`` reads ``COUNT[4]``
+increment stuck at 0                             at 2,774. ``workload`` reads
+                                                 ``COUNT[0]`` at 2,120 and
+                                                 ``COUNT[1]`` at 8,464.
+``tlb_replacement``: fill condition of the       ``cold_miss``, whose three
+recent-way bit of bank 2, set 118, stuck at 1    pages in that set walk in the
+                                                 order 0, 512, 1024, 0 only
+                                                 when the bit is kept
+================================================ ==============================
+
+The survivors below are accepted, because they change no port value.
+
+================================================ ==============================
+Mutant                                           Reason
+================================================ ==============================
+``sram_128x64`` of bank 3, way 1: address bit 0  The inversion is a fixed
+inverted at every access                         permutation of the rows of one
+                                                 macro, used alike by reads and
+                                                 writes. The clear after reset
+                                                 writes every row before the
+                                                 first lookup.
+``batch_tracker``: a mark term of the slot-group With the gate open, a slot
+clock-gate enable stuck at 1                     that no allocation or mark
+                                                 names loads its own lanes and
+                                                 fault flag again.
+``register_file``: clock-gate enable of          With the gate open and no
+``COUNT[6]`` stuck at 1                          event, the counter adds zero.
+``batch_input``: reset condition of ``ag1_base`` ``ag1_base`` also loads in the
+stuck at "not in reset"                          first reset cycle if DS holds
+                                                 a batch. The same reset clears
+                                                 ``ag1_valid``, and the next
+                                                 batch loads ``ag1_base`` again
+                                                 before AG2 reads it.
+``replay_engine``: enable of the reset write of  Outside reset the write of the
+``buffer[0].valid`` stuck at 1                   whole word in the same block
+                                                 overrides it. The check proves
+                                                 it equivalent.
+================================================ ==============================
+
+The ``batch_input`` and ``register_file`` gate mutants remain survivors of the
+current draw, because the check's proof does not finish on this design.

@@ -175,6 +175,8 @@ module tb_maluku_vtlb;
   // invalidates
   int          invalidate_cycle [$];
   logic [6:0]  invalidate_ctx   [$];
+  int          invalidate_done  [$];
+  int          oldest_pending;
   int          last_invalidate  [128];
   int          invalidates_pending;
 
@@ -285,6 +287,29 @@ module tb_maluku_vtlb;
     return count;
   endfunction
 
+  // invalidates of ctx whose mmu_inv_done pulsed in cycles before the given one
+  function automatic int generation_settled(logic [6:0] ctx, int cycle);
+    int count;
+    count = 0;
+    for (int i = 0; i < invalidate_done.size(); i++) begin
+      if (invalidate_ctx[i] == ctx && invalidate_done[i] < cycle) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int last_done(logic [6:0] ctx, int cycle);
+    int latest;
+    latest = -1;
+    for (int i = 0; i < invalidate_done.size(); i++) begin
+      if (invalidate_ctx[i] == ctx && invalidate_done[i] < cycle && invalidate_done[i] > latest) begin
+        latest = invalidate_done[i];
+      end
+    end
+    return latest;
+  endfunction
+
   // ==========================================================================
   // Descriptor versions
   // ==========================================================================
@@ -347,13 +372,14 @@ module tb_maluku_vtlb;
   // one line and its line is a translation of that page in a generation
   // between the batch's accept and now.
   function automatic bit request_fits(int slot, int version, logic [3:0] mask,
-                                      logic [36:0] line, int cycle);
+                                      logic [36:0] line, int cycle, bit settled);
     int          stream;
     int          lead;
     logic [43:0] address [4];
     logic [6:0]  ctx;
     logic [27:0] vpn;
     logic [31:0] hash;
+    int          first;
     stream = int'(slot_stream[slot]);
     if (!version_enable[stream][version]) begin
       return 1'b0;
@@ -374,8 +400,11 @@ module tb_maluku_vtlb;
     end
     ctx = version_ctx[stream][version];
     vpn = address[lead][43:16];
-    for (int generation = generation_before(ctx, slot_accept[slot]);
-         generation <= generation_before(ctx, cycle); generation++) begin
+    first = generation_before(ctx, slot_accept[slot]);
+    if (settled && generation_settled(ctx, cycle) > first) begin
+      first = generation_settled(ctx, cycle);
+    end
+    for (int generation = first; generation <= generation_before(ctx, cycle); generation++) begin
       hash = page_hash(ctx, vpn, generation);
       if (hash_translates(hash) && hash[31:5] == line[36:10]) begin
         return 1'b1;
@@ -523,6 +552,7 @@ module tb_maluku_vtlb;
     page_readable.delete();
     accepted_count = 0;
     invalidates_pending = 0;
+    oldest_pending = invalidate_cycle.size();
     previous_valid = 1'b0;
     for (int stream = 0; stream < 16; stream++) begin
       add_version(stream, 44'b0, 12'b0, 12'b0, 7'b0, 1'b0, cycle, cycle);
@@ -634,6 +664,8 @@ module tb_maluku_vtlb;
     int          slot;
     logic [36:0] line;
     bit          any;
+    bit          current;
+    logic [6:0]  ctx;
     mask = request[47:44];
     slot = int'(request[43:37]);
     line = request[36:0];
@@ -651,11 +683,16 @@ module tb_maluku_vtlb;
     end
     check_version_span(slot, k);
     any = 1'b0;
+    current = 1'b0;
     for (int version = slot_version[slot];
          version <= last_version(int'(slot_stream[slot]), slot_accept[slot]); version++) begin
       if (version_open(slot, version)) begin
-        if (request_fits(slot, version, mask, line, k)) begin
+        if (request_fits(slot, version, mask, line, k, 1'b0)) begin
           any = 1'b1;
+          ctx = version_ctx[int'(slot_stream[slot])][version];
+          if (request_fits(slot, version, mask, line, k, 1'b1)) begin
+            current = 1'b1;
+          end
         end else begin
           slot_rejected[slot][version - slot_version[slot]] = 1'b1;
         end
@@ -664,6 +701,14 @@ module tb_maluku_vtlb;
     if (!any) begin
       fail($sformatf("core cycle %0d: L2 lane %0d line %0h (lanes %b) is no translation of batch %0h",
                      k, lane, {line, 6'b0}, mask, slot_number[slot]));
+    end
+
+    // After mmu_inv_done the old translation of that ctx must be gone from
+    // the port, so a request taken later must fit a newer generation.
+    if (any && !current) begin
+      fail($sformatf({"core cycle %0d: L2 lane %0d line %0h (lanes %b) of batch %0h carries a translation ",
+                      "of ctx %0d from before the invalidate done in cycle %0d"},
+                     k, lane, {line, 6'b0}, mask, slot_number[slot], ctx, last_done(ctx, k)));
     end
     slot_covered[slot] |= mask;
     if (k >= steady_first && k < steady_end) begin
@@ -855,17 +900,21 @@ module tb_maluku_vtlb;
     end
 
     // invalidates
-    if (mmu_inv_valid && mmu_inv_ready) begin
-      invalidate_cycle.push_back(k);
-      invalidate_ctx.push_back(mmu_inv_ctx);
-      last_invalidate[mmu_inv_ctx] = k;
-      invalidates_pending++;
-    end
+    // A done in the cycle of an accept belongs to the earlier invalidate.
     if (mmu_inv_done) begin
       if (invalidates_pending == 0) begin
         fail($sformatf("core cycle %0d: mmu_inv_done with no invalidate pending", k));
       end
+      invalidate_done[oldest_pending] = k;
+      oldest_pending++;
       invalidates_pending--;
+    end
+    if (mmu_inv_valid && mmu_inv_ready) begin
+      invalidate_cycle.push_back(k);
+      invalidate_ctx.push_back(mmu_inv_ctx);
+      invalidate_done.push_back(NEVER);
+      last_invalidate[mmu_inv_ctx] = k;
+      invalidates_pending++;
     end
 
     // hit bound
@@ -1071,6 +1120,7 @@ module tb_maluku_vtlb;
     stage_shape = 32'b0;
     accepted_count = 0;
     invalidates_pending = 0;
+    oldest_pending = 0;
     hit_latency_max = -1;
     clean_hits = 0;
     steady_lanes = 0;

@@ -125,6 +125,7 @@ class Batch:
         self.indices = list(indices) + [0] * (4 - len(indices))
         self.lanes = lanes
         self.number = 0
+        self.accepted_at = None
 
     def data(self):
         word = 0
@@ -322,7 +323,7 @@ def write_stream(stream):
 class Environment:
     def __init__(self, name, seed, batches, mmu, host_operations,
                  l2_ready=None, release_ready=None, core_resets=(),
-                 reg_resets=(), threshold=0, steady=None):
+                 reg_resets=(), threshold=0, steady=None, checks=()):
         self.name = name
         self.seed = seed
         self.source = BatchSource(batches)
@@ -341,6 +342,9 @@ class Environment:
         self.core_reset_window = set(range(INITIAL_CORE_RESET + 2))
         self.reg_reset_lines = set(range(INITIAL_REG_RESET))
         self.in_flight = 0
+        self.checks = list(checks)
+        self.log = {"invalidate": [], "done": [], "walk": [], "waiting": [],
+                    "response": [], "line": []}
         self.last_event = max([0] + [batch.at for batch in batches]
                               + [at + length for at, length in core_resets])
 
@@ -407,10 +411,13 @@ class Environment:
         if batch and out["bat_ready"]:
             self.source.pending.pop(0)
             self.source.accepted.append(batch)
+            batch.accepted_at = k
             if not in_reset:
                 self.in_flight += 1
         if out["rel_valid"] and release_ready and not in_reset:
             self.in_flight -= 1
+        if out["mmu_req_valid"] and not inputs["mmu_req_ready"] and not in_reset:
+            self.log["waiting"].append((k, (out["mmu_req_data"] >> 28) & 0x7F))
         if out["mmu_req_valid"] and inputs["mmu_req_ready"] and not in_reset:
             data = out["mmu_req_data"]
             walk_id = (data >> 35) & 0x1F
@@ -420,17 +427,25 @@ class Environment:
             walk.due = mmu.latency(walk, k, offset)
             mmu.walks.append(walk)
             mmu.walk_count += 1
+            self.log["walk"].append((k, walk))
         if response and out["mmu_rsp_ready"]:
             if response[0] is not None:
                 mmu.walks.remove(response[0])
+                self.log["response"].append((k, response[0]))
             mmu.response = None
         if invalidate_valid and out["mmu_inv_ready"]:
             mmu.generation[invalidate_ctx] = mmu.generation.get(invalidate_ctx, 0) + 1
             mmu.invalidate_offer = None
             if not in_reset:
                 mmu.invalidates_pending += 1
+            self.log["invalidate"].append((k, invalidate_ctx))
         if out["mmu_inv_done"] and mmu.invalidates_pending and not in_reset:
             mmu.invalidates_pending -= 1
+            self.log["done"].append(k)
+        for lane in range(4):
+            if (out["l2_req_valid"] >> lane) & 1 and (l2_ready >> lane) & 1:
+                request = (out["l2_req_data"] >> (48 * lane)) & ((1 << 48) - 1)
+                self.log["line"].append((k, lane, request))
         return inputs
 
     # register domain
@@ -638,7 +653,7 @@ def run_workload(seed):
 
     # steady phase: one four-bank batch every cycle
     steady_start = 400
-    steady_length = 1600
+    steady_length = 2100
     for cycle in range(steady_length):
         source = streams[(cycle // 64) % 2]
         pages = distinct_bank_pages(source, generator)
@@ -657,7 +672,15 @@ def run_cold_miss(seed):
     generator = random.Random(seed)
     streams = [PagedStream(2, 0x0200000, ctx=17), PagedStream(7, 0x0A00010, ctx=33)]
     batches = []
-    at = 0
+
+    # Three pages in one set of bank 2 (set 118). After fills of the first
+    # two and a hit on the second, the third fill must replace the first,
+    # so the second hits again and the first is walked again.
+    same_set = PagedStream(6, 0x0E001DA, ctx=35)
+    order = [0, 512, 512, 1024, 512, 0]
+    batches += [Batch(60 * step, same_set.number, [same_set.index(page, step)], lanes=0x1)
+                for step, page in enumerate(order)]
+    at = 420
     next_page = [0, 0]
     for number in range(220):
         which = generator.randrange(2)
@@ -688,43 +711,111 @@ def run_cold_miss(seed):
         lanes = 0xF if generator.random() < 0.9 else generator.randrange(16)
         batches.append(Batch(at, source.number, lane_indices(source, pages, lines), lanes))
         at += generator.choice([1, 1, 1, 2, 3, 6])
-    mmu = Mmu(0, random_latency(seed + 100, 12, 90), ReadyPattern())
+    random_walk = random_latency(seed + 100, 12, 90)
+
+    def latency(walk, k, offset):
+        if walk.ctx == same_set.ctx:
+            return k + 20
+        return random_walk(walk, k, offset)
+
+    def check(env):
+        walked = [walk.vpn - same_set.base_vpn for _, walk in env.log["walk"]
+                  if walk.ctx == same_set.ctx]
+        if walked != [0, 512, 1024, 0]:
+            raise RuntimeError("cold_miss: pages of set 118 walked in the order %s" % walked)
+
+    mmu = Mmu(0, latency, ReadyPattern())
     return Environment("cold_miss", seed, batches, mmu,
-                       setup_operations(streams) + counter_reads())
+                       setup_operations(streams + [same_set]) + counter_reads(),
+                       checks=[check])
 
 
 def run_exhaustion(seed):
     generator = random.Random(seed)
     stream = PagedStream(3, 0x0300000, ctx=21)
     far = PagedStream(4, 0x0700000, ctx=22)
-    streams = [stream, far]
+    hits = PagedStream(5, 0x0800100, ctx=23)
+    streams = [stream, far, hits]
     batches = []
 
+    def four_banks(source, first, lines=None):
+        lines = lines or [generator.randrange(1024) for _ in range(4)]
+        return lane_indices(source, [first + lane for lane in range(4)], lines)
+
+    # hit pages in sets that no other stream uses
+    for skip in range(2):
+        pages = [hits.page_in_bank(bank, skip) for bank in range(4)]
+        batches.append(Batch(skip * 3, hits.number, lane_indices(hits, pages, [0, 1, 2, 3])))
+
+    # Three batches of four missing pages in four banks, then a hit batch,
+    # offered in consecutive cycles: once on an idle table and once with
+    # all entries walking.
+    plain = [Batch(200 + number, stream.number, four_banks(stream, 96 + 4 * number))
+             for number in range(3)]
+    plain.append(Batch(203, hits.number, four_banks(hits, 0)))
+    filling = [Batch(400 + number, stream.number, four_banks(stream, 108 + 4 * number))
+               for number in range(4)]
+    full_table = [Batch(430 + number, stream.number, four_banks(stream, 124 + 4 * number))
+                  for number in range(3)]
+    full_table.append(Batch(433, hits.number, four_banks(hits, 4)))
+    batches += plain + filling + full_table
+
     # more pages than table entries, behind slow walks
+    first_phase = 1000
     for number in range(24):
         pages = [4 * number + lane for lane in range(4)]
         lines = [generator.randrange(1024) for _ in range(4)]
-        batches.append(Batch(number, stream.number, lane_indices(stream, pages, lines)))
+        batches.append(Batch(first_phase + number, stream.number,
+                             lane_indices(stream, pages, lines)))
 
     # Four-page batches on sixteen pages only, so that nothing waits for an
     # entry and the records pile up until the parked store and the tracker
-    # are full.
-    second_phase = 1300
+    # are full. After 124 batches the 16 entries hold 496 records and 16
+    # reserved tails, so the store is full and four tracker slots are left
+    # for three more miss batches and a hit batch.
+    second_phase = 2300
+    full_store = []
     for number in range(300):
         pages = [(number + 5 * lane) % 16 for lane in range(4)]
         lines = [generator.randrange(1024) for _ in range(4)]
-        batches.append(Batch(second_phase + number, far.number, lane_indices(far, pages, lines)))
+        batch = Batch(second_phase + number, far.number, lane_indices(far, pages, lines))
+        if 124 <= number < 127:
+            batch.at = second_phase + 600 + number - 124
+            full_store.append(batch)
+            continue
+        if number >= 127:
+            batch.at += 600
+        batches.append(batch)
+    full_store.append(Batch(second_phase + 603, hits.number, four_banks(hits, 0)))
+    batches += full_store
 
     slow = random.Random(seed + 7)
 
     def latency(walk, k, offset):
         if offset is not None and offset >= second_phase:
             return k + slow.randint(700, 900)
-        return k + slow.randint(150, 250)
+        if offset is not None and offset >= first_phase:
+            return k + slow.randint(150, 250)
+        if offset is not None and 400 <= offset < 420:
+            return k + 300
+        return k + slow.randint(30, 60)
+
+    def check(env):
+        for name, group in (("idle table", plain), ("full table", full_table),
+                            ("full store", full_store)):
+            accepts = [batch.accepted_at for batch in group]
+            if accepts != list(range(accepts[0], accepts[0] + 4)):
+                raise RuntimeError("exhaustion: %s batches accepted in cycles %s" % (name, accepts))
+        accept = full_table[0].accepted_at
+        walking = (sum(1 for k, _ in env.log["walk"] if k < accept)
+                   - sum(1 for k, _ in env.log["response"] if k < accept))
+        if walking != 16:
+            raise RuntimeError("exhaustion: %d walks outstanding at the full-table batches"
+                               % walking)
 
     mmu = Mmu(0, latency, ReadyPattern())
     return Environment("exhaustion", seed, batches, mmu,
-                       setup_operations(streams) + counter_reads())
+                       setup_operations(streams) + counter_reads(), checks=[check])
 
 
 def faulting_pages(stream, threshold, kind, count, start=0, generation=0):
@@ -825,6 +916,24 @@ def run_faults(seed):
     batches.append(Batch(at, streams[2].number, [1, 2, 3, 4], lanes=0x5))
     at += 20
 
+    # Records of three batches park on an unreadable page behind a long
+    # walk, some lanes sharing a line and some beside good pages, and later
+    # batches hit it.
+    parked = unreadable[2]
+    slow_page = source.page_vpn(parked)
+    first_access = [
+        Batch(at, source.number, [source.index(parked, 11), source.index(parked, 11),
+                                  source.index(good[2], 12), source.index(parked, 13)]),
+        Batch(at + 2, source.number, [source.index(parked, 14)], lanes=0x1),
+        Batch(at + 4, source.number, [source.index(parked, line) for line in (15, 16, 16, 17)]),
+    ]
+    later_hits = [Batch(at + 200 + 10 * repeat, source.number,
+                        [source.index(good[3], repeat), source.index(parked, 20 + repeat),
+                         source.index(parked, 20 + repeat), source.index(good[2], repeat)])
+                  for repeat in range(2)]
+    batches += first_access + later_hits
+    at += 250
+
     # random traffic over a mix of page kinds
     for number in range(260):
         which = generator.randrange(2)
@@ -834,9 +943,35 @@ def run_faults(seed):
         lanes = 0xF if generator.random() < 0.8 else generator.randrange(1, 16)
         batches.append(Batch(at, stream.number, lane_indices(stream, pages, lines), lanes))
         at += generator.choice([1, 1, 2, 4])
-    mmu = Mmu(threshold, random_latency(seed + 1, 8, 60), ReadyPattern())
-    return Environment("faults", seed, batches, mmu,
-                       setup_operations(streams) + counter_reads(), threshold=threshold)
+
+    # 600 batches of a disabled stream take the fault-lane counter past
+    # 2048 before it is read
+    at += 20
+    for number in range(600):
+        batches.append(Batch(at + number, streams[2].number, [number, 1, 2, 3]))
+    at += 700
+
+    random_walk = random_latency(seed + 1, 8, 60)
+
+    def latency(walk, k, offset):
+        if walk.vpn == slow_page:
+            return k + 80
+        return random_walk(walk, k, offset)
+
+    def check(env):
+        answered = [k for k, walk in env.log["response"]
+                    if walk.vpn == slow_page and k < later_hits[1].accepted_at]
+        if len(answered) != 1 or answered[0] < first_access[2].accepted_at + 8:
+            raise RuntimeError("faults: walk of the unreadable page answered in cycles %s"
+                               % answered)
+        if answered[0] + 64 > later_hits[0].accepted_at:
+            raise RuntimeError("faults: hit on the unreadable page accepted in cycle %d"
+                               % later_hits[0].accepted_at)
+
+    mmu = Mmu(threshold, latency, ReadyPattern())
+    operations = setup_operations(streams) + [("wait", at)] + counter_reads()
+    return Environment("faults", seed, batches, mmu, operations, threshold=threshold,
+                       checks=[check])
 
 
 def run_invalidate(seed):
@@ -866,19 +1001,80 @@ def run_invalidate(seed):
     slow = random.Random(seed + 3)
     slow_pages = {streams[0].page_vpn(page) for page in range(4)}
 
+    # Walks of ctx 3 wait at the port when its invalidate is accepted, and
+    # batches accepted just before still miss on new pages. The MMU takes
+    # no walk until mmu_inv_done.
+    start = 2600
+    third = PagedStream(13, 0x0F30080, ctx=3)
+    streams.append(third)
+    queued = [Batch(start + at, third.number, lane_indices(third, pages, [at, 1, 2, 3]))
+              for at, pages in ((0, [0, 1, 2, 3]), (8, [4, 5, 6, 7]), (9, [0, 9, 10, 11]))]
+    invalidates.append((start + 12, 3))
+
+    # A hit of ctx 3 waits in the lane 0 output register, and another in the
+    # pipeline, while lane 0 is held past the end of the scan.
+    waiting_hits = [Batch(start + at, third.number,
+                          lane_indices(third, [0, 1, 2, 3], [at, 1, 2, 3]))
+                    for at in (390, 401)]
+    invalidates.append((start + 403, 3))
+
+    # Six lane 0 records on page 20 of ctx 3 are answered before the
+    # invalidate. Lane 0, its skid buffer and the replay buffer hold five,
+    # so the entry is still replaying at the accept and is marked stale.
+    # Four lane 0 handshakes after the accept let its last record into the
+    # lane, where it waits past the scan.
+    stale_records = [Batch(start + 900 + 2 * number, third.number, [third.index(20, 40 + number)],
+                           lanes=0x1)
+                     for number in range(6)]
+    invalidates.append((start + 970, 3))
+    batches += queued + waiting_hits + stale_records
+    lane_zero = ReadyPattern(low_windows=[(start + 398, start + 750), (start + 920, start + 976),
+                                            (start + 980, start + 1300)])
+    l2_ready = [lane_zero] + [ReadyPattern() for _ in range(3)]
+
     def latency(walk, k, offset):
         if walk.vpn in slow_pages:
             return k + slow.randint(450, 550)
+        if walk.ctx == third.ctx:
+            return k + 30
         return k + slow.randint(30, 120)
 
-    mmu = Mmu(0, latency, ReadyPattern(), hold_on_invalidate=True,
-              invalidates=invalidates)
+    mmu = Mmu(0, latency, ReadyPattern(low_windows=[(start - 5, start + 20)]),
+              hold_on_invalidate=True, invalidates=invalidates)
+
+    def check(env):
+        ours = [(k, index) for index, (k, ctx) in enumerate(env.log["invalidate"])
+                if ctx == third.ctx]
+        done = env.log["done"]
+        if len(ours) != 3 or len(done) != len(env.log["invalidate"]):
+            raise RuntimeError("invalidate: ctx 3 invalidates %s, %d done" % (ours, len(done)))
+        (first, first_index), (second, second_index), (third_accept, third_index) = ours
+        if (first, third.ctx) not in env.log["waiting"]:
+            raise RuntimeError("invalidate: no ctx 3 walk waiting at cycle %d" % first)
+        if not first - 8 < queued[1].accepted_at < first:
+            raise RuntimeError("invalidate: late batch accepted in cycle %d"
+                               % queued[1].accepted_at)
+        walks = [k for k, walk in env.log["walk"] if walk.ctx == third.ctx and k < second]
+        if len(walks) != 11 or min(walks) <= done[first_index]:
+            raise RuntimeError("invalidate: ctx 3 walks %s, done in cycle %d"
+                               % (walks, done[first_index]))
+        lane_zero_lines = [k for k, lane, data in env.log["line"] if lane == 0 and first < k]
+        held = [k for k in lane_zero_lines if second < k < done[second_index]]
+        if not held or min(held) < second + 256:
+            raise RuntimeError("invalidate: lane 0 hits taken in cycles %s" % held)
+        answered = [k for k, walk in env.log["response"] if walk.ctx == third.ctx and k > second]
+        stale = [k for k in lane_zero_lines if third_accept < k < done[third_index]]
+        if (not answered or answered[0] > third_accept or len(stale) != 6
+                or stale[5] < third_accept + 256):
+            raise RuntimeError("invalidate: stale records answered %s, taken %s"
+                               % (answered, stale))
 
     operations = setup_operations(streams)
     for wait in (125, 345, 565):
         operations += [("wait", wait), ("read", STATUS)]
     operations += counter_reads()
-    return Environment("invalidate", seed, batches, mmu, operations)
+    return Environment("invalidate", seed, batches, mmu, operations,
+                       l2_ready=l2_ready, checks=[check])
 
 
 def run_core_reset(seed):
@@ -914,7 +1110,11 @@ def run_core_reset(seed):
         operations += [("wait", reset_at + 180)] + write_stream(stream)
     operations += counter_reads()
 
-    l2_ready = [ReadyPattern(0.8, seed + lane) for lane in range(4)]
+    # Before two of the resets the L2 lanes are held low, so that replayed
+    # records wait in the replay buffer when the reset comes and must not
+    # come out after it.
+    held = [(at - 50, at + 10) for at, _ in resets[1::2]]
+    l2_ready = [ReadyPattern(0.8, seed + lane, held) for lane in range(4)]
     mmu = Mmu(0, random_latency(seed + 9, 20, 80), ReadyPattern())
     return Environment("core_reset", seed, batches, mmu, operations,
                        l2_ready=l2_ready, core_resets=resets)
@@ -1065,6 +1265,8 @@ def main():
         build, seed = RUNS[name]
         env = build(seed)
         core_lines, reg_lines, core_cycles = simulate(env, model_class)
+        for check in env.checks:
+            check(env)
         write_case(pathlib.Path(arguments.out) / name, env, core_lines, reg_lines,
                    core_cycles)
         print("%-13s %5d core cycles %4d reg cycles %4d batches %4d walks" % (

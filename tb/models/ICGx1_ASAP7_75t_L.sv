@@ -1,0 +1,24 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_L.sv: behavioural model of the kit's clock gate
+// ============================================================================
+
+// The kit ships Verilog for the RVT gate only, so the bench's own runs use
+// this model. The sign-off runs take the cell from its Liberty instead.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
