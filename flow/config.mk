@@ -1,0 +1,47 @@
+# ============================================================================
+# config.mk: layout settings of maluku_vtlb, by stage
+# ============================================================================
+
+export DESIGN_NAME         = maluku_vtlb
+export PLATFORM            = asap7
+export PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+export NETLIST            ?= $(BUILD_DIR)/synth/synth.v
+export SDC_FILE           ?= constraints/func.sdc
+export VT_LIST            ?= L R SL
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION    = 53
+export CORE_ASPECT_RATIO   = 1.4
+export CORE_MARGIN         = 2.16
+export MACRO_ROWS_HALO     = 1.08
+export CHANNEL_MAX_DENSITY = 45
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export CORE_STRAP_PITCH    = 2.7
+export TOP_STRAP_WIDTH     = 1.6
+export TOP_STRAP_PITCH     = 8.0
+export BUMP_PITCH          = 40
+export BUMP_OFFSET         = 20
+export BUMP_PAD            = 16
+export SUPPLY_VOLTAGE      = 0.70
+export SRAM_128X64_POWER   = 0.003
+export SRAM_256X64_POWER   = 0.005
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export PLACE_DENSITY       = 0.60
+export TAP_DISTANCE        = 25
+export SYNC_FIRST_STAGE    = *first_stage*
+export ECO_PADDING_SITES   = 2
+export ECO_ROOM_PATTERNS   = u_register_file* u_miss_handler.u_table.state* u_miss_handler.u_table.allocated_last*

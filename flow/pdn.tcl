@@ -1,0 +1,60 @@
+# ============================================================================
+# pdn.tcl: power grid from M1 rails to M9 straps
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M8 and M9 carry power alone and are sized for the macro band, which draws
+# about 5 W/mm2. The bumps feed M9, so the M9 straps are the block's pins.
+# M5 straps stand twice as dense as the platform's, because the drop was
+# found to sit in the M2 rails between them under the address lanes.
+set core_pitch  $::env(CORE_STRAP_PITCH)
+set strap_width $::env(TOP_STRAP_WIDTH)
+set strap_pitch $::env(TOP_STRAP_PITCH)
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $core_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset 1.0
+
+# M6 and M8 run the same way, so M8 is joined to the M5 straps by stacks
+# through M6 and M7. Their cuts are spread to the 0.078 um pitch that the
+# deck's V6 and V7 spacing needs, and V8 to 0.114 um.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+# The SRAMs bring VDD and VSS on horizontal M4 rails. The core grid's M5
+# straps cross them, and only the vias are added here.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
+  -halo $::env(MACRO_ROWS_HALO)
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+save_stage pdn
