@@ -79,6 +79,11 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+# Every placed cell, tap and macro must reach both supplies.
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 save_stage place
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,128 @@
+# ============================================================================
+# Makefile: build, checks and sign-off of maluku_vtlb
+# ============================================================================
+
+SHELL       := /bin/bash
+TOP         := maluku_vtlb
+DESIGN_JSON := designs/$(TOP).json
+SIGNOFF     := signoff/$(TOP).toml
+BUILD_DIR   ?= build/$(TOP)
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+include flow/flow.mk
+
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+SYN_DIR        := build/syn/run
+SYNTH_NETLIST  := $(BUILD_DIR)/synth/synth.v
+PLACED_DEF     := $(BUILD_DIR)/place/place.def
+PLACED_ODB     := $(BUILD_DIR)/place/place.odb
+PLACED_NETLIST := $(BUILD_DIR)/place/place.v
+
+.PHONY: all model cases bench synth equivalence equivalence-placed early floorplan-check ci signoff clean
+
+all: synth
+
+# ----------------------------------------------------------------------------
+# Protocol models, test cases and bench
+# ----------------------------------------------------------------------------
+
+model:
+	if [ -x model/run_murphi.sh ]; then model/run_murphi.sh; else $(MAKE) -f model/Makefile.murphi; fi
+
+cases:
+	python3 tests/gen_cases.py
+
+bench: build/bench/files.f
+	$(call run_bench,$<,tb_$(TOP),+test=workload +period_ns=1.111)
+
+# The kit has no simulation model of the LVT clock gate, so the bench gets a
+# behavioural one.
+build/bench/files.f: $(DESIGN_JSON)
+	@mkdir -p $(@D)
+	printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	  '  logic open;' \
+	  '  always_latch if (!CLK) open = ENA | SE;' \
+	  '  assign GCLK = CLK & open;' \
+	  'endmodule' > $(@D)/clock_gate_cell.sv
+	printf '%s\n' $(@D)/clock_gate_cell.sv $(RTL_FILES) $(BENCH_FILES) > $@
+
+# ----------------------------------------------------------------------------
+# Synthesis and equivalence
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+# Synthesis and its reference read a copy of the RTL, so that both see the
+# same text while the sources are being edited.
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	rm -rf $(SYN_DIR)
+	mkdir -p $(SYN_DIR)/rtl $(@D)
+	cp $(RTL_FILES) $(SYN_DIR)/rtl/
+	$(call run_synthesis,$(SYN_DIR),constraints/func.sdc,$(addprefix $(SYN_DIR)/rtl/,$(notdir $(RTL_FILES))))
+	cat $(SYN_DIR)/reports/units.txt
+	cp $(SYN_DIR)/synth.v $@
+
+equivalence: $(SYNTH_NETLIST)
+	$(call run_equivalence,build/syn/eq/synth,$(SYN_DIR)/reference.v,$<,$(SYN_DIR)/stages)
+
+# The placed netlist holds scan flops and buffers, so scan_en is held low and
+# scan_out is left out of the comparison.
+equivalence-placed: $(PLACED_NETLIST)
+	$(call run_equivalence,build/syn/eq/placed,$(SYN_DIR)/reference.v,$<,$(SYN_DIR)/stages,--scan)
+
+$(PLACED_NETLIST): $(PLACED_ODB)
+	@mkdir -p build/syn/export
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > build/syn/export/write_netlist.tcl
+	$(PNR) $(PNR_LOG) build/syn/export/write_netlist.log build/syn/export/write_netlist.tcl
+
+# ----------------------------------------------------------------------------
+# Placement checks
+# ----------------------------------------------------------------------------
+
+EARLY_OUT ?= build/signoff/$(TOP).early
+
+early: $(PLACED_DEF)
+	signoff run -j 4 $(SIGNOFF) --early $< --out $(EARLY_OUT)
+
+floorplan-check: check-floorplan
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_STEPS := ci-bench synth place equivalence-placed early floorplan-check
+
+BENCH_OUT ?= build/signoff/ci-bench
+
+.PHONY: ci-bench
+ci-bench:
+	signoff run -j 4 $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out $(BENCH_OUT)
+
+# Every step runs even after a failure, so one landing shows all that broke.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff:
+	signoff run -j 4 $(SIGNOFF)
+
+clean:
+	rm -rf build/syn build/bench $(SYNTH_NETLIST)

@@ -1,0 +1,141 @@
+# ============================================================================
+# func.sdc: functional mode constraints
+# ============================================================================
+
+# Times in ps and loads in fF, the units of the ASAP7 libraries.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period 1111 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 35  [get_clocks clk]
+set_clock_uncertainty -hold  8   [get_clocks clk]
+set_clock_uncertainty -setup 150 [get_clocks reg_clk]
+set_clock_uncertainty -hold  8   [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: scan muxes and clock gate test enables are off
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports {reg_ack reg_rdata[*]}]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM views have a typical corner only, so they take a double derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Budgets count from the mean clock arrival at the registers once the tree
+# is built, and from the clock edge before that.
+source /opt/signoff/sdc.tcl
+set core_edge     [at_mean_arrival clk]
+set register_edge [at_mean_arrival reg_clk]
+
+proc port_budget {edge budget ports} {
+    set inputs  [get_ports $ports -filter "direction == input"]
+    set outputs [get_ports $ports -filter "direction == output"]
+    set_input_delay  {*}$edge -max $budget $inputs
+    set_input_delay  {*}$edge -min 0       $inputs
+    set_output_delay {*}$edge -max $budget $outputs
+    set_output_delay {*}$edge -min 0       $outputs
+}
+
+# batch input
+port_budget $core_edge 450 {bat_valid bat_ready bat_data[*]}
+
+# release
+port_budget $core_edge 390 {rel_valid rel_ready rel_data[*]}
+
+# L2 requests
+port_budget $core_edge 555 {l2_req_valid[*] l2_req_ready[*] l2_req_data[*]}
+
+# walk request, response and invalidate
+port_budget $core_edge 500 {mmu_req_* mmu_rsp_* mmu_inv_*}
+
+# register port
+port_budget $register_edge 2000 {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 14 hold the clk flops and chain 15 the reg_clk flops.
+set core_scan_ports {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_ports scan_in[$chain] scan_out[$chain]
+}
+port_budget $core_edge     0 $core_scan_ports
+port_budget $register_edge 0 {scan_in[15] scan_out[15]}
+
+# Scan ports carry no data in this mode and have no budget here: bound the
+# path from scan_in to the first flop of each chain to one core period
+set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_in[*]]
+# Scan ports carry no data in this mode: bound the path from the last flop
+# of each chain to scan_out to one core period
+set_max_delay 1111 -ignore_clock_latency -to [get_ports scan_out[*]]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# Each reset input gets a delay on the clock of its synchronizer so that
+# check_setup sees it timed. The bound below replaces that delay for setup.
+set_input_delay {*}$core_edge     0 [get_ports rst_n]
+set_input_delay {*}$register_edge 0 [get_ports reg_rst_n]
+
+# rst_n is asynchronous and reaches only the first stage of its synchronizer:
+# bound the wire to one core period
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n: no hold check against an asynchronous source
+set_false_path -hold -from [get_ports rst_n]
+
+# reg_rst_n is asynchronous and reaches only the first stage of its
+# synchronizer: bound the wire to one core period
+set_max_delay 1111 -ignore_clock_latency -from [get_ports reg_rst_n]
+# reg_rst_n: no hold check against an asynchronous source
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# ----------------------------------------------------------------------------
+# Register port crossing
+# ----------------------------------------------------------------------------
+
+# The register port crosses by a level handshake. Request and acknowledge go
+# through two-flop synchronizers, and the held address, write data and read
+# data are stable for two destination cycles before they are sampled. Each
+# direction is bounded to one core period, so a held word settles before the
+# level that qualifies it.
+
+# request level, held address and write data into the core
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# reg_clk to clk: no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# acknowledge level and held read data back to the register clock
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# clk to reg_clk: no hold check between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
