@@ -278,12 +278,13 @@ faults         5    2629   Threshold 6. First access to an unreadable   R1, S4
                            disabled stream and random traffic. Last,
                            600 batches of the disabled stream take
                            ``COUNT[4]`` past 2,048.
-invalidate     6    4552   Traffic on 14 pages, five invalidates, one   R2, S2, S3
+invalidate     6    5774   Traffic on 14 pages, five invalidates, one   R2, S2, S3
                            offered while another is pending, walks held
                            by ``mmu_req_ready`` until done, and walks
                            of four pages outlasting the clear so that
                            later batches meet stale entries. Then
-                           three invalidates of ctx 3 (section 6.1).
+                           three invalidates of ctx 3 and two of ctx 4
+                           (sections 6.1 and 6.2).
 core_reset     7    4168   Five core resets in mid-traffic with L2      R6
                            back-pressure, a batch waiting through each,
                            register reads caught at several phases of
@@ -306,12 +307,13 @@ backpressure   10   3718   Random ready on L2 lanes (0.55), release     R2, R5, 
                            invalidates without a walk hold.
 ============== ==== ====== ============================================ ==========
 
-All ten runs together take about 2 s of simulation on the RTL.
+All ten runs together take about 3 s of simulation on the RTL.
 
 6.1 Directed cases
 ------------------
 
-The cases of the second plan review are placed in the runs listed below. Each
+The cases of the second plan review (S1 to S4) and two cases of the protocol
+models (B2 and B4, section 6.2) are placed in the runs listed below. Each
 is checked from the ports by the rules of section 5 and by the trace, and the
 script checks that it took place as described (section 2).
 
@@ -345,6 +347,50 @@ S4   faults       Three batches park eight lanes on an unreadable page (status 0
                   a line and a lane on a good page. Two batches hit the page
                   after the fill. A line request on that page fits no
                   translation, and each release must carry the fault flag.
+B2   invalidate   Page 12 of ctx 4 is answered while one-lane hits on page 8,
+                  in the same bank, are accepted in every cycle, so XB keeps the
+                  fill grant away. The invalidate of ctx 4 is accepted four
+                  cycles after the answer, while the TLB write still waits, and
+                  the fill is withdrawn at the mark. A batch on page 12 after
+                  ``mmu_inv_done`` must walk again, and its line request must
+                  fit the new generation.
+B4   invalidate   The walk of page 0 of ctx 4 is taken, and the walk of page 1
+                  of ctx 4 waits at the port while ``mmu_req_ready`` is low.
+                  The invalidate of ctx 4 is accepted with the first walk
+                  outstanding, and the MMU then takes no walk until
+                  ``mmu_inv_done``. Done must follow the answer to the first
+                  walk, and the queued walk leaves after it and is answered
+                  from the new generation.
+==== ============ ================================================================
+
+6.2 Protocol model cases
+------------------------
+
+The Murphi models of the miss handler (MALUKU-VTLB protocol model results,
+section 7) give the bench cases B1 to B6. The reference model's internal state
+was probed on every run to find where each takes place, and B2 and B4, which
+no run held, were added as directed cases (section 6.1). The table below
+gives the run that holds each case.
+
+==== ============ ================================================================
+Case Run          Where it takes place
+==== ============ ================================================================
+B1   invalidate   Case S3. A hit batch of ctx 3 is in AG when the second
+                  invalidate of ctx 3 is accepted, and its lane 0 request waits
+                  in the skid buffer past the scan. Done follows that request.
+B2   invalidate   Directed case B2 (section 6.1).
+B3   replay       Case R1. In one trial a late batch appends in the cycle in
+                  which the engine's pointer reaches the tail with no read in
+                  flight and the TLB write done, so the entry does not free and
+                  replays the appended record. ``backpressure`` holds it once
+                  by chance.
+B4   invalidate   Directed case B4 (section 6.1).
+B5   faults       A replay read waits a cycle for the loop's append write to
+                  the same parked-store SRAM in 71 cycles of ``faults`` and 81
+                  of ``invalidate``, and in every other run with misses.
+B6   cold_miss    At 76 replay picks three or more entries are ready, filled
+                  in an order other than allocation order, and the oldest is
+                  not the lowest index.
 ==== ============ ================================================================
 
 7 Figures

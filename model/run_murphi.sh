@@ -7,11 +7,11 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 model_dir=$root/model
-work=$root/build/murphi
+work=${MURPHI_WORK:-$root/build/murphi}
 # check: the models must pass; seeded: every seeded fault must be caught
 mode=${1:-check}
 threads=4
-limit_seconds=300
+limit_seconds=900
 
 mkdir -p "$work"
 command -v rumur >/dev/null || { echo "rumur is not installed (apt-get install rumur)" >&2; exit 1; }
@@ -116,24 +116,27 @@ if [ "$mode" = seeded ]; then
         -e 's/inv_accepted & inv_scanned & !tagged_in_flight() & !stale_any()/inv_accepted \& inv_scanned \& !stale_any()/')
     expect_catch seeded_done_early "outlives mmu_inv_done" "$model" stuck
 
+    model=$(derive "$walk" seeded_buffer_unmarked \
+        -e 's/^      batch\[s\].tag := true;/      batch[s].tag := batch[s].tag | batch[s].state != buffered;/')
+    expect_catch seeded_buffer_unmarked "outlives mmu_inv_done" "$model" stuck
+
     model=$(derive "$loop" seeded_free_on_append \
-        -e '/elsif append_entry = e then/,+1d' \
-        -e 's/elsif append_entry != e & !entry/elsif !entry/')
+        -e 's/write_pending & append_entry != engine.entry then/write_pending then/')
     expect_catch seeded_free_on_append "entry freed with records on its list" "$model" stuttering
 
     model=$(derive "$loop" seeded_port_conflict \
-        -e 's/if !entry\[m\].stale & sram_of(entry\[m\].tail) != read_sram then/if !entry[m].stale then/')
+        -e 's/^       !(write.valid & sram_of(write.slot) = sram_of(current)) then/       true then/')
     expect_catch seeded_port_conflict "write and read on one SRAM" "$model" stuttering
 
     # Oldest-ready order needs three entries, because with two the engine is
     # busy with one of them whenever the other becomes ready.
     model=$(derive "$loop" seeded_lowest_index \
-        -e 's/^  ENTRY_COUNT : 2;/  ENTRY_COUNT : 3;/' \
-        -e 's/^  SLOT_COUNT  : 4;/  SLOT_COUNT  : 6;/' \
-        -e 's/^  PAGE_COUNT  : 2;/  PAGE_COUNT  : 3;/' \
-        -e 's/^  QUEUE_DEPTH : 2;/  QUEUE_DEPTH : 1;/' \
+        -e 's/^  ENTRY_COUNT  : 2;/  ENTRY_COUNT  : 3;/' \
+        -e 's/^  SLOT_COUNT   : 4;/  SLOT_COUNT   : 6;/' \
+        -e 's/^  PAGE_COUNT   : 2;/  PAGE_COUNT   : 3;/' \
+        -e 's/^  QUEUE_DEPTH  : 2;/  QUEUE_DEPTH  : 1;/' \
         -e 's/if mark != PAGE_COUNT & quiet then/if mark != PAGE_COUNT then/' \
-        -e 's/pick := oldest(ready);/pick := ENTRY_COUNT; for f : entry_id do if pick = ENTRY_COUNT \& entry[f].state = ready then pick := f; end; endfor;/')
+        -e 's/start := oldest(ready);/start := ENTRY_COUNT; for f : entry_id do if start = ENTRY_COUNT \& entry[f].state = ready then start := f; end; endfor;/')
     expect_catch seeded_lowest_index "oldest ready entry" "$model" stuttering
 fi
 

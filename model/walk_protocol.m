@@ -27,7 +27,7 @@ type
   -- A translation is old when it predates the pending invalidate of its ctx.
   age_t : enum { fresh, old };
 
-  batch_state : enum { absent, front, hit, missed, parked, lane, done };
+  batch_state : enum { absent, front, hit, missed, parked, buffered, lane, done };
 
   batch_t : record
     state  : batch_state;
@@ -37,6 +37,7 @@ type
     entry  : entry_id;
     age    : age_t;
     tag    : boolean;
+    fault  : boolean;
   end;
 
   entry_state : enum { free, queued, walking, ready, replaying };
@@ -82,6 +83,10 @@ var
   request_valid : boolean;
   request_entry : entry_id;
 
+  -- replay buffer, records read and not yet taken
+  rep_buffer    : array [list_index] of slot_id;
+  rep_count     : list_count;
+
   -- L2 output lane, output register then skid
   l2_lane       : array [lane_index] of slot_id;
   l2_count      : lane_count;
@@ -91,6 +96,7 @@ var
 
   -- invalidate, block side
   inv_accepted  : boolean;
+  inv_marked    : boolean;
   inv_scanned   : boolean;
   inv_ctx       : ctx_id;
 
@@ -131,9 +137,12 @@ end;
 
 function stale_any() : boolean;
 begin
-  return exists e : entry_id do
-           entry[e].state != free & entry[e].stale
-         endexists;
+  return (exists e : entry_id do
+            entry[e].state != free & entry[e].stale
+          endexists) |
+         (exists s : slot_id do
+            batch[s].state = buffered & batch[s].tag
+          endexists);
 end;
 
 procedure age_translation(var age : age_t);
@@ -152,6 +161,7 @@ begin
   undefine target.entry;
   undefine target.age;
   undefine target.tag;
+  undefine target.fault;
 end;
 
 procedure clear_entry(var target : entry_t);
@@ -201,6 +211,9 @@ ruleset holds : boolean do
     request_valid := false;
     undefine request_entry;
 
+    undefine rep_buffer;
+    rep_count := 0;
+
     undefine l2_lane;
     l2_count := 0;
 
@@ -212,6 +225,7 @@ ruleset holds : boolean do
     endfor;
 
     inv_accepted := false;
+    inv_marked   := false;
     inv_scanned  := false;
     undefine inv_ctx;
 
@@ -386,6 +400,9 @@ ruleset e : entry_id do
 endruleset;
 
 -- A holding MMU takes no new walk from sending an invalidate until done.
+-- The MMU may answer a walk taken in the accept cycle from the old table, and
+-- such a walk reaches the table before the mark, so a take between accept and
+-- mark is given the old translation.
 rule "MMU takes walk"
   request_valid & !(mmu_holds & mmu_inv_sent)
 ==>
@@ -402,6 +419,11 @@ begin
   walk[e].ctx  := entry[e].ctx;
   walk[e].page := entry[e].page;
   walk[e].age  := fresh;
+  if inv_accepted & !inv_marked then
+    if entry[e].ctx = inv_ctx then
+      walk[e].age := old;
+    end;
+  end;
   entry[e].state := walking;
   request_valid := false;
   undefine request_entry;
@@ -440,10 +462,11 @@ ruleset e : entry_id do
   end;
 endruleset;
 
+-- The engine reads records ahead into its buffer, and the entry may free
+-- while its records still wait there.
 ruleset e : entry_id do
-  rule "replay record"
-    (entry[e].state = ready | entry[e].state = replaying) & entry[e].count > 0 &
-    !hit_waiting() & (entry[e].fault | l2_count < LANE_DEPTH)
+  rule "replay read"
+    (entry[e].state = ready | entry[e].state = replaying) & entry[e].count > 0
   ==>
   var s : slot_id;
   begin
@@ -451,14 +474,12 @@ ruleset e : entry_id do
     assert batch[s].state = parked & batch[s].entry = e
       "replay of a record that is not parked on this entry";
     undefine batch[s].entry;
-    if entry[e].fault then
-      batch[s].state := done;
-    else
-      batch[s].state := lane;
-      batch[s].age   := entry[e].age;
-      batch[s].tag   := entry[e].stale;
-      push_lane(s);
-    end;
+    batch[s].state := buffered;
+    batch[s].fault := entry[e].fault;
+    batch[s].age   := entry[e].age;
+    batch[s].tag   := entry[e].stale;
+    rep_buffer[rep_count] := s;
+    rep_count := rep_count + 1;
     for i : list_index do
       if i + 1 < entry[e].count then
         entry[e].list[i] := entry[e].list[i + 1];
@@ -469,6 +490,32 @@ ruleset e : entry_id do
     entry[e].state := replaying;
   end;
 endruleset;
+
+rule "replay taken"
+  rep_count > 0 &
+  (batch[rep_buffer[0]].fault | (!hit_waiting() & l2_count < LANE_DEPTH))
+==>
+var s : slot_id;
+begin
+  s := rep_buffer[0];
+  assert batch[s].state = buffered "replay of a record that is not buffered";
+  if batch[s].fault then
+    batch[s].state := done;
+    undefine batch[s].age;
+    undefine batch[s].tag;
+  else
+    batch[s].state := lane;
+    push_lane(s);
+  end;
+  undefine batch[s].fault;
+  for i : list_index do
+    if i + 1 < rep_count then
+      rep_buffer[i] := rep_buffer[i + 1];
+    end;
+  endfor;
+  rep_count := rep_count - 1;
+  undefine rep_buffer[rep_count];
+end;
 
 ruleset e : entry_id do
   rule "entry free"
@@ -506,6 +553,7 @@ var c : ctx_id;
 begin
   c := mmu_inv_ctx;
   inv_accepted := true;
+  inv_marked   := false;
   inv_scanned  := false;
   inv_ctx      := c;
 
@@ -523,10 +571,26 @@ begin
     end;
   endfor;
   for s : slot_id do
-    if batch[s].state = hit | batch[s].state = lane then
+    if batch[s].state = hit | batch[s].state = buffered | batch[s].state = lane then
       if batch[s].ctx = c then
         age_translation(batch[s].age);
       end;
+    end;
+  endfor;
+end;
+
+-- The mark follows the accept by a cycle, in which requests may leave and
+-- entries may fill, free or send their walk.
+rule "invalidate mark"
+  inv_accepted & !inv_marked
+==>
+var c : ctx_id;
+begin
+  c := inv_ctx;
+  inv_marked := true;
+
+  for s : slot_id do
+    if batch[s].state = hit | batch[s].state = buffered | batch[s].state = lane then
       batch[s].tag := true;
     end;
   endfor;
@@ -544,7 +608,7 @@ end;
 -- The clear starts once every batch accepted before bat_ready fell has
 -- passed XB.
 rule "invalidate scan"
-  inv_accepted & !inv_scanned & !front_waiting()
+  inv_accepted & inv_marked & !inv_scanned & !front_waiting()
 ==>
 begin
   for p : page_id do
@@ -564,7 +628,8 @@ begin
             ((entry[e].state = ready | entry[e].state = replaying) & entry[e].age = old)
           endexists) |
          (exists s : slot_id do
-            (batch[s].state = hit | batch[s].state = lane) & batch[s].age = old
+            (batch[s].state = hit | batch[s].state = buffered | batch[s].state = lane) &
+            batch[s].age = old
           endexists);
 end;
 
@@ -577,6 +642,7 @@ begin
   assert mmu_inv_sent "mmu_inv_done without an invalidate";
   assert !old_translation_left() "translation from before the invalidate outlives mmu_inv_done";
   inv_accepted := false;
+  inv_marked   := false;
   inv_scanned  := false;
   undefine inv_ctx;
   mmu_inv_sent := false;
@@ -629,6 +695,14 @@ invariant "every listed record is parked"
       (entry[e].state != free & i < entry[e].count) ->
         (batch[entry[e].list[i]].state = parked & batch[entry[e].list[i]].entry = e)
     endforall
+  endforall;
+
+invariant "every buffered record is in the replay buffer"
+  forall s : slot_id do
+    batch[s].state = buffered ->
+      exists i : list_index do
+        i < rep_count & rep_buffer[i] = s
+      endexists
   endforall;
 
 invariant "translations are fresh while no invalidate is pending"

@@ -1032,14 +1032,45 @@ def run_invalidate(seed):
                                             (start + 980, start + 1300)])
     l2_ready = [lane_zero] + [ReadyPattern() for _ in range(3)]
 
+    # The walk of page 0 of ctx 4 is outstanding when its invalidate is
+    # accepted, and the walk of page 1 waits at the port behind it. The MMU
+    # then holds every walk until mmu_inv_done.
+    fourth = PagedStream(14, 0x0F40100, ctx=4)
+    streams.append(fourth)
+    release = {}
+    outstanding_start = start + 1400
+    outstanding = Batch(outstanding_start, fourth.number, [fourth.index(0, 3)], lanes=0x1)
+    behind = Batch(outstanding_start + 16, fourth.number, [fourth.index(1, 4)], lanes=0x1)
+    release[fourth.page_vpn(0)] = outstanding_start + 60
+    invalidates.append((outstanding_start + 30, 4))
+    batches += [outstanding, behind]
+
+    # Page 12 of ctx 4 is answered while one-lane hits on page 8, in the
+    # same bank, fill XB every cycle, so that its TLB write still waits
+    # for a grant when the invalidate of ctx 4 is accepted.
+    pending_start = start + 1800
+    answer = pending_start + 160
+    warm = Batch(pending_start, fourth.number, [fourth.index(8, 1)], lanes=0x1)
+    pending = Batch(pending_start + 100, fourth.number, [fourth.index(12, 2)], lanes=0x1)
+    bank_hits = [Batch(at, fourth.number, [fourth.index(8, at % 1024)], lanes=0x1)
+                 for at in range(answer - 10, answer + 7)]
+    again = Batch(answer + 400, fourth.number, [fourth.index(12, 9)], lanes=0x1)
+    release[fourth.page_vpn(12)] = answer
+    invalidates.append((answer + 4, 4))
+    batches += [warm, pending, again] + bank_hits
+
     def latency(walk, k, offset):
         if walk.vpn in slow_pages:
             return k + slow.randint(450, 550)
-        if walk.ctx == third.ctx:
+        if walk.ctx == fourth.ctx and walk.vpn in release and offset is not None:
+            return max(k + 4, k - offset + release[walk.vpn])
+        if walk.ctx in (third.ctx, fourth.ctx):
             return k + 30
         return k + slow.randint(30, 120)
 
-    mmu = Mmu(0, latency, ReadyPattern(low_windows=[(start - 5, start + 20)]),
+    mmu = Mmu(0, latency, ReadyPattern(low_windows=[(start - 5, start + 20),
+                                                    (outstanding_start + 15,
+                                                     outstanding_start + 40)]),
               hold_on_invalidate=True, invalidates=invalidates)
 
     def check(env):
@@ -1069,12 +1100,45 @@ def run_invalidate(seed):
             raise RuntimeError("invalidate: stale records answered %s, taken %s"
                                % (answered, stale))
 
+    def fourth_walks(page, log):
+        return [k for k, walk in log
+                if walk.ctx == fourth.ctx and walk.vpn == fourth.page_vpn(page)]
+
+    def check_fourth(env):
+        ours = [(k, index) for index, (k, ctx) in enumerate(env.log["invalidate"])
+                if ctx == fourth.ctx]
+        if len(ours) != 2:
+            raise RuntimeError("invalidate: ctx 4 invalidates %s" % ours)
+        ready = env.marks["ready"]
+        (accept, index), (second, second_index) = ours
+        done = env.log["done"][index]
+        taken = fourth_walks(0, env.log["walk"])
+        answered = fourth_walks(0, env.log["response"])
+        queued_walks = fourth_walks(1, env.log["walk"])
+        if (len(taken) != 1 or len(answered) != 1 or not taken[0] < accept < answered[0]
+                or (accept, fourth.ctx) not in env.log["waiting"]
+                or len(queued_walks) != 1 or queued_walks[0] <= done
+                or done < answered[0]):
+            raise RuntimeError("invalidate: ctx 4 walk taken %s, answered %s, accept %d, "
+                               "queued walk %s, done %d"
+                               % (taken, answered, accept, queued_walks, done))
+
+        answered = fourth_walks(12, env.log["response"])
+        walked = fourth_walks(12, env.log["walk"])
+        hits = sorted(batch.accepted_at for batch in bank_hits if batch.accepted_at < second)
+        done = env.log["done"][second_index]
+        if (second - ready != answer + 4 or not answered or answered[0] - ready != answer
+                or hits != list(range(answer - 10 + ready, second))
+                or len(walked) != 2 or walked[1] < done):
+            raise RuntimeError("invalidate: page 12 answered %s, walked %s, accept %d, "
+                               "hits %s, done %d" % (answered, walked, second, hits, done))
+
     operations = setup_operations(streams)
     for wait in (125, 345, 565):
         operations += [("wait", wait), ("read", STATUS)]
     operations += counter_reads()
     return Environment("invalidate", seed, batches, mmu, operations,
-                       l2_ready=l2_ready, checks=[check])
+                       l2_ready=l2_ready, checks=[check, check_fourth])
 
 
 def run_core_reset(seed):
