@@ -256,12 +256,12 @@ cold_miss      2    3806   Three pages in set 118 of bank 2, where the  R5
                            four banks or one bank, lanes merging on
                            shared lines, revisits and partial lane
                            masks, walks of 12 to 90 cycles.
-exhaustion     3    4545   Three four-page miss batches and a hit       R4, S1
+exhaustion     3    4632   Three four-page miss batches and a hit       R4, S1
                            batch in consecutive cycles, on an idle
-                           table and with all 16 entries walking. 96
+                           table and with all 12 entries walking. 64
                            pages behind 150 to 250 cycle walks fill the
                            miss-merge table. Then 300 four-page batches
-                           on 16 pages behind 700 to 900 cycle walks
+                           on 12 pages behind 700 to 900 cycle walks
                            fill the parked store and all 128 tracker
                            slots, with the S1 batches again once the
                            store is full.
@@ -321,11 +321,12 @@ script checks that it took place as described (section 2).
 Case Run          Stimulus and check
 ==== ============ ================================================================
 S1   exhaustion   Batches A, B and C each miss four pages in four banks, and D
-                  hits four banks. They are accepted in consecutive cycles three
-                  times: on an idle table, with all 16 entries walking (16 walks
-                  outstanding at A), and with the parked store full. In the last
-                  case 124 batches have parked 496 records beside 16 reserved
-                  tails, so D takes the last of the 128 tracker slots. D's pages
+                  hits four banks. They are accepted in consecutive cycles on an
+                  idle table and with all 12 entries walking (12 walks
+                  outstanding at A). With the parked store full, 125 batches
+                  have parked 500 records beside 12 reserved tails, which leaves
+                  three tracker slots, so A and B miss and D takes the last of
+                  the 128 tracker slots. D's pages
                   are warmed in sets that no other stream uses, so D is a clean
                   hit and the 10-cycle bound of section 5.3 is asserted on it.
 S2   invalidate   The walk of a new ctx 3 page waits at the port while

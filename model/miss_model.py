@@ -101,7 +101,7 @@ def tlb_word(entry):
 
 class MissHandlerModel:
 
-    def __init__(self, miss_entries=16, queue_depth=32, b_stepping=False):
+    def __init__(self, miss_entries=12, queue_depth=32, b_stepping=False):
         assert 12 <= miss_entries <= 24
         self.miss_entries = miss_entries
         self.queue_depth = queue_depth

@@ -13,7 +13,7 @@ from register_model import RegisterModel  # noqa: E402
 from tracker_model import BatchTrackerModel  # noqa: E402
 
 MISS_QUEUE_DEPTH = 32
-MISS_ENTRIES = 16
+MISS_ENTRIES = 12
 
 CORE_INPUTS = ("rst_n", "bat_valid", "bat_data", "rel_ready", "l2_req_ready",
                "mmu_req_ready", "mmu_rsp_valid", "mmu_rsp_data", "mmu_inv_valid",

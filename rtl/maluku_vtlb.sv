@@ -54,7 +54,7 @@ module maluku_vtlb (
   output logic [15:0]  scan_out
 );
 
-  localparam int MISS_ENTRIES     = 16;
+  localparam int MISS_ENTRIES     = 12;
   localparam int MISS_QUEUE_DEPTH = 32;
 
   // ==========================================================================

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module miss_handler #(
-  parameter int MISS_ENTRIES     = 16,
+  parameter int MISS_ENTRIES     = 12,
   parameter int MISS_QUEUE_DEPTH = 32
 ) (
   input  logic             clk,

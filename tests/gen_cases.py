@@ -11,6 +11,9 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
+# Entries of the miss-merge table, as the specification sets MISS_ENTRIES
+MISS_ENTRIES = 12
+
 # ----------------------------------------------------------------------------
 # Time base
 # ----------------------------------------------------------------------------
@@ -762,31 +765,31 @@ def run_exhaustion(seed):
 
     # more pages than table entries, behind slow walks
     first_phase = 1000
-    for number in range(24):
+    for number in range(16):
         pages = [4 * number + lane for lane in range(4)]
         lines = [generator.randrange(1024) for _ in range(4)]
         batches.append(Batch(first_phase + number, stream.number,
                              lane_indices(stream, pages, lines)))
 
-    # Four-page batches on sixteen pages only, so that nothing waits for an
+    # Four-page batches on twelve pages only, so that nothing waits for an
     # entry and the records pile up until the parked store and the tracker
-    # are full. After 124 batches the 16 entries hold 496 records and 16
-    # reserved tails, so the store is full and four tracker slots are left
-    # for three more miss batches and a hit batch.
-    second_phase = 2300
+    # are full. After 125 batches the 12 entries hold 500 records and 12
+    # reserved tails, so the store is full and three tracker slots are left
+    # for two more miss batches and a hit batch.
+    second_phase = 2400
     full_store = []
     for number in range(300):
-        pages = [(number + 5 * lane) % 16 for lane in range(4)]
+        pages = [(number + 5 * lane) % 12 for lane in range(4)]
         lines = [generator.randrange(1024) for _ in range(4)]
         batch = Batch(second_phase + number, far.number, lane_indices(far, pages, lines))
-        if 124 <= number < 127:
-            batch.at = second_phase + 600 + number - 124
+        if 125 <= number < 127:
+            batch.at = second_phase + 600 + number - 125
             full_store.append(batch)
             continue
         if number >= 127:
             batch.at += 600
         batches.append(batch)
-    full_store.append(Batch(second_phase + 603, hits.number, four_banks(hits, 0)))
+    full_store.append(Batch(second_phase + 602, hits.number, four_banks(hits, 0)))
     batches += full_store
 
     slow = random.Random(seed + 7)
@@ -804,12 +807,12 @@ def run_exhaustion(seed):
         for name, group in (("idle table", plain), ("full table", full_table),
                             ("full store", full_store)):
             accepts = [batch.accepted_at for batch in group]
-            if accepts != list(range(accepts[0], accepts[0] + 4)):
+            if accepts != list(range(accepts[0], accepts[0] + len(group))):
                 raise RuntimeError("exhaustion: %s batches accepted in cycles %s" % (name, accepts))
         accept = full_table[0].accepted_at
         walking = (sum(1 for k, _ in env.log["walk"] if k < accept)
                    - sum(1 for k, _ in env.log["response"] if k < accept))
-        if walking != 16:
+        if walking != MISS_ENTRIES:
             raise RuntimeError("exhaustion: %d walks outstanding at the full-table batches"
                                % walking)
 
