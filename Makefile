@@ -92,10 +92,33 @@ early: $(PLACED_DEF)
 floorplan-check: check-floorplan
 
 # ----------------------------------------------------------------------------
+# Netlist checks
+# ----------------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECK_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(PLACED_NETLIST))
+CHECK_DIR    ?= build/checks
+
+.PHONY: scan-shift four-state vt-mix
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --sim "$(CHECK_SIM)" \
+	  --first-stage '$(SYNC_FIRST_STAGE)' --timeout $(CHECK_TIMEOUT) --out $(CHECK_DIR)/scan_shift
+
+four-state:
+	python3 scripts/netlist_models.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/four_state \
+	  --extra tests/four_state_tb.sv
+	$(call run_four_state,$(CHECK_DIR)/four_state/files.f,$(CHECK_DIR)/four_state/sim.log)
+
+vt-mix:
+	python3 scripts/vt_mix.py --netlist $(CHECK_NETLIST)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-bench synth place equivalence-placed early floorplan-check
+CI_STEPS := ci-bench synth place equivalence-placed early floorplan-check scan-shift four-state vt-mix
 
 BENCH_OUT ?= build/signoff/ci-bench
 

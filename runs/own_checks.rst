@@ -1,0 +1,155 @@
+.. ===========================================================================
+.. own_checks.rst: scan shift, four-state and Vt mix runs
+.. ===========================================================================
+
+==================================
+MALUKU-VTLB netlist checks record
+==================================
+
+1 Checks
+========
+
+Three project checks run on a gate netlist given as ``NETLIST``. Each prints
+one verdict line and exits non-zero on a failure, and also when it cannot run
+(missing or unreadable netlist, simulator crash, time-out, missing samples).
+The targets are listed below.
+
+============== ============================ =======================================
+Target         Script or bench              Verdict line
+============== ============================ =======================================
+``scan-shift`` ``scripts/scan_shift.py``    ``SCAN-SHIFT PASS`` or ``FAIL``
+``four-state`` ``tests/four_state_tb.sv``   ``FOUR-STATE PASS`` or ``FAIL``
+``vt-mix``     ``scripts/vt_mix.py``        ``VT-MIX PASS`` or ``FAIL``
+============== ============================ =======================================
+
+The scan check traces each chain from ``scan_in[i]`` to ``scan_out[i]``
+through buffers and inverters in the netlist itself, counting the inversions
+of every flop (SDFH has only QN) and of the path. It then shifts a random
+pattern through all 16 chains at once with ``scan_en`` high and both clocks
+at 10 ns, and compares every ``scan_out`` bit from the chain's length on. In
+the four-state simulator the output stays unknown until exactly that edge,
+which fixes the length a second time. Balance is judged on chains 0 to 14,
+and the chain ends are compared with ``SYNC_FIRST_STAGE`` of the layout
+settings.
+
+The four-state bench starts the netlist from X with both resets low for 20
+``reg_clk`` cycles, holds the readies low for 300 idle cycles, then makes five
+register accesses, sends seven batches (one on a disabled stream), answers
+the walks, invalidates the context and sends six batches more. Every control
+output is sampled at each falling edge of its clock from the fourth rising
+edge on, so the reset synchronizer and one reset edge have passed.
+
+The Vt check counts every cell instance except the SRAM macros and the tap,
+fill and decap cells, and judges SLVT against 25% of that count.
+
+Cells of the netlist are simulated on the kit's RVT models where they lie,
+with a wrapper for each LVT and SLVT cell written into the run folder, the
+SRAM and clock-gate models of ``tb/models``, and no delays. The simulator's
+command lines are in ``tools/``.
+
+2 Runs
+======
+
+The checks were run on the netlists listed below, each written from a layout
+database into the scratch folder (the Makefile's rule for the placed netlist
+would have rerun synthesis and placement). Placed-1 is the placement of the
+placement run record. The clock-tree netlist came from a trial of the same
+synthesis, and placed-2 and routed come from the later layout run through
+routing, on a new synthesis with 12,742 flops.
+
+============ ======== ======= =========== ====== ===== ========== ======
+Netlist      Cells    Scan    Chains 0 to Spread Shift Four-state SLVT
+                      flops   14, flops
+============ ======== ======= =========== ====== ===== ========== ======
+placed-1     57,806   13,200  874         0.00 % pass  pass       1.99 %
+clock tree   59,809   13,200  874         0.00 % pass  pass       2.35 %
+placed-2     55,480   12,742  843 to 844  0.12 % pass  pass       1.57 %
+routed       58,522   12,742  843 to 844  0.12 % pass  pass       1.53 %
+============ ======== ======= =========== ====== ===== ========== ======
+
+Chain 15 held the 90 ``reg_clk`` flops in every netlist, and no chain ended on
+one of the four synchronizer first stages. The verdicts on the routed netlist
+are quoted below.
+
+::
+
+    SCAN-SHIFT PASS: 16 chains, 12742 of 12742 scan flops; core chains 843 to 844 flops (0.12% apart, limit 5%), chain 15 90 flops; 4 synchronizer first stages, none at a chain end; 1100 shift edges, every scan_out matched from its chain length on
+    FOUR-STATE PASS: no control output unknown in 1240 clk and 273 reg_clk samples after reset (20 unknown bits before it); 13 batches released (1 faulted), 48 line requests, 6 walks, 1 invalidate, 5 register accesses
+    VT-MIX PASS: SLVT 897 of 58522 cells, 1.53% (limit 25%); LVT 5.96%, RVT 92.51%
+
+The chains of the routed netlist are given below. Every flop inverts, and
+the chains of odd length came out inverting.
+
+========================= ====== =========== ========== ===================
+Chains                    Flops  Clock       Inverting  First known output
+========================= ====== =========== ========== ===================
+0, 1, 3, 5, 7, 9, 11, 13  843    ``clk``     yes        edge 843
+2, 4, 6, 8, 10, 12, 14    844    ``clk``     no         edge 844
+15                        90     ``reg_clk`` no         edge 90
+========================= ====== =========== ========== ===================
+
+The Vt mix of the routed netlist is given below. The 10 macros and 367,416
+tap and fill cells are not counted.
+
+======= ======= ========
+Flavour Cells   Share
+======= ======= ========
+RVT     54,139  92.51 %
+LVT     3,486   5.96 %
+SLVT    897     1.53 %
+======= ======= ========
+
+Each ``clk`` flop of the clock-tree and routed netlists has seven or eight
+cells in front of it, and the shift still matched at every edge, so the
+buffered clocks did not race the scan path in the zero-delay simulation. The
+targets took 9.2 s (scan-shift), 6.8 s (four-state) and 5.1 s (vt-mix) on
+placed-2 and 16.6 s, 14.4 s and 12.4 s on the routed netlist, with four
+threads.
+
+3 Failure runs
+==============
+
+Each check was run on a damaged copy of placed-1, and on inputs it
+cannot use. All of them failed, with the lines below.
+
+============================== ==============================================================
+Input                          Verdict
+============================== ==============================================================
+chain 3, SI of flop 437 low    ``SCAN-SHIFT FAIL: 4 faults; chain 3 stops after``
+                               ``u_batch_tracker.g_group[1].g_slot[5].batch[1]$_DFF_P_``
+chain 5, SE of flop 301 low    ``SCAN-SHIFT FAIL: 1 faults; scan_out[5] differs at 257 of 257``
+                               ``edges from edge 874 on``
+chain 0 tail as first stage    ``SCAN-SHIFT FAIL: 1 faults; chain 0 ends on``
+                               ``u_batch_input.skid_data[9]$_DFFE_PP_``
+``rel_valid`` flop unreset     ``FOUR-STATE FAIL: 587 unknown samples of control outputs, the``
+                               ``first rel_valid = x at 4.444 ns, clk edge 4``
+a third of the cells SLVT      ``VT-MIX FAIL: SLVT 20034 of 57806 cells, 34.66% (limit 25%)``
+no netlist file                ``SCAN-SHIFT FAIL``, ``MODELS FAIL`` and ``VT-MIX FAIL``, each
+                               with ``... is missing``
+a line that is not Verilog     ``FAIL: unreadable statement: garbage here`` (scan and Vt)
+time-out of 2 s                ``SCAN-SHIFT FAIL: the simulation ran past 2 s`` and
+                               ``FOUR-STATE FAIL: the simulator ended with 124``
+simulator killed or failing    ``FOUR-STATE FAIL: the simulator ended with 139 and no``
+                               ``verdict`` and ``SCAN-SHIFT FAIL: the simulator exited with 1``
+============================== ==============================================================
+
+In the first two rows the flops are ``u_batch_tracker.g_group[1].g_slot[5].batch[2]``
+and ``u_batch_tracker.g_group[3].g_slot[0].pending[0]``, and the pin was tied
+to ``1'b0``. For the third row, the first-stage pattern was set to the name
+of chain 0's last flop. The SLVT copy renamed every third RVT or LVT cell.
+
+The ``rel_valid`` copy cut the reset input of the OA21 in front of
+``u_batch_tracker.rel_valid$_SDFFE_PP0P_`` (tied to 1). An earlier form of
+the bench held every ready high from the start and passed that copy, because
+the flop's enable then loads a known value one cycle after reset. The readies
+are therefore low through the first idle period, where such a flop holds its
+start value.
+
+4 Open items
+============
+
+The simulations have no delays, so they say nothing about hold on the scan
+path, and a race between clock-tree depths would show only as a mismatch.
+The four-state run covers the power-up reset alone, not a reset during
+traffic, and it judges control outputs only, not data. The failure runs were
+made on placed-1 only.
