@@ -14,9 +14,10 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. Rows R1 to R10 come
 from that review. The miss queue and the changes to invalidate and permission
 that followed it were reviewed in the same way, and rows S1 to S4 come from
-that second review. The findings, their fixes and the bench runs of
-*MALUKU-VTLB test plan* that cover them are listed below. A case or run that
-does not exist yet is stated as such.
+that second review. The findings, their fixes and the runs that cover them
+are listed below. Bench runs and cases are those of *MALUKU-VTLB test plan*,
+sections 6 and 6.1, and model runs those of *MALUKU-VTLB protocol model
+results*, section 6. A run that does not exist yet is stated as such.
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +35,24 @@ does not exist yet is stated as such.
        tracker fills and ``bat_ready`` stays low.
      - serious
      - The replay engine frees an entry only in a cycle with no append to it,
-       and the loop bypasses the entry freed in the cycle. A held group is
-       matched again every cycle.
-     - Murphi loop model, not written yet. Run ``replay``, which sweeps a
-       late batch across the cycle in which a replay ends.
+       and it takes the append test from the loop's registered match bits. A
+       held group is matched again every cycle.
+     - Loop model ``rs_loop``, which passes and catches the seeded
+       free-on-append fault in nine cycles. Run ``replay``, which sweeps a
+       late batch across the cycle in which a replay ends (case B3).
    * - R2
      - An entry is walking when an invalidate of its ctx is accepted. After
        ``mmu_inv_done`` a new batch on that page appends to it and is replayed
        with the translation from before the invalidate.
      - serious
      - Stale entries take no appends, and a later group on the page waits and
-       walks again. Done waits for the scan, for old lookups and for every
-       stale entry. Which entries are marked was changed by S2.
-     - Murphi message model, whose check has not completed yet. Run
-       ``invalidate``, with walks outstanding and later batches on the stale
-       pages.
+       walks again. Marking withdraws the entry's pending TLB write. Done
+       waits for the scan, for old lookups and for every stale entry. Which
+       entries are marked was changed by S2.
+     - Message models ``walk_protocol`` and ``walk_protocol_pages``, which
+       pass and catch the seeded fault that leaves walking entries unmarked.
+       Run ``invalidate``, with walks outstanding and later batches on the
+       stale pages (cases B2 and B4).
    * - R3
      - A hit batch behind a twelve-record replay, or behind fills to its bank,
        leaves in cycle 11 to 72. An invalidate held accepted batches for up to
@@ -58,9 +62,9 @@ does not exist yet is stated as such.
        its ppn until its TLB write. The scan waits for accepted batches to
        pass XB. The figure is the largest clean-hit latency of the run, and
        every clean hit is asserted.
-     - Run ``workload`` (``hit_latency_cycles``, at most 10), with the bound
-       asserted in every run. Run ``replay``, with hits accepted while a
-       replay runs.
+     - Run ``workload``, whose ``hit_latency_cycles`` is 8 against 10
+       (test plan, section 7), with the bound asserted on every clean hit of
+       every run. Run ``replay``, with clean hits accepted while replays run.
    * - R4
      - With 64 tracker slots at most 256 records and 24 reserved tails were
        live, so 232 of the 512 parked slots were always free. The short-slot
@@ -68,8 +72,9 @@ does not exist yet is stated as such.
      - serious
      - The tracker holds 128 batches, with a 7-bit slot tag, and physical
        addresses are cut to 43 bits to keep a 48-bit L2 lane.
-     - Run ``exhaustion``. The B stepping's bench at reserve 32 and larger
-       values is not written yet.
+     - Run ``exhaustion``, which fills the parked store and all 128 tracker
+       slots. The B stepping's bench at reserve 32 and larger values is not
+       written yet.
    * - R5
      - A cold batch on pages 0x100 to 0x103 needs four entries and four head
        records in one cycle, but the two parked SRAMs take two writes, and
@@ -79,8 +84,11 @@ does not exist yet is stated as such.
      - Slots alternate between the SRAMs by s[0]. Misses now reach the loop
        through the miss queue, one group a cycle, so one record is written a
        cycle and the write wins its SRAM.
-     - Murphi loop model with the write-port limit, not written yet. Run
-       ``cold_miss``, with four-page batches.
+     - Loop model ``rs_loop``, with one write or one read per SRAM a cycle,
+       which catches the seeded port-conflict fault. With one group a cycle
+       the two-write case reduces to one loop write against one replay read.
+       Run ``cold_miss``, with four-page batches, and case B5 in ``faults``
+       and ``invalidate``.
    * - R6
      - The core acknowledges a register read, and a core reset then clears the
        acknowledge and the read-data hold while ``reg_clk`` is synchronizing
@@ -97,10 +105,12 @@ does not exist yet is stated as such.
        about 5.6%, against 3% (estimate).
      - serious
      - Each rail has its own 40 um bump grid, each bump given as the strap
-       points under its 16 um pad. The M8 and M9 straps over the band are
-       sized from the estimate and measured on the first floorplan.
-     - IR run on the first floorplan, not run yet, then the sign-off IR
-       check.
+       points under its 16 um pad. The M5 strap pitch was halved to 2.7 um
+       after the first estimate of the drop.
+     - IR estimate on the placed floorplan, at TT with default activity:
+       1.70% on VDD and 2.05% on VSS at the planned bumps (*MALUKU-VTLB
+       floorplan run record*, section 5). The sign-off IR check has no run
+       record yet.
    * - R8
      - A 44-bit base is written as two words about 20 core cycles apart, and
        batches of that stream in between use a base that is neither old nor
@@ -108,8 +118,8 @@ does not exist yet is stated as such.
      - minor
      - Descriptor words are staged and committed together by the control
        word.
-     - Run ``registers``, writing a descriptor while its stream has batches
-       in flight.
+     - Run ``registers``, rewriting stream 3 while its batches are in
+       flight.
    * - R9
      - A 12 x 42 um channel between the parked SRAMs would hold 512 free-map
        flops, 148 input flops and 740 hold buffers, 58% full before list
@@ -117,17 +127,24 @@ does not exist yet is stated as such.
      - minor
      - The channel holds input flops, hold buffers and read capture only.
        Free maps and list control sit with ``miss_table``.
-     - Density map of the trial placement, not run yet.
+     - Placement (*MALUKU-VTLB placement run record*, section 5). The rule
+       is not met. The channel is 10% full, but 38% of its cell area is
+       miss-table logic and 20% replay logic. At that fill about 740 hold
+       buffers still fit, so it matters little. A placement region that
+       admits only the SRAMs' input flops and read capture would meet it.
    * - R10
      - The loop was estimated at about 950 ps at 16 entries and 1,010 ps at
        24, so raising ``MISS_ENTRIES`` for size could break it.
      - minor
      - Kept in part. The required rule (nearest 50,000 placed cells within 12
-       to 24) stands, provided the loop closes, and the restructuring is
-       planned. If the count cannot close, the largest count that closes is
-       used and the estimate is corrected.
-     - Trial placement at the chosen count, within 5% of the period, not run
-       yet.
+       to 24) stands, provided the loop closes, and the loop is restructured.
+       The loop closed at 16 entries, and every count lies above 50,000
+       cells, so ``MISS_ENTRIES`` is 12. The size estimate is corrected with
+       the measured counts (specification, section 12).
+     - Placement at 16 entries, with +100.0 ps on the loop paths at ideal
+       clocks, 9% of the period (*MALUKU-VTLB placement run record*,
+       section 3). Synthesis at 12 entries. Placed timing at 12 entries has
+       no run record yet.
    * - S1
      - Batches A, B and C each miss four pages in four banks, and batch D
        hits right after them. The misses are held in RS while their records
@@ -136,11 +153,11 @@ does not exist yet is stated as such.
      - A miss queue beside RS takes up to four missing groups a cycle, and
        credits at ``bat_ready`` keep it from overflowing. Hits of later
        batches pass queued misses.
-     - Run ``exhaustion``, with three four-page miss batches and a clean hit
-       batch accepted in consecutive cycles on an idle table, with every MMT
-       entry walking and with the parked store full. The latency bound is
-       asserted on the hit batch. Run ``cold_miss``, with the bound asserted
-       on every clean hit.
+     - Run ``exhaustion`` (case S1), with three four-page miss batches and a
+       clean hit batch accepted in consecutive cycles on an idle table, with
+       all 12 entries walking and with the parked store full. The latency
+       bound is asserted on the hit batch. Run ``cold_miss``, with the bound
+       asserted on every clean hit.
    * - S2
      - The MMU takes no new walk until ``mmu_inv_done``. A queued entry of the
        invalidated ctx is marked stale, its walk is never taken, so it never
@@ -149,10 +166,12 @@ does not exist yet is stated as such.
      - Only entries whose walk the MMU has taken, in the accept cycle or
        before, are marked stale. A queued entry's walk leaves after the
        invalidate and returns the new translation.
-     - Murphi message model, whose check has not completed yet. Run
-       ``invalidate``, in which walks of ctx 3 wait at the port when its
-       invalidate is accepted, batches accepted just before still need new
-       walks, and the MMU takes no walk until ``mmu_inv_done``.
+     - Message models, which pass with an MMU that takes no walk until
+       done and end in deadlock with the seeded fault that marks queued
+       entries. Run ``invalidate`` (cases S2 and B4), in which walks of ctx 3
+       wait at the port when its invalidate is accepted, batches accepted
+       just before still need new walks, and the MMU takes no walk until
+       ``mmu_inv_done``.
    * - S3
      - A hit looked up before the invalidate waits in an L2 output register or
        skid buffer behind a low ``l2_req_ready``, and ``mmu_inv_done`` pulses
@@ -160,9 +179,11 @@ does not exist yet is stated as such.
      - serious
      - Requests with a translation from before acceptance are tagged in the
        output registers and skid buffers, and done waits until none is left.
-     - Run ``invalidate``, in which hits of ctx 3 and then the last record of
-       a stale entry wait in the lane 0 output register past the scan, and
-       the testbench fails any request taken after ``mmu_inv_done`` with a
+     - Message models, which catch the seeded fault that lets done ignore
+       the output registers and skid buffers. Run ``invalidate`` (cases S3
+       and B1), in which hits of ctx 3 and then the last record of a stale
+       entry wait in the lane 0 output register past the scan, and the
+       testbench fails any request taken after ``mmu_inv_done`` with a
        translation from before the invalidate. Run ``backpressure``, with
        invalidates accepted while the L2 lanes are held back.
    * - S4
@@ -172,5 +193,6 @@ does not exist yet is stated as such.
      - perm[0] is read permission, and replays check it as hits do. A fill
        with status 0 and perm[0] clear is installed and faults its parked
        lanes.
-     - Run ``faults``, with first accesses to unreadable pages alone, beside
-       good lanes and parked behind a long walk, and later hits on them.
+     - Run ``faults`` (case S4), with first accesses to unreadable pages
+       alone, beside good lanes and parked behind a long walk, and later hits
+       on them.

@@ -42,8 +42,9 @@ Pos. Group           Pins                                                Count
                      ``mmu_inv_ctx[6:0]``, ``mmu_inv_done``
 ==== =============== =================================================== =====
 
-The south pins are on M5 and M7 at a mean pitch of about 0.38 um (estimate
-until the outline is fixed). The west edge carries 120 pins on M4 and M6.
+The south pins alternate between M5 and M7 at a mean pitch of 0.426 um, and
+the 120 west pins alternate between M4 and M6 at 0.754 um, below the macro
+band (*MALUKU-VTLB floorplan run record*, section 4).
 Every port is registered next to its pin, so the crossbar stop sees a flop
 behind each pin. The port budgets are those of *MALUKU-VTLB interface*,
 section 1.
@@ -82,7 +83,10 @@ ports and sends invalidates by context. It must:
 - Drop this block's outstanding walks on the same reset as ``rst_n``. A late
   response could otherwise name an entry that has been given to a new page.
 - Answer a walk taken after the cycle in which an invalidate was accepted from
-  its page table as it stands after that invalidate.
+  its page table as it stands after that invalidate. A walk taken in the
+  accept cycle or before may be answered from the table before or after it,
+  because the block then uses it only for requests from before the
+  invalidate and does not install it.
 - Hold ``mmu_rsp_valid`` and ``mmu_rsp_data`` until the response is taken,
   and ``mmu_inv_valid`` and ``mmu_inv_ctx`` until the invalidate is taken.
 
@@ -108,11 +112,12 @@ in *MALUKU-VTLB interface*, section 5.
 ======
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 14 hold the ``clk`` flops and are balanced within 5% of each other, about
-880 flops each (estimate). Chain 15 holds the ``reg_clk`` flops and is much
-shorter. ``scan_en`` is high in shift and must be held low in functional
-operation. It is also the test enable of every clock gate, so gated clocks run
-during shift. Both clocks shift at 100 MHz, and every scan port has a 3.0 ns
+to 14 hold the ``clk`` flops and are balanced within 5% of each other, with
+843 or 844 flops each on the placed 12-entry netlist. Chain 15 holds the 90
+``reg_clk`` flops (*MALUKU-VTLB netlist checks record*, section 2).
+``scan_en`` is high in shift and must be held low in functional operation. It
+is also the test enable of every clock gate, so gated clocks run during
+shift. Both clocks shift at 100 MHz, and every scan port has a 3.0 ns
 budget. Resets are synchronous and are scanned as data.
 
 6 Power
@@ -128,15 +133,19 @@ the supply per rail, measured from the bump pads, and the drop in the bumps
 and package is the chip's.
 
 The ten macros draw 34 mW together, 3 mW per ``fakeram7_128x64`` and 5 mW per
-``fakeram_256x64``, in a band along the north edge. The power of the whole
-block on the sustained workload is not measured yet.
+``fakeram_256x64``, in a band along the north edge. With the cells at default
+switching activity the block was estimated at 93.5 mW at TT. With the VDD
+bump grid starting at (20, 20) um of the die and the VSS grid at (40, 40) um,
+that gives an estimated drop of 1.70% on VDD and 2.05% on VSS
+(*MALUKU-VTLB floorplan run record*, section 5). The power of the whole block on the sustained workload
+is not measured yet.
 
 7 Hand-off views
 ================
 
 Each revision, ``maluku_vtlb`` and the B stepping ``maluku_vtlb_b``, is
 handed over with the views listed below, built from its routed database.
-None of them has been built yet.
+None of them has a run record yet.
 
 =============== =================================================================
 View            Contents

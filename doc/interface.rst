@@ -289,20 +289,23 @@ one address or resource. Where the order is not fixed, it is stated to be free.
 Lanes in one line give one line request (section 4). Lanes on one page but in
 different lines give one line request each, on their own L2 lanes, with the
 same ppn. Page groups in one bank are looked up in lane order, one a cycle, so
-the requests of a later group leave at least one cycle after those of the
-first. On a miss, a page group takes one parked record and at most one walk.
-The order of one batch's requests across L2 lanes is free.
+the requests of a later group reach the L2 output registers at least one cycle
+after those of the first. On a miss, a page group takes one parked record and
+at most one walk. The order in which one batch's requests leave across L2
+lanes is free.
 
 6.2 One page across batches
 ---------------------------
 
 While a page's MMT entry is queued or walking, later groups on that page append
 to it and send no walk. A group that meets the entry in the ready or replaying
-state also appends and is replayed by it. Records of one entry are replayed in
-the order in which they were appended. Among filled entries, the oldest miss is
-replayed first. Once an entry is free, a later miss on the page allocates again
-and a second walk of the page can be seen. Its fill may then land in the other
-way of the set, and a lookup that hits both ways uses way 0.
+state also appends and is replayed by it. A stale entry is the exception
+(section 6.7). Records of one entry are replayed in the order in which they
+were appended. Among filled entries, the entry allocated first is replayed
+first, and one entry is replayed at a time. Once an entry is free, a later
+miss on the page allocates again and a second walk of the page can be seen.
+Its fill may then land in the other way of the set, and a lookup that hits
+both ways uses way 0.
 
 Hits of a later batch may leave before the replays of an earlier batch. The
 order of line requests across batches is free, and only the release is in
@@ -311,22 +314,24 @@ arrival order.
 6.3 Fill against lookup
 -----------------------
 
-A fill is written to its bank in a cycle in which no lookup reads that bank and
-no clear writes it. A lookup before the write misses, appends to the filled
-entry while it exists, and is replayed with the fill's ppn. A lookup after the
-write hits. A lookup that misses after the entry has freed allocates a new
-entry and walks again (section 6.2). Without an invalidate between them, the
-lanes see the same translation in every case, and only the path and the cycle
-differ. A fill whose bank is read
-in every cycle waits, while its entry goes on replaying.
+A fill is written to its bank in a cycle in which no lookup reads or holds that
+bank and neither the clear after reset nor an invalidate scan runs. A lookup
+before the write misses, appends to the filled entry while it exists, and is
+replayed with the fill's ppn. A lookup after the write hits. A lookup that
+misses after the entry has freed allocates a new entry and walks again
+(section 6.2). Without an invalidate between them, the lanes see the same
+translation in every case, and only the path and the cycle differ. A fill
+whose bank is read in every cycle waits, while its entry goes on replaying,
+and the entry frees only after its write.
 
 6.4 Append against the end of a replay
 --------------------------------------
 
-The replay engine frees an entry only in a cycle in which no group appends to
-it. A group that appends in the cycle in which the last record would be taken
-keeps the entry, and the engine goes on to the appended record. The appended
-lanes leave with the entry's ppn, and no walk is sent for them.
+The replay engine frees an entry once it has read the entry's last record and
+the fill's TLB write is done, but only in a cycle in which no group appends to
+the entry. A group that appends in the cycle in which the entry would free
+keeps it, and the engine goes on to the appended record. The appended lanes
+leave with the entry's ppn, and no walk is sent for them.
 
 6.5 L2 lanes: hits against replays
 ----------------------------------
@@ -335,34 +340,41 @@ Hits win each L2 lane. A replayed record is taken whole, only in a cycle in
 which every L2 lane that it needs is free after that cycle's hits. A record
 whose lanes fault needs no lane, and it is taken in the first cycle in which
 RS marks no hit lanes as faults. Within one L2 lane, requests leave in the
-order in which they entered its output register. While
-hits fill every lane in every cycle, replays wait. The tracker then fills
-behind the unreleased batch, ``bat_ready`` falls, and the replays go out as the
-pipeline drains.
+order in which they entered its output register. While hits fill every lane
+in every cycle, replays wait. The tracker then fills behind the unreleased
+batch, ``bat_ready`` falls, and the replays go out as the pipeline drains.
 
 6.6 Walk responses
 ------------------
 
-The MMU may answer walks in any order. Each response is matched by its id. A
-response whose id names no walking entry (a free entry, one that has already
-had its response, or an id of ``MISS_ENTRIES`` or more) is taken, changes
-nothing else and adds one to ``COUNT[6]``. ``mmu_rsp_ready`` is low during a
-core reset and the clear after it.
+The MMU may answer walks in any order, and it may answer a walk in the cycle
+in which it takes the request. Each response is matched by its id. A response
+whose id names no walking entry (a free entry, one that has already had its
+response, or an id of ``MISS_ENTRIES`` or more) is taken, changes nothing else
+and adds one to ``COUNT[6]``. ``mmu_rsp_ready`` is low during a core reset and
+the clear after it.
 
 6.7 Invalidate against walks
 ----------------------------
 
 An invalidate is accepted when no TLB clear runs and no earlier invalidate
-waits for its done. ``mmu_inv_ready`` is then low until ``mmu_inv_done``
-pulses. At acceptance, each entry of the ctx whose walk the MMU has taken, in
-the accept cycle or before, is marked stale. A stale entry's fill replays the
-requests parked before acceptance with the response's translation, is not
-installed, and takes no new appends. A later group on its
-page waits until the stale entry is free and then sends a new walk. An entry
-whose walk has not been taken by the end of the accept cycle, including one
+waits for its done, so only one invalidate is pending at a time.
+``mmu_inv_ready`` is low from the cycle after acceptance until
+``mmu_inv_done`` pulses, and it rises with the pulse.
+
+With acceptance in cycle n, the entries of the ctx are marked stale in cycle
+n+1. Every entry that is walking, ready or replaying at the start of cycle n+1
+is marked, and this includes an entry whose walk the MMU took in cycle n. An
+entry whose walk has not been taken by the end of cycle n, including one
 offered on ``mmu_req`` and not taken, is not marked and is installed as usual.
 The MMU answers such a walk from its page table as it stands after the
 invalidate.
+
+A stale entry is not installed in the TLB. Marking withdraws its pending TLB
+write, and a write granted in cycle n+1 itself is cleared by the scan. Its
+fill replays, with the response's translation, the requests appended to it up
+to cycle n+1, and the entry takes no append after that. A later group on its
+page waits until the stale entry is free and then sends a new walk.
 
 The MMU may hold back new walks until ``mmu_inv_done``. It must answer every
 walk that it has already taken, because done waits for every stale entry to
@@ -371,31 +383,36 @@ free.
 6.8 Invalidate against lookups and fills
 ----------------------------------------
 
-``bat_ready`` is low from the cycle after acceptance until the scan has ended.
-The scan reads and writes each set in two cycles, 256 cycles in all. It starts
-once every batch accepted before it has passed XB, so those batches look up
-the TLB as it stood before the invalidate. Their hits, and
-the replays of stale entries, carry the old translation and leave before
-``mmu_inv_done``. A miss of such a batch that reaches the MMT after acceptance
-is treated as a later group. Lanes of batches accepted before acceptance may
-therefore see the old or the new translation. Lanes of batches accepted after
-it see only the new one. A fill written while the scan runs may be cleared by
-it, and a later lookup on that page then misses and walks again.
+``bat_ready`` is low from the cycle after acceptance until the cycle after the
+last scan cycle. The invalidate first drains, and the scan starts once every
+batch accepted up to the accept cycle has passed XB. The scan reads and writes each
+set in two cycles, 256 cycles in all, and no fill is written while it runs.
 
-``mmu_inv_done`` pulses for one cycle when the scan has ended, no lookup from
-before acceptance remains between XB and the L2 output registers, no request
-with the old translation remains in an L2 output register or skid buffer, and
-no stale entry is left. After the pulse no request with a translation from
+Every lookup made before the scan starts, including those made while the
+invalidate drains, may hit a word from before the invalidate. These lookups
+are tagged, as are the replays of stale entries, and their requests leave
+before ``mmu_inv_done``. A miss of such a batch that reaches the MMT after the
+mark is treated as a later group. Lanes of batches accepted up to the accept
+cycle may therefore see the old or the new translation, and lanes of batches
+accepted after it see only the new one. A fill of that ctx written during the
+drain is cleared by the scan, and a later lookup on that page then misses and
+appends to its entry or walks again.
+
+``mmu_inv_done`` pulses for one cycle when the scan has ended, no tagged
+lookup remains between XB and the L2 output registers, no tagged request
+remains in an L2 output register or skid buffer, and no stale entry, nor any
+record read from one, is left. After the pulse no request with a translation from
 before the invalidate leaves the block.
 
 6.9 Descriptor write against batches in flight
 ----------------------------------------------
 
-Each batch uses one committed descriptor whole. A batch in DS in a cycle after
-the commit uses the new descriptor, and one in DS in the commit cycle or before
-uses the old one. The commit falls between the core seeing the request and
-``reg_ack`` rising, so every batch accepted after ``reg_ack`` rises for the
-DESC_CTRL write uses the new descriptor.
+Each batch uses one committed descriptor whole, read in the cycle in which the
+batch leaves DS. A batch that leaves DS in a cycle after the commit uses the
+new descriptor, and one that leaves DS in the commit cycle or before uses the
+old one. The commit falls between the core seeing the request and ``reg_ack``
+rising, so every batch accepted after ``reg_ack`` rises for the DESC_CTRL
+write uses the new descriptor.
 
 6.10 Full stores
 ----------------

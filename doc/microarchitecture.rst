@@ -2,9 +2,9 @@
 .. microarchitecture.rst: unit interfaces and cycle rules
 .. ===========================================================================
 
-==========================================
+===========================================
 MALUKU-VTLB microarchitecture and contracts
-==========================================
+===========================================
 
 1 Scope
 =======
@@ -142,15 +142,17 @@ the fault flag.
 5.4 Invalidate
 --------------
 
-``tlb_clear`` accepts ``mmu_inv_valid`` when no clear runs. In the cycle after
-the accept it raises ``inv_mark`` with ``inv_ctx``, both from flops, because
-the port enters flops only. The miss handler then marks stale every entry of
-that ctx that is walking, ready or replaying at the start of the ``inv_mark``
-cycle, which are the entries whose walk the MMU took by the end of the accept
-cycle. A walk taken in the ``inv_mark`` cycle itself is not marked. An entry
+``tlb_clear`` accepts ``mmu_inv_valid`` when no clear runs and no invalidate
+is pending. With the accept in cycle n, it raises ``inv_mark`` with
+``inv_ctx`` in cycle n+1, both from flops, because the port enters flops only.
+The miss handler then marks stale every entry of that ctx that is walking,
+ready or replaying at the start of cycle n+1. These are the entries whose walk
+the MMU took in cycle n or before. A walk taken in cycle n counts as walking
+here, because the registered handshake names its entry in cycle n+1
+(section 10.4). A walk taken in cycle n+1 or later is not marked, and an entry
 still queued is not marked either, because its walk leaves after the
-invalidate and returns the new translation.
-``stale_any`` from the miss handler is high while any stale entry remains.
+invalidate and returns the new translation. ``stale_any`` from the miss
+handler is high while any stale entry or stale buffered record remains.
 
 5.5 Counters
 ------------
@@ -198,6 +200,29 @@ Signal                      Width Meaning
 in DS in cycle n uses the table as it stands in cycle n, so a commit at the end
 of cycle n - 1 is seen by that batch.
 
+5.7 Model composition
+---------------------
+
+The reference model (``model/``) mirrors these units. Each unit class has
+``regs()``, which returns the values that come from its flops in the current
+cycle, ``comb(ins)``, which returns its grants and readies from its own state
+and the other units' ``regs()``, and ``clock(ins)``, which advances it one
+cycle given every unit's ``regs()`` and ``comb()`` values and this cycle's port
+inputs. The top model calls ``regs`` on every unit, then ``comb``, then
+``clock``. ``register_model`` has the same three calls for each of its two
+clock domains, and a domain's first synchronizer stage reads the other
+domain's flops as they stand when its edge is applied.
+
+The top model ``VtlbModel(b_stepping=False, miss_entries=12)`` offers
+``core_outputs()``, ``core_edge(inputs)``, ``reg_outputs()`` and
+``reg_edge(inputs)``. Inputs and outputs are dicts keyed by port name, and an
+input that is left out reads zero. Outputs are the port values during the
+current cycle, and an edge applies the inputs driven during the current cycle
+and moves to the next one. The environment calls the edges of both clocks in
+time order. ``core_values(inputs)`` returns every internal net of the current
+cycle, keyed by signal name, for checkers. The units also take and return
+dicts, keyed by the signal names of this section and the port names.
+
 5.8 Batch tracker
 -----------------
 
@@ -233,25 +258,6 @@ released when it is complete, one release a cycle, with the fault flag set if
 any lane faulted. A batch with no valid lane is complete at allocation. Done
 and fault marks take effect at the end of the cycle in which they are given,
 and the release register loads at the earliest one cycle later.
-
-5.7 Model composition
----------------------
-
-The reference model (``model/``) mirrors these units. Each unit class has
-``regs()``, which returns the values that come from its flops in the current
-cycle, ``comb(ins)``, which returns its grants and readies from its own state
-and the other units' ``regs()``, and ``clock(ins)``, which advances it one
-cycle given every unit's ``regs()`` and ``comb()`` values and this cycle's port
-inputs. The top model calls ``regs`` on every unit, then ``comb``, then
-``clock``. ``register_model`` has the same three calls for each of its two
-clock domains, and a domain's first synchronizer stage reads the other
-domain's flops as they stand when its edge is applied.
-
-The top model ``VtlbModel(b_stepping=False)`` offers ``core_outputs()``,
-``core_edge(inputs)``, ``reg_outputs()`` and ``reg_edge(inputs)``. Outputs are
-the port values during the current cycle, and an edge applies the inputs driven
-during the current cycle and moves to the next one. The environment calls the
-edges of both clocks in time order.
 
 6 Register map
 ==============
@@ -321,7 +327,9 @@ that the outputs hold during cycle k.
 
 The MMU's page table is a function of ctx, vpn and the ctx's generation g,
 which counts the invalidates of that ctx accepted (``mmu_inv_valid`` and
-``mmu_inv_ready``) before the cycle in which a response is given. With
+``mmu_inv_ready``) in cycles before the one in which the response is first
+offered. The generation, and with it the response data, is fixed in that cycle
+and does not change while the response waits for ``mmu_rsp_ready``. With
 h = ((vpn ^ (ctx << 21) ^ (g << 12)) x 0x9E3779B1) mod 2^32, the translation is
 ppn = h[31:5], and the walk faults with status 3 where h[3:0] is below the
 run's fault threshold and h[4] is 1, or answers status 0 with perm 4'b0000
@@ -456,7 +464,8 @@ State       Work
 =========== ====================================================================
 reset clear writes zero to both ways of set s in every bank in the cycle
             s + 1 after the last reset cycle, for s = 0 to 127
-idle        ``mmu_inv_ready`` high, an accept marks entries and moves to drain
+idle        ``mmu_inv_ready`` high, an accept moves to drain, and the marks
+            follow in the next cycle (section 5.4)
 drain       waits for the first cycle in which the skid buffer, DS, AG1, AG2,
             GR and XB are empty, and the scan starts in the next cycle
 scan        reads set s of all eight SRAMs, then in the next cycle writes zero
@@ -498,11 +507,8 @@ every word.
 
 ``model/lookup_model.py`` holds one class per unit with ``regs()``,
 ``comb(ins)`` and ``clock(ins)``, and ``LookupModel`` evaluates them in the
-order of section 5.7. ``VtlbModel(b_stepping=False, miss_entries=16)``
-composes it with the miss handler, the batch tracker and the register model.
-``core_edge`` and ``reg_edge`` take dictionaries keyed by port name, and an
-input that is left out reads zero. ``core_values(inputs)`` returns every
-internal net of the current cycle for checkers.
+order of section 5.7. ``VtlbModel`` composes it with the miss handler, the
+batch tracker and the register model.
 
 9.11 Results
 ------------
@@ -526,7 +532,7 @@ Figure                          Limit    Measured
 ==================== ======= ===============================================
 Parameter            Default Rule
 ==================== ======= ===============================================
-``MISS_ENTRIES``     16      12 to 24, entry ids are 5 bits
+``MISS_ENTRIES``     12      12 to 24, entry ids are 5 bits
 ``MISS_QUEUE_DEPTH`` 32      equal to the credits of ``batch_input``
 ==================== ======= ===============================================
 
@@ -614,10 +620,12 @@ cycle in which it takes the request. Any other response is dropped and pulses
 ``event_rsp_drop``. ``mmu_rsp_ready`` is low in reset and in each cycle after
 one with ``clear_busy`` high and ``inv_busy`` low.
 
-A walk request taken in the cycle of an invalidate accept counts as sent after
-the invalidate, so its entry is not marked stale. The integration notes must
-require the MMU to apply an invalidate before a walk request that it takes in
-the same cycle.
+A walk request taken in the cycle of an invalidate accept counts as sent
+before the invalidate. Its entry is still queued in the ``inv_mark`` cycle,
+but the registered handshake names it, so it is marked stale (section 10.7).
+The MMU may answer such a walk from its table before or after the invalidate,
+because the fill of a stale entry is not installed and replays only records
+appended up to the ``inv_mark`` cycle.
 
 10.5 TLB fill
 -------------
@@ -656,8 +664,11 @@ buffer after their entry frees keep their own fields.
 
 On ``inv_mark`` every entry of ``inv_ctx`` that is walking, filled or named by
 the registered handshake is marked stale at the end of the cycle. A queued
-entry is left alone. ``stale_any`` is high in cycle n+1 when in cycle n any
-entry that is not free is stale or any record in the replay buffer is stale.
+entry is left alone. The loop reads the stale flag from its register, so a
+group can still append in the ``inv_mark`` cycle. That record is replayed with
+``rep_stale`` set, and from the next cycle on the entry takes no append.
+``stale_any`` is high in cycle n+1 when in cycle n any entry that is not free
+is stale or any record in the replay buffer is stale.
 
 10.8 Loop restructuring
 -----------------------
@@ -676,15 +687,15 @@ so neither waits for the loop's OR trees. Counts and the replay buffer are
 formed for every outcome of the loop and of ``rep_ready``, which then select
 one.
 
-In trial synthesis of the miss handler alone, with LVT cells at the SS
-corner, the take decision is about 10 cells deep and the longest loop path
-about 18. The synthesis estimate meets the period at 16 and 24 entries with
-almost no margin, so the loop is timed again at the trial placement.
+Placed at 16 entries with ideal clocks, the loop paths have +100.0 ps of
+slack at a depth of 18 to 20 cells, and they hold the worst slack of the
+block (*MALUKU-VTLB placement run record*, section 3). The figures, and what
+is not yet measured, are in *MALUKU-VTLB loop restructuring*.
 
 10.9 Model
 ----------
 
-``MissHandlerModel(miss_entries=16, queue_depth=32, b_stepping=False)`` keeps
+``MissHandlerModel(miss_entries=12, queue_depth=32, b_stepping=False)`` keeps
 ``regs()``, ``comb(ins)`` and ``clock(ins)``. ``comb`` returns nothing, because
 no output of the miss handler is combinational. ``clock`` reads ``rst`` and the
 inputs of section 5 by name, with ``miss_vpn`` and ``miss_lanes`` as lists of

@@ -191,10 +191,12 @@ Cycle Stage  Work
 The accept cycle is followed by seven cycles of logic: one for the descriptor,
 two for the 24 x 12-bit product and the 44-bit sum, and one each for grouping,
 crossbar, tag compare and result select. The output register then presents
-the request in cycle 8, two cycles inside the limit of ten. The TC
-stage holds the SRAM access, the tag compare and the way select in one cycle,
-and its timing rests on the typical-only SRAM view, so its slack is an
-estimate until sign-off timing is run.
+the request in cycle 8, two cycles inside the limit of ten. The TC stage
+holds the SRAM access, the tag compare and the way select in one cycle. Placed
+with ideal clocks, its worst path, from the read data of a bank 2 SRAM, has
++126.0 ps of slack at a depth of 12 cells (*MALUKU-VTLB placement run record*,
+section 3). That figure rests on the typical-only SRAM view and is an
+estimate.
 
 Page groups in distinct banks, or lanes on one page, are looked up in one
 cycle. Where two or more groups share a bank, GR sends them in lane order, one
@@ -247,9 +249,10 @@ queued from allocation until the MMU takes its walk, walking until the
 response arrives, ready until the replay engine picks it, and replaying until
 its list is drained. The loop does four things in one cycle:
 
-1. It matches the group at the queue head against every entry not free,
-   including the entry allocated in the previous cycle, the entry being filled
-   in this cycle and the entry being freed in this cycle.
+1. It matches the group at the queue head against every entry not free. This
+   includes the entry allocated in the previous cycle and an entry that the
+   replay engine would free in this cycle, but not one freed at the end of
+   the previous cycle.
 2. It appends a record to the matching entry, or allocates a new entry with
    two reserved slots (the head record and the next tail).
 3. It updates entry state, free maps and the free-slot count. It holds the
@@ -273,11 +276,12 @@ taken, dropped and counted (``COUNT[6]``).
 ----------------
 
 Each parked-store SRAM takes one write or one read a cycle. The loop writes at
-most one record a cycle, and the write wins its SRAM, so the replay engine
-reads only from the other SRAM in that cycle. Slots alternate between the two
-SRAMs by s[0]. An allocation takes its head slot from the SRAM with more free
-slots and its reserved tail from the other one. An allocation needs two free
-slots and an append one.
+most one record a cycle, one cycle after its decision, and the write always
+wins its SRAM, so a replay read of that SRAM waits a cycle. Slots alternate
+between the two SRAMs by s[0]. An allocation takes its head slot from the SRAM
+with more free slots and its reserved tail from the other one, or from the
+same SRAM when the other has none free. An allocation needs two free slots and
+an append one.
 
 The store can run short. At most 128 batches are in flight, and each can park
 four records, so 512 records and one reserved tail per entry compete for the
@@ -302,52 +306,62 @@ goes on replaying meanwhile, so no lane waits on the write.
 5.5 The critical loop and its restructuring
 -------------------------------------------
 
-The four steps of section 5.2 form one loop, and it is the timing-critical
-logic of the block. Before the miss queue, the loop had to match up to four
-groups a cycle, and it was estimated at about 950 ps at 16 entries and
-1,010 ps at 24. The cycle leaves 1,111 ps less 35 ps of uncertainty and about
-50 ps of on-chip variation, about 1,026 ps, so the loop at 24 entries would
-have had almost no margin. The loop now takes one group a cycle, which
-shortens the match. Its delay is an estimate until trial placement measures
-it.
+The four steps of section 5.2 form one loop, the timing-critical logic of the
+block. Before the miss queue the loop had to match up to four groups a cycle,
+and it was estimated at about 950 ps at 16 entries and 1,010 ps at 24. The
+cycle leaves 1,111 ps less 35 ps of uncertainty and about 50 ps of on-chip
+variation, about 1,026 ps, so the loop at 24 entries would have had almost no
+margin. It now takes one group a cycle.
 
-The restructuring is planned, not optional. The group that will be taken in the
-next cycle is matched one cycle early against the registered table. In the
-loop cycle only the corrections remain: the entry allocated in the last cycle,
-this cycle's fill and this cycle's free are applied as bypasses to the early
-match. Port behaviour stays identical, cycle for cycle, to the reference model.
-The restructuring is recorded on one page in *MALUKU-VTLB loop restructuring*,
-which also holds its measured delay.
+The loop is restructured so that the compare of the head group with the table
+is made in the cycle before the group reaches the head register, and only
+registered corrections for the entry allocated in the previous cycle and the
+entries freed since remain in the loop cycle. Port behaviour is identical,
+cycle for cycle, to the reference model. The restructuring and its figures are
+recorded in *MALUKU-VTLB loop restructuring*.
+
+Placed at 16 entries with ideal clocks at the SS corner, the loop paths have
++100.0 ps of slack at a depth of 18 to 20 cells, the worst slack of the block
+(*MALUKU-VTLB placement run record*, section 3). Placed slack at 12 entries,
+and slack after the clock tree and routing, are not yet measured.
 
 6 Invalidate by context
 =======================
 
 An invalidate is accepted (``mmu_inv_valid`` and ``mmu_inv_ready``) when no
-other clear runs and no earlier invalidate waits for its done, and
-``mmu_inv_ready`` stays low until this one's done. ``bat_ready`` is low from
-the next cycle until the scan has ended. In the accept cycle every entry of
-that ctx whose walk the MMU has taken, in that cycle or before, is marked
-stale. An entry whose walk is still queued, or offered on ``mmu_req`` and not
-taken, is left alone, because its walk reaches the MMU after the invalidate
-and returns the new translation. The MMU may therefore hold back new walks
-until ``mmu_inv_done`` without deadlocking the block.
+other clear runs and no earlier invalidate waits for its done, so only one
+invalidate is pending at a time. ``mmu_inv_ready`` is low from the next cycle
+until this one's done pulses. ``bat_ready`` is low from the next cycle until
+the cycle after the last scan cycle.
 
-The scan starts once every accepted batch has passed XB. It reads every set of
-the eight TLB SRAMs and writes zero to each word whose ctx matches, reading a
-set in one cycle and writing it in the next, so it takes 256 cycles. A stale
-entry replays the requests that were parked before acceptance, is not written
-to the TLB, and takes no new appends. A later group on its page waits at the
-queue head until the stale entry is free, and then allocates a new walk.
+With the accept in cycle n, the entries of that ctx are marked stale in cycle
+n+1, from a register. Every entry that is walking, ready or replaying at the
+start of cycle n+1 is marked, and this includes an entry whose walk the MMU
+took in cycle n. An entry whose walk is still queued, or offered on
+``mmu_req`` and not taken, is left alone, because its walk reaches the MMU
+after the invalidate and returns the new translation. The MMU may therefore
+hold back new walks until ``mmu_inv_done`` without deadlocking the block.
 
-Requests that carry a translation from before acceptance are tagged. These are
-the hits looked up before acceptance and the replays of stale entries.
-``mmu_inv_done`` pulses for one cycle once all of the following hold:
+Marking an entry stale withdraws its pending TLB write. A stale entry replays
+the requests appended to it up to cycle n+1, with the response's translation,
+is not written to the TLB, and takes no further appends. A later group on its
+page waits at the queue head until the stale entry is free, and then
+allocates a new walk.
+
+The invalidate drains before it scans. The scan starts once every accepted
+batch has passed XB. It reads every set of the eight TLB SRAMs and writes zero
+to each word whose ctx matches, reading a set in one cycle and writing it in
+the next, so it takes 256 cycles. No fill is written while it runs.
+
+Requests that may carry a translation from before the invalidate are tagged.
+These are the lookups made before the scan starts, including those made while
+the invalidate drains, and the replays of stale entries. ``mmu_inv_done``
+pulses for one cycle once all of the following hold:
 
 - The scan has finished.
-- No lookup from before acceptance remains between XB and the L2 output
-  registers.
+- No tagged lookup remains between XB and the L2 output registers.
 - No tagged request remains in an L2 output register or skid buffer.
-- No stale entry is left.
+- No stale entry, nor any record read from one, is left.
 
 The MMU must answer every walk it has taken while an invalidate is pending.
 
@@ -455,10 +469,11 @@ the L2 crossbar stop must treat them as lost.
 
 Scan is full, with 16 chains stitched by placement. Chain 15 holds the
 ``reg_clk`` flops, so no chain crosses between the clocks. Chains 0 to 14 hold
-the ``clk`` flops and are balanced within 5% of each other. At the present
-flop estimate (section 12) they carry about 880 flops each (estimate), and
-chain 15 is far shorter. No chain ends on the first stage of a synchronizer,
-so that stage drives no scan output pin. Resets are synchronous, so they are scanned as data.
+the ``clk`` flops and are balanced within 5% of each other. On the placed
+12-entry netlist chains 0 to 14 carry 843 or 844 flops and chain 15 carries
+the 90 ``reg_clk`` flops (*MALUKU-VTLB netlist checks record*, section 2). No
+chain ends on the first stage of a synchronizer, so that stage drives no scan
+output pin. Resets are synchronous, so they are scanned as data.
 
 9.4 Clock gating
 ----------------
@@ -475,43 +490,48 @@ the register tree rather than a tree of their own.
 ------------
 
 The die is a 1.4:1 rectangle, sized so that cells and macros fill 53% of the
-core at floorplan, scan flops included. The outline is derived from the cell
-estimate of section 12 and is corrected when the first synthesis gives the
-count. The areas are listed below, with about 0.36 um2 a scan flop and
-0.08 um2 for other cells.
+core at floorplan. Every flop is counted at the size of its scan flop, because
+the scan swap follows the floorplan. The floorplan run derived the outline
+from the 16-entry netlist of 54,131 cells, as listed below (*MALUKU-VTLB
+floorplan run record*, section 2).
 
-===================== ======== ============ =========
-Item                  Count    Unit area    Area
-===================== ======== ============ =========
-scan flops            13,250   0.36 um2     4,770 um2
-other cells           39,050   0.08 um2     3,120 um2
-``fakeram7_128x64``   8        361.2 um2    2,890 um2
-``fakeram_256x64``    2        702.2 um2    1,400 um2
-total                                       12,180 um2
-===================== ======== ============ =========
+===================================== ======================
+Figure                                Value
+===================================== ======================
+cell area with scan flops             9,150.8 um2
+macro area (10 macros)                4,293.7 um2
+core area at 53%                      25,367 um2
+core                                  188.244 x 134.730 um
+aspect ratio                          1.397
+starting utilization                  53.01%
+die                                   192.564 x 140.400 um
+===================================== ======================
 
-At 53% the core is about 23,000 um2, which at 1.4:1 gives about 180 x 128 um
-(estimate). The plan's estimate, made before the miss queue, gave about
-170 x 122 um. The macro areas come from the abstract view of the kit.
+The flow derives the outline from the netlist that it is given, so the
+12-entry netlist gives a slightly smaller core at the same utilization. The
+north edge of the core lies on a 2.16 um step (eight rows, 45 M4 tracks), so
+that the SRAMs flush with it have their M4 pins on track.
 
 10.2 Macros
 -----------
 
 The eight TLB SRAMs stand along the north edge in bank order from west to east,
-way 0 above way 1, in a band 43.2 um high. Their pins are on the west side of
-each macro on M4. Each bank column's pin edge faces a 10 um channel that holds
-its tag compare, input flops and hold buffers, with room for about five buffers
-on each SRAM input (estimate). The two parked-store SRAMs stand at the
-north-east corner beside the TLB band. They face each other across a 12 um
-channel that holds their input flops, hold buffers and read capture. Their free
-maps and list control sit with ``miss_table`` and ``replay_engine`` south of
-them, because the channel would otherwise be too full to route.
+way 0 above way 1, in a band 43.2 um deep. The crossbar and RS sit in the
+middle of the core, so banks 0 and 1 are mirrored to face east and banks 2
+and 3 face west, each with its pins toward its logic. The two parked-store
+SRAMs stand at the north-east corner beside the TLB band and face each other
+across a channel of their own. The six SRAM columns take 100.32 um of the core
+width, and the remaining 87.92 um forms five channels of 17.496 um, one on the
+pin side of each bank and one between the parked pair. A bank channel is meant
+for the bank's tag compare, input flops and hold buffers, and the parked
+channel for the input flops, hold buffers and read capture of its SRAMs. A
+density cap of 45% in the channels during global placement keeps room for the
+hold buffers of the clock tree stage.
 
-The band takes four bank columns of 16.72 um with 10 um channels (106.9 um)
-and the parked pair of 16.72 um macros with its 12 um channel (45.4 um), about
-153 um of the north edge. The input stage, descriptors and address lanes sit in
-the south-west, the crossbar and RS in the centre, ``l2_output`` and
-``batch_tracker`` in the south centre, and ``walk_port`` in the south-east.
+The free maps and list control of the parked store were to sit with
+``miss_table`` and ``replay_engine`` south of the parked pair. The placement
+run found miss-table and replay logic in the parked channel instead (design
+review R9, *MALUKU-VTLB placement run record*, section 5).
 
 10.3 Pins
 ---------
@@ -519,11 +539,10 @@ the south-west, the crossbar and RS in the centre, ``l2_output`` and
 The south edge carries all 442 wide-port pins, in the order of the crossbar
 stop's port list, west to east: ``bat_*``, ``rel_*``, ``l2_req`` lanes 0 to 3,
 ``mmu_req_*``, ``mmu_rsp_*`` and ``mmu_inv_*``. The abutment order is given in
-full in *MALUKU-VTLB integration notes*, section 1. On the 180 um south edge,
-less its corners, the mean pitch is about 0.38 um. The pins are on M5
-(0.048 um track pitch) and M7 (0.064 um), so each layer carries a pin about
-every 0.76 um. The west edge carries the 120 pins of the register port,
-clocks, resets and scan on M4 and M6.
+full in *MALUKU-VTLB integration notes*, section 1. The pins alternate between
+M5 and M7 at a mean pitch of 0.426 um. The 120 pins of the register port,
+clocks, resets and scan sit on the west edge below the macro band, on M4 and
+M6 at 0.754 um (*MALUKU-VTLB floorplan run record*, section 4).
 
 10.4 Power grid
 ---------------
@@ -552,11 +571,25 @@ separate 40 um grid per rail     1,600 um2        5.2 W/mm2    5.6%
 ================================ ================ ============ =========
 
 A shared grid gives each rail only half of the bumps, so its drop is nearly
-four times the limit. Separate grids halve it, and the M8 and M9 straps over
-the band must lower the rest by a factor of about 1.9. The straps are sized
-from this estimate, and the drop is measured on the first floorplan before the
-grid is fixed. The logic's own power is not in this estimate and comes from the
-power run on the sustained workload.
+four times the limit. Separate grids halve it, and the straps over the band
+had to lower the rest by a factor of about 1.9.
+
+The grid as built has M5 straps at a 2.7 um pitch, M6 straps at 5.4 um, and
+M8 and M9 straps 1.6 um wide at 8.0 um. The drop was estimated on the placed
+16-entry layout at TT (0.70 V), with the macro powers above and the cells at
+default switching activity, 93.5 mW in all, and with separate bump grids. The
+results are listed below (*MALUKU-VTLB floorplan run record*, section 5).
+
+===== ================= ================
+Rail  Worst drop        Worst in band
+===== ================= ================
+VDD   11.9 mV, 1.70%    6.3 mV
+VSS   14.3 mV, 2.05%    11.2 mV
+===== ================= ================
+
+The worst drop lies in the M2 rails under the address lanes, not under the
+macro band. These figures are estimates, because the activity is not that of
+the workload, and the sign-off IR check has no run record yet.
 
 11 Verification and sign-off
 ============================
@@ -575,15 +608,16 @@ together take under 40 s.
 
 The sustained workload warms the TLB and then holds a steady phase of hits to
 distinct banks with no back-pressure. It gives the two figures of the
-specification and the activity for the power run. The figures are listed
-below, with their measured values to be added.
+specification and the activity for the power run. The figures below were
+measured on the RTL at 12 entries by the workload run of the sign-off bench
+check (*MALUKU-VTLB test plan*, section 7).
 
-================================== ========== ==============
+================================== ========== ==========
 Figure                             Limit      Measured
-================================== ========== ==============
-``hit_translations_per_cycle``     at least 4 not measured yet
-``hit_latency_cycles``             at most 10 not measured yet
-================================== ========== ==============
+================================== ========== ==========
+``hit_translations_per_cycle``     at least 4 4.000
+``hit_latency_cycles``             at most 10 8
+================================== ========== ==========
 
 Every run asserts the latency bound on each clean hit (section 4). Each reset
 alone is tested in mid-traffic, with an access in the first cycle after it
@@ -593,12 +627,27 @@ ends.
 --------------------
 
 Walk, fill, replay and invalidate decide much of what the block does, so they
-are model-checked before the MMT RTL is written. One Murphi model covers the
+are model-checked. One Murphi model covers the
 messages, and a second covers the RS loop cycle by cycle, with its tables and
 only the stalls and bypasses stated here. Both check ownership, data, order and
-deadlock and are run by ``make model`` outside CI. Their findings, the choices
-that their writer had to make and what each model leaves out are added to this
-section when they have run. Each counterexample becomes a bench run.
+deadlock and are run by ``make model`` outside CI. Both now follow the rules
+of the design as built and find no error at their sizes, and every fault
+seeded into them is caught (*MALUKU-VTLB protocol model results*, section 6).
+
+The models found two rules that the plan lacked, and both are part of section
+6. A lookup made after the accept but before the scan can hit the old word, so
+every lookup made before the scan starts is tagged. A ready entry whose TLB
+write still waits would write the old translation after the scan had passed
+its set, so marking an entry stale withdraws that write. The questions that
+the plan left open were settled as the rules of sections 5 and 6: the mark one
+cycle after the accept, one invalidate pending at a time, the loop's record
+write winning its SRAM, and the three-record read-ahead of the replay engine.
+
+The models leave out the restructured loop, more than one group a cycle, the
+TLB sets and replacement, read-permission faults and core reset, and the
+oldest-ready order is checked only on a smaller copy that has not run to the
+end. Each counterexample and each changed decision is a bench case of
+*MALUKU-VTLB test plan*, section 6.
 
 11.3 Sign-off
 -------------
@@ -618,37 +667,69 @@ block is closed flat.
 Timing on paths into and out of the SRAMs rests on their typical-only view at
 every corner, so those slacks are estimates.
 
-12 Size estimate and MISS_ENTRIES
-=================================
-
-All cell counts are estimates. The estimate below is for mapped cells before
-the clock tree and repair, with the MMT at 16 entries. The tree, the SRAM hold
-buffers and repair are expected to add about 6,000 cells. The miss queue was
-not in the plan's estimate. Its row is for 32 groups of 86 bits (ctx, vpn,
-tracker slot, lane mask and four line offsets).
-
-====================================== ======= =======
-Unit                                   Flops   Cells
-====================================== ======= =======
-batch input, descriptors               1,600   4,000
-address lanes, line merge              950     9,000
-crossbar, TLB banks, replacement       1,100   6,000
-miss queue (32 groups)                 2,750   7,000
-miss table (16 entries)                1,700   7,000
-park store, walk port, replay          1,150   6,000
-L2 output, batch tracker (128 slots)   3,050   7,500
-registers, counters, crossing, clear   950     5,800
-total                                  13,250  52,300
-====================================== ======= =======
+12 Size and MISS_ENTRIES
+========================
 
 ``MISS_ENTRIES`` is set between 12 and 24 to come nearest 50,000 placed cells,
-provided that the loop closes at that count. If the count nearest 50,000
-cannot close, the largest count that closes is used and this estimate is
-corrected. The MMT costs about 440 cells an entry. At 16 entries the estimate
-gives about 58,300 placed cells, so the rule points to the lower end of the
-range, 12 entries. Without the miss queue it would have given 51,300 cells at
-16 entries and pointed to 13. The count is fixed from trial synthesis and trial placement, and
-this section then carries the measured figures.
+provided that the loop closes at that count. Synthesis gave 54,131 cells at 16
+entries (*Synthesis runs*, section 2), 57,749 at global placement, and the loop
+closed at 16 with +100 ps of placed slack (section 5.5). Every count in the
+range lies above 50,000 cells, so the rule takes the smallest, 12. The MMT
+costs about 470 cells an entry over the whole block (1,897 cells from 16 to 12
+entries).
+
+The standard cells of the synthesized netlist are counted below by unit, at 16
+entries (run syn-3, *Synthesis runs*, section 4.1) and at 12 entries (the
+synthesis of the 12-entry RTL). Logic that synthesis moved across unit
+borders, mostly decoders and enables, is counted at the top level. The five
+units that follow ``miss_handler`` in the table are its parts and are counted
+in its row as well.
+
+================================ ========== ==========
+Unit                             16 entries 12 entries
+================================ ========== ==========
+``miss_handler``                 16,612     15,046
+``miss_queue``                   6,273      6,272
+``miss_table``                   4,507      3,322
+``park_store``                   3,486      3,359
+``replay_engine``                1,357      1,256
+``walk_port``                    989        837
+top level                        9,283      9,111
+``batch_tracker``                8,203      8,063
+``address_lane`` (4)             4,934      4,944
+``tlb_replacement``              4,773      4,743
+``register_file``                2,285      2,298
+``batch_input``                  1,713      1,702
+``bank_crossbar``                1,702      1,706
+``l2_output``                    1,421      1,400
+``stream_table``                 1,324      1,324
+``tlb_bank`` (4)                 863        879
+``line_merge``                   724        723
+``register_port``                198        200
+``tlb_clear``                    82         81
+reset synchronizers (2)          4          4
+total                            54,121     52,224
+================================ ========== ==========
+
+The netlist totals are listed below. The placed counts leave out taps and fill
+(*MALUKU-VTLB netlist checks record*, section 2).
+
+================================ ============ ============
+Figure                           16 entries   12 entries
+================================ ============ ============
+standard cells and macros        54,131       52,234
+registers                        13,200       12,742
+area with macros                 12,316.3 um2 12,017.4 um2
+SLVT share of the cells          1.7%         1.6%
+placed cells                     57,806       55,480
+================================ ============ ============
+
+The plan estimated 45,300 cells. The block stays above 50,000 for three
+reasons. The miss queue (32 groups of 86 bits, about 6,300 cells) was added
+for case S1 of the second design review. The park store, with the free maps
+of its 512 slots and their searches, takes about 3,400 cells. The batch
+tracker takes about 8,100 cells, more than the plan gave to the tracker and
+the L2 output together (7,500).
 
 13 B stepping
 =============

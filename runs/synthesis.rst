@@ -37,8 +37,15 @@ Run    Change                           Cells    Flops   Area um2  Slack ps
 ====== ================================ ======== ======= ========= ==========
 syn-1  first complete RTL               55,360   13,064  12,341.5  -1,771
 syn-2  priority loops built as trees    50,436   13,064  12,009.2  +11
-syn-3  current RTL                      54,131   13,200  12,316.3  +5
+syn-3  RTL of a079015 with edits         54,131   13,200  12,316.3  +5
+syn-4  MISS_ENTRIES 12 (165a33e)        52,234   12,742  12,017.4  +7
 ====== ================================ ======== ======= ========= ==========
+
+Run syn-4 sets the miss-merge table to 12 entries, the count nearest 50,000
+placed cells within the range of 12 to 24 that the requirements allow. Its
+miss handler has 15,046 cells (table 3,322, against 4,507 at 16 entries), and
+SLVT cells are 1.6 % of the total. Its ideal-clock worst slack, with the wide
+nets unbuffered, is -74 ps, and the estimate with buffering gives +7 ps.
 
 3 First miss: the free-slot search
 ==================================
