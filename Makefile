@@ -115,6 +115,31 @@ vt-mix:
 	python3 scripts/vt_mix.py --netlist $(CHECK_NETLIST)
 
 # ----------------------------------------------------------------------------
+# B stepping
+# ----------------------------------------------------------------------------
+
+ECO_PATCH   := eco/b_stepping.patch
+ECO_DIR     := build/maluku_vtlb_b
+ECO_RTL_DIR := $(ECO_DIR)/rtl
+
+.PHONY: eco-rtl
+
+eco-rtl: $(ECO_RTL_DIR)/.patched
+
+# The base sources are copied and patched with no fuzz and no offset, so a
+# patch that no longer fits the frozen RTL stops the build.
+$(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.sv) $(ECO_PATCH)
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp rtl/*.sv $(ECO_RTL_DIR)/
+	patch -p1 -d $(ECO_DIR) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  -i $(abspath $(ECO_PATCH)) > $(ECO_DIR)/patch.log \
+	  || { cat $(ECO_DIR)/patch.log; exit 1; }
+	cat $(ECO_DIR)/patch.log
+	! grep -q offset $(ECO_DIR)/patch.log
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

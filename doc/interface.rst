@@ -233,12 +233,20 @@ Address    Name              Access Reset        Contents
 0x0004     STATUS            RO     0x0000_0000  [0] a TLB clear runs,
                                                  [1] an invalidate is accepted and
                                                  its done has not pulsed
+0x0008     PARK_RESERVE      RW     0x0000_0020  B stepping only. [8:0] free parked
+                                                 slots kept back from allocation
 0x0100+16s DESC_BASE_LO[s]   RW     0x0000_0000  [31:0] base[31:0] of stream s
 0x0104+16s DESC_BASE_HI[s]   RW     0x0000_0000  [11:0] base[43:32]
 0x0108+16s DESC_SHAPE[s]     RW     0x0000_0000  [11:0] stride, [27:16] offset
 0x010C+16s DESC_CTRL[s]      RW     0x0000_0000  [6:0] ctx, [31] enable
 0x0200+4i  COUNT[i]          RC     0x0000_0000  event counter i, 32 bits
 ========== ================= ====== ============ ==================================
+
+PARK_RESERVE exists in the B stepping only, and 0x0008 is unmapped in the base
+revision. In the B stepping a page that has no MMT entry is allocated only
+while at least PARK_RESERVE parked slots are free, and groups that append to
+an existing entry are not held. A write takes effect for allocations from the
+cycle after the access.
 
 Streams s run from 0 to 15 and counters i from 0 to 7. STATUS reads zero after
 a core reset, because an access waits until the clear has ended. After a core

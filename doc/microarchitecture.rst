@@ -860,3 +860,63 @@ the ``event_*`` inputs and the ``desc_read_*`` fields. ``BatchTrackerModel``
 has ``regs()``, ``comb(ins)`` and ``clock(ins)``. Its ``done_slot`` and
 ``done_lanes`` may be lists of four values or packed words (lane i at bit 7i
 and 4i).
+
+12 B stepping
+=============
+
+The B stepping ``maluku_vtlb_b`` adds one register and one allocation rule.
+Its RTL is the base RTL with the patch in ``eco/`` applied to a copy, and the
+base sources stay as they are. Everything in sections 1 to 11 holds for both
+revisions unless stated below.
+
+12.1 Parked-slot reserve
+------------------------
+
+The register is listed below. It belongs to the core domain, like every other
+register.
+
+========== ================= ==== ===== ==========================================
+Address    Name              Type Reset Contents
+========== ================= ==== ===== ==========================================
+0x0008     PARK_RESERVE      RW   32    [8:0] free parked slots kept back from
+                                        allocation, [31:9] read zero
+========== ================= ==== ===== ==========================================
+
+A write of PARK_RESERVE in access cycle C loads bits [8:0] of the written word
+at the end of cycle C, so the loop uses the new value from cycle C+1. A read
+returns the value of cycle C. A core reset sets the register to 32, and a
+register-domain reset leaves it alone. In the base revision 0x0008 stays
+unmapped, so a read returns zero and a write is ignored. IDENT is the same in
+both revisions. Software can tell them apart by reading 0x0008 after a core
+reset, which gives 0 in the base revision and 32 in the B stepping.
+
+``register_file`` drives the register to the miss handler as ``park_reserve``
+(9 bits, from a flop), and ``miss_handler`` passes it on to ``miss_table``.
+The nine flops are plain flops on the ungated ``clk``, without a clock gate of
+their own, so the layout change adds no clock leaf and the flops join existing
+scan chains.
+
+12.2 Allocation rule
+--------------------
+
+A head group that matches no entry is allocated only when a free entry exists,
+at least two slots are free and at least PARK_RESERVE slots are free. The free
+count is the one registered at the start of the cycle (section 10.3). Appends
+are unchanged, so groups of pages that already have an entry keep using the
+reserved slots. A group held by the rule is tried again in the next cycle, and
+the groups queued behind it wait as they do behind any held head.
+
+Values from 0 to 2 give the base behaviour. No value can hold the loop for
+good. Once every entry is free and the replay buffer is empty, all 512 slots
+are free, which meets any 9-bit value. A value close to 512 lets only one
+entry hold slots at a time, so walks leave one after another. The registers
+run of the test plan writes all ones to 0x0008 and, on the B stepping, takes
+about four times as many cycles as on the base revision for that reason.
+
+12.3 Model
+----------
+
+``VtlbModel(b_stepping=True)`` builds ``RegisterModel(b_stepping=True)``,
+which holds PARK_RESERVE and adds ``park_reserve`` to its ``core_regs()``.
+``MissHandlerModel`` reads that value in ``clock``. With ``b_stepping`` off the
+register model maps nothing at 0x0008 and the base traces are unchanged.

@@ -736,8 +736,12 @@ the L2 output together (7,500).
 
 The B stepping adds a 9-bit parked-slot reserve register with a reset value of
 32. MMT allocation also waits while fewer parked slots are free than the
-register holds, so a full parked store cannot split a batch's requests. Its
-address in the register map is not fixed yet. The RTL and test changes are a
+register holds, so a full parked store cannot split a batch's requests. The
+register is PARK_RESERVE at 0x0008 (read and write, bits [8:0]). Appends are
+not held by it, and values from 0 to 2 give the behaviour of the base
+revision. IDENT is the same in both revisions, and a read of 0x0008 after a
+core reset returns 0 in the base revision and 32 in the B stepping. The RTL
+and test changes are a
 patch applied to a copy of the base sources. The ECO script adds or moves at
 most 300 instances on the routed base database, and the clock tree, macros
 and pins stay as they are. New flops join existing clock leaves and scan

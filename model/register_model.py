@@ -5,6 +5,8 @@
 IDENT_VALUE = 0x5654_0001
 ADDR_IDENT = 0x0000
 ADDR_STATUS = 0x0004
+ADDR_PARK_RESERVE = 0x0008
+PARK_RESERVE_RESET = 32
 PAGE_DESC = 0x01
 PAGE_COUNT = 0x010
 SETTLE_CYCLES = 2
@@ -31,7 +33,9 @@ class RegisterModel:
     so the environment must call the two clock methods in time order.
     """
 
-    def __init__(self):
+    def __init__(self, b_stepping=False):
+        self.b_stepping = b_stepping
+
         # reg_clk side
         self.request_pin = 0
         self.ack_sync = [0, 0]
@@ -58,6 +62,7 @@ class RegisterModel:
         self.stage_offset = 0
         self.desc_commit = 0
         self.count = [0] * len(EVENTS)
+        self.park_reserve = PARK_RESERVE_RESET
 
     # ------------------------------------------------------------------------
     # reg_clk domain
@@ -115,7 +120,7 @@ class RegisterModel:
     # ------------------------------------------------------------------------
 
     def core_regs(self):
-        return {
+        values = {
             "ack_level": self.ack_level,
             "ack_rdata": self.ack_rdata,
             "desc_commit": self.desc_commit,
@@ -127,6 +132,9 @@ class RegisterModel:
             "desc_enable": (self.access_wdata >> 31) & 1,
             "desc_read_stream": (self.access_addr >> 4) & 0xF,
         }
+        if self.b_stepping:
+            values["park_reserve"] = self.park_reserve
+        return values
 
     def core_comb(self, ins):
         return {}
@@ -144,6 +152,8 @@ class RegisterModel:
             return IDENT_VALUE
         if self.access_addr == ADDR_STATUS:
             return (ins["inv_busy"] << 1) | ins["clear_busy"]
+        if self.b_stepping and self.access_addr == ADDR_PARK_RESERVE:
+            return self.park_reserve
         if hit_desc:
             base = ins["desc_read_base"]
             if word == 0:
@@ -178,6 +188,7 @@ class RegisterModel:
             self.stage_offset = 0
             self.desc_commit = 0
             self.count = [0] * len(EVENTS)
+            self.park_reserve = PARK_RESERVE_RESET
             return
 
         # access of the previous capture
@@ -191,6 +202,8 @@ class RegisterModel:
             self.stage_stride = self.access_wdata & 0xFFF
             self.stage_offset = (self.access_wdata >> 16) & 0xFFF
         self.desc_commit = int(bool(write and hit_desc and word == 3))
+        if self.b_stepping and write and self.access_addr == ADDR_PARK_RESERVE:
+            self.park_reserve = self.access_wdata & 0x1FF
         for i, step in enumerate(steps):
             if write and hit_count and index == i:
                 self.count[i] = step

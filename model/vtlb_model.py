@@ -44,7 +44,7 @@ class VtlbModel:
         self.lookup = LookupModel(MISS_QUEUE_DEPTH)
         self.miss = MissHandlerModel(miss_entries, MISS_QUEUE_DEPTH, b_stepping)
         self.tracker = BatchTrackerModel()
-        self.registers = RegisterModel()
+        self.registers = RegisterModel(b_stepping)
         self.core_reset = ResetSync()
         self.reg_reset = ResetSync()
         self.core_cycle = 0
