@@ -22,7 +22,7 @@ PLACED_DEF     := $(BUILD_DIR)/place/place.def
 PLACED_ODB     := $(BUILD_DIR)/place/place.odb
 PLACED_NETLIST := $(BUILD_DIR)/place/place.v
 
-.PHONY: all model cases bench synth equivalence equivalence-placed early floorplan-check ci signoff clean
+.PHONY: all model cases cases-b bench synth equivalence equivalence-placed early floorplan-check ci signoff clean
 
 all: synth
 
@@ -35,6 +35,9 @@ model:
 
 cases:
 	python3 tests/gen_cases.py
+
+cases-b:
+	python3 tests/gen_cases.py --stepping b
 
 bench: build/bench/files.f
 	$(call run_bench,$<,tb_$(TOP),+test=workload +period_ns=1.111)
@@ -143,11 +146,14 @@ $(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.sv) $(ECO_PATCH)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-bench synth place equivalence-placed early floorplan-check scan-shift four-state vt-mix
+CI_STEPS := ci-bench ci-bench-b synth place equivalence-placed early floorplan-check scan-shift four-state vt-mix
 
 BENCH_OUT ?= build/signoff/ci-bench
 
-.PHONY: ci-bench
+.PHONY: ci-bench ci-bench-b
+ci-bench-b: eco-rtl
+	signoff run -j 4 signoff/$(TOP)_b.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-b
+
 ci-bench:
 	signoff run -j 4 $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out $(BENCH_OUT)
 

@@ -30,20 +30,23 @@ after the run's own plusargs.
 Plusarg            Meaning
 ================== =========================================================
 ``+test=NAME``     replay ``tests/cases/NAME/``
+``+stepping=b``    replay ``tests/cases_b/NAME/`` instead and apply the B
+                   stepping's checks (section 10), default ``base``
 ``+period_ns=P``   ``clk`` period in ns, which must be 1.111 within 1%
 ================== =========================================================
 
 The runs are given to the sign-off command as ``+test=workload``,
 ``+test=cold_miss``, ``+test=exhaustion``, ``+test=replay``, ``+test=faults``,
 ``+test=invalidate``, ``+test=core_reset``, ``+test=reg_reset``,
-``+test=registers`` and ``+test=backpressure``.
+``+test=registers`` and ``+test=backpressure``. The B stepping has its own
+list (section 10.1).
 
 2 Traces
 ========
 
 Each run is a folder ``tests/cases/RUN/`` with the five files of
 *MALUKU-VTLB microarchitecture and contracts*, section 8. The bench loads at
-most 8,192 core lines and 2,048 register lines. ``clk`` rises at
+most 16,384 core lines and 4,096 register lines. ``clk`` rises at
 (k+1) x P and ``reg_clk`` at j x 5 ns + 2.5005 ns. Input line k is driven 1 ps
 after edge k, and the outputs are compared 1 ps before edge k+1. Before the
 first edge of each clock, line 0 is driven.
@@ -419,8 +422,8 @@ The checks of section 5 cover translations, walks, releases and resets. Counter
 values, STATUS and descriptor read-back are checked against the trace only. The
 scan outputs are not compared. The hit-latency bound is asserted only on
 batches that the bench can prove to be clean hits, so a hit that the bench
-cannot prove resident is left to the trace comparison. The B stepping's
-parked-slot reserve has no run here.
+cannot prove resident is left to the trace comparison. The limits of the B
+stepping's checks are given in section 10.3.
 
 9 Mutants
 =========
@@ -475,3 +478,137 @@ stuck at "not in reset"                          first reset cycle if DS holds
 
 The ``batch_input`` and ``register_file`` gate mutants remain survivors of the
 current draw, because the check's proof does not finish on this design.
+
+10 B stepping
+=============
+
+The B stepping (*MALUKU-VTLB microarchitecture and contracts*, section 12) is
+the same block with PARK_RESERVE at 0x0008 and the allocation rule that goes
+with it. The same testbench runs it with ``+stepping=b``, which reads the
+traces from ``tests/cases_b/`` and turns on the checks of section 10.3. These
+traces are written by ``python3 tests/gen_cases.py --stepping b`` against
+``VtlbModel(b_stepping=True)``. Without the option the script writes the base
+traces, which the B stepping does not change.
+
+10.1 Runs
+---------
+
+The B stepping has the twelve runs listed below, each given as
+``+test=NAME +stepping=b``. Together they take about 4 s of simulation on the
+RTL.
+
+============== ==== ====== =====================================================
+Run            Seed Cycles Stimulus
+============== ==== ====== =====================================================
+workload,      as   as     The base runs of section 6. PARK_RESERVE stays at 32
+cold_miss,     base base   and never holds an allocation, so their B traces
+exhaustion,                equal the base traces line for line.
+replay,
+faults,
+invalidate,
+core_reset,
+reg_reset,
+backpressure
+registers      9    11419  The base stimulus. Its write of all ones sets
+                           PARK_RESERVE to 511, which reads back as 0x1FF, and
+                           pages are then walked one at a time, so the run
+                           takes four times as many cycles as on the base
+                           revision.
+reserve        11   4856   Three phases at PARK_RESERVE 32 (the reset value,
+                           read first), 100 and 300. In each phase, batches of
+                           four pages park records on ten pages whose walks
+                           are answered 4N + 150 cycles after the phase starts,
+                           until 14, 98 or 298 slots are free (N = 122, 101 and
+                           51 batches). Six batches then append three groups to
+                           those pages and bring one new page each. After the
+                           last phase a register reset must leave 300 in the
+                           register and a core reset must set it to 32.
+reserve_low    12   5257   The phases of ``reserve`` at PARK_RESERVE 0, 1 and
+                           2, each with 14 slots left by the pile, so that the
+                           store runs full as in the base revision.
+============== ==== ====== =====================================================
+
+10.2 Directed cases
+-------------------
+
+The script logs the miss loop's decision on its head group in every cycle of
+the model, and it stops when a case of the table below does not take place.
+
+============ ===================================================================
+Run          Condition checked on the model
+============ ===================================================================
+reserve      In every phase an allocation is held by the reserve and no group is
+             held by a full store. Every pile page is answered before the first
+             new page is walked, and that walk leaves while pile records are
+             still parked, so walks stop and resume as replays free slots.
+             PARK_RESERVE reads 32, 100, 300, 300 and 32. The first phase run
+             on the base model walks new pages before any pile page is answered
+             and holds a group on a full store while its batch is partly
+             parked.
+reserve_low  The core outputs equal those of the base model in every cycle. In
+             every phase a group is held on a full store while its batch is
+             partly parked, and at PARK_RESERVE 2 an allocation takes place
+             with exactly two free slots.
+============ ===================================================================
+
+10.3 Checks
+-----------
+
+The rules below are added to those of section 5.2 on B runs.
+
+=============== ===============================================================
+Subject         Rule
+=============== ===============================================================
+registers       0x0008 is mapped. A read returns [31:9] zero and in [8:0] a
+                value that PARK_RESERVE may hold during the access. Writes are
+                followed with the same bounds as descriptor writes (section
+                5.1), and a core reset sets 32.
+allocation      The walk of a page that has had no answer since the last core
+                reset marks the allocation of its entry. At most 512 less the
+                used slots counted below may then be free, and this must not
+                be below 2 or below the smallest PARK_RESERVE that may have
+                held between the accept of the allocating batch and the walk.
+=============== ===============================================================
+
+The used slots are a lower bound taken from the ports. Each page whose walk
+was taken earlier and has no answer holds its reserved tail and at least one
+record. It also holds one record for each page group on it in a batch accepted
+before the allocating batch, and in lower lanes of that batch when no two of
+its pages share a bank, because groups reach the loop in that order and none
+is replayed before its walk is answered. The allocating batch is the oldest
+batch in flight with a lane on the page. Batches whose descriptor version is
+not certain are left out.
+
+Run on the base RTL with the trace comparison and the register rule switched
+off, the allocation rule stops ``reserve`` at its first new page with at most
+14 free slots against a reserve of 32, and traces of the 100 and 300 phases
+alone with 98 and 298 free slots. It passes ``reserve_low`` there.
+
+The bound counts no group still in the miss queue, so a full store cannot be
+seen from the ports. That no batch is split by a full store is checked by the
+script on the model (section 10.2) and then held cycle by cycle by the trace
+comparison. The bound leaves out pages walked again after an answer, so runs
+with evictions and invalidates are covered by the trace alone.
+
+10.4 Results
+------------
+
+The B configuration gives the results below on the patched RTL, with the
+mutant draw of the default seed.
+
+=========== ==================================================================
+Check       Result
+=========== ==================================================================
+bench       12 of 12 runs pass in 4.2 s of simulation, 4.000 translations a
+            cycle and a hit latency of 8 cycles on ``workload``
+coverage    1,021 of 1,021 lines and 382 of 382 branches
+mutants     30 of 30 over all modules and 18 of 20 in control logic, with 19
+            set aside by the check's rule for SRAM pins
+=========== ==================================================================
+
+The two control survivors are the ``batch_input`` reset of ``ag1_base`` and
+the ``COUNT[6]`` clock-gate enable of section 9. The draw holds no mutant of the
+reserve logic. Three changes of it made by hand are each caught by the trace:
+the compare taken as greater than (``registers``, ``reserve`` and
+``reserve_low``), bit 8 of the write dropped (``registers`` and ``reserve``)
+and a reset value of 0 (``reserve``).

@@ -10,8 +10,8 @@ module tb_maluku_vtlb;
   // Limits
   // ==========================================================================
 
-  localparam int          CORE_LINES      = 8192;
-  localparam int          REG_LINES       = 2048;
+  localparam int          CORE_LINES      = 16384;
+  localparam int          REG_LINES       = 4096;
   localparam int          META_WORDS      = 16;
   localparam int          VERSIONS        = 64;
   localparam int          CANDIDATES      = 4;
@@ -24,6 +24,9 @@ module tb_maluku_vtlb;
   localparam real         REG_PHASE_NS    = 2.5005;
   localparam real         DRIVE_DELAY_NS  = 0.001;
   localparam logic [31:0] IDENT_VALUE     = 32'h5654_0001;
+  localparam logic [15:0] RESERVE_ADDR    = 16'h0008;
+  localparam int          RESERVE_RESET   = 32;
+  localparam int          PARK_SLOTS      = 512;
 
   // A batch can wait behind bank splits before DS, so any descriptor commit
   // up to this many cycles after its accept may be the one it reads.
@@ -118,6 +121,8 @@ module tb_maluku_vtlb;
   logic [31:0]  meta           [META_WORDS];
 
   string test_name;
+  string stepping;
+  bit    stepping_b;
   real   period_ns;
   int    core_cycles;
   int    reg_cycles;
@@ -146,6 +151,11 @@ module tb_maluku_vtlb;
   logic [31:0] stage_base_hi;
   logic [31:0] stage_shape;
 
+  // PARK_RESERVE values of the B stepping, with the same bounds as descriptors
+  int          reserve_value [$];
+  int          reserve_from  [$];
+  int          reserve_until [$];
+
   // batches in flight, by tracker slot
   bit          slot_busy     [128];
   logic [14:0] slot_number   [128];
@@ -171,6 +181,7 @@ module tb_maluku_vtlb;
   int          page_walk     [bit [34:0]];
   bit          page_readable [bit [34:0]];
   int          set_installs  [512];
+  bit          page_answered [bit [34:0]];
 
   // invalidates
   int          invalidate_cycle [$];
@@ -212,6 +223,7 @@ module tb_maluku_vtlb;
   bit          reg_access_write;
   logic [15:0] reg_access_addr;
   int          reg_access_stream;
+  int          reg_access_from;
 
   // ==========================================================================
   // Helpers
@@ -458,6 +470,152 @@ module tb_maluku_vtlb;
   endtask
 
   // ==========================================================================
+  // Parked-slot reserve (B stepping)
+  // ==========================================================================
+
+  // A value may be in force from its own earliest cycle until the next value
+  // is certainly in force.
+  task automatic add_reserve(int value, int earliest, int latest);
+    reserve_value.push_back(value);
+    reserve_from.push_back(earliest);
+    reserve_until.push_back(latest);
+  endtask
+
+  function automatic bit reserve_in_force(int version, int first, int last);
+    if (reserve_from[version] > last) begin
+      return 1'b0;
+    end
+    return version == reserve_value.size() - 1 || reserve_until[version + 1] >= first;
+  endfunction
+
+  function automatic int reserve_floor(int first, int last);
+    int lowest;
+    lowest = PARK_SLOTS;
+    for (int version = 0; version < reserve_value.size(); version++) begin
+      if (reserve_in_force(version, first, last) && reserve_value[version] < lowest) begin
+        lowest = reserve_value[version];
+      end
+    end
+    return lowest;
+  endfunction
+
+  function automatic bit reserve_possible(int value, int first, int last);
+    for (int version = 0; version < reserve_value.size(); version++) begin
+      if (reserve_in_force(version, first, last) && reserve_value[version] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The walk of a page never answered since reset names the allocation of
+  // its entry. Groups queue in accept and lane order, so every group of an
+  // earlier batch, and of a lower lane of the batch that allocated, was
+  // parked before it. Groups on a page whose walk was taken earlier and is
+  // still unanswered cannot have been replayed, and each such entry also
+  // holds its reserved tail. Batches whose descriptor is not known for
+  // certain are left out, so the count is a lower bound of the slots in use.
+  task automatic check_reserve(int k, logic [6:0] ctx, logic [27:0] vpn);
+    bit [34:0]   key;
+    bit [34:0]   page;
+    int          records [bit [34:0]];
+    int          owner;
+    int          owner_lead;
+    int          stream;
+    int          lead;
+    int          used;
+    int          floor;
+    logic [43:0] address [4];
+    key = {ctx, vpn};
+    if (page_answered.exists(key)) begin
+      return;
+    end
+
+    // batch that allocated the entry
+    owner = -1;
+    owner_lead = -1;
+    for (int slot = 0; slot < 128; slot++) begin
+      if (slot_busy[slot] && (owner < 0 || slot_accept[slot] < slot_accept[owner])) begin
+        stream = int'(slot_stream[slot]);
+        for (int version = slot_version[slot];
+             version <= last_version(stream, slot_accept[slot]); version++) begin
+          for (int lane = 3; lane >= 0; lane--) begin
+            address[0] = lane_address(slot, version, lane);
+            if (slot_lanes[slot][lane] && version_enable[stream][version]
+                && version_ctx[stream][version] == ctx && address[0][43:16] == vpn) begin
+              owner = slot;
+              owner_lead = slot_version[slot] == last_version(stream, slot_accept[slot]) ? lane : -1;
+            end
+          end
+        end
+      end
+    end
+    if (owner < 0) begin
+      return;
+    end
+
+    // A batch with two pages in one bank leaves GR in parts, out of lane order.
+    stream = int'(slot_stream[owner]);
+    for (int lane = 0; lane < 4; lane++) begin
+      address[lane] = lane_address(owner, slot_version[owner], lane);
+    end
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        if (slot_lanes[owner][first] && slot_lanes[owner][second]
+            && address[first][43:16] != address[second][43:16]
+            && address[first][17:16] == address[second][17:16]) begin
+          owner_lead = -1;
+        end
+      end
+    end
+
+    // entries allocated before it and still waiting for their walk
+    for (int id = 0; id < 32; id++) begin
+      if (walk_busy[id] && !page_answered.exists({walk_ctx[id], walk_vpn[id]})) begin
+        records[{walk_ctx[id], walk_vpn[id]}] = 0;
+      end
+    end
+
+    // records parked on them
+    for (int slot = 0; slot < 128; slot++) begin
+      stream = int'(slot_stream[slot]);
+      if (slot_busy[slot] && slot_accept[slot] <= slot_accept[owner]
+          && slot_version[slot] == last_version(stream, slot_accept[slot])
+          && version_enable[stream][slot_version[slot]]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          address[lane] = lane_address(slot, slot_version[slot], lane);
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          lead = lane;
+          for (int lower = lane - 1; lower >= 0; lower--) begin
+            if (slot_lanes[slot][lower] && address[lower][43:16] == address[lane][43:16]) begin
+              lead = lower;
+            end
+          end
+          page = {version_ctx[stream][slot_version[slot]], address[lane][43:16]};
+          if (slot_lanes[slot][lane] && lead == lane && records.exists(page)
+              && (slot != owner || lane < owner_lead)) begin
+            records[page]++;
+          end
+        end
+      end
+    end
+    used = 0;
+    foreach (records[entry]) begin
+      used += (records[entry] > 0 ? records[entry] : 1) + 1;
+    end
+
+    floor = reserve_floor(slot_accept[owner], k);
+    if (floor < 2) begin
+      floor = 2;
+    end
+    if (PARK_SLOTS - used < floor) begin
+      fail($sformatf("core cycle %0d: walk of page %0h ctx %0d allocated with at most %0d parked slots free, PARK_RESERVE %0d",
+                     k, vpn, ctx, PARK_SLOTS - used, floor));
+    end
+  endtask
+
+  // ==========================================================================
   // Residency of a page for the hit-latency bound
   // ==========================================================================
 
@@ -550,6 +708,7 @@ module tb_maluku_vtlb;
     page_response.delete();
     page_walk.delete();
     page_readable.delete();
+    page_answered.delete();
     accepted_count = 0;
     invalidates_pending = 0;
     oldest_pending = invalidate_cycle.size();
@@ -557,6 +716,7 @@ module tb_maluku_vtlb;
     for (int stream = 0; stream < 16; stream++) begin
       add_version(stream, 44'b0, 12'b0, 12'b0, 7'b0, 1'b0, cycle, cycle);
     end
+    add_reserve(RESERVE_RESET, cycle, cycle);
   endtask
 
   task automatic mismatch(string domain, int cycle, string port, logic [191:0] expected,
@@ -754,6 +914,9 @@ module tb_maluku_vtlb;
     if (!needed) begin
       fail($sformatf("core cycle %0d: walk of page %0h ctx %0d serves no batch in flight", k, vpn, ctx));
     end
+    if (stepping_b) begin
+      check_reserve(k, ctx, vpn);
+    end
     walk_busy[id]  = 1'b1;
     walk_ctx[id]   = ctx;
     walk_vpn[id]   = vpn;
@@ -769,6 +932,7 @@ module tb_maluku_vtlb;
     end
     key = {walk_ctx[id], walk_vpn[id]};
     walk_busy[id] = 1'b0;
+    page_answered[key] = 1'b1;
     if (mmu_rsp_data[34:31] == 4'b0) begin
       page_response[key] = k;
       page_walk[key]     = walk_cycle[id];
@@ -929,7 +1093,7 @@ module tb_maluku_vtlb;
   // ==========================================================================
 
   function automatic bit address_mapped(logic [15:0] addr);
-    return addr == 16'h0000 || addr == 16'h0004
+    return addr == 16'h0000 || addr == 16'h0004 || (stepping_b && addr == RESERVE_ADDR)
         || (addr >= 16'h0100 && addr < 16'h0200)
         || (addr >= 16'h0200 && addr < 16'h0220);
   endfunction
@@ -951,6 +1115,10 @@ module tb_maluku_vtlb;
     reg_access_write  = inputs[48];
     reg_access_addr   = addr;
     reg_access_stream = -1;
+    reg_access_from   = core_cycle_at(reg_edge_ns(j)) - 1;
+    if (stepping_b && inputs[48] && addr == RESERVE_ADDR) begin
+      add_reserve(int'(data[8:0]), reg_access_from, NEVER);
+    end
     if (!inputs[48] || addr < 16'h0100 || addr >= 16'h0200) begin
       return;
     end
@@ -973,6 +1141,14 @@ module tb_maluku_vtlb;
     stream = reg_access_stream;
     if (stream >= 0) begin
       version_until[stream][version_count[stream] - 1] = core_cycle_at(reg_edge_ns(j)) + 1;
+    end
+    if (stepping_b && reg_access_addr == RESERVE_ADDR) begin
+      if (reg_access_write) begin
+        reserve_until[reserve_until.size() - 1] = core_cycle_at(reg_edge_ns(j)) + 1;
+      end else if (reg_rdata[31:9] != 23'b0
+                   || !reserve_possible(int'(reg_rdata[8:0]), reg_access_from, core_cycle_at(reg_edge_ns(j)) + 1)) begin
+        fail($sformatf("reg cycle %0d: PARK_RESERVE read %0h", j, reg_rdata));
+      end
     end
     if (reg_access_write && reg_rdata != 32'b0) begin
       fail($sformatf("reg cycle %0d: write to %0h acknowledged with read data %0h", j, reg_access_addr, reg_rdata));
@@ -1137,6 +1313,8 @@ module tb_maluku_vtlb;
     reg_access_write = 1'b0;
     reg_access_addr = 16'b0;
     reg_access_stream = -1;
+    reg_access_from = 0;
+    stepping_b = 1'b0;
   endtask
 
   task automatic load_traces();
@@ -1144,13 +1322,20 @@ module tb_maluku_vtlb;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("testbench: no +test=NAME given");
     end
+    if (!$value$plusargs("stepping=%s", stepping)) begin
+      stepping = "base";
+    end
+    if (stepping != "base" && stepping != "b") begin
+      fail($sformatf("testbench: unknown +stepping=%s", stepping));
+    end
+    stepping_b = stepping == "b";
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = CORE_PERIOD_NS;
     end
     if (period_ns < CORE_PERIOD_NS * 0.99 || period_ns > CORE_PERIOD_NS * 1.01) begin
       fail($sformatf("testbench: clk period %f ns is not 1.111 ns within 1%%", period_ns));
     end
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {stepping_b ? "tests/cases_b/" : "tests/cases/", test_name, "/"};
     $readmemh({folder, "meta.hex"}, meta);
     $readmemh({folder, "core_in.hex"}, core_in_trace);
     $readmemh({folder, "core_out.hex"}, core_out_trace);
@@ -1193,8 +1378,8 @@ module tb_maluku_vtlb;
     if (clean_hits > 0) begin
       $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     end
-    $display("run %s: %0d core cycles, %0d clean hits checked against the bound", test_name,
-             core_cycles, clean_hits);
+    $display("run %s (%s): %0d core cycles, %0d clean hits checked against the bound", test_name,
+             stepping, core_cycles, clean_hits);
     $display("BENCH PASS");
     $finish;
   endtask
