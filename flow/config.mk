@@ -20,6 +20,7 @@ export CORE_UTILIZATION    = 53
 export CORE_ASPECT_RATIO   = 1.4
 export CORE_MARGIN         = 2.16
 export MACRO_ROWS_HALO     = 1.08
+export MACRO_GAP           = 0.48
 export CHANNEL_MAX_DENSITY = 45
 
 # ----------------------------------------------------------------------------
@@ -45,3 +46,36 @@ export TAP_DISTANCE        = 25
 export SYNC_FIRST_STAGE    = *first_stage*
 export ECO_PADDING_SITES   = 2
 export ECO_ROOM_PATTERNS   = u_register_file* u_miss_handler.u_table.state* u_miss_handler.u_table.allocated_last*
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export LAYOUT_THREADS      = 8
+export MIN_CLOCK_LAYER     = M4
+export CLOCK_WIRE_LAYER    = M5
+export CLOCK_ROOT_BUFFER   = BUFx12f_ASAP7_75t_L
+export CLOCK_BUFFERS       = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_MAX_SKEW      = 30
+export CLOCK_MAX_SLEW      = 60
+export CLOCK_NDR           = root_only
+export SRAM_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_LEAD     = 30
+export SRAM_CLOCK_REACH    = 60
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+export SETUP_MARGIN        = 10
+export HOLD_MARGIN         = 10
+export SLEW_MARGIN         = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export ROUTE_ADJUSTMENTS   = M2-M7 0.20
+
+# ----------------------------------------------------------------------------
+# Fill and stream
+# ----------------------------------------------------------------------------
+export FILL_CELLS          = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export GDS_ALLOW_EMPTY     = fakeram.*

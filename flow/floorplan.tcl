@@ -121,13 +121,17 @@ set park_height [um [$park_master getHeight]]
 # six columns. Every channel lies on the pin side of its SRAMs. The crossbar
 # and RS sit in the middle of the core, so the western banks are mirrored to
 # face east and the eastern banks face west, each toward its own logic.
-set channel [expr {floor(($core_width - 4 * $tlb_width - 2 * $park_width) / 5.0 / $site_step) * $site_step}]
+# Macros never abut. Their M4 supply rails and pins end 48 nm from their
+# edges, and M4 needs 72 nm to the next macro's obstruction, so MACRO_GAP is
+# kept between bank 3 and the parked pair and between the two ways.
+set macro_gap $::env(MACRO_GAP)
+set channel [expr {floor(($core_width - 4 * $tlb_width - 2 * $park_width - $macro_gap) / 5.0 / $site_step) * $site_step}]
 if {$channel < 10.0} {
   error "floorplan: channels of $channel um are below the 10 um that the hold buffers need"
 }
 
 set band_top    $core_uy
-set band_bottom [expr {$core_uy - 2 * $tlb_height}]
+set band_bottom [expr {$core_uy - 2 * $tlb_height - $macro_gap}]
 set banks       [lsort -integer [dict keys $tlb_macros]]
 
 # TLB banks, west to east, way 0 above way 1
@@ -144,7 +148,7 @@ foreach bank $banks {
   }
   foreach way {0 1} {
     set inst [dict get $tlb_macros $bank $way]
-    set y    [expr {$band_top - ($way + 1) * $tlb_height}]
+    set y    [expr {$band_top - ($way + 1) * $tlb_height - $way * $macro_gap}]
     place_macro -macro_name [$inst getName] -location [list $bank_x($bank) $y] -orientation $orientation -exact
   }
   set x [expr {$x + $tlb_width + $channel}]

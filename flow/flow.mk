@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk: floorplan and placement stages of maluku_vtlb
+# flow.mk: layout stages of maluku_vtlb
 # ============================================================================
 
 FLOW_DIR  ?= flow
@@ -11,7 +11,40 @@ include tools/pnr.mk
 export FLOW_HOME
 export BUILD_DIR
 
-STAGES = floorplan pins scan pdn place
+STAGES = floorplan pins scan pdn place cts route finish
+
+# ----------------------------------------------------------------------------
+# Settings of each stage
+# ----------------------------------------------------------------------------
+# A stage depends on the values of its own settings, not on config.mk as a
+# whole, so that a change made for routing restarts the flow at routing.
+COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NETLIST SDC_FILE VT_LIST
+floorplan_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_ROWS_HALO CHANNEL_MAX_DENSITY \
+                     MACRO_GAP
+pins_SETTINGS      = MACRO_ROWS_HALO
+scan_SETTINGS      =
+pdn_SETTINGS       = CORE_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH MACRO_ROWS_HALO
+place_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY TAP_DISTANCE MACRO_ROWS_HALO \
+                     SYNC_FIRST_STAGE ECO_PADDING_SITES ECO_ROOM_PATTERNS
+cts_SETTINGS       = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
+                     CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_NDR CTS_TOOL_ARGS \
+                     SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
+                     ECO_PADDING_SITES ECO_ROOM_PATTERNS
+route_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
+                     ROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
+                     ECO_PADDING_SITES ECO_ROOM_PATTERNS
+finish_SETTINGS    = FILL_CELLS
+
+# The file is written again only when a value has changed.
+define settings_rule
+$(BUILD_DIR)/$(1)/settings.txt: FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $(foreach name,$(COMMON_SETTINGS) $($(1)_SETTINGS),'$(name)=$($(name))') > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
 
 # ----------------------------------------------------------------------------
 # Stage rules
@@ -19,7 +52,9 @@ STAGES = floorplan pins scan pdn place
 # Each stage reads the database of the stage before it and writes its own
 # database, DEF and log into build/maluku_vtlb/<stage>/.
 define stage_rule
-$(BUILD_DIR)/$(1)/$(1).odb: $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/config.mk $(2)
+$(call settings_rule,$(1))
+
+$(BUILD_DIR)/$(1)/$(1).odb: $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/setup.tcl $(BUILD_DIR)/$(1)/settings.txt $(2)
 	@mkdir -p $(BUILD_DIR)/$(1)
 	STAGE_DIR=$(BUILD_DIR)/$(1) INPUT_DB=$(3) \
 	  $(PNR) $(PNR_LOG) $(BUILD_DIR)/$(1)/$(1).log $(FLOW_DIR)/$(1).tcl
@@ -33,6 +68,9 @@ $(eval $(call stage_rule,pins,$(BUILD_DIR)/floorplan/floorplan.odb $(FLOW_DIR)/p
 $(eval $(call stage_rule,scan,$(BUILD_DIR)/pins/pins.odb,$(BUILD_DIR)/pins/pins.odb))
 $(eval $(call stage_rule,pdn,$(BUILD_DIR)/scan/scan.odb,$(BUILD_DIR)/scan/scan.odb))
 $(eval $(call stage_rule,place,$(BUILD_DIR)/pdn/pdn.odb $(FLOW_DIR)/scan_stitch.tcl,$(BUILD_DIR)/pdn/pdn.odb))
+$(eval $(call stage_rule,cts,$(BUILD_DIR)/place/place.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/place/place.odb))
+$(eval $(call stage_rule,route,$(BUILD_DIR)/cts/cts.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/cts/cts.odb))
+$(eval $(call stage_rule,finish,$(BUILD_DIR)/route/route.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/route/route.odb))
 
 # ----------------------------------------------------------------------------
 # Checks, drop estimate and picture
@@ -49,8 +87,34 @@ layout-picture: $(BUILD_DIR)/place/place.def
 	scripts/layout_picture $< $(BUILD_DIR)/place/place.png
 
 $(BUILD_DIR)/place/place.def $(BUILD_DIR)/scan/scan.def: %.def: %.odb
+$(BUILD_DIR)/cts/cts.def $(BUILD_DIR)/route/route.def $(BUILD_DIR)/finish/finish.def: %.def: %.odb
+
+# ----------------------------------------------------------------------------
+# Stream, clock report and pictures
+# ----------------------------------------------------------------------------
+FINAL_DEF  = $(BUILD_DIR)/finish/finish.def
+FINAL_GDS  = $(BUILD_DIR)/finish/finish.gds
+CELL_LEFS  = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS   = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+	python3 scripts/def_to_gds.py --def $< --top $(DESIGN_NAME) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+
+clock-skew: $(FINAL_DEF)
+	scripts/clock_skew --def $< --sdc $(SDC_FILE) --platform $(PLATFORM_DIR) --tool "$(PNR)" \
+	  --parasitics extraction --out $(BUILD_DIR)/clocks
+
+route-pictures: $(FINAL_DEF) $(BUILD_DIR)/cts/cts.def
+	scripts/layout_picture $(FINAL_DEF) doc/layout.png 600
+	scripts/congestion_picture $(BUILD_DIR)/cts/cts.def runs/congestion.png 600
 
 clean-layout:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(STAGES) ir)
 
-.PHONY: check-floorplan ir-estimate layout-picture clean-layout
+.PHONY: check-floorplan ir-estimate layout-picture clean-layout gds clock-skew route-pictures

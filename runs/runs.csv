@@ -4,3 +4,23 @@ syn-2,6145a21+,synthesis,11,0,,,,12009.2,50436
 syn-3,a079015+,synthesis,5,0,,,,12316.3,54131
 ci-1,a079015+,global placement,100,0,,2,,13827,57749
 syn-4,165a33e,synthesis,7,0,,,,12017.4,52234
+route-1,2144c74+,route SS,62.2,0,28.4,15,6,14216,
+route-1,2144c74+,route FF,291.0,0,5.6,15,6,14216,
+route-2,2144c74+,route SS,67.5,0,17.5,15,0,14219,
+route-2,2144c74+,route FF,321.0,0,5.5,15,0,14219,
+route-3,165a33e+,finish SS,124.3,0,24.7,9,224,13856,
+route-3,165a33e+,finish FF,321.4,0,5.7,9,224,13856,
+route-4,165a33e+,place SS,24.7,0,-7.9,0,,13472,58706
+route-4,165a33e+,place FF,327.2,0,-9.5,0,,13472,58706
+route-4,165a33e+,cts SS,42.3,0,22.0,,,13776,61050
+route-4,165a33e+,cts FF,311.0,0,10.0,,,13776,61050
+route-4,165a33e+,global route SS,106.3,0,28.8,10,,13945,62276
+route-4,165a33e+,global route FF,295.1,0,10.1,10,,13945,62276
+route-4,165a33e+,route SS,120.1,0,28.6,10,0,13945,62276
+route-4,165a33e+,route FF,308.4,0,10.0,10,0,13945,62276
+route-4,165a33e+,finish SS,120.1,0,28.6,10,0,13945,62276
+route-4,165a33e+,finish FF,310.0,0,10.0,10,0,13945,62276
+route-5,165a33e+,route SS,121.4,0,26.2,7,4,13945,
+route-5,165a33e+,route FF,308.3,0,9.7,7,4,13945,
+route-6,165a33e+,finish SS,120.1,0,28.6,10,0,13945,62276
+route-6,165a33e+,finish FF,310.0,0,10.0,10,0,13945,62276

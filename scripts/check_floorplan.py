@@ -242,6 +242,7 @@ def tlb_position(name):
 def check_macros(report, layout, masters, settings):
     core = layout.core()
     halo = float(settings["MACRO_ROWS_HALO"])
+    gap = float(settings.get("MACRO_GAP", 0.0))
     macros = {name: component for name, component in layout.components.items() if is_macro(component, masters)}
     tlb = {}
     park = []
@@ -263,8 +264,8 @@ def check_macros(report, layout, masters, settings):
             faults.append("%s is %s, not %s" % (name, macros[name]["orient"], wanted))
         if way == 0 and abs(boxes[name][3] - core[3]) > 0.001:
             faults.append("%s is not flush with the north edge" % name)
-        if way == 1 and abs(boxes[name][3] - boxes[tlb[(bank, 0)]][1]) > 0.001:
-            faults.append("%s is not below way 0" % name)
+        if way == 1 and abs(boxes[name][3] + gap - boxes[tlb[(bank, 0)]][1]) > 0.001:
+            faults.append("%s is not %.2f um below way 0" % (name, gap))
         if bank > 0 and boxes[name][0] <= boxes[tlb[(bank - 1, way)]][2]:
             faults.append("bank %d is not east of bank %d" % (bank, bank - 1))
     park.sort(key=lambda name: boxes[name][0])
@@ -273,10 +274,11 @@ def check_macros(report, layout, masters, settings):
         faults.append("parked SRAMs are %s and %s, not MY and R0" % (macros[west]["orient"], macros[east]["orient"]))
     if abs(boxes[east][2] - core[2]) > 0.001 or abs(boxes[east][3] - core[3]) > 0.001:
         faults.append("the parked pair is not in the north-east corner")
-    if boxes[west][0] < max(box[2] for name, box in boxes.items() if name in tlb.values()) - 0.001:
-        faults.append("the parked pair is not east of the TLB banks")
+    if boxes[west][0] < max(box[2] for name, box in boxes.items() if name in tlb.values()) + gap - 0.001:
+        faults.append("the parked pair is not %.2f um east of the TLB banks" % gap)
     report.item("macro band", not faults, "; ".join(faults) or
-                "banks 0 to 3 west to east (0 and 1 mirrored), way 0 above way 1, parked pair facing at the north-east")
+                "banks 0 to 3 west to east (0 and 1 mirrored), way 0 above way 1, parked pair facing at the north-east, "
+                "no two macros closer than %.2f um" % gap)
 
     # Each pin edge needs a channel of at least 10 um with no macro in it.
     channels = {}

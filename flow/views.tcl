@@ -1,0 +1,98 @@
+# ============================================================================
+# views.tcl: SS and FF views, saved stage, constraints and RC
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set design   $::env(DESIGN_NAME)
+
+set_thread_count $::env(LAYOUT_THREADS)
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# The SRAMs have a single typical view, which serves both corners under the
+# double derate of the SDC.
+set lib_dir $platform/lib/NLDM
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt $::env(VT_LIST) {
+    set flavour [string map {L LVT R RVT SL SLVT} $vt]
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# ECO room
+# ----------------------------------------------------------------------------
+# Padding lives in the session, not in the database, so every stage sets it
+# again before it legalizes, or the free sites of the ECO room fill up.
+proc set_eco_padding {} {
+  set names {}
+  foreach pattern $::env(ECO_ROOM_PATTERNS) {
+    set matched 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend names [$inst getName]
+        incr matched
+      }
+    }
+    if {$matched == 0} {
+      error "views: no cell matches the ECO room pattern $pattern"
+    }
+  }
+  set_placement_padding -instances [get_cells $names] -right $::env(ECO_PADDING_SITES)
+  puts "views: [llength $names] cells padded for the ECO"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Repair buffers are counted as the change in buffers and delay cells.
+proc count_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# One line a corner, in ps, for the run table.
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts [format "timing: %s %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $stage $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+}
+
+proc save_stage {name} {
+  set dir $::env(STAGE_DIR)
+  file mkdir $dir
+  write_db  $dir/$name.odb
+  write_def $dir/$name.def
+}
