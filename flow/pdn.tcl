@@ -35,11 +35,14 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -off
 
 # M6 and M8 run the same way, so M8 is joined to the M5 straps by stacks
 # through M6 and M7. Their cuts are spread to the 0.078 um pitch that the
-# deck's V6 and V7 spacing needs, and V8 to 0.114 um.
+# deck's V6 and V7 spacing needs, and V8 to 0.114 um. A stack as tall as
+# the M8 strap gives its M6 pad a height above the deck's 0.64 um limit
+# (M6.W.2) and ends its V7 column past the M7 pad (V7.M7.EN.1). Eight rows
+# keep the M6 and M7 pads at 0.60 um and each V7 inside the M7 pad.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------

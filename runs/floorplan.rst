@@ -120,7 +120,83 @@ above the 3 % limit. The worst cells now lie in ``g_lane[*].u_address_lane``
 written to ``build/maluku_vtlb/ir/sources.toml`` in the form that the sign-off
 configuration's ``[power]`` table takes.
 
-6 Checks
+6 Via stacks and the DRC deck
+=============================
+
+The first full sign-off of the routed block failed three rules of the kit's
+deck that stock blocks do not break. The counts below are from 56 of the
+die's 280 windows, which is all that the deck samples.
+
+=============== ======= ==================================================
+Rule            Markers Place
+=============== ======= ==================================================
+M6.W.2          293     (172.75, 88.24), (175.45, 88.24), (178.15, 88.24)
+V7.M7.EN.1      50      (126.85, 39.46), (132.25, 39.46), (124.15, 39.46)
+V0.M1.AUX.3     1       (42.92, 37.12)
+=============== ======= ==================================================
+
+The M6.W.2 and V7.M7.EN.1 markers lie on the M5 to M8 stacks, one every
+2.7 um along an M8 strap. Each stack filled the whole crossing of a 0.12 um
+M5 strap with a 1.6 um M8 strap, 20 rows of V5 and V6 and 21 of V7. Its M6
+pad was 1.536 um tall, where M6 may be at most 0.64 um, and the V7 column
+(1.592 um) ran past the 1.536 um M7 pad of the V6 array, so the end cuts had
+no M7 beyond them. The stacks are now limited to eight rows
+(``-max_rows 8``), which gives 0.60 um pads on M6 and M7 and 11 nm of M7 at
+both ends of the V7 column.
+
+Eight cuts a stack raise the drop of the SRAMs, which draw through the
+stacks to their M4 rails. The drop was estimated on the current netlist
+(52,234 cells) at the bump points of the grid (60 for VDD, 48 for VSS), once
+as in section 5 and once with twice the SRAM power (6 mW and 5.8 mW), which
+is closer to the workload's 59.5 mW of macro power. A trial with M8 at half
+the pitch (0.96 um at 4.0 um, since M8 edges of 1 um or more need 1 um of
+spacing) doubled the stacks, but the router then left two violations (an M6
+short and an M1 corner spacing near (169, 59) um), so it was not taken. The
+results are given below.
+
+=========================== ======== ======== ============ ============
+Grid                        VDD      VSS      VDD, SRAMs   VSS, SRAMs
+                                              doubled      doubled
+=========================== ======== ======== ============ ============
+Full stacks, M8 1.6 at 8 um 1.56 %   2.46 %   2.72 %       4.78 %
+8 rows, M8 1.6 at 8 um      1.76 %   2.65 %   2.96 %       5.15 %
+8 rows, M8 0.96 at 4 um     1.44 %   1.84 %   2.69 %       2.33 %
+=========================== ======== ======== ============ ============
+
+The V0.M1.AUX.3 marker is not part of the grid. It lies in
+``g_lane[2].u_address_lane._2301_`` (OR2x2), where the router laid a
+vertical M1 patch under its V1 across the cell's horizontal M1 stub, so the
+M1 around the V0 became wider than the cut. The rebuilt layout shows the
+same pattern once, in an AO21x1 at (66.72, 63.32) um.
+
+The rebuilt layout was checked with the sign-off configuration pointed at
+it, on the same 56 windows. The marker counts are compared below.
+
+=============== ============ ============
+Rule            Full stacks  8 rows
+=============== ============ ============
+M6.W.2          293          0
+V7.M7.EN.1      50           0
+V0.M1.AUX.3     1            1
+=============== ============ ============
+
+The drc check still fails on the one V0.M1.AUX.3 marker. The grid, lvs and
+routing checks passed.
+Timing after the rebuild is given below (slack in ps, at finish).
+
+====== ============ ============ ============ ============
+Corner Setup before Setup after  Hold before  Hold after
+====== ============ ============ ============ ============
+SS     120.1        40.8         28.6         23.8
+FF     310.0        286.7        10.0         9.8
+====== ============ ============ ============ ============
+
+The grid changed only the M6 and M7 pads, but placement, the clock tree
+and routing were all redone. Earlier builds ended between 62.2 and 124.3 ps
+at SS (runs route-1 to route-6 of the run table), so the loss has not been
+traced to the grid.
+
+7 Checks
 ========
 
 ``scripts/check_floorplan.py`` passed all 16 items on the placed layout. On a
@@ -135,12 +211,15 @@ way 0 mirrored it failed four, as shown below.
    FAIL  pins south        bat_data[1] out of order
    12 passed, 4 failed
 
-7 Open items
+8 Open items
 ============
 
-The via stacks from M5 to M8 and the M8 to M9 arrays have not been through
-the DRC deck. A run of the kit's KLayout deck on a 65 um test block with the
-same grid had not finished after 15 minutes and was stopped, so the cut
-pitches rest on the kit's notes alone. If the deck flags V6 or V7, the
-fallback is a sparse M7 strap under each M9 strap, which the notes report as
-clean. The drop estimate uses default activity, not the workload's.
+The drop estimate uses default activity, not the workload's. Sign-off's
+drop check read 2.79 % on VSS at bank 0 way 0 with full stacks, and the
+estimate with doubled SRAM power rises by 8 % with eight-row stacks, so that
+check may now reach the 3 % limit. It has not been run on the new grid. If
+it fails, M8 at 4.0 um cures the drop once the router closes the east side
+of the core.
+
+The router's M1 patches across cell pin stubs (V0.M1.AUX.3) do not come
+from the grid and still fail the deck.

@@ -24,3 +24,5 @@ route-5,165a33e+,route SS,121.4,0,26.2,7,4,13945,
 route-5,165a33e+,route FF,308.3,0,9.7,7,4,13945,
 route-6,165a33e+,finish SS,120.1,0,28.6,10,0,13945,62276
 route-6,165a33e+,finish FF,310.0,0,10.0,10,0,13945,62276
+pdnfix-1,fe05abb+,finish SS,40.8,0,23.8,4,0,13896,62388
+pdnfix-1,fe05abb+,finish FF,286.7,0,9.8,4,0,13896,62388
