@@ -1,0 +1,58 @@
+.. ===========================================================================
+.. signoff.rst: whole sign-off runs of the base revision
+.. ===========================================================================
+
+==============================
+MALUKU-VTLB sign-off run record
+==============================
+
+1 Run full1
+===========
+
+The first whole sign-off run read the routed layout of commit fe05abb (the
+miss-merge table at 12 entries, 59,050 placed cells) and ended SIGNOFF FAIL
+with 26 checks passed. Three checks failed, as listed below.
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 9 unread inputs not listed under [[allow]] what = "unread_input": bat_data[119], ...
+   FAIL  drc          3 of 6 items passed
+         fail rule/M6.W.2: 293 of 'Max. vertical width of M6 : 640nm' at (172.75, 88.24) ...
+         fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (42.92, 37.12)
+         fail rule/V7.M7.EN.1: 50 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for maluku_vtlb: run once with --record, and commit it
+
+The unread inputs are the reserved bits of the batch word, which the
+specification ignores, so they are now listed under ``[[allow]]`` with that
+reason. The M6.W.2 and V7.M7.EN.1 markers came from the grid's M5 to M8 via
+stacks, which filled each strap crossing with 20 rows of cuts. The stacks
+are now limited to eight rows (floorplan run record, section 6). The one
+V0.M1.AUX.3 marker is a router patch inside an OR2x2 of an address lane and
+is not a grid fault. The record check needs a run with ``--record``.
+
+The main figures of the run are given below.
+
+================================ ===================== =======================
+Figure                           Value                 Limit or goal
+================================ ===================== =======================
+Setup slack, func, SS / TT / FF  +127.9 / +254.5 /     at least 0
+                                 +311.7 ps
+Hold slack, func, SS / TT / FF   +28.2 / +15.7 /       at least 0
+                                 +9.6 ps
+Clock skew, latency, slew        31.4 ps, 216 ps,      slew at most 60 ps
+                                 26.4 ps at TT
+Port skew                        8.6 ps                30 ps
+IR drop, VDD / VSS               1.19 % / 2.79 %       at most 3 %
+Power (workload, TT)             69.9 mW, of it        none
+                                 59.5 mW in the SRAMs
+Placed cells, utilization        59,050, 56.4 %        none
+Coverage, lines and branches     100 % / 100 %         at least 90 %
+Mutants, all / control           100 % / 90 %          85 % / 70 %
+Hit translations per cycle       4.0                   at least 4.0
+Hit latency                      8 cycles              at most 10
+================================ ===================== =======================
+
+The SRAM paths and the SRAMs' power rest on typical-only views, so the slack
+on those paths, the power and the drop are estimates.
