@@ -142,6 +142,8 @@ $(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.sv) $(ECO_PATCH)
 	! grep -q offset $(ECO_DIR)/patch.log
 	touch $@
 
+include eco/eco.mk
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
