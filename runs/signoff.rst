@@ -2,9 +2,9 @@
 .. signoff.rst: whole sign-off runs of the base revision
 .. ===========================================================================
 
-==============================
+===============================
 MALUKU-VTLB sign-off run record
-==============================
+===============================
 
 1 Run full1
 ===========
@@ -56,3 +56,44 @@ Hit latency                      8 cycles              at most 10
 
 The SRAM paths and the SRAMs' power rest on typical-only views, so the slack
 on those paths, the power and the drop are estimates.
+
+2 Run full2
+===========
+
+The second whole run read the layout rebuilt with the eight-row grid stacks
+(commit 664f8bf, 59,162 placed cells) and was recorded with ``--record`` into
+``runs/signoff.csv``. It ended SIGNOFF FAIL with 26 checks passed and two
+failed, both listed in ``signoff/pending``.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (66.72, 63.31) in maluku_vtlb
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 3.1466 % (at most 3), 22 mV at g_bank[0].u_tlb_bank.g_way[0].u_sram.u_macro (10.52, 124.896)
+   SIGNOFF FAIL maluku_vtlb (not signed off): 26 passed; failed: ir, drc
+
+The grid's 343 markers are gone. The eight-row stacks feed the SRAMs' M4
+rails through fewer cuts, so the VSS drop at the north-west SRAM rose from
+2.79 % to 3.15 %, the corner that lies farthest from a VSS bump. The single
+V0.M1.AUX.3 marker moved with the new routing and is the router's, not the
+grid's. The figures before and after are compared below.
+
+================================ ===================== =====================
+Figure                           full1                 full2
+================================ ===================== =====================
+Setup slack, func, SS / TT / FF  +127.9 / +254.5 /     +60.1 / +213.0 /
+                                 +311.7 ps             +288.8 ps
+Hold slack, func, SS / TT / FF   +28.2 / +15.7 /       +23.6 / +13.1 /
+                                 +9.6 ps               +9.7 ps
+Clock skew, port skew            31.4 ps, 8.6 ps       25.1 ps, 14.2 ps
+IR drop, VDD / VSS               1.19 % / 2.79 %       1.44 % / 3.15 %
+DRC rules broken                 3 (344 markers)       1 (1 marker)
+Placed cells, utilization        59,050, 56.4 %        59,162, 56.2 %
+Power (workload, TT)             69.9 mW               69.9 mW
+================================ ===================== =====================
+
+Setup at SS moved by 68 ps although only the via stacks changed, because
+placement, the clock tree and routing were all redone. The route runs ended
+between +40 and +124 ps at SS, so the spread is the flow's own and not the
+grid's.
