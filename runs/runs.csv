@@ -26,3 +26,5 @@ route-6,165a33e+,finish SS,120.1,0,28.6,10,0,13945,62276
 route-6,165a33e+,finish FF,310.0,0,10.0,10,0,13945,62276
 pdnfix-1,fe05abb+,finish SS,40.8,0,23.8,4,0,13896,62388
 pdnfix-1,fe05abb+,finish FF,286.7,0,9.8,4,0,13896,62388
+full1,fe05abb,whole sign-off,127.9,0,9.6,10,344,9557.3,59050
+full2,664f8bf,whole sign-off,60.1,0,9.7,4,1,9508.3,59162
