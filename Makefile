@@ -177,8 +177,16 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
-	signoff run -j 4 $(SIGNOFF)
+# The whole run reads the layout that make has just rebuilt, and the own
+# checks then run on the routed netlist.
+SIGNOFF_OUT  ?= build/signoff/$(TOP)
+FINAL_NETLIST = $(BUILD_DIR)/finish/finish.v
+
+signoff: gds
+	signoff run -j 8 $(SIGNOFF) --out $(SIGNOFF_OUT) || true
+	$(MAKE) --no-print-directory clock-skew
+	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(FINAL_NETLIST)
+	python3 -c 'import json,sys; d=json.load(open("$(SIGNOFF_OUT)/report.json")); print(d["verdict"]); sys.exit(d["verdict"] != "PASS")'
 
 clean:
 	rm -rf build/syn build/bench $(SYNTH_NETLIST)
