@@ -160,16 +160,29 @@ ci-bench:
 	signoff run -j 4 $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out $(BENCH_OUT)
 
 # Every step runs even after a failure, so one landing shows all that broke.
+# A step whose miss stands in signoff/pending (a row ci_STEP, with dashes as
+# underscores) is counted as a listed miss, never as a pass; a listed step
+# that passes fails CI until its row is removed.
+LISTED_STEPS := $(shell awk '/^ci_/ {sub(/^ci_/, "", $$1); gsub(/_/, "-", $$1); print $$1}' signoff/pending 2>/dev/null)
+
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
+	  case " $(LISTED_STEPS) " in *" $$step "*) pending=1 ;; *) pending=0 ;; esac; \
 	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
+	    if [ $$pending -eq 1 ]; then \
+	      failed=$$((failed + 1)); echo "ci: $$step passed, so its row in signoff/pending must go"; \
+	    else \
+	      passed=$$((passed + 1)); \
+	    fi; \
+	  elif [ $$pending -eq 1 ]; then \
+	    listed=$$((listed + 1)); echo "ci: $$step failed, a miss listed in signoff/pending"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
 	  fi; \
 	done; \
+	echo "ci: listed misses: $$listed"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
