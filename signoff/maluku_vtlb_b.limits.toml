@@ -99,3 +99,9 @@ min = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 1.4:1 at 53 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 25800
+max = 26400
