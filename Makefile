@@ -143,6 +143,7 @@ $(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.sv) $(ECO_PATCH)
 	touch $@
 
 include eco/eco.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

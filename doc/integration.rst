@@ -6,20 +6,19 @@
 MALUKU-VTLB integration notes
 =============================
 
-1 Abutment and pin order
-========================
+1 Outline and pin order
+=======================
 
-The block is placed with its south edge against the front end's crossbar stop,
-which it abuts. All wide ports are on that edge. The register port, the clocks,
-the resets and scan are on the west edge. The north and east neighbours
-exchange no data with the block, and those edges carry no pins. Signals use
-M1 to M7, and M8 and M9 carry power only.
+The block is a hard macro of 190.512 um by 138.240 um with one supply pair
+and no pins on its north and east edges. Its south edge abuts the front
+end's crossbar stop and carries all 442 wide-port pins. The 120 pins of the
+register port, the clocks, the resets and scan lie on the west edge, below
+the macro band. Signals are routed on M2 to M7, and M8 and M9 carry only the
+supply grid. Both revisions have the same outline and pins.
 
 The south edge order, west to east, is the order of the crossbar stop's port
-list. It is listed below, 442 pins in all. The pins inside each group follow
-the same port list, valid and ready first and then the other pins from bit 0
-upward. Every pin is listed in order with its edge in ``flow/pin_order.txt``,
-and the LEF view of each revision gives its position.
+list, as given below. Inside each group valid and ready come first and then
+the other pins from bit 0 upward.
 
 ==== =============== =================================================== =====
 Pos. Group           Pins                                                Count
@@ -42,61 +41,162 @@ Pos. Group           Pins                                                Count
                      ``mmu_inv_ctx[6:0]``, ``mmu_inv_done``
 ==== =============== =================================================== =====
 
-The south pins alternate between M5 and M7 at a mean pitch of 0.426 um, and
-the 120 west pins alternate between M4 and M6 at 0.754 um, below the macro
-band (*MALUKU-VTLB floorplan run record*, section 4).
-Every port is registered next to its pin, so the crossbar stop sees a flop
+The west edge runs from south to north in the order ``reg_req``, ``reg_we``,
+``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``rst_n``, ``clk``,
+``reg_clk``, ``reg_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``. The
+pin layers and mean pitches of the routed layout are listed below, as read
+from the layout by the hand-off (section 7).
+
+====== ===== ========= ========== ==============================
+Edge   Pins  Layers    Mean pitch Span
+====== ===== ========= ========== ==============================
+south  442   M5, M7    0.421 um   x 2.364 to 188.112 um
+west   120   M4, M6    0.734 um   y 3.612 to 90.960 um
+====== ===== ========= ========== ==============================
+
+Every port is registered at the boundary, so the crossbar stop sees a flop
 behind each pin. The port budgets are those of *MALUKU-VTLB interface*,
 section 1.
 
 2 Clocks and resets
 ===================
 
-``clk`` runs at 900 MHz and ``reg_clk`` at 200 MHz, asynchronous to each
-other. Both run at 100 MHz in scan shift. ``clk`` is half of the 1.8 GHz
-fabric clock, which does not enter the block. The chip delivers ``clk`` itself
-to the pin, and the crossbar stop's side of the south ports must be clocked by
-``clk`` or by the fabric clock phase that is aligned with its rising edge,
-because the port budgets assume one clock on both sides. The SRAM clock pins
-are on the ``clk`` tree. Insertion delay and skew at the port registers are
-not measured yet.
+``clk`` runs at 1.111 ns (900 MHz) and ``reg_clk`` at 5.0 ns (200 MHz),
+asynchronous to each other, and both run at 10 ns in scan shift. The 1.8 GHz
+fabric clock does not enter the block. The port budgets count from the mean
+clock arrival at the block's registers, so the crossbar stop's side of the
+south ports must be clocked by ``clk``, or by a clock with the same rising
+edges, and the chip's tree must meet the block's insertion delay. The SRAM
+clock pins are on the ``clk`` tree. The clocks of the routed base layout are
+listed below (*MALUKU-VTLB route run record*, section 2, build
+``build/maluku_vtlb``). The B stepping adds nine flops to an existing leaf of
+``clk`` and leaves the trees unchanged.
 
-``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and synchronized
-inside the block by two flops in their own domain. Each must be held low for
-at least two cycles of its own clock, with its clock running. A core reset
-loses every batch in flight, and those batches are never released, so the
-batch source and the crossbar stop must drop them too. After a core reset
-every stream descriptor is disabled, and software writes the descriptors
-again. The block takes no batch, walk response or invalidate until the
-128-cycle TLB clear after the reset has ended. A register reset affects only
-the register port. What each reset does at the ports is given in
-*MALUKU-VTLB interface*, section 7.
+======== ====== ========= ================ ======== ====================
+Clock    Corner Registers Insertion (mean) Spread   Worst port register
+======== ====== ========= ================ ======== ====================
+clk      SS     12,652    216.0 ps         32.3 ps  8.9 ps from the mean
+clk      FF     12,652    128.8 ps         22.4 ps  6.3 ps from the mean
+reg_clk  SS     90        66.1 ps          1.1 ps   0.6 ps from the mean
+reg_clk  FF     90        38.0 ps          1.0 ps   0.6 ps from the mean
+======== ====== ========= ================ ======== ====================
 
-3 The MMU
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is
+synchronized inside the block by two flops of its own clock. Each must be
+held low for at least two cycles of its own clock, with the clock running.
+A core reset loses every batch in flight, and those batches are never
+released, so the batch source and the crossbar stop must drop them too.
+After a core reset every stream descriptor is disabled, and software writes
+the descriptors again. The block takes no batch, walk response or
+invalidate until the 128-cycle TLB clear after the reset has ended. A
+register reset affects only the register port. What each reset does at the
+ports is given in *MALUKU-VTLB interface*, section 7.
+
+3 Scan
+======
+
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+to 14 hold the ``clk`` flops, and chain 15 holds the 90 ``reg_clk`` flops,
+so no chain crosses between the clocks. Every flop of the block is a scan
+flop on a chain. The chain lengths of both revisions are listed below, as
+logged by the scan stitch of the base layout (``build/maluku_vtlb/place``)
+and counted from ``scan_in`` to ``scan_out`` in the routed netlists of the
+hand-off.
+
+============================== =========== ===========
+Chains                         Base        B stepping
+============================== =========== ===========
+0, 1, 3, 5, 7, 9, 13           843 each    843 each
+2, 4, 6, 8, 10, 12, 14         844 each    844 each
+11                             843         852
+15 (``reg_clk``)               90          90
+All                            12,742      12,751
+============================== =========== ===========
+
+``scan_en`` is high in shift and must be held low in functional operation.
+It is also the test enable of every clock gate, so gated clocks run during
+shift. Both clocks shift at 10 ns, and every scan port then has a 3.0 ns
+budget. Resets are synchronous and are scanned as data. The scan flops have
+an inverting output only, and the chains also pass through buffers and
+inverters, so the routed netlist gives each chain's order and polarity.
+
+4 Power
+=======
+
+The block has one supply pair, VDD and VSS, with its pins on the upright M9
+straps, 1.6 um wide and 8 um apart on each rail, the two rails 4 um apart
+(24 straps of VDD and 23 of VSS). Each rail is fed from its own bump grid,
+and the drop figures below assume the feed listed here.
+
+================== =============== ===============
+Setting            VDD             VSS
+================== =============== ===============
+Bump pitch         40 um           40 um
+First bump         (20, 20) um     (40, 40) um
+Pad                16 um           16 um
+Supply             0.70 V at TT    0 V
+================== =============== ===============
+
+Each pad is modelled as the crossings of the rail's M9 and M8 straps under
+it. The grids are placed from the block's origin, so the chip's bump map must
+put bumps of each rail on these points over the block, or the drop must be
+analysed again. The static drop inside the block is held within 3 % of the
+supply per rail, measured from the bump pads, and the drop in the bumps and
+package is the chip's. The eight ``fakeram7_128x64`` are counted at 3 mW and
+the two ``fakeram_256x64`` at 5 mW. The figures are listed below.
+
+================================ ============ ================ =====================================
+Layout and run                   Block power  Worst drop       Source
+                                              VDD / VSS
+================================ ============ ================ =====================================
+placed, default activity         93.5 mW      1.70 % / 2.05 %  *MALUKU-VTLB floorplan run record*,
+                                                               section 5
+routed, first grid, workload     69.9 mW      1.19 % / 2.79 %  sign-off run full1,
+at TT                                                          ``build/maluku_vtlb/finish``
+routed, eight-row grid stacks,   69.9 mW      1.44 % / 3.15 %  sign-off run full2,
+workload at TT                                                 ``build/pdnfix/maluku_vtlb/finish``
+================================ ============ ================ =====================================
+
+The sign-off runs are those of *MALUKU-VTLB sign-off run record*, sections 1
+and 2. The via stacks of the first grid broke two DRC rules. The eight-row
+stacks that cleared them feed the SRAMs' rails through fewer cuts, so the VSS
+drop at the north-west SRAM, the corner farthest from a VSS bump, lies 0.15
+points over the limit. That miss is listed and open. More stacks over the
+SRAM band or a VSS bump nearer that corner would lower it.
+
+5 The MMU
 =========
 
 The MMU exchanges walks with the block over the walk request and response
-ports and sends invalidates by context. It must:
+ports and sends invalidates by context. Responses may return in any order,
+and each carries the id of its walk. A status of 0 is a translation and any
+other value a fault code. Bit 0 of perm is read permission, and the block
+reads no other bit. The MMU must:
 
-- Answer every walk it has taken exactly once, also while an invalidate is
-  pending, because ``mmu_inv_done`` waits for those walks.
-- Drop this block's outstanding walks on the same reset as ``rst_n``. A late
-  response could otherwise name an entry that has been given to a new page.
-- Answer a walk taken after the cycle in which an invalidate was accepted from
-  its page table as it stands after that invalidate. A walk taken in the
-  accept cycle or before may be answered from the table before or after it,
-  because the block then uses it only for requests from before the
-  invalidate and does not install it.
-- Hold ``mmu_rsp_valid`` and ``mmu_rsp_data`` until the response is taken,
-  and ``mmu_inv_valid`` and ``mmu_inv_ctx`` until the invalidate is taken.
+* hold ``mmu_rsp_valid`` and ``mmu_rsp_data`` until the response is taken,
+  and ``mmu_inv_valid`` and ``mmu_inv_ctx`` until the invalidate is taken,
+* drop this block's outstanding walks on the same reset as ``rst_n``, since a
+  late response could otherwise name an entry that now holds another page.
 
-Responses may return in any order. Each carries the ``id`` of its walk. A
-status of 0 is a translation, and any other value is a fault code. Bit 0 of
-perm is read permission, and the block reads no other bit. The MMU may hold
-back new walks until ``mmu_inv_done`` pulses. Only one invalidate is
-accepted at a time, and ``mmu_inv_ready`` is low until its done.
+An invalidate is accepted only when no TLB clear runs and no earlier
+invalidate waits for its done, and ``mmu_inv_ready`` stays low from the cycle
+after acceptance until ``mmu_inv_done`` pulses. While it is pending the MMU
+must:
 
-4 Register host
+* answer every walk that it has taken exactly once, because the done waits
+  until every entry marked stale has been answered and has freed,
+* answer a walk that it takes after the accept cycle from its page table as
+  it stands after the invalidate, because such an entry is installed,
+* answer a walk of the invalidated context that it took in the accept cycle
+  or before from its table before or after the invalidate, as it chooses,
+  because the block installs none of these and replays with them only
+  requests from before the invalidate.
+
+The MMU may hold back new walks until ``mmu_inv_done`` pulses. After the
+pulse no request with a translation from before the invalidate leaves the
+block, so the pages that the invalidate removed may then be reused.
+
+6 Register host
 ===============
 
 The host drives the register port on ``reg_clk`` with a 2.0 ns budget. It
@@ -108,57 +208,107 @@ order, with no other descriptor write between them, and the last word
 commits the whole descriptor. A counter is cleared by writing it. The map is
 in *MALUKU-VTLB interface*, section 5.
 
-5 Scan
-======
-
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 14 hold the ``clk`` flops and are balanced within 5% of each other, with
-843 or 844 flops each on the placed 12-entry netlist. Chain 15 holds the 90
-``reg_clk`` flops (*MALUKU-VTLB netlist checks record*, section 2).
-``scan_en`` is high in shift and must be held low in functional operation. It
-is also the test enable of every clock gate, so gated clocks run during
-shift. Both clocks shift at 100 MHz, and every scan port has a 3.0 ns
-budget. Resets are synchronous and are scanned as data.
-
-6 Power
-=======
-
-The block has one supply pair, VDD and VSS, fed from the chip's bumps through
-its own M9 and M8 straps. Each rail has its own bump grid at a 40 um pitch,
-with the VSS grid offset by 20 um from the VDD grid, and each bump has a
-16 um pad. The chip's bump map must put bumps of each rail on these grids over
-the block. The offset of the grids from the block's origin is set with the
-chip's bump map. The static IR drop inside the block is held within 3% of
-the supply per rail, measured from the bump pads, and the drop in the bumps
-and package is the chip's.
-
-The ten macros draw 34 mW together, 3 mW per ``fakeram7_128x64`` and 5 mW per
-``fakeram_256x64``, in a band along the north edge. With the cells at default
-switching activity the block was estimated at 93.5 mW at TT. With the VDD
-bump grid starting at (20, 20) um of the die and the VSS grid at (40, 40) um,
-that gives an estimated drop of 1.70% on VDD and 2.05% on VSS
-(*MALUKU-VTLB floorplan run record*, section 5). The power of the whole block on the sustained workload
-is not measured yet.
-
 7 Hand-off views
 ================
 
-Each revision, ``maluku_vtlb`` and the B stepping ``maluku_vtlb_b``, is
-handed over with the views listed below, built from its routed database.
-None of them has a run record yet.
+``make handoff`` builds the views of both revisions from their routed
+databases, the base from ``build/maluku_vtlb/finish`` and the B stepping
+from ``build/maluku_vtlb_b/final``, into ``build/handoff/base`` and
+``build/handoff/b``. The layouts are taken as they stand and never rebuilt
+by the target, and the B stepping must be the ECO of the same base. Each view
+is written by ``flow/handoff_*.tcl`` and listed below.
 
-=============== =================================================================
-View            Contents
-=============== =================================================================
-GDS             the merged layout
-LEF             outline, pins and obstructions
-Liberty         timing at the slow and fast corners
-netlist         the final Verilog netlist
-SPEF            parasitics extracted from the final layout
-SDC             constraints of the modes ``func`` and ``shift``
-pin order       section 1 of this document
-loop account    *MALUKU-VTLB loop restructuring*
-=============== =================================================================
+========================= ===============================================================
+File                      Contents
+========================= ===============================================================
+``maluku_vtlb.gds``       the layout's stream, copied unchanged
+``maluku_vtlb.lef``       abstract with outline, pins, supply straps and obstructions
+``maluku_vtlb_ss.lib``    timing model at SS (0.63 V, 100 C), mode ``func``
+``maluku_vtlb_ff.lib``    timing model at FF (0.77 V, 0 C), mode ``func``
+``maluku_vtlb.v``         routed netlist without fillers and taps
+``maluku_vtlb.spef``      parasitics of the routed layout, for both corners
+``maluku_vtlb_func.sdc``  constraints of the mode ``func``, resolved
+``maluku_vtlb_shift.sdc`` constraints of the mode ``shift``, resolved
+``pin_order.txt``         the committed pin order
+``maluku_vtlb_pins.txt``  every signal pin in that order with its layer and rectangle
+========================= ===============================================================
 
-Arcs of the Liberty views that pass through the SRAMs rest on the kit's
-typical-only SRAM timing, so they are estimates at both corners.
+Each timing model is written in a session that reads only its own corner's
+libraries, because with both corners loaded the fast model took the slow
+clock-to-output times. The models are written from the ``func`` constraints
+without their driving cells, which would otherwise be counted into every arc
+from an input, the clock's too. The SRAMs have a typical view only, which
+serves both corners under the double derate of the constraints, so arcs
+through them are estimates. The model leaves out the exceptions that name an
+end point (the bounds on ``scan_out`` and between the clocks), so it is
+tighter than the block there. The platform has one set of extraction rules,
+so one SPEF serves both corners.
+
+The hand-off SDC is written by the router after it has read the
+project's constraints on the routed tree, so every port budget names its
+reference register pin, and nothing is sourced. Driving cells are given by
+cell name alone, so that the file reads at either corner. The reference
+pins are leaf pins of the block's netlist, so the file applies to that
+netlist.
+
+The target reads every view back in a fresh session and stops on any
+warning, as listed below.
+
+=========== ==================================================================
+View        Read-back
+=========== ==================================================================
+GDS         compared byte for byte with the layout's stream
+LEF         read with the technology LEF, class BLOCK, size equal to the die,
+            every signal pin on the layer and rectangle of the pin list
+Liberty     read in OpenSTA after the netlist, the model's pins
+            equal to the netlist's ports
+netlist     linked at each corner, 562 ports
+SPEF        read onto the netlist at each corner
+SDC         read onto the netlist at each corner, with no message from
+            ``read_sdc`` nor from the setup checks (clocks, input and output
+            delays, loops and, in ``func``, unconstrained end points)
+pin list    each pin on its edge in the committed order
+=========== ==================================================================
+
+In ``shift`` OpenSTA passes no clock edge through a clock gate
+whose test enable is held high, so the flops behind the gates, and the scan
+inputs that they drive, are untimed in that read-back. Both revisions carry
+the cell name ``maluku_vtlb``, so a chip library holds one revision at a
+time.
+
+8 B stepping
+============
+
+The B stepping differs from the base revision only in the parked-slot
+reserve, listed below (*MALUKU-VTLB specification*, section 13).
+
+============ =========================================================================
+Item         B stepping
+============ =========================================================================
+Register     PARK_RESERVE at 0x0008, read and write, bits [8:0], in the core domain
+Reset value  32 (0x0000_0020), on a core reset
+Allocation   A page with no MMT entry is allocated only while at least PARK_RESERVE
+             of the 512 parked slots are free. Appends are not held.
+Timing       A write takes effect for allocations from the cycle after the access.
+Base         Values from 0 to 2 give the behaviour of the base revision, where
+behaviour    0x0008 is unmapped and reads 0.
+Identity     IDENT is the same in both revisions. After a core reset 0x0008 reads
+             32 in the B stepping and 0 in the base.
+============ =========================================================================
+
+The change was made as a layout ECO on the routed base, with 108 cells added,
+no cell moved and the outline, pins, macros and clock trees unchanged. The
+nine new flops sit on the ungated ``clk`` and lengthen scan chain 11 from 843
+to 852 flops. Its timing after the ECO is listed below against the base, in
+ps on extracted wires (*MALUKU-VTLB B stepping ECO record*, section 5).
+
+=================== ======== ======== ======== ========
+Layout              Setup SS Hold SS  Setup FF Hold FF
+=================== ======== ======== ======== ========
+Base, filled        +120.1   +28.6    +310.0   +10.0
+B stepping ECO      +104.3   +28.6    +310.0   +10.0
+=================== ======== ======== ======== ========
+
+The B stepping has passed the sign-off checks ``frozen``, ``slack``,
+``electrical`` and ``routing`` but no whole sign-off run, and the equivalence
+of its routed netlist with the patched RTL is not shown.
