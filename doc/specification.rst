@@ -303,6 +303,17 @@ its ppn until its TLB write is done, and it frees only after both the write and
 its replay. A fill waits at its bank while lookups read that bank. Its entry
 goes on replaying meanwhile, so no lane waits on the write.
 
+A page can be held in both ways of its set. A group that missed before the
+fill of its page may reach the loop after the page's entry has freed. It then
+allocates again and the page is walked a second time, and the fill writes the
+way that was not used last without looking for the page in the other way. A
+lookup that hits both ways returns the perm and ppn of way 0 and makes way 0
+the most recently used way of the set, so the next fill into the set replaces
+the copy in way 1. Both copies carry the same perm and ppn, except while an
+invalidate of their ctx drains (section 6), so the choice of way changes no
+result. The second walk and the way that the copy takes are a known weakness
+(*MALUKU-VTLB test plan*, section 11).
+
 5.5 The critical loop and its restructuring
 -------------------------------------------
 
@@ -352,6 +363,18 @@ The invalidate drains before it scans. The scan starts once every accepted
 batch has passed XB. It reads every set of the eight TLB SRAMs and writes zero
 to each word whose ctx matches, reading a set in one cycle and writing it in
 the next, so it takes 256 cycles. No fill is written while it runs.
+
+The scan writes every way of a set whose word holds the ctx in one cycle, so
+both copies of a page are cleared together. Fills are written while the
+invalidate drains, so a page may then hold a word from before the accept in
+one way and a word from a walk taken after it in the other. A lookup made
+then is tagged like every lookup made before the scan, and it may carry either
+translation. Once the scan has passed a set, every word of the ctx in it comes
+from a walk that the MMU took after the accept cycle, because the walks taken
+earlier are marked and their TLB writes withdrawn. Outside the drain, two
+copies of a page therefore come from walks answered from one page table and
+carry the same perm and ppn, and no old translation survives
+``mmu_inv_done``.
 
 Requests that may carry a translation from before the invalidate are tagged.
 These are the lookups made before the scan starts, including those made while

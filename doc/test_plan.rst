@@ -76,7 +76,8 @@ directed case (section 6.1) check that log after the simulation, and the
 script stops with an error when the case did not take place as planned, for
 example when batches meant to be accepted in consecutive cycles were not. A
 change of the model that moves such a case is therefore seen when the traces
-are written.
+are written. The script also checks the two ways of the model's TLB in every
+cycle (section 6.3).
 
 3 Environment
 =============
@@ -242,8 +243,9 @@ latency of the run is printed as a figure.
 ======
 
 The runs are listed below with their seeds and trace lengths for the current
-model. The last column names the findings of the two plan reviews (R1 to R10
-and S1 to S4) that each run covers.
+model, as ``python3 tests/gen_cases.py`` prints them and the bench reports
+them (``FIGURE cycles``). The last column names the findings of the two plan
+reviews (R1 to R10 and S1 to S4) that each run covers.
 
 ============== ==== ====== ============================================ ==========
 Run            Seed Cycles Stimulus                                     Findings
@@ -253,7 +255,7 @@ workload       1    3322   Two streams, 16 pages warmed, then 2,100     R3
                            on resident pages in four banks. L2 and
                            release always ready. Counter reads after,
                            with ``COUNT[0]`` past 2,048.
-cold_miss      2    3806   Three pages in set 118 of bank 2, where the  R5
+cold_miss      2    4596   Three pages in set 118 of bank 2, where the  R5
                            third fill must replace the least recently
                            used page. Then batches of four new pages in
                            four banks or one bank, lanes merging on
@@ -274,7 +276,7 @@ replay         4    2143   24 trials park 2 to 6 records on a page      R1, R3
                            page at a distance swept over the replay,
                            so one lands in the cycle the replay ends.
                            Clean hits are accepted while replays run.
-faults         5    2629   Threshold 6. First access to an unreadable   R1, S4
+faults         5    2779   Threshold 6. First access to an unreadable   R1, S4
                            page, alone, beside good lanes and as three
                            batches parked behind an 80-cycle walk, then
                            hits on these pages, faulting pages again, a
@@ -304,13 +306,14 @@ registers      9    2872   Eight streams with random 44-bit bases,      R8
                            stream 3 rewritten while its batches are in
                            flight, disabled streams, two responses that
                            name no walk.
-backpressure   10   3718   Random ready on L2 lanes (0.55), release     R2, R5, S3
+backpressure   10   4357   Random ready on L2 lanes (0.55), release     R2, R5, S3
                            (0.5) and walks (0.6) with low windows,
                            threshold 3, walks of 4 to 120 cycles, two
                            invalidates without a walk hold.
 ============== ==== ====== ============================================ ==========
 
-All ten runs together take about 3 s of simulation on the RTL.
+All ten runs together take 2.8 s of simulation on the RTL in the sign-off
+bench check.
 
 6.1 Directed cases
 ------------------
@@ -397,6 +400,51 @@ B6   cold_miss    At 76 replay picks three or more entries are ready, filled
                   not the lowest index.
 ==== ============ ================================================================
 
+6.3 Double-way hits
+-------------------
+
+A page walked a second time after its entry has freed can be written into the
+other way of its set (*MALUKU-VTLB specification*, section 5.4). While the
+traces are written, ``tests/gen_cases.py`` looks at the model's four TLB banks
+in every core cycle. A lookup in its first TC cycle whose ctx and tag match
+the valid words of both ways is a double-way hit, and the two words must then
+hold the same perm[3:0] and ppn[26:0]. The script stops with an error
+otherwise, unless an invalidate of that ctx is draining, when an old and a new
+word may stand side by side until the scan. It also counts second walks, which
+are walks taken while the TLB holds the page and no invalidate of its ctx is
+under way. An append or a hit would have saved each of them.
+
+The counts printed by ``python3 tests/gen_cases.py`` for the base runs are
+listed below. No double-way hit fell in a drain, so the exception for a
+draining invalidate has not been exercised.
+
+============== =============== ============
+Run            Double-way hits Second walks
+============== =============== ============
+workload       0               0
+cold_miss      0               6
+exhaustion     0               0
+replay         0               0
+faults         33              32
+invalidate     125             6
+core_reset     148             62
+reg_reset      3,574           13
+registers      78              12
+backpressure   60              76
+total          4,018           207
+============== =============== ============
+
+With ``--stepping b`` the runs shared with the base revision give the same
+counts, except ``registers`` with 108 double-way hits and 25 second walks.
+``reserve`` adds 3 second walks and ``reserve_low`` none, for totals of 4,048
+and 223.
+
+The check was seen to fail on a copy of ``model/`` whose fill into way 1
+inverts perm[1], a bit that reaches no port. Given that copy with
+``--model-dir``, ``python3 tests/gen_cases.py faults`` stopped with::
+
+    RuntimeError: faults: core cycle 1138: bank 2 ctx 51 hits both ways with perm and ppn ea5a3a9 and 1ea5a3a9
+
 7 Figures
 =========
 
@@ -425,6 +473,11 @@ batches that the bench can prove to be clean hits, so a hit that the bench
 cannot prove resident is left to the trace comparison. The limits of the B
 stepping's checks are given in section 10.3.
 
+The rule of section 6.3 on the two ways of a set is checked on the model while
+the traces are written, not on the RTL, because the bench reads no internal
+signal. The RTL's TLB words are checked only through the translations that
+reach the ports.
+
 9 Mutants
 =========
 
@@ -438,7 +491,7 @@ by the stimulus listed below.
 Mutant                                           Answered by
 ================================================ ==============================
 ``register_file``: bit 11 of the ``COUNT[4]``    ``faults`` reads ``COUNT[4]``
-increment stuck at 0                             at 2,774. ``workload`` reads
+increment stuck at 0                             at 2,102. ``workload`` reads
                                                  ``COUNT[0]`` at 2,120 and
                                                  ``COUNT[1]`` at 8,464.
 ``tlb_replacement``: fill condition of the       ``cold_miss``, whose three
@@ -494,8 +547,8 @@ traces, which the B stepping does not change.
 ---------
 
 The B stepping has the twelve runs listed below, each given as
-``+test=NAME +stepping=b``. Together they take about 4 s of simulation on the
-RTL.
+``+test=NAME +stepping=b``. Together they take 4.3 s of simulation on the RTL
+in the sign-off bench check.
 
 ============== ==== ====== =====================================================
 Run            Seed Cycles Stimulus
@@ -594,12 +647,14 @@ with evictions and invalidates are covered by the trace alone.
 ------------
 
 The B configuration gives the results below on the patched RTL, with the
-mutant draw of the default seed.
+mutant draw of the default seed, from ``signoff run`` of
+``signoff/maluku_vtlb_b.toml`` with ``--only lock,design,bench,coverage,mutants``
+after ``make eco-rtl``.
 
 =========== ==================================================================
 Check       Result
 =========== ==================================================================
-bench       12 of 12 runs pass in 4.2 s of simulation, 4.000 translations a
+bench       12 of 12 runs pass in 4.3 s of simulation, 4.000 translations a
             cycle and a hit latency of 8 cycles on ``workload``
 coverage    1,021 of 1,021 lines and 382 of 382 branches
 mutants     30 of 30 over all modules and 18 of 20 in control logic, with 19
@@ -612,3 +667,22 @@ reserve logic. Three changes of it made by hand are each caught by the trace:
 the compare taken as greater than (``registers``, ``reserve`` and
 ``reserve_low``), bit 8 of the write dropped (``registers`` and ``reserve``)
 and a reset value of 0 (``reserve``).
+
+11 Known weaknesses
+===================
+
+The weakness of the design that the runs show is listed below.
+
+==================== ========================================== =================
+Weakness             Effect                                     Seen in the runs
+==================== ========================================== =================
+Two copies of a page A group queued behind a miss that reaches  4,018 double-way
+                     the loop after the page's entry has freed  hits and 207
+                     walks the page again. Its fill writes the  second walks in
+                     way not used last, so it can evict another the ten base runs
+                     page of the set, and the set then holds    (section 6.3)
+                     one page instead of two until its next
+                     fill. The MMU answers a walk that a hit
+                     would have saved, and the evicted page may
+                     have to be walked again.
+==================== ========================================== =================

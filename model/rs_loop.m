@@ -15,8 +15,8 @@ type
   entry_pick   : 0..ENTRY_COUNT;
   slot_id      : 0..SLOT_COUNT-1;
   slot_pick    : 0..SLOT_COUNT;
-  group_id     : 0..GROUP_COUNT-1;
-  group_pick   : 0..GROUP_COUNT;
+  -- group names carry no order
+  group_id     : scalarset(GROUP_COUNT);
   page_id      : 0..PAGE_COUNT-1;
   page_pick    : 0..PAGE_COUNT;
   sram_id      : 0..1;
@@ -230,14 +230,9 @@ begin
   return exists e : entry_id do entry[e].state = wanted endexists;
 end;
 
-function free_group() : group_pick;
+function group_free() : boolean;
 begin
-  for g : group_id do
-    if group[g].state = absent then
-      return g;
-    end;
-  endfor;
-  return GROUP_COUNT;
+  return exists g : group_id do group[g].state = absent endexists;
 end;
 
 -- next pointer of a record, including one still in the write register
@@ -381,7 +376,7 @@ begin
     return false;
   end;
   if push_page != PAGE_COUNT then
-    if quiet | queue_used = QUEUE_DEPTH | free_group() = GROUP_COUNT then
+    if quiet | queue_used = QUEUE_DEPTH | !group_free() then
       return false;
     end;
   end;
@@ -656,7 +651,13 @@ begin
 
   -- miss queue push
   if push_page != PAGE_COUNT then
-    g := free_group();
+    placed := false;
+    for h : group_id do
+      if !placed & group[h].state = absent then
+        g := h;
+        placed := true;
+      end;
+    endfor;
     queue[queue_used] := g;
     queue_used := queue_used + 1;
     group[g].state := waiting;

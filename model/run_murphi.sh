@@ -11,7 +11,7 @@ work=${MURPHI_WORK:-$root/build/murphi}
 # check: the models must pass; seeded: every seeded fault must be caught
 mode=${1:-check}
 threads=4
-limit_seconds=900
+limit_seconds=240
 
 mkdir -p "$work"
 command -v rumur >/dev/null || { echo "rumur is not installed (apt-get install rumur)" >&2; exit 1; }

@@ -9,14 +9,13 @@ const
   CTX_COUNT   : 2;
   QUEUE_DEPTH : 3;
   LANE_DEPTH  : 2;
-  NUMBER_MOD  : 3;
 
 type
-  entry_id    : 0..ENTRY_COUNT-1;
+  -- interchangeable names, one state per permutation
+  entry_id    : scalarset(ENTRY_COUNT);
+  page_id     : scalarset(PAGE_COUNT);
+  ctx_id      : scalarset(CTX_COUNT);
   slot_id     : 0..SLOT_COUNT-1;
-  page_id     : 0..PAGE_COUNT-1;
-  ctx_id      : 0..CTX_COUNT-1;
-  batch_no    : 0..NUMBER_MOD-1;
   queue_index : 0..QUEUE_DEPTH-1;
   queue_count : 0..QUEUE_DEPTH;
   lane_index  : 0..LANE_DEPTH-1;
@@ -31,7 +30,6 @@ type
 
   batch_t : record
     state  : batch_state;
-    number : batch_no;
     ctx    : ctx_id;
     page   : page_id;
     entry  : entry_id;
@@ -67,12 +65,9 @@ type
   end;
 
 var
-  -- batch tracker
+  -- batch tracker, oldest batch in slot 0
   batch         : array [slot_id] of batch_t;
-  tracker_head  : slot_id;
   tracker_count : 0..SLOT_COUNT;
-  next_number   : batch_no;
-  expect_number : batch_no;
 
   -- miss queue and miss table
   miss_queue    : array [queue_index] of slot_id;
@@ -113,11 +108,6 @@ var
 -- Helpers
 -- =============================================================================
 
-function tracker_slot(offset : 0..SLOT_COUNT) : slot_id;
-begin
-  return (tracker_head + offset) % SLOT_COUNT;
-end;
-
 function hit_waiting() : boolean;
 begin
   return exists s : slot_id do batch[s].state = hit endexists;
@@ -155,7 +145,6 @@ end;
 procedure clear_batch(var target : batch_t);
 begin
   target.state := absent;
-  undefine target.number;
   undefine target.ctx;
   undefine target.page;
   undefine target.entry;
@@ -193,10 +182,7 @@ ruleset holds : boolean do
     for s : slot_id do
       clear_batch(batch[s]);
     endfor;
-    tracker_head  := 0;
     tracker_count := 0;
-    next_number   := 0;
-    expect_number := 0;
 
     undefine miss_queue;
     miss_count := 0;
@@ -247,13 +233,11 @@ ruleset c : ctx_id; p : page_id do
   ==>
   var s : slot_id;
   begin
-    s := tracker_slot(tracker_count);
-    batch[s].state  := front;
-    batch[s].number := next_number;
-    batch[s].ctx    := c;
-    batch[s].page   := p;
-    next_number   := (next_number + 1) % NUMBER_MOD;
-    tracker_count := tracker_count + 1;
+    s := tracker_count;
+    batch[s].state := front;
+    batch[s].ctx   := c;
+    batch[s].page  := p;
+    tracker_count  := tracker_count + 1;
   end;
 endruleset;
 
@@ -310,80 +294,60 @@ end;
 -- Miss table
 -- =============================================================================
 
-function matching_entry(c : ctx_id; p : page_id) : 0..ENTRY_COUNT;
+function page_has_entry(c : ctx_id; p : page_id) : boolean;
 begin
-  for e : entry_id do
-    if entry[e].state != free & entry[e].ctx = c & entry[e].page = p then
-      return e;
-    end;
-  endfor;
-  return ENTRY_COUNT;
+  return exists e : entry_id do
+           entry[e].state != free & entry[e].ctx = c & entry[e].page = p
+         endexists;
 end;
 
-function free_entry() : 0..ENTRY_COUNT;
-begin
-  for e : entry_id do
-    if entry[e].state = free then
-      return e;
-    end;
-  endfor;
-  return ENTRY_COUNT;
-end;
-
-function head_can_retire() : boolean;
-var m : 0..ENTRY_COUNT;
+-- The head appends to the live entry of its page, or allocates any free entry
+-- when the page has none. A stale entry takes no appends, so a group on its
+-- page waits at the head until the entry is free.
+function head_goes_to(e : entry_id) : boolean;
+var s : slot_id;
 begin
   if miss_count = 0 then
     return false;
   end;
-  m := matching_entry(batch[miss_queue[0]].ctx, batch[miss_queue[0]].page);
-  if m = ENTRY_COUNT then
-    return free_entry() != ENTRY_COUNT;
-  end;
-  return !entry[m].stale;
-end;
-
--- A group on the page of a stale entry waits at the queue head until the
--- entry is free, because the stale entry takes no appends.
-rule "miss queue head"
-  head_can_retire()
-==>
-var s : slot_id;
-var p : page_id;
-var c : ctx_id;
-var m : 0..ENTRY_COUNT;
-var e : entry_id;
-begin
   s := miss_queue[0];
-  p := batch[s].page;
-  c := batch[s].ctx;
-  m := matching_entry(c, p);
-  assert batch[s].state = missed "miss queue holds a batch that did not miss";
-
-  if m = ENTRY_COUNT then
-    e := free_entry();
-    entry[e].state := queued;
-    entry[e].ctx   := c;
-    entry[e].page  := p;
-    entry[e].stale := false;
-    entry[e].write_pending := false;
-  else
-    e := m;
+  if entry[e].state = free then
+    return !page_has_entry(batch[s].ctx, batch[s].page);
   end;
-
-  entry[e].list[entry[e].count] := s;
-  entry[e].count := entry[e].count + 1;
-  batch[s].state := parked;
-  batch[s].entry := e;
-
-  for i : queue_index do
-    if i + 1 < miss_count then
-      miss_queue[i] := miss_queue[i + 1];
-    end;
-  endfor;
-  miss_count := miss_count - 1;
-  undefine miss_queue[miss_count];
+  return entry[e].ctx = batch[s].ctx & entry[e].page = batch[s].page & !entry[e].stale;
 end;
+
+ruleset e : entry_id do
+  rule "miss queue head"
+    head_goes_to(e)
+  ==>
+  var s : slot_id;
+  begin
+    s := miss_queue[0];
+    assert batch[s].state = missed "miss queue holds a batch that did not miss";
+
+    if entry[e].state = free then
+      entry[e].state := queued;
+      entry[e].ctx   := batch[s].ctx;
+      entry[e].page  := batch[s].page;
+      entry[e].stale := false;
+      entry[e].write_pending := false;
+    end;
+
+    entry[e].list[entry[e].count] := s;
+    entry[e].count := entry[e].count + 1;
+    batch[s].state := parked;
+    batch[s].entry := e;
+
+    for i : queue_index do
+      if i + 1 < miss_count then
+        miss_queue[i] := miss_queue[i + 1];
+      end;
+    endfor;
+    miss_count := miss_count - 1;
+    undefine miss_queue[miss_count];
+  end;
+endruleset;
 
 -- =============================================================================
 -- Walk port and MMU
@@ -653,17 +617,48 @@ end;
 -- Release
 -- =============================================================================
 
-rule "release"
-  tracker_count > 0 & batch[tracker_head].state = done
-==>
-var s : slot_id;
+-- Release moves every batch, and every reference to one, down a slot. States
+-- that differ only in the position of a ring pointer are thereby one state.
+procedure lower_slot(var s : slot_id);
 begin
-  s := tracker_head;
-  assert batch[s].number = expect_number "release out of arrival order";
-  expect_number := (expect_number + 1) % NUMBER_MOD;
-  clear_batch(batch[s]);
-  tracker_head  := tracker_slot(1);
+  assert s != 0 "released batch is still referenced";
+  s := s - 1;
+end;
+
+rule "release"
+  tracker_count > 0 & batch[0].state = done
+==>
+begin
+  for s : slot_id do
+    if s + 1 < tracker_count then
+      batch[s] := batch[s + 1];
+    end;
+  endfor;
   tracker_count := tracker_count - 1;
+  clear_batch(batch[tracker_count]);
+
+  for i : queue_index do
+    if i < miss_count then
+      lower_slot(miss_queue[i]);
+    end;
+  endfor;
+  for e : entry_id do
+    for i : list_index do
+      if entry[e].state != free & i < entry[e].count then
+        lower_slot(entry[e].list[i]);
+      end;
+    endfor;
+  endfor;
+  for i : list_index do
+    if i < rep_count then
+      lower_slot(rep_buffer[i]);
+    end;
+  endfor;
+  for i : lane_index do
+    if i < l2_count then
+      lower_slot(l2_lane[i]);
+    end;
+  endfor;
 end;
 
 -- =============================================================================

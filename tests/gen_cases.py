@@ -537,11 +537,68 @@ def port_values(outputs, names):
 
 
 # ----------------------------------------------------------------------------
+# Copies of a page in both TLB ways
+# ----------------------------------------------------------------------------
+
+TRANSLATION_MASK = (1 << 31) - 1
+
+
+def word_page(word):
+    """ctx and tag of a valid TLB word, or None."""
+    if not (word >> 57) & 1:
+        return None
+    return ((word >> 50) & 0x7F, (word >> 31) & 0x7FFFF)
+
+
+class TlbCopies:
+    """Double-way hits and walks of pages that the TLB still holds, read from
+    the model's banks. Both copies of a page must carry the same perm and ppn,
+    except while an invalidate of their ctx drains, when a fill from a walk
+    taken after the mark can sit beside a word that the scan will clear."""
+
+    def __init__(self, name):
+        lookup = importlib.import_module("lookup_model")
+        self.clear_idle = lookup.CLEAR_IDLE
+        self.clear_drain = lookup.CLEAR_DRAIN
+        self.name = name
+        self.double_hits = 0
+        self.draining_hits = 0
+        self.second_walks = 0
+
+    def observe(self, model, k, out, inputs):
+        clear = model.lookup.clear
+        for bank in model.lookup.banks:
+            page = (bank.look_ctx, bank.look_tag)
+            if not bank.fresh or any(word_page(word) != page for word in bank.read_data):
+                continue
+            self.double_hits += 1
+            if clear.state == self.clear_drain and clear.ctx == bank.look_ctx:
+                self.draining_hits += 1
+            elif (bank.read_data[0] ^ bank.read_data[1]) & TRANSLATION_MASK:
+                raise RuntimeError(
+                    "%s: core cycle %d: bank %d ctx %d hits both ways with perm and ppn %x and %x"
+                    % (self.name, k, bank.bank, bank.look_ctx,
+                       bank.read_data[0] & TRANSLATION_MASK,
+                       bank.read_data[1] & TRANSLATION_MASK))
+
+        # A walk of a page held in the TLB, with no invalidate of its ctx
+        # under way, is a walk that an append or a hit would have saved.
+        if out["mmu_req_valid"] and inputs["mmu_req_ready"]:
+            ctx = (out["mmu_req_data"] >> 28) & 0x7F
+            vpn = out["mmu_req_data"] & 0xFFFFFFF
+            memory = model.lookup.banks[vpn & 3].memory
+            held = any(word_page(way[(vpn >> 2) & 0x7F]) == (ctx, vpn >> 9) for way in memory)
+            if held and not (clear.state != self.clear_idle and clear.ctx == ctx):
+                self.second_walks += 1
+
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
 def simulate(env, model_class, b_stepping=False):
     model = model_class(b_stepping=b_stepping)
+    env.copies = TlbCopies(env.name)
     core_lines = ([], [])
     reg_lines = ([], [])
     k = 0
@@ -562,6 +619,7 @@ def simulate(env, model_class, b_stepping=False):
             core_lines[1].append(pack_core_outputs(out))
             if env.observer:
                 env.observer(env, model, k)
+            env.copies.observe(model, k, out, inputs)
             model.core_edge(inputs)
             k += 1
         else:
@@ -1598,9 +1656,11 @@ def main():
 
         write_case(pathlib.Path(out) / name, env, core_lines, reg_lines, core_cycles,
                    "B stepping" if b_stepping else None)
-        print("%-13s %5d core cycles %4d reg cycles %4d batches %4d walks" % (
-            name, core_cycles, len(reg_lines[0]), len(env.source.accepted),
-            env.mmu.walk_count))
+        print("%-13s %5d core cycles %4d reg cycles %4d batches %4d walks"
+              " %4d double-way hits (%d draining) %3d second walks" % (
+                  name, core_cycles, len(reg_lines[0]), len(env.source.accepted),
+                  env.mmu.walk_count, env.copies.double_hits, env.copies.draining_hits,
+                  env.copies.second_walks))
 
 
 if __name__ == "__main__":
