@@ -20,6 +20,7 @@ CELL_LIBRARIES = [
     "asap7sc7p5t_OA_{}_SS_nldm_211120.lib.gz",
 ]
 MACRO_LIBRARIES = ["fakeram7_128x64.lib", "fakeram_256x64.lib"]
+X_CONSTANT = re.compile(r"\d+'[bBhH][0-9a-fA-F_zZ]*[xX]")
 
 
 def libraries():
@@ -46,6 +47,21 @@ def drop_output_ports(text, ports):
     return header + text[header_end:]
 
 
+def x_sites(text):
+    """Lists the reference cells that take an x constant, with their outputs."""
+    sites = []
+    for statement in text.split(";"):
+        if not X_CONSTANT.search(statement):
+            continue
+        cell = re.search(r"\\\$(\w+)\s*#\(.*?\)\s*(\S+)\s*\(", statement, re.S)
+        output = re.search(r"\.Y\(\s*([^()]*?)\s*\)", statement)
+        if cell and output:
+            sites.append("%-6s %-10s %s" % (cell.group(1), cell.group(2), output.group(1)))
+        else:
+            sites.append(statement.strip().splitlines()[0])
+    return sites
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="reference written by synthesis")
@@ -54,7 +70,9 @@ def main():
     parser.add_argument("--work", required=True, help="folder of the job; inputs go to its in/")
     parser.add_argument("--scan", action="store_true",
                         help="hold scan_en low and leave scan_out out of the comparison")
-    parser.add_argument("--wall", type=int, default=1800, help="time budget in seconds")
+    parser.add_argument("--golden-x", choices=["auto", "free", "dont_care"], default="auto",
+                        help="x of the reference: auto takes dont_care where the reference holds x")
+    parser.add_argument("--wall", type=int, default=600, help="time budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
@@ -65,13 +83,28 @@ def main():
     os.makedirs(inputs)
 
     shutil.copy(arguments.reference + ".boxes", os.path.join(inputs, "reference.v.boxes"))
+    sites = []
     for source_path, name in [(arguments.reference, "reference.v"), (arguments.netlist, "netlist.v")]:
         with open(source_path) as source:
             text = source.read()
         if arguments.scan:
             text = drop_output_ports(text, ["scan_out"])
+        if name == "reference.v":
+            sites = x_sites(text)
         with open(os.path.join(inputs, name), "w") as target:
             target.write(text)
+
+    # A read past the end of a table whose length is no power of two is x in
+    # the reference, and synthesis gives it any value. Under golden_x: free
+    # the netlist would have to match every value of that x, which leaves the
+    # proof open, so an x of the reference is taken as don't care. The cells
+    # behind each x are listed in x_sites.txt for review.
+    golden_x = arguments.golden_x
+    if golden_x == "auto":
+        golden_x = "dont_care" if sites else "free"
+    with open(os.path.join(work, "x_sites.txt"), "w") as listing:
+        listing.write("".join(site + "\n" for site in sites))
+    print("reference x: %d cells, golden_x: %s (x_sites.txt)" % (len(sites), golden_x))
 
     hints = []
     if arguments.stages:
@@ -89,13 +122,14 @@ def main():
         "verilog_design2_top: '%s'" % TOP,
         "liberty_files: %s" % quoted(libraries()),
         "mode: replace",
-        "golden_x: free",
+        "golden_x: %s" % golden_x,
         "coarse_cells: true",
         "clock: %s" % quoted(CLOCKS),
         # Two clocks: glitches and crossings are left to sign-off.
         "control_rule: off",
         "report_json: report.json",
         "log_file: eqcheck.log",
+        "trace_vcd: difference.vcd",
         "budget_wall_s: %d" % arguments.wall,
         "threads: %d" % arguments.threads,
     ]

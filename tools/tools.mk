@@ -23,11 +23,13 @@ run_synthesis = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 
 # $(call run_equivalence,WORK_DIR,REFERENCE,NETLIST,STAGES,EXTRA)
 # The job runs in the real folder of WORK_DIR with its inputs in in/, and
-# only exit 0 passes.
+# only exit 0 passes. EQCHECK_VERBOSE keeps the ladder's lines in run.log,
+# and its "refuted in" lines name the registers where a failing netlist
+# first parts from the synthesis stages.
 run_equivalence = python3 tools/eqcheck_job.py --reference $(2) --netlist $(3) \
 	$(if $(4),--stages $(4)) --work $(1) $(5) && \
-	work=$$(realpath $(1)) && cd $$work && $(EQUIV) --config job.yaml > run.log 2>&1; \
-	status=$$?; tail -n 2 $$work/run.log; exit $$status
+	work=$$(realpath $(1)) && cd $$work && EQCHECK_VERBOSE=1 $(EQUIV) --config job.yaml > run.log 2>&1; \
+	status=$$?; grep -E "Found difference|Verdict" $$work/run.log || tail -n 2 $$work/run.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # Simulation
