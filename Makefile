@@ -151,6 +151,11 @@ include flow/handoff.mk
 
 CI_STEPS := ci-bench ci-bench-b synth place equivalence-placed early floorplan-check scan-shift four-state vt-mix
 
+# The two bench runs read no layout, so they run beside the layout steps and
+# their logs are printed once the layout steps are done.
+CI_BACKGROUND := ci-bench ci-bench-b
+CI_LOG_DIR    := build/ci
+
 BENCH_OUT ?= build/signoff/ci-bench
 
 .PHONY: ci-bench ci-bench-b
@@ -167,15 +172,27 @@ ci-bench:
 LISTED_STEPS := $(shell awk '/^ci_/ {sub(/^ci_/, "", $$1); gsub(/_/, "-", $$1); print $$1}' signoff/pending 2>/dev/null)
 
 ci:
-	@passed=0; failed=0; listed=0; \
-	for step in $(CI_STEPS); do \
+	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); \
+	$(MAKE) --no-print-directory eco-rtl > $(CI_LOG_DIR)/eco-rtl.log 2>&1; \
+	for step in $(CI_BACKGROUND); do \
+	  ( $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; \
+	    echo $$? > $(CI_LOG_DIR)/$$step.status ) & \
+	done; \
+	for step in $(filter-out $(CI_BACKGROUND),$(CI_STEPS)); do \
 	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step; echo $$? > $(CI_LOG_DIR)/$$step.status; \
+	done; \
+	wait; \
+	passed=0; failed=0; listed=0; \
+	for step in $(CI_STEPS); do \
+	  case " $(CI_BACKGROUND) " in *" $$step "*) echo "ci: $$step"; cat $(CI_LOG_DIR)/$$step.log ;; esac; \
 	  case " $(LISTED_STEPS) " in *" $$step "*) pending=1 ;; *) pending=0 ;; esac; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  status=$$(cat $(CI_LOG_DIR)/$$step.status 2>/dev/null || echo 1); \
+	  if [ "$$status" = 0 ]; then \
 	    if [ $$pending -eq 1 ]; then \
 	      failed=$$((failed + 1)); echo "ci: $$step passed, so its row in signoff/pending must go"; \
 	    else \
-	      passed=$$((passed + 1)); \
+	      passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	    fi; \
 	  elif [ $$pending -eq 1 ]; then \
 	    listed=$$((listed + 1)); echo "ci: $$step failed, a miss listed in signoff/pending"; \

@@ -46,6 +46,8 @@ export TAP_DISTANCE        = 25
 export SYNC_FIRST_STAGE    = *first_stage*
 export ECO_PADDING_SITES   = 2
 export ECO_ROOM_PATTERNS   = u_register_file* u_miss_handler.u_table.state* u_miss_handler.u_table.allocated_last*
+export DENSE_NET_PATTERNS  = u_miss_handler.u_park.*
+export DENSE_PADDING_SITES = 1
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -73,6 +75,7 @@ export SLEW_MARGIN         = 10
 # Routing
 # ----------------------------------------------------------------------------
 export ROUTE_ADJUSTMENTS   = M2-M7 0.20
+export ROUTE_ITERATIONS    = 100
 
 # ----------------------------------------------------------------------------
 # Fill and stream

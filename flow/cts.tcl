@@ -206,22 +206,24 @@ report_corners tree
 # ----------------------------------------------------------------------------
 # Both corners are repaired in one pass. Design repair keeps SLEW_MARGIN in
 # hand for the wire that routing adds. It runs again after hold repair, whose
-# delay chains can break the limit, and hold is repaired once more.
+# delay chains can break the limit, and hold is repaired once more. Hold
+# repair is held to the same setup margin, so that it leaves no padded path
+# closer to the clock than setup repair would.
 set buffers_before [count_buffers]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set setup_buffers [expr {[count_buffers] - $buffers_before}]
 
 set buffers_before [count_buffers]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 set hold_buffers [expr {[count_buffers] - $buffers_before}]
 
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
-set_eco_padding
+set_cell_padding
 detailed_placement
 check_placement -verbose
 global_connect

@@ -19,7 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 carry power alone and are sized for the macro band, which draws
 # about 5 W/mm2. The bumps feed M9, so the M9 straps are the block's pins.
 # M5 straps stand twice as dense as the platform's, because the drop was
-# found to sit in the M2 rails between them under the address lanes.
+# found to sit in the M2 rails between them under the address lanes. M7
+# repeats each M5 strap on top, so that every M6 strap crossing reaches M8
+# through M7 and not only the stacks. Doubling the M8 straps instead would
+# double the stacks, whose M6 pads took the tracks of the write-data buses
+# over the SRAM band, where M6 is the only horizontal signal layer.
 set core_pitch  $::env(CORE_STRAP_PITCH)
 set strap_width $::env(TOP_STRAP_WIDTH)
 set strap_pitch $::env(TOP_STRAP_PITCH)
@@ -30,6 +34,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $core_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.16  -spacing 0.072 -pitch $core_pitch -offset 0.26
 add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset 1.0
 
@@ -43,6 +48,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------

@@ -23,31 +23,20 @@ global_connect
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
-# Room for the functional ECO
+# Padding
 # ----------------------------------------------------------------------------
 # The B stepping adds a slot-reserve register beside register_file and a
 # compare in the miss table's allocation. Padding their cells keeps free
-# sites among them for up to 300 new instances without moving the rest.
-set eco_cells {}
-foreach pattern $::env(ECO_ROOM_PATTERNS) {
-  set matched 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      lappend eco_cells [$inst getName]
-      incr matched
-    }
-  }
-  if {$matched == 0} {
-    error "place: no cell matches the ECO room pattern $pattern"
-  }
-}
-set_placement_padding -instances [get_cells $eco_cells] -right $::env(ECO_PADDING_SITES)
-puts "place: [llength $eco_cells] cells padded for the ECO"
+# sites among them for up to 300 new instances without moving the rest. The
+# parked store's free-map search is padded on both sides, because its small
+# gates put more pins in a few square microns than global routing can serve.
+source [file dirname [info script]]/padding.tcl
+set_cell_padding
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # The channel caps have done their work once the cells are spread. Left in,
 # they mark the channels' taps as misplaced and would turn away the hold

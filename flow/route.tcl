@@ -12,7 +12,8 @@ proc global_route_all {report} {
   foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -verbose -congestion_report_file $report
+  global_route -verbose -congestion_iterations $::env(ROUTE_ITERATIONS) \
+    -congestion_report_file $report
 }
 
 # ----------------------------------------------------------------------------
@@ -42,13 +43,13 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set setup_buffers [expr {[count_buffers] - $buffers_before}]
 
 set buffers_before [count_buffers]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 set hold_buffers [expr {[count_buffers] - $buffers_before}]
 puts "buffers: global route setup and design repair $setup_buffers, hold $hold_buffers"
 
-set_eco_padding
+set_cell_padding
 detailed_placement
 check_placement -verbose
 global_connect
@@ -70,8 +71,10 @@ puts "antennas: $antenna_global on global routes"
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# Wires start at M2. With M1 open to the router, its M1 patches across the
+# cells' M1 pins left V0 narrower than the metal around it (V0.M1.AUX.3).
 detailed_route \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -output_drc           $reports/drc.rpt \
   -verbose              1

@@ -49,23 +49,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # ----------------------------------------------------------------------------
 # Padding lives in the session, not in the database, so every stage sets it
 # again before it legalizes, or the free sites of the ECO room fill up.
-proc set_eco_padding {} {
-  set names {}
-  foreach pattern $::env(ECO_ROOM_PATTERNS) {
-    set matched 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        lappend names [$inst getName]
-        incr matched
-      }
-    }
-    if {$matched == 0} {
-      error "views: no cell matches the ECO room pattern $pattern"
-    }
-  }
-  set_placement_padding -instances [get_cells $names] -right $::env(ECO_PADDING_SITES)
-  puts "views: [llength $names] cells padded for the ECO"
-}
+source [file dirname [info script]]/padding.tcl
 
 # ----------------------------------------------------------------------------
 # Reports
