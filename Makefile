@@ -107,7 +107,8 @@ CHECK_DIR    ?= build/checks
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --sim "$(CHECK_SIM)" \
-	  --first-stage '$(SYNC_FIRST_STAGE)' --timeout $(CHECK_TIMEOUT) --out $(CHECK_DIR)/scan_shift
+	  --first-stage '$(SYNC_FIRST_STAGE)' --timeout $(CHECK_TIMEOUT) --out $(CHECK_DIR)/scan_shift \
+	  $(foreach member,$(SCAN_MEMBERS),--member '$(member)')
 
 four-state:
 	python3 scripts/netlist_models.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/four_state \
@@ -214,10 +215,15 @@ SIGNOFF_OUT  ?= build/signoff/$(TOP)
 FINAL_NETLIST = $(BUILD_DIR)/finish/finish.v
 
 signoff: gds
-	signoff run -j 8 $(SIGNOFF) --out $(SIGNOFF_OUT) || true
-	$(MAKE) --no-print-directory clock-skew
-	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(FINAL_NETLIST)
-	python3 -c 'import json,sys; d=json.load(open("$(SIGNOFF_OUT)/report.json")); print(d["verdict"]); sys.exit(d["verdict"] != "PASS")'
+	@status=0; \
+	signoff run -j 8 $(SIGNOFF) --out $(SIGNOFF_OUT); \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	$(MAKE) --no-print-directory clock-skew || status=1; \
+	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
+	python3 -c 'import json,sys; d=json.load(open("$(SIGNOFF_OUT)/report.json")); print("$(TOP):", d["verdict"]); sys.exit(d["verdict"] != "PASS")' \
+	  || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/syn build/bench $(SYNTH_NETLIST)

@@ -6,9 +6,8 @@ ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 ECO_SYN_DIR   := $(ECO_DIR)/syn
 ECO_NETLIST   := $(ECO_DIR)/synth/synth.v
 ECO_FINAL     := $(ECO_DIR)/final
-ECO_BASE      := build/$(TOP)/finish
 
-.PHONY: eco-synth eco eco-gds eco-equivalence eco-signoff
+.PHONY: eco-synth eco eco-gds eco-equivalence eco-signoff signoff-b
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -27,16 +26,23 @@ $(ECO_NETLIST): $(ECO_RTL_DIR)/.patched constraints/func.sdc tools/synth.tcl
 # ----------------------------------------------------------------------------
 # Layout ECO on the routed base
 # ----------------------------------------------------------------------------
-# The base database and its parasitics are named by their full paths, so that
-# make takes them as they are and never rebuilds the base layout from here.
-ECO_BASE_FILES := $(abspath $(ECO_BASE)/finish.odb $(ECO_BASE)/finish.spef)
+# The base is the flow's finish stage, so a clean checkout builds it first.
+# ECO_BASE may name another routed base that holds finish.odb and
+# finish.spef. The script fails on a check and leaves its reports, and the
+# database is then removed so that the next call runs again.
+ECO_BASE      := $(BUILD_DIR)/finish
+ECO_BASE_DB   := $(ECO_BASE)/finish.odb
+ECO_BASE_SPEF := $(ECO_BASE)/finish.spef
+
+$(BUILD_DIR)/finish/finish.spef: $(BUILD_DIR)/finish/finish.odb
 
 eco: $(ECO_FINAL)/final.odb
 
-$(ECO_FINAL)/final.odb: eco/eco.tcl $(FLOW_DIR)/views.tcl $(ECO_BASE_FILES)
+$(ECO_FINAL)/final.odb: eco/eco.tcl $(FLOW_DIR)/views.tcl $(ECO_BASE_DB) $(ECO_BASE_SPEF)
 	@mkdir -p $(@D)
-	STAGE_DIR=$(ECO_FINAL) INPUT_DB=$(word 1,$(ECO_BASE_FILES)) BASE_SPEF=$(word 2,$(ECO_BASE_FILES)) \
-	  $(PNR) $(PNR_LOG) $(ECO_FINAL)/eco.log eco/eco.tcl
+	STAGE_DIR=$(ECO_FINAL) INPUT_DB=$(ECO_BASE_DB) BASE_SPEF=$(ECO_BASE_SPEF) \
+	  $(PNR) $(PNR_LOG) $(ECO_FINAL)/eco.log eco/eco.tcl \
+	  || { rm -f $@; exit 1; }
 	grep -E '^(eco|timing):' $(ECO_FINAL)/eco.log
 
 $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v: $(ECO_FINAL)/final.odb
@@ -61,3 +67,21 @@ ECO_SIGNOFF_OUT ?= build/signoff/eco
 
 eco-signoff: $(ECO_FINAL)/final.gds $(ECO_NETLIST)
 	signoff run -j 4 signoff/$(TOP)_b.toml --only frozen,slack,electrical,routing --out $(ECO_SIGNOFF_OUT)
+
+# ----------------------------------------------------------------------------
+# Whole sign-off of the B stepping
+# ----------------------------------------------------------------------------
+# The run reads the ECO layout that make has just rebuilt, against the base
+# layout as its frozen start, and the own checks then run on the ECO netlist.
+SIGNOFF_B     := signoff/$(TOP)_b.toml
+SIGNOFF_B_OUT ?= build/signoff/$(TOP)_b
+ECO_CHECK_DIR ?= $(ECO_DIR)/checks
+ECO_MEMBERS   := u_register_file.park_reserve*=9
+
+signoff-b: $(ECO_FINAL)/final.gds $(ECO_NETLIST) $(BUILD_DIR)/finish/finish.def
+	signoff run -j 8 $(SIGNOFF_B) --out $(SIGNOFF_B_OUT) || true
+	scripts/clock_skew --def $(ECO_FINAL)/final.def --sdc $(SDC_FILE) --platform $(PLATFORM_DIR) --tool "$(PNR)" \
+	  --parasitics extraction --out $(ECO_DIR)/clocks
+	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(ECO_FINAL)/final.v CHECK_DIR=$(ECO_CHECK_DIR) \
+	  SCAN_MEMBERS='$(ECO_MEMBERS)'
+	python3 -c 'import json,sys; d=json.load(open("$(SIGNOFF_B_OUT)/report.json")); print(d["verdict"]); sys.exit(d["verdict"] != "PASS")'

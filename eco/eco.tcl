@@ -8,6 +8,9 @@ set block   [ord::get_db_block]
 set reports $::env(STAGE_DIR)
 set units   [$block getDefUnits]
 file mkdir $reports
+foreach file {drc.rpt drc_route.rpt antenna.rpt eco_paths.rpt limits.rpt limits_scan_enable.rpt} {
+  file delete $reports/$file
+}
 
 # ----------------------------------------------------------------------------
 # Timing before
@@ -19,6 +22,57 @@ set_propagated_clock [all_clocks]
 report_corners before
 
 # ----------------------------------------------------------------------------
+# Anchors
+# ----------------------------------------------------------------------------
+# Only names that the RTL gives are looked up: registers, ports and the
+# masters of the kit. Every other cell and net is reached from them through
+# the connectivity, because the names that synthesis, the clock tree and
+# repair generate change with each build of the base.
+#
+# Synthesis appends the kind of the mapped flop after a dollar sign and the
+# database may escape brackets, so both are dropped from a register's key.
+proc register_key {name} {
+  return [regsub {\$.*$} [string map {\\ {}} $name] {}]
+}
+
+proc find_register {name} {
+  global registers
+  if {![dict exists $registers $name]} {
+    error "eco: anchor $name is missing, the base layout has no register of that name"
+  }
+  set insts [dict get $registers $name]
+  if {[llength $insts] != 1} {
+    error "eco: anchor $name names [llength $insts] registers"
+  }
+  return [lindex $insts 0]
+}
+
+proc find_port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "eco: anchor port $name is missing"
+  }
+  return $bterm
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "eco: [$inst getName]/$pin is open"
+  }
+  return $net
+}
+
+# SDFH has QN only, so a register's output net carries its complement.
+proc register_output {name} {
+  return [pin_net [find_register $name] QN]
+}
+
+# ----------------------------------------------------------------------------
 # Start state
 # ----------------------------------------------------------------------------
 # The incremental route session opens ahead of the first edit, so that it
@@ -26,35 +80,23 @@ report_corners before
 global_route -start_incremental
 
 set start_places [dict create]
+set registers    [dict create]
 foreach inst [$block getInsts] {
-  dict set start_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  dict set start_places $name [list {*}[$inst getLocation] $master]
+  if {[regexp {^(SDF|DFF)} $master]} {
+    dict lappend registers [register_key $name] $inst
+  }
 }
+puts "eco: [dict size $registers] registers indexed by RTL name"
+
+find_port clk
+find_port scan_en
 
 # ----------------------------------------------------------------------------
-# Lookups
+# Connectivity
 # ----------------------------------------------------------------------------
-# Register names in the database carry escaped brackets in some units and
-# plain ones in others.
-proc find_inst {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  return $inst
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "eco: [$inst getName]/$pin is open"
-  }
-  return $net
-}
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -62,6 +104,37 @@ proc driver_of {net} {
     }
   }
   return ""
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# A net and the nets that buffers repeat it on
+proc copies {net} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        lappend found [pin_net $inst Y]
+      }
+    }
+  }
+  return $found
+}
+
+# Input pins of a net and its copies, the buffers left out
+proc loads_of {net} {
+  set loads {}
+  foreach copy [copies $net] {
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
 }
 
 proc center {inst} {
@@ -80,9 +153,142 @@ proc centroid {insts} {
   return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-proc register_output {name} {
-  return [pin_net [find_inst $name] QN]
+# Clock port behind a net, through clock gates, buffers and inverters
+proc clock_port {net} {
+  set inversions 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [pin_net $driver CLK]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [pin_net $driver A]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+      set net [pin_net $driver A]
+    } else {
+      return ""
+    }
+  }
+  return [list [[lindex [$net getBTerms] 0] getName] $inversions]
 }
+
+# A leaf carries the ungated clk when buffers and an even number of
+# inverters alone lead back to the port.
+proc ungated {net} {
+  set inversions 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return 0
+    }
+    set net [pin_net $driver A]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk" && $inversions % 2 == 0}]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is followed from scan_in[i] through buffers and inverters to
+# the next scan input, and must end on scan_out[i].
+proc scan_next {net} {
+  set flops   {}
+  set ports   {}
+  set pending [list $net]
+  set seen    [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen $current]} {
+      continue
+    }
+    dict set seen $current 1
+    foreach bterm [$current getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDF* $master]} {
+        lappend flops $inst
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        lappend pending [pin_net $inst Y]
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
+proc scan_chains {} {
+  set block  [ord::get_db_block]
+  set chains {}
+  set used   [dict create]
+  find_port "scan_in\[0\]"
+  for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set scan_out "scan_out\[$index\]"
+    find_port $scan_out
+    set net   [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while {1} {
+      lassign [scan_next $net] next ports
+      if {[llength $next] > 1} {
+        error "eco: chain $index forks into [llength $next] scan inputs at [$net getName]"
+      }
+      if {[llength $next] == 0} {
+        if {$scan_out ni $ports} {
+          error "eco: chain $index stops after [llength $flops] flops short of $scan_out"
+        }
+        break
+      }
+      set flop [lindex $next 0]
+      if {[dict exists $used $flop]} {
+        error "eco: chain $index runs into [$flop getName] a second time"
+      }
+      dict set used $flop 1
+      lappend flops $flop
+      set net [pin_net $flop QN]
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+# Lengths of the chains of clk flops, and their spread
+proc core_chain_lengths {chains} {
+  set lengths [dict create]
+  set index 0
+  foreach flops $chains {
+    if {[llength $flops] && [lindex [clock_port [pin_net [lindex $flops 0] CLK]] 0] eq "clk"} {
+      dict set lengths $index [llength $flops]
+    }
+    incr index
+  }
+  if {[dict size $lengths] == 0} {
+    error "eco: no scan chain holds clk flops"
+  }
+  set values [dict values $lengths]
+  set shortest [tcl::mathfunc::min {*}$values]
+  set longest  [tcl::mathfunc::max {*}$values]
+  return [list $lengths $shortest $longest [expr {double($longest - $shortest) / $shortest}]]
+}
+
+set chains_before [scan_chains]
+lassign [core_chain_lengths $chains_before] lengths_before shortest longest spread
+puts [format "eco: %d scan chains, %d of clk flops, %d to %d flops (%.2f %% apart)" \
+  [llength $chains_before] [dict size $lengths_before] $shortest $longest [expr {100 * $spread}]]
 
 # ----------------------------------------------------------------------------
 # Free sites
@@ -190,55 +396,55 @@ proc add_net {name} {
 # ----------------------------------------------------------------------------
 # Allocation condition in the miss table
 # ----------------------------------------------------------------------------
-# The table's allocation test reads the registered free count. The cell that
-# joins free_count[1] with the head's valid flop gives the net that is low
-# when a valid head may allocate by slot count, !(head_valid && free_count >=
-# 2). Its load that also reads free_count[0] forms the append test and stays
-# on it. The others take the new net, which is also high below the reserve.
+# The table's allocation test reads the registered free count. The one cell
+# that reads both free_count[1] and the head's valid flop gives the net that
+# is low when a valid head may allocate by slot count, !(head_valid &&
+# free_count >= 2). Its load that also reads free_count[0] forms the append
+# test and stays on it. The others take the new net, which is also high below
+# the reserve. Buffers that repair may have put on any of these nets are
+# looked through.
 set free_low {}
 for {set bit 0} {$bit < 10} {incr bit} {
-  set suffix [expr {$bit == 9 ? "PP1_" : "PP0_"}]
-  lappend free_low [register_output "u_miss_handler.u_park.free_count\[$bit\]\$_SDFF_$suffix"]
+  lappend free_low [register_output "u_miss_handler.u_park.free_count\[$bit\]"]
 }
-set head_empty [register_output {u_miss_handler.u_queue.head_valid$_SDFFE_PP0P_}]
+set head_empty [register_output u_miss_handler.u_queue.head_valid]
 
-set slot_gate ""
-foreach iterm [[lindex $free_low 1] getITerms] {
+set head_readers [lmap iterm [loads_of $head_empty] {$iterm getInst}]
+set slot_gates {}
+foreach iterm [loads_of [lindex $free_low 1]] {
   set inst [$iterm getInst]
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && [$input getNet] eq $head_empty} {
-      set slot_gate $inst
-    }
+  if {$inst in $head_readers && $inst ni $slot_gates} {
+    lappend slot_gates $inst
   }
 }
-if {$slot_gate eq ""} {
-  error "eco: no cell joins free_count\[1\] and head_valid"
+if {[llength $slot_gates] != 1} {
+  error "eco: [llength $slot_gates] cells join free_count\[1\] and head_valid, one expected"
 }
-set slot_net ""
-foreach iterm [$slot_gate getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set slot_net [$iterm getNet]
-  }
-}
-set slot_loads {}
-foreach iterm [$slot_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
+set slot_gate [lindex $slot_gates 0]
+set slot_net  [[$slot_gate getFirstOutput] getNet]
+
+set count_low_0  [copies [lindex $free_low 0]]
+set append_tests {}
+set slot_loads   {}
+foreach iterm [loads_of $slot_net] {
   set append_test 0
   foreach input [[$iterm getInst] getITerms] {
-    if {[$input getNet] eq [lindex $free_low 0]} {
+    if {[$input isInputSignal] && [$input getNet] in $count_low_0} {
       set append_test 1
     }
   }
-  if {!$append_test} {
+  if {$append_test} {
+    lappend append_tests [$iterm getInst]
+  } else {
     lappend slot_loads $iterm
   }
 }
-if {[llength $slot_loads] == 0} {
-  error "eco: the allocation net [$slot_net getName] has no load outside the append test"
+if {[llength $append_tests] != 1 || [llength $slot_loads] == 0} {
+  error "eco: the allocation net [$slot_net getName] has [llength $append_tests] append tests and\
+    [llength $slot_loads] other loads, one and at least one expected"
 }
-puts "eco: allocation net [$slot_net getName] from [$slot_gate getName], [llength $slot_loads] loads moved"
+puts "eco: allocation net [$slot_net getName] from [$slot_gate getName] ([[$slot_gate getMaster] getName]),\
+  [llength $slot_loads] loads moved"
 
 set table_target [centroid [concat [list [driver_of [lindex $free_low 0]] [driver_of [lindex $free_low 9]]] \
   [lmap iterm $slot_loads {$iterm getInst}]]]
@@ -249,7 +455,7 @@ set table_target [centroid [concat [list [driver_of [lindex $free_low 0]] [drive
 # The reset leaves the second synchronizer stage inverted, as QN. Its buffer
 # tree is followed with polarity, and each new gate takes the nearest copy.
 set reset_copies {}
-set pending_nets [list [list [register_output {u_core_reset.u_sync.second_stage$_DFF_P_}] 1]]
+set pending_nets [list [list [register_output u_core_reset.u_sync.second_stage] 1]]
 while {[llength $pending_nets]} {
   set pending_nets [lassign $pending_nets entry]
   lassign $entry net polarity
@@ -288,14 +494,16 @@ proc nearest_reset {target_x target_y} {
 # ----------------------------------------------------------------------------
 set address_low {}
 for {set bit 0} {$bit < 16} {incr bit} {
-  lappend address_low [register_output "u_register_file.access_addr\[$bit\]\$_DFFE_PP_"]
+  lappend address_low [register_output "u_register_file.access_addr\[$bit\]"]
 }
-set write_low   [register_output {u_register_file.access_we$_DFFE_PP_}]
-set pending_low [register_output {u_register_file.pending$_SDFF_PP0_}]
+set write_low   [register_output u_register_file.access_we]
+set pending_low [register_output u_register_file.pending]
 
 set read_flops {}
+set data_flops {}
 for {set bit 0} {$bit < 9} {incr bit} {
-  lappend read_flops [find_inst "u_register_file.ack_rdata\[$bit\]\$_DFFE_PP_"]
+  lappend read_flops [find_register "u_register_file.ack_rdata\[$bit\]"]
+  lappend data_flops [find_register "u_register_file.access_wdata\[$bit\]"]
 }
 set decode_target [centroid [lmap net [concat $address_low [list $write_low $pending_low]] {driver_of $net}]]
 set read_target   [centroid $read_flops]
@@ -339,9 +547,9 @@ add_cell ${prefix}_gate_reserve_read AND4x1_ASAP7_75t_R $read_target [list \
 # ----------------------------------------------------------------------------
 # Reserve register beside the miss table
 # ----------------------------------------------------------------------------
-# SDFH has QN only, so each flop holds the reserve bit and drives its
-# complement. Written data leaves the register file as the access copies'
-# QN, buffered for the long run across the core.
+# Each flop holds the reserve bit and drives its complement. Written data
+# leaves the register file as the access copies' QN, buffered for the long
+# run across the core.
 set reserve_low   {}
 set reserve_flops {}
 for {set bit 0} {$bit < 9} {incr bit} {
@@ -355,35 +563,22 @@ add_cell ${prefix}_gate_reserve_load_low INVx1_ASAP7_75t_R $table_target [list \
 set table_reset [nearest_reset {*}$table_target]
 add_cell ${prefix}_gate_not_reset_table INVx1_ASAP7_75t_R $table_target [list A $table_reset Y [net not_reset_table]]
 
-# Any clk leaf reached through buffers alone is ungated.
-proc ungated {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
-      return 0
+# The candidate leaves are the clock nets of the base's flops. The nearest
+# leaf driver that carries the ungated clk takes the new flops.
+set leaves [dict create]
+dict for {name insts} $registers {
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict set leaves $net 1
     }
-    set net [pin_net $driver A]
   }
-  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
 }
-
 lassign $table_target target_x target_y
 set clock_leaf ""
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
+foreach net [dict keys $leaves] {
   set driver [driver_of $net]
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      incr sinks
-    }
-  }
-  if {$sinks == 0 || ![ungated $net]} {
+  if {[llength [$net getBTerms]] > 0 || $driver eq "" || ![is_repeater $driver] || ![ungated $net]} {
     continue
   }
   lassign [center $driver] x y
@@ -393,15 +588,19 @@ foreach net [$block getNets] {
     set leaf_distance $distance
   }
 }
+if {$clock_leaf eq ""} {
+  error "eco: no clock leaf carries the ungated clk"
+}
 puts [format "eco: clock leaf %s, driver %.1f um from the register" [$clock_leaf getName] \
   [expr {double($leaf_distance) / $units}]]
 
 # The new flops go into the chain between two flops of that leaf, ahead of
-# the later one, and take its scan enable.
+# the later one, and take its scan enable. A link with a hold buffer in it
+# is passed by.
 set chain_next ""
 foreach iterm [$clock_leaf getITerms] {
   set inst [$iterm getInst]
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
     continue
   }
   set previous [driver_of [pin_net $inst SI]]
@@ -419,7 +618,7 @@ foreach iterm [$clock_leaf getITerms] {
   }
 }
 if {$chain_next eq ""} {
-  error "eco: no chain link on [$clock_leaf getName]"
+  error "eco: no chain link joins two flops of [$clock_leaf getName]"
 }
 set scan_input  [pin_net $chain_next SI]
 set scan_enable [pin_net $chain_next SE]
@@ -431,7 +630,7 @@ for {set bit 0} {$bit < 9} {incr bit} {
   set next_value [add_net "u_register_file.eco_reserve_next\[$bit\]"]
   set data_far   [add_net "u_register_file.eco_reserve_data_low\[$bit\]"]
 
-  set data_flop [find_inst "u_register_file.access_wdata\[$bit\]\$_DFFE_PP_"]
+  set data_flop [lindex $data_flops $bit]
   add_cell ${prefix}_gate_reserve_data_driver_$bit BUFx4_ASAP7_75t_R [center $data_flop] [list \
     A [pin_net $data_flop QN] Y $data_far]
 
@@ -445,6 +644,7 @@ for {set bit 0} {$bit < 9} {incr bit} {
       A $table_reset B $select_low Y $next_value]
   }
 
+  # Named as synthesis of the patched RTL names the register
   set kind [expr {$reset_high ? "PP1P" : "PP0P"}]
   set flop [add_cell "u_register_file.park_reserve\\\[$bit\\\]\$_SDFFE_${kind}_" SDFHx1_ASAP7_75t_SL $table_target [list \
     CLK $clock_leaf D $next_value QN [lindex $reserve_low $bit] SE $scan_enable SI $scan_input]]
@@ -634,6 +834,10 @@ global_connect
 # ----------------------------------------------------------------------------
 # Counts
 # ----------------------------------------------------------------------------
+# Sign-off counts added and moved cells without fill against its limit.
+set eco_limit 300
+set problems  {}
+
 set added   {}
 set fill    0
 set moved   {}
@@ -668,22 +872,86 @@ dict for {name place} $start_places {
     }
   }
 }
+set logic_added [expr {[llength $added] - $fill}]
 puts [format "eco: instances added %d (logic %d, fill %d), moved %d, resized %d, removed %d (fill %d)" \
-  [llength $added] [expr {[llength $added] - $fill}] $fill [llength $moved] [llength $resized] $removed $removed_fill]
-puts [format "eco: added or moved %d of at most 300" [expr {[llength $added] + [llength $moved]}]]
+  [llength $added] $logic_added $fill [llength $moved] [llength $resized] $removed $removed_fill]
+puts [format "eco: logic added or moved %d of at most %d, %d with fill" \
+  [expr {$logic_added + [llength $moved]}] $eco_limit [expr {[llength $added] + [llength $moved]}]]
 foreach name $moved {
   puts "eco: moved $name"
 }
 foreach name $resized {
   puts "eco: resized $name"
 }
+if {$logic_added + [llength $moved] > $eco_limit} {
+  lappend problems "[expr {$logic_added + [llength $moved]}] cells added or moved, more than $eco_limit"
+}
+if {$removed != $removed_fill} {
+  lappend problems "[expr {$removed - $removed_fill}] cells of the base other than fill were removed"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains after
+# ----------------------------------------------------------------------------
+# The flow cuts the clk flops into chains of equal count, and the chains must
+# stay within 5 % of each other.
+set chain_balance 0.05
+
+set chains_after [scan_chains]
+lassign [core_chain_lengths $chains_after] lengths_after shortest longest spread
+puts [format "eco: %d scan chains, %d of clk flops, %d to %d flops (%.2f %% apart, limit %.0f %%)" \
+  [llength $chains_after] [dict size $lengths_after] $shortest $longest [expr {100 * $spread}] \
+  [expr {100 * $chain_balance}]]
+if {$spread > $chain_balance} {
+  lappend problems [format "clk chains %.2f %% apart" [expr {100 * $spread}]]
+}
+if {[llength $chains_after] != [llength $chains_before]} {
+  lappend problems "[llength $chains_after] scan chains after the change, [llength $chains_before] before"
+}
+
+set index 0
+set placed 0
+foreach flops $chains_after {
+  set places {}
+  foreach flop $reserve_flops {
+    set place [lsearch -exact $flops $flop]
+    if {$place >= 0} {
+      lappend places [expr {$place + 1}]
+    }
+  }
+  if {[llength $places]} {
+    puts [format "eco: chain %d holds %d new flops at places %d to %d, %d flops in all" \
+      $index [llength $places] [tcl::mathfunc::min {*}$places] [tcl::mathfunc::max {*}$places] [llength $flops]]
+    incr placed [llength $places]
+  }
+  incr index
+}
+if {$placed != [llength $reserve_flops]} {
+  lappend problems "$placed of [llength $reserve_flops] new flops are in a scan chain"
+}
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+proc report_size {file} {
+  if {![file exists $file]} {
+    return -1
+  }
+  return [file size $file]
+}
+
 drt::check_drc -output_file $reports/drc.rpt
+foreach file [list $reports/drc_route.rpt $reports/drc.rpt] {
+  set size [report_size $file]
+  if {$size != 0} {
+    lappend problems [expr {$size < 0 ? "$file was not written" : "$file lists router DRC violations"}]
+  }
+}
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "antennas: $antennas"
+if {$antennas != 0} {
+  lappend problems "$antennas antenna violations"
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
@@ -706,6 +974,15 @@ report_checks -path_delay min -corner fast -group_path_count 10 -fields {slew ca
 report_checks -path_delay min -corner slow -group_path_count 5 > $reports/hold_slow.rpt
 report_checks -path_delay max -corner fast -group_path_count 5 > $reports/setup_fast.rpt
 
+foreach corner {slow fast} {
+  foreach {check option} {setup -max hold -min} {
+    set slack [worst_slack -corner $corner $option]
+    if {$slack < 0} {
+      lappend problems [format "%s slack %.1f at the %s corner" $check $slack $corner]
+    }
+  }
+}
+
 # Sign-off checks the slew of the scan enable tree, which the new flops load,
 # while the SDC holds it constant.
 unset_case_analysis [get_ports scan_en]
@@ -722,3 +999,18 @@ foreach corner {slow fast} {
     >> $reports/eco_paths.rpt
   report_checks -path_delay min -corner $corner -from [get_cells $new_flops] >> $reports/eco_paths.rpt
 }
+
+foreach file {limits.rpt limits_scan_enable.rpt} {
+  if {[report_size $reports/$file] != 0} {
+    lappend problems "$file lists slew, capacitance or fanout violations"
+  }
+}
+
+# The outputs stay for a look, and make removes final.odb on this error.
+foreach problem $problems {
+  puts "eco: fail: $problem"
+}
+if {[llength $problems]} {
+  error "eco: [llength $problems] checks failed, the first: [lindex $problems 0]"
+}
+puts "eco: all checks passed"

@@ -25,6 +25,7 @@ TAIL_EDGES = 256
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_(R|L|SL)$")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 
 
@@ -146,6 +147,9 @@ def chain_figures(connectivity, chains, used, first_stage):
     left = sorted(set(scan_flops) - used)
     if left:
         faults.append("%d scan flops in no chain, such as %s" % (len(left), left[0]))
+    plain = sorted(name for name, (master, pins) in connectivity.netlist.cells.items() if PLAIN_FLOP.match(master))
+    if plain:
+        faults.append("%d flops or latches without scan, such as %s" % (len(plain), plain[0]))
 
     for chain in chains:
         wanted = REGISTER_CLOCK if chain["index"] == CHAINS else CORE_CLOCK
@@ -170,6 +174,40 @@ def chain_figures(connectivity, chains, used, first_stage):
         if chain["flops"] and chain["flops"][-1] in stages:
             faults.append("chain %d ends on %s" % (chain["index"], chain["flops"][-1]))
     return {"scan_flops": len(scan_flops), "spread": spread, "lengths": lengths, "stages": len(stages)}, faults
+
+
+# Flops that a change added must sit in the chains in the number given.
+def member_figures(connectivity, chains, members):
+    faults = []
+    lines = []
+    places = {}
+    for chain in chains:
+        for place, flop in enumerate(chain["flops"], 1):
+            places[flop] = (chain["index"], place)
+    flops = [name for name, (master, pins) in connectivity.netlist.cells.items()
+             if SCAN_FLOP.match(master) or PLAIN_FLOP.match(master)]
+    for pattern, count in members:
+        found = sorted(name for name in flops if fnmatch.fnmatchcase(name, pattern))
+        if len(found) != count:
+            faults.append("%d flops match %s, %d expected" % (len(found), pattern, count))
+        outside = [name for name in found if name not in places]
+        if outside:
+            faults.append("%d flops of %s in no chain, such as %s" % (len(outside), pattern, outside[0]))
+        spots = defaultdict(list)
+        for name in found:
+            if name in places:
+                spots[places[name][0]].append(places[name][1])
+        where = "; ".join("%d in chain %d at places %d to %d" % (len(spot), index, min(spot), max(spot))
+                          for index, spot in sorted(spots.items()))
+        lines.append("%s: %d flops, %s" % (pattern, len(found), where or "in no chain"))
+    return lines, faults
+
+
+def member_argument(text):
+    pattern, _, count = text.rpartition("=")
+    if not pattern or not count.isdigit():
+        raise argparse.ArgumentTypeError("expected PATTERN=COUNT, not %r" % text)
+    return pattern, int(count)
 
 
 # ----------------------------------------------------------------------------
@@ -333,6 +371,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--first-stage", required=True, help="name pattern of the first stage of a synchronizer")
     parser.add_argument("--chains", type=int, default=CHAINS + 1)
+    parser.add_argument("--member", type=member_argument, action="append", default=[],
+                        help="PATTERN=COUNT: exactly COUNT flops match PATTERN, each in a chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), KIT_MODELS))
@@ -350,6 +390,8 @@ def main():
         chains, faults, used = trace_chains(connectivity, arguments.chains)
         figures, more = chain_figures(connectivity, chains, used, arguments.first_stage)
         faults += more
+        member_lines, more = member_figures(connectivity, chains, arguments.member)
+        faults += more
         if all(chain["ended"] for chain in chains):
             faults += simulate(arguments, netlist, chains)
         else:
@@ -360,6 +402,8 @@ def main():
         return 1
 
     report(chains, figures)
+    for line in member_lines:
+        print("members %s" % line)
     for fault in faults:
         print("fault: %s" % fault)
     lengths = [len(chain["flops"]) for chain in chains]
@@ -367,6 +411,8 @@ def main():
                "chain %d %d flops; %d synchronizer first stages, none at a chain end"
                % (len(chains), sum(lengths), figures["scan_flops"], min(figures["lengths"]), max(figures["lengths"]),
                   100 * figures["spread"], 100 * BALANCE_LIMIT, CHAINS, lengths[CHAINS], figures["stages"]))
+    if member_lines:
+        summary += "; " + "; ".join(member_lines)
     if faults:
         print("SCAN-SHIFT FAIL: %d faults; %s" % (len(faults), faults[0]))
         return 1
