@@ -127,11 +127,12 @@ results*, section 6. A run that does not exist yet is stated as such.
      - minor
      - The channel holds input flops, hold buffers and read capture only.
        Free maps and list control sit with ``miss_table``.
-     - Placement (*MALUKU-VTLB placement run record*, section 5). The rule
-       is not met. The channel is 10% full, but 38% of its cell area is
-       miss-table logic and 20% replay logic. At that fill about 740 hold
-       buffers still fit, so it matters little. A placement region that
-       admits only the SRAMs' input flops and read capture would meet it.
+     - Placement (*MALUKU-VTLB closure run record*, section 3). The free
+       maps sit south of the pair (468 of 512 bits), and the channel is
+       12.9% full. The placer puts nearby parked-store, miss-table and
+       replay cells in its spare room, which the specification's floorplan
+       section now allows, so the hold buffers keep their room and no
+       placement region is used.
    * - R10
      - The loop was estimated at about 950 ps at 16 entries and 1,010 ps at
        24, so raising ``MISS_ENTRIES`` for size could break it.

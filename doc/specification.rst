@@ -551,10 +551,18 @@ channel for the input flops, hold buffers and read capture of its SRAMs. A
 density cap of 45% in the channels during global placement keeps room for the
 hold buffers of the clock tree stage.
 
-The free maps and list control of the parked store were to sit with
-``miss_table`` and ``replay_engine`` south of the parked pair. The placement
-run found miss-table and replay logic in the parked channel instead (design
-review R9, *MALUKU-VTLB placement run record*, section 5).
+The free maps and list control of the parked store sit with ``miss_table``
+and ``replay_engine`` south of the parked pair. No placement constraint holds
+other logic out of the parked channel, since the placer uses its spare room
+for nearby cells under the 45% cap. In the closure layout the channel is
+12.9% full, holds 44 of the 512 free-map flops and leaves the hold buffers of
+the SRAM inputs their room (design review R9, *MALUKU-VTLB closure run
+record*, section 3).
+
+The free-map search is a find-first over each 256-bit map, about 2,850 small
+gates with many pins per square micron. Each of its cells is padded by one
+site on either side in placement, which took global routing from four
+overfull gcell edges at that spot to none.
 
 10.3 Pins
 ---------
@@ -597,8 +605,11 @@ A shared grid gives each rail only half of the bumps, so its drop is nearly
 four times the limit. Separate grids halve it, and the straps over the band
 had to lower the rest by a factor of about 1.9.
 
-The grid as built has M5 straps at a 2.7 um pitch, M6 straps at 5.4 um, and
-M8 and M9 straps 1.6 um wide at 8.0 um. The drop was estimated on the placed
+The grid as built has M5 straps at a 2.7 um pitch, M6 straps at 5.4 um, M7
+straps 0.16 um wide over each M5 strap, and M8 and M9 straps 1.6 um wide at
+8.0 um. M5 reaches M8 through stacks of eight rows of cuts, and the M7 straps
+join every M6 strap crossing to M8 as well. The estimate below was made on
+the first grid, without the M7 straps. The drop was estimated on the placed
 16-entry layout at TT (0.70 V), with the macro powers above and the cells at
 default switching activity, 93.5 mW in all, and with separate bump grids. The
 results are listed below (*MALUKU-VTLB floorplan run record*, section 5).
@@ -610,9 +621,12 @@ VDD   11.9 mV, 1.70%    6.3 mV
 VSS   14.3 mV, 2.05%    11.2 mV
 ===== ================= ================
 
-The worst drop lies in the M2 rails under the address lanes, not under the
-macro band. These figures are estimates, because the activity is not that of
-the workload, and the sign-off IR check has no run record yet.
+These figures are estimates, because the activity is not that of the
+workload. Sign-off, with the workload's activity and the SRAMs at their
+modelled power, found the worst drop at the north-west TLB SRAM, 30 um from
+the nearest VSS bump. With eight-row stacks and no M7 straps VSS read 3.15%,
+and the M7 straps were added for that (*MALUKU-VTLB closure run record*,
+section 4).
 
 11 Verification and sign-off
 ============================
