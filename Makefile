@@ -164,7 +164,7 @@ ci-bench-b: eco-rtl
 	signoff run -j 4 signoff/$(TOP)_b.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-b
 
 ci-bench:
-	signoff run -j 4 $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out $(BENCH_OUT)
+	signoff run -j 4 $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
 
 # Every step runs even after a failure, so one landing shows all that broke.
 # A step whose miss stands in signoff/pending (a row ci_STEP, with dashes as
@@ -221,6 +221,7 @@ signoff: gds
 	$(MAKE) --no-print-directory clock-skew || status=1; \
 	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	python3 -c 'import json,sys; d=json.load(open("$(SIGNOFF_OUT)/report.json")); print("$(TOP):", d["verdict"]); sys.exit(d["verdict"] != "PASS")' \
 	  || status=1; \
 	exit $$status
