@@ -210,13 +210,14 @@ ci:
 # ----------------------------------------------------------------------------
 
 # The whole run reads the layout that make has just rebuilt, and the own
-# checks then run on the routed netlist.
+# checks then run on the routed netlist. Each level's run writes its figures
+# to runs/signoff.csv, against which later runs and a release are compared.
 SIGNOFF_OUT  ?= build/signoff/$(TOP)
 FINAL_NETLIST = $(BUILD_DIR)/finish/finish.v
 
 signoff: gds
 	@status=0; \
-	signoff run -j 8 $(SIGNOFF) --out $(SIGNOFF_OUT); \
+	signoff run -j 8 $(SIGNOFF) --record --out $(SIGNOFF_OUT); \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory clock-skew || status=1; \
 	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(FINAL_NETLIST) || status=1; \
