@@ -20,10 +20,9 @@ with no append to it. The entry allocated in one cycle must be found by the
 next group on that page, so no register can simply be placed inside the
 loop.
 
-The first estimate put the loop at about 950 ps at 16 entries, when it still
-matched up to four groups a cycle, against about 1,026 ps left after
-uncertainty and on-chip variation. Most of it went to the 35-bit compare with
-every entry and the OR trees that reduce it.
+The first estimate put the loop at about 950 ps at 16 entries against about
+1,026 ps left after uncertainty and on-chip variation, most of it in the
+35-bit compare with every entry and the OR trees that reduce it.
 
 2 Restructuring
 ===============
@@ -80,41 +79,20 @@ functions of that match vector and of the same registered flags and counts as
 in the model, so every port follows the model cycle for cycle. The RTL
 asserts that at most one entry matches. The testbench compares every output
 of both clock domains with the model in every cycle from the third after
-reset, and it passed in both whole sign-off runs (*MALUKU-VTLB sign-off run
-record*, sections 1 and 2). The Murphi loop model checks the plain loop and
+reset, and it passed in every whole sign-off run (*MALUKU-VTLB sign-off run
+record*). The Murphi loop model checks the plain loop and
 leaves the restructured form to the testbench.
 
 4 Figures
 =========
 
-The worst loop path of each layout is listed below, as the router and the
-sign-off timer read it. Timing is at the SS corner with the 5 % OCV derates
-of the constraints and 35 ps of setup uncertainty, on extracted wires once
-routed. Depth counts the cells between the flops, and names starting with
-``u_park``, ``u_table`` or ``u_replay`` lie inside ``u_miss_handler``.
-
-================== ======= ============================ ============================ ========= ========= =====
-Layout             Entries Start                        End                          Router    Sign-off  Depth
-================== ======= ============================ ============================ ========= ========= =====
-placed, ideal      16      ``u_park.free_map[1][228]``  ``u_table.active_tail[5]``   +100.0 ps           19
-clocks
-routed, first grid 12      ``u_replay.engine_entry[1]`` ``u_park.sram_count[1][8]``  +120.1 ps +127.9 ps 22
-routed, eight-row  12      ``u_replay.engine_entry[0]`` ``u_park.sram_count[1][8]``  +50.9 ps  +63.4 ps  21
-grid stacks
-B stepping ECO on  12      ``u_replay.engine_entry[1]`` ``u_park.sram_count[1][8]``  +119.6 ps +127.7 ps 22
-the first grid
-================== ======= ============================ ============================ ========= ========= =====
-
-The placed row is from *MALUKU-VTLB placement run record*, section 3. The
-first grid is build ``build/maluku_vtlb/finish`` (*MALUKU-VTLB route run
-record*, section 3, and sign-off run full1), the eight-row grid stacks are
-build ``build/pdnfix/maluku_vtlb/finish`` (sign-off run full2, *MALUKU-VTLB
-sign-off run record*, sections 1 and 2), and the B stepping is build
-``build/maluku_vtlb_b/final`` (its sign-off slack run of *MALUKU-VTLB B
-stepping ECO record*, section 7). The figures are taken from the SS setup
-reports of these builds and runs. At 12 entries the loop's worst path runs
-from the engine's entry register through its free decision and the tail
-release into a slot count. On the first grid it is the worst path of the
-block. On the eight-row layout two address-lane paths come first, the worst
-at +40.8 ps (router) and +60.1 ps (sign-off), and in the B stepping the
-register read paths come first at +104.3 ps (router).
+At 12 entries the loop's worst path runs from the replay engine's entry
+register through its free decision and the tail release into a slot count
+or the active tail. In the closure layout (t7, *MALUKU-VTLB closure run
+record*) the router reads the worst loop endpoint,
+``u_park.free_count[9]``, at +77.3 ps at SS on extracted wires, with the
+5 % OCV derates and 35 ps of setup uncertainty. The loop is therefore not
+the block's worst path, which is an event counter's carry at +42.1 ps
+(router) and +48.2 ps (sign-off run close1). On the placed 16-entry netlist
+with ideal clocks the loop had +100.0 ps at a depth of 19 cells
+(*MALUKU-VTLB placement run record*, section 3).

@@ -28,3 +28,18 @@ pdnfix-1,fe05abb+,finish SS,40.8,0,23.8,4,0,13896,62388
 pdnfix-1,fe05abb+,finish FF,286.7,0,9.8,4,0,13896,62388
 full1,fe05abb,whole sign-off,127.9,0,9.6,10,344,9557.3,59050
 full2,664f8bf,whole sign-off,60.1,0,9.7,4,1,9508.3,59162
+close-t0,b94784d,finish SS,40.8,0.0,23.8,4,0,13896,
+close-t0,b94784d,finish FF,286.7,0.0,9.8,4,0,13896,
+close-t0r,b94784d,finish SS,40.8,0.0,23.8,4,0,13896,
+close-t0r,b94784d,finish FF,286.7,0.0,9.8,4,0,13896,
+close-t1,b94784d+,finish SS,47.0,0.0,32.4,6,0,13972,
+close-t1,b94784d+,finish FF,307.5,0.0,9.8,6,0,13972,
+close-t2p1,b94784d+,finish SS,89.7,0.0,15.9,1,0,13919,
+close-t2p1,b94784d+,finish FF,325.8,0.0,9.2,1,0,13919,
+close-t3m40,b94784d+,finish SS,78.5,0.0,25.3,4,0,13921,
+close-t3m40,b94784d+,finish FF,310.4,0.0,9.8,4,0,13921,
+close-t5,b94784d+,finish SS,47.4,0.0,27.4,1,0,13906,
+close-t5,b94784d+,finish FF,301.6,0.0,10.2,1,0,13906,
+close-t7,f9c2f97,finish SS,42.1,0.0,30.9,0,0,13903,
+close-t7,f9c2f97,finish FF,302.2,0.0,10.2,0,0,13903,
+close1,f9c2f97,whole sign-off,48.2,0,9.6,0,0,9515.9,
