@@ -67,18 +67,18 @@ fabric clock does not enter the block. The port budgets count from the mean
 clock arrival at the block's registers, so the crossbar stop's side of the
 south ports must be clocked by ``clk``, or by a clock with the same rising
 edges, and the chip's tree must meet the block's insertion delay. The SRAM
-clock pins are on the ``clk`` tree. The clocks of the routed base layout are
-listed below (*MALUKU-VTLB route run record*, section 2, build
-``build/maluku_vtlb``). The B stepping adds nine flops to an existing leaf of
-``clk`` and leaves the trees unchanged.
+clock pins are on the ``clk`` tree. The clocks of the routed base layout of release 1.0 are listed
+below, as measured by ``make clock-skew`` on the extracted layout in run
+release-a. The B stepping adds nine flops to an existing leaf of ``clk`` and
+leaves the trees unchanged.
 
 ======== ====== ========= ================ ======== ====================
 Clock    Corner Registers Insertion (mean) Spread   Worst port register
 ======== ====== ========= ================ ======== ====================
-clk      SS     12,652    216.0 ps         32.3 ps  8.9 ps from the mean
-clk      FF     12,652    128.8 ps         22.4 ps  6.3 ps from the mean
-reg_clk  SS     90        66.1 ps          1.1 ps   0.6 ps from the mean
-reg_clk  FF     90        38.0 ps          1.0 ps   0.6 ps from the mean
+clk      SS     12,652    219.4 ps         39.3 ps  14.3 ps from the mean
+clk      FF     12,652    131.3 ps         21.1 ps  8.1 ps from the mean
+reg_clk  SS     90        69.4 ps          1.2 ps   0.7 ps from the mean
+reg_clk  FF     90        39.3 ps          1.3 ps   0.7 ps from the mean
 ======== ====== ========= ================ ======== ====================
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is
@@ -99,9 +99,8 @@ The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 14 hold the ``clk`` flops, and chain 15 holds the 90 ``reg_clk`` flops,
 so no chain crosses between the clocks. Every flop of the block is a scan
 flop on a chain. The chain lengths of both revisions are listed below, as
-logged by the scan stitch of the base layout (``build/maluku_vtlb/place``)
-and counted from ``scan_in`` to ``scan_out`` in the routed netlists of the
-hand-off.
+counted from ``scan_in`` to ``scan_out`` in the routed netlists of release
+1.0 by ``make scan-shift``.
 
 ============================== =========== ===========
 Chains                         Base        B stepping
@@ -151,18 +150,14 @@ Layout and run                   Block power  Worst drop       Source
 ================================ ============ ================ =====================================
 placed, default activity         93.5 mW      1.70 % / 2.05 %  *MALUKU-VTLB floorplan run record*,
                                                                section 5
-routed, first grid, workload     69.9 mW      1.19 % / 2.79 %  sign-off run full1,
-at TT                                                          ``build/maluku_vtlb/finish``
-routed, eight-row grid stacks,   69.9 mW      1.44 % / 3.15 %  sign-off run full2,
-workload at TT                                                 ``build/pdnfix/maluku_vtlb/finish``
+routed, release 1.0, workload    69.6 mW      1.18 % / 2.38 %  sign-off run release-a
+at TT
 ================================ ============ ================ =====================================
 
-The sign-off runs are those of *MALUKU-VTLB sign-off run record*, sections 1
-and 2. The via stacks of the first grid broke two DRC rules. The eight-row
-stacks that cleared them feed the SRAMs' rails through fewer cuts, so the VSS
-drop at the north-west SRAM, the corner farthest from a VSS bump, lies 0.15
-points over the limit. That miss is listed and open. More stacks over the
-SRAM band or a VSS bump nearer that corner would lower it.
+The worst point of both rails lies at the north-west TLB SRAM, the corner
+farthest from a VSS bump. The grid's M7 straps join every M6 strap crossing
+to M8, which lowered the VSS drop there from 3.15 % on an earlier grid
+(*MALUKU-VTLB closure run record*, section 4).
 
 5 The MMU
 =========

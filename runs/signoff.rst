@@ -97,3 +97,44 @@ Setup at SS moved by 68 ps although only the via stacks changed, because
 placement, the clock tree and routing were all redone. The route runs ended
 between +40 and +124 ps at SS, so the spread is the flow's own and not the
 grid's.
+
+3 Run close1
+============
+
+Run close1 read the closure layout t7 through a scratch configuration and
+passed every check but the run record, which had no rows under the scratch
+name. Its diagnosis and figures are in *MALUKU-VTLB closure run record*,
+section 6.
+
+4 Run release-a
+===============
+
+Run release-a is the base's whole run of ``make signoff`` in a clean
+checkout of commit 6fa9555. Make rebuilt synthesis and the layout, whose DEF
+equals that of t7 byte for byte, and the run wrote its 16 figures to
+``runs/signoff.csv`` with ``--record``. It ended as quoted below. The lock
+check had no ``../shared/lock`` beside that checkout and printed N/A; the
+lock itself passes in this work tree (``signoff lock``).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... die_area_um2=26336 cell_area_um2=9515.9 wire_length_um=4.4869e+05 power_mw=69.641
+            period_ns=1.111 setup_slack_ns=0.048164 hold_slack_ns=0.009569 ...
+   SIGNOFF PASS maluku_vtlb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of ``make signoff`` then passed on the routed netlist, as
+quoted below (*MALUKU-VTLB netlist checks record*, section 4).
+
+.. code-block:: text
+
+   16 passed, 0 failed                                  (floorplan and scan targets)
+   clk slow 12652 registers, mean 219.4 ps, spread 39.3 ps, port gap 14.3 ps (limit 55.6)
+   clock_skew: passed
+   SCAN-SHIFT PASS: 16 chains, 12742 of 12742 scan flops; core chains 843 to 844 flops (0.12% apart, limit 5%) ...
+   FOUR-STATE PASS: no control output unknown in 1240 clk and 273 reg_clk samples after reset ...
+   VT-MIX PASS: SLVT 1135 of 59129 cells, 1.92% (limit 25%); LVT 6.03%, RVT 92.05%
