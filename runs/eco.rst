@@ -258,37 +258,26 @@ ECO netlist B, member given without a count      ``error: argument --member: exp
 9 Equivalence
 =============
 
-The ECO netlist (``final.v``) was compared with the reference of the patched
+The ECO netlist (``final.v``) is compared with the reference of the patched
 RTL by ``make eco-equivalence``, with ``scan_en`` held at 0, ``scan_out``
-left out and both clocks listed, on the older grid only. No run has passed,
-so equivalence is not shown. The runs are listed below. None found a
-difference.
+left out and both clocks listed. The earlier runs on the older grid ended
+without an answer after 10 to 24 minutes, because the reference holds x
+where the 12-entry RTL reads past entry 11 and the job then asked the
+netlist to match every value of those x's (``tools/README.rst``, section 5).
+With x taken as don't-care, the ECO on base B was proved in 46 s, the ECO on
+the closure layout t7 in about a minute, and the ECO of release 1.0 in run
+release-b of ``make signoff``, as quoted below.
 
-============================================ ========= ==========================
-Job                                          Time      Result
-============================================ ========= ==========================
-Hints from the B synthesis (make target)     14 min    stopped, netlist renamed
-Hints from the base synthesis                10 min    stopped
-Hints from the B synthesis, resets named     24 min    no answer
-(``rst_n``, ``reg_rst_n`` held 4 cycles)
-Both hint sets, resets named, unset          20 min    no answer
-registers chosen after reset
-============================================ ========= ==========================
+.. code-block:: text
 
-Both runs with the resets named used up their time in the search for a
-relation between the registers. The checker found no case in which the
-designs part, left 5,223 registers of the reference without a known relation,
-and found 24 reference registers that nothing reads without a partner. These
-belong to ``g_lane[0].u_address_lane.va``, which the ECO does not touch. A
-comparison of the synthesized netlist of the patched RTL with the same
-reference also ended without an answer, with the same 24 registers, so the B
-stepping is hard for the checker with or without the ECO. The routed base
-netlist has never been compared with its RTL either.
+   reference x: 13 cells, golden_x: dont_care (x_sites.txt)
+   Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0; ...
+   golden_x: dont_care (an x in the golden may be any value); control_rule: off ...
 
 10 Sign-off
 ===========
 
-The sign-off command was run on each ECO layout with ``--only
+The sign-off command was first run on each ECO layout with ``--only
 frozen,slack,electrical,routing`` and ``-j 4``, from a copy of the B
 configuration whose layout files and frozen start name that base and its
 ECO. The nine new flops are listed under ``except`` in the ``[frozen]``
@@ -328,17 +317,59 @@ Fill cells are not counted, so the goal ``cells_added + cells_moved`` reads
 the detailed router cleans up. The clock tree's cells, places and sinks are
 kept, and only its wires differ.
 
-11 Open items
+11 Release run release-b
+========================
+
+``make signoff`` in a clean checkout of commit 6fa9555 rebuilt the base (run
+release-a), ran the ECO on it and then the whole B sign-off with
+``--record``. The script's summary and the run's end are quoted below.
+
+.. code-block:: text
+
+   eco: allocation net ... 2 loads moved
+   eco: instances added 142 (logic 108, fill 34), moved 0, resized 0, removed 432 (fill 432)
+   eco: logic added or moved 108 of at most 300, 142 with fill
+   eco: chain 11 holds 9 new flops at places 486 to 494, 852 flops in all
+   timing: final slow setup wns 41.8 tns 0.0 hold wns 31.3 tns 0.0
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        5 of 5 items passed          (eco_instances 108, at most 300)
+   PASS  ir           2 of 2 items passed          (VDD 1.18 %, VSS 2.38 %)
+   PASS  drc          3 of 3 items passed
+   figures: ... cell_area_um2=9527.7 power_mw=69.659 setup_slack_ns=0.04802 hold_slack_ns=0.010079 eco_instances=108
+   SIGNOFF PASS maluku_vtlb_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The own checks passed on the B netlist, as quoted below.
+
+.. code-block:: text
+
+   clk slow 12661 registers, mean 219.8 ps, spread 39.0 ps, port gap 14.1 ps (limit 55.6)
+   clock_skew: passed
+   SCAN-SHIFT PASS: 16 chains, 12751 of 12751 scan flops; core chains 843 to 852 flops (1.07% apart, limit 5%), ...
+     u_register_file.park_reserve*: 9 flops, 9 in chain 11 at places 486 to 494; ...
+   FOUR-STATE PASS: no control output unknown in 1240 clk and 273 reg_clk samples after reset ...
+   VT-MIX PASS: SLVT 1184 of 59237 cells, 2.00% (limit 25%); LVT 6.02%, RVT 91.98%
+
+The B figures beside the base's are listed below.
+
+================================ ===================== =====================
+Figure                           release-a (base)      release-b (B)
+================================ ===================== =====================
+Setup slack, func, SS / TT / FF  +48.2 / +231.8 /      +48.0 / +232.0 /
+                                 +303.7 ps             +302.6 ps
+Hold slack, func, SS / TT / FF   +29.8 / +17.1 /       +30.5 / +17.1 /
+                                 +9.6 ps               +10.1 ps
+IR drop, VDD / VSS               1.18 % / 2.38 %       1.18 % / 2.38 %
+Cell area                        9,515.9 um2           9,527.7 um2
+Synthesized cells (reference)    52,224                52,470
+Power (workload, TT)             69.6 mW               69.7 mW
+Instances added or moved         none                  108
+================================ ===================== =====================
+
+12 Open items
 =============
 
-Equivalence of the ECO netlist with the patched RTL is not shown (section
-9), and without it the B stepping cannot be signed off. The job's reset and
-hint settings that the later runs used are not in the make target.
-
-The sign-off runs covered frozen, slack, electrical and routing only. The
-goals check (``eco_instances``), the clock checks, antennas, DRC, LVS, power
-and IR drop, gate-level simulation and the equiv and rtl checks have not been
-run on an ECO layout. ``make signoff-b`` runs them all with the own checks.
-
-The base now being rebuilt will have new generated names and places. The
-script has not been run on it yet.
+The ECO netlist is proved with every x of the reference taken as
+don't-care, which the reads past entry 11 need. The script finds the
+allocation gate by its structure, so a synthesis that spreads the
+free-count test over several gates would stop it with a message rather than
+be patched wrongly.

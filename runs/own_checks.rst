@@ -145,7 +145,28 @@ the flop's enable then loads a known value one cycle after reset. The readies
 are therefore low through the first idle period, where such a flop holds its
 start value.
 
-4 Open items
+4 Release runs
+==============
+
+``make signoff`` in a clean checkout of commit 6fa9555 ran the floorplan and
+scan target check, the clock skew report and the three netlist checks on
+the routed netlists of both levels after their whole sign-off runs. Every
+check passed, as listed below.
+
+=========================== ============================ ============================
+Check                       Base (release-a)             B stepping (release-b)
+=========================== ============================ ============================
+Floorplan and scan targets  16 of 16 items pass          frozen by the ECO
+Clock skew, ``clk`` at SS   mean 219.4 ps, spread        mean 219.8 ps, spread
+                            39.3 ps, port gap 14.3 ps    39.0 ps, port gap 14.1 ps
+Scan shift                  12,742 flops, chains 843 to  12,751 flops, chains 843 to
+                            844 (0.12 %)                 852 (1.07 %), the nine
+                                                         reserve flops in chain 11
+Four-state                  pass                         pass
+Vt mix, SLVT                1,135 of 59,129, 1.92 %      1,184 of 59,237, 2.00 %
+=========================== ============================ ============================
+
+5 Open items
 ============
 
 The simulations have no delays, so they say nothing about hold on the scan
