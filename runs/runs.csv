@@ -43,3 +43,5 @@ close-t5,b94784d+,finish FF,301.6,0.0,10.2,1,0,13906,
 close-t7,f9c2f97,finish SS,42.1,0.0,30.9,0,0,13903,
 close-t7,f9c2f97,finish FF,302.2,0.0,10.2,0,0,13903,
 close1,f9c2f97,whole sign-off,48.2,0,9.6,0,0,9515.9,
+release-a,6fa9555,whole sign-off,48.2,0,9.6,0,0,9515.9,
+release-b,6fa9555,whole sign-off,48.0,0,10.1,0,0,9527.7,

@@ -113,8 +113,8 @@ Run release-a is the base's whole run of ``make signoff`` in a clean
 checkout of commit 6fa9555. Make rebuilt synthesis and the layout, whose DEF
 equals that of t7 byte for byte, and the run wrote its 16 figures to
 ``runs/signoff.csv`` with ``--record``. It ended as quoted below. The lock
-check had no ``../shared/lock`` beside that checkout and printed N/A; the
-lock itself passes in this work tree (``signoff lock``).
+check found no locked copy beside that checkout and printed N/A, and it
+passed in the release runs of section 5.
 
 .. code-block:: text
 
@@ -138,3 +138,33 @@ quoted below (*MALUKU-VTLB netlist checks record*, section 4).
    SCAN-SHIFT PASS: 16 chains, 12742 of 12742 scan flops; core chains 843 to 844 flops (0.12% apart, limit 5%) ...
    FOUR-STATE PASS: no control output unknown in 1240 clk and 273 reg_clk samples after reset ...
    VT-MIX PASS: SLVT 1135 of 59129 cells, 1.92% (limit 25%); LVT 6.03%, RVT 92.05%
+
+5 Release runs
+==============
+
+Both levels were then run with ``--release`` from the work tree, on the
+layouts that the clean checkout had built and with the records of release-a
+and release-b in ``runs/signoff.csv``. Here the lock and the run record were
+compared too. The last lines of each run are quoted below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   figures: ... cell_area_um2=9515.9 wire_length_um=4.4869e+05 power_mw=69.641 period_ns=1.111
+            setup_slack_ns=0.048164 hold_slack_ns=0.009569 ...
+   SIGNOFF PASS maluku_vtlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   figures: ... cell_area_um2=9527.7 power_mw=69.659 setup_slack_ns=0.04802 hold_slack_ns=0.010079
+            ... eco_instances=108
+   SIGNOFF PASS maluku_vtlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The hand-off views of both revisions were built from the same checkout by
+``make handoff`` in 11 minutes, and every view read back, as in
+*MALUKU-VTLB integration notes*, section 7.
