@@ -12,7 +12,7 @@
  
    // counter events
    logic             event_batch;
-@@ -561,7 +562,8 @@
+@@ -562,7 +563,8 @@
      .event_miss_groups (event_miss_groups),
      .event_walk        (event_walk),
      .event_replay      (event_replay),
@@ -22,7 +22,7 @@
    );
  
    // ==========================================================================
-@@ -644,7 +646,8 @@
+@@ -645,7 +647,8 @@
      .desc_read_stride  (desc_read_stride),
      .desc_read_offset  (desc_read_offset),
      .desc_read_ctx     (desc_read_ctx),
@@ -64,7 +64,7 @@
    input  logic [8:0]  first_slot,
    input  logic [8:0]  second_slot,
    output logic        take_second,
-@@ -208,7 +209,7 @@
+@@ -206,7 +207,7 @@
    assign hit_stale = |(match & stale);
  
    // free slots needed to allocate and to append

@@ -414,24 +414,25 @@ module maluku_vtlb (
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     tlb_bank u_tlb_bank (
-      .clk           (clk),
-      .rst           (rst),
-      .read          (bank_read[b]),
-      .read_set      (bank_read_set[b]),
-      .read_tag      (bank_read_tag[b]),
-      .read_ctx      (bank_read_ctx),
-      .hit           (bank_hit[b]),
-      .perm          (bank_perm[b]),
-      .ppn           (bank_ppn[b]),
-      .recent_update (recent_update[b]),
-      .recent_way    (recent_way[b]),
-      .recent_set    (recent_set[b]),
-      .clear_read    (clear_read),
-      .clear_ctx     (clear_ctx),
-      .clear_match   (clear_match[b]),
-      .write         (bank_write[b]),
-      .write_set     (bank_write_set[b]),
-      .write_data    (bank_write_data)
+      .clk            (clk),
+      .rst            (rst),
+      .read           (bank_read[b]),
+      .read_set       (bank_read_set[b]),
+      .read_tag       (bank_read_tag[b]),
+      .read_ctx       (bank_read_ctx),
+      .hit            (bank_hit[b]),
+      .perm           (bank_perm[b]),
+      .ppn            (bank_ppn[b]),
+      .recent_update  (recent_update[b]),
+      .recent_way     (recent_way[b]),
+      .recent_set     (recent_set[b]),
+      .clear_read     (clear_read),
+      .clear_draining (clear_draining),
+      .clear_ctx      (clear_ctx),
+      .clear_match    (clear_match[b]),
+      .write          (bank_write[b]),
+      .write_set      (bank_write_set[b]),
+      .write_data     (bank_write_data)
     );
   end
 

@@ -76,8 +76,6 @@ module miss_table #(
   localparam logic [2:0] READY     = 3'd3;
   localparam logic [2:0] REPLAYING = 3'd4;
 
-  localparam int INDEX = $clog2(ENTRIES);
-
   typedef logic [ENTRIES-1:0] vector_t;
 
   function automatic vector_t decode(input logic [4:0] id);
@@ -281,8 +279,20 @@ module miss_table #(
 
   assign rsp_drop = rsp_valid && !(|fill_entry_now);
 
-  assign front_ctx = entry_ctx[front_id[INDEX-1:0]];
-  assign front_vpn = entry_vpn[front_id[INDEX-1:0]];
+  // Entries are read by one-hot picks, not by index, so that an id past the
+  // last entry reads zero rather than an undefined value.
+  vector_t front_pick;
+
+  assign front_pick = decode(front_id);
+
+  always_comb begin
+    front_ctx = '0;
+    front_vpn = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      front_ctx = front_ctx | ({7{front_pick[e]}} & entry_ctx[e]);
+      front_vpn = front_vpn | ({28{front_pick[e]}} & entry_vpn[e]);
+    end
+  end
 
   // ==========================================================================
   // Invalidate
@@ -302,25 +312,38 @@ module miss_table #(
   // Replay selection
   // ==========================================================================
 
-  logic [INDEX-1:0] engine_index;
-  vector_t          active;
-  vector_t          start;
-  logic             active_match;
-  logic             active_append;
+  vector_t    engine_pick;
+  vector_t    active;
+  vector_t    start;
+  logic [3:0] active_status;
+  logic       active_read;
+  logic       active_match;
+  logic       active_append;
 
-  assign engine_index = engine_entry[INDEX-1:0];
-  assign active       = engine_active ? decode(engine_entry) : '0;
-  assign active_ppn   = entry_ppn[engine_index];
-  assign active_fault = entry_status[engine_index] != 4'd0 || !entry_perm[engine_index][0];
-  assign active_stale = stale[engine_index];
+  assign engine_pick = decode(engine_entry);
+  assign active      = engine_active ? engine_pick : '0;
+
+  always_comb begin
+    active_ppn    = '0;
+    active_status = '0;
+    active_read   = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      active_ppn    = active_ppn | ({27{engine_pick[e]}} & entry_ppn[e]);
+      active_status = active_status | ({4{engine_pick[e]}} & entry_status[e]);
+      active_read   = active_read | (engine_pick[e] & entry_perm[e][0]);
+    end
+  end
+
+  assign active_fault = active_status != 4'd0 || !active_read;
+  assign active_stale = |(engine_pick & stale);
 
   // A page has at most one live entry, so a match on the active entry is the
   // only match, and its stale flag decides the append.
-  assign active_match  = match[engine_index];
-  assign active_append = head_valid && active_match && !stale[engine_index] && append_slots_ok;
+  assign active_match  = |(engine_pick & match);
+  assign active_append = head_valid && active_match && !active_stale && append_slots_ok;
 
   assign engine_free = engine_active && !engine_inflight && engine_cur == active_tail
-                    && written[engine_index] && !active_append;
+                    && |(engine_pick & written) && !active_append;
 
   assign start        = oldest(ready, older);
   assign engine_start = (!engine_active || engine_free) && (|ready);
@@ -483,7 +506,7 @@ module miss_table #(
   vector_t          fill_pick;
   logic             fill_reload;
   logic [4:0]       fill_next;
-  logic [INDEX-1:0] fill_index;
+  vector_t          offered;
   logic [1:0]       pick_bank;
   logic [6:0]       pick_set;
   logic [63:0]      pick_word;
@@ -497,7 +520,7 @@ module miss_table #(
 
   assign fill_pick   = oldest(fill_candidate, older);
   assign fill_next   = encode(fill_pick);
-  assign fill_index  = fill_id[INDEX-1:0];
+  assign offered     = decode(fill_id);
 
   always_comb begin
     pick_bank = '0;
@@ -510,7 +533,7 @@ module miss_table #(
                                                      entry_perm[e], entry_ppn[e]});
     end
   end
-  assign fill_reload = !fill_valid || fill_grant || mark[fill_index];
+  assign fill_reload = !fill_valid || fill_grant || |(mark & offered);
 
   always_ff @(posedge clk) begin
     if (rst) begin

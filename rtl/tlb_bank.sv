@@ -22,8 +22,9 @@ module tlb_bank (
   output logic        recent_way,
   output logic [6:0]  recent_set,
 
-  // clear scan
+  // clear scan, and the drain for the double-way check
   input  logic        clear_read,
+  input  logic        clear_draining,
   input  logic [6:0]  clear_ctx,
   output logic [1:0]  clear_match,
 
@@ -122,6 +123,21 @@ module tlb_bank (
   assign hit  = fresh ? live_hit : held_hit;
   assign perm = fresh ? live_perm : held_perm;
   assign ppn  = fresh ? live_ppn : held_ppn;
+
+  // ==========================================================================
+  // Double-way check
+  // ==========================================================================
+
+  // A page walked again after its entry freed can sit in both ways. Both
+  // words must then carry the same perm and ppn, except while an invalidate
+  // of the lookup's ctx drains, when a word from before the accept can stand
+  // beside one from a later walk until the scan clears both.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    fresh && (&way_hit) && !(clear_draining && clear_ctx == look_ctx)
+      |-> read_data[0][30:0] == read_data[1][30:0])
+    else $error("double-way hit, set %0d ctx %0d: perm and ppn %h and %h",
+                $sampled(look_set), $sampled(look_ctx),
+                $sampled(read_data[0][30:0]), $sampled(read_data[1][30:0]));
 
   // ==========================================================================
   // Replacement update

@@ -66,8 +66,16 @@ module walk_port #(
   logic               pop;
   logic [39:0]        popped;
 
-  assign front_id = queue_id[read_pointer];
-  assign queued   = count != '0;
+  assign queued = count != '0;
+
+  // The front is picked by compare, not by index, so that a pointer past the
+  // last entry reads zero rather than an undefined value.
+  always_comb begin
+    front_id = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      front_id = front_id | ({5{read_pointer == POINTER'(e)}} & queue_id[e]);
+    end
+  end
 
   always_comb begin
     if (queued) begin
