@@ -77,7 +77,7 @@ script stops with an error when the case did not take place as planned, for
 example when batches meant to be accepted in consecutive cycles were not. A
 change of the model that moves such a case is therefore seen when the traces
 are written. The script also checks the two ways of the model's TLB in every
-cycle (section 6.3).
+cycle, and an assertion in the RTL checks the same rule (section 6.3).
 
 3 Environment
 =============
@@ -415,8 +415,7 @@ are walks taken while the TLB holds the page and no invalidate of its ctx is
 under way. An append or a hit would have saved each of them.
 
 The counts printed by ``python3 tests/gen_cases.py`` for the base runs are
-listed below. No double-way hit fell in a drain, so the exception for a
-draining invalidate has not been exercised.
+listed below. None of their double-way hits falls in a drain.
 
 ============== =============== ============
 Run            Double-way hits Second walks
@@ -444,6 +443,70 @@ inverts perm[1], a bit that reaches no port. Given that copy with
 ``--model-dir``, ``python3 tests/gen_cases.py faults`` stopped with::
 
     RuntimeError: faults: core cycle 1138: bank 2 ctx 51 hits both ways with perm and ppn ea5a3a9 and 1ea5a3a9
+
+The exception for a draining invalidate is exercised by the directed run
+``drain_double_way`` (seed 13), which is kept out of ``tests/cases/`` and
+``tests/cases_b/``. ``python3 tests/gen_cases.py drain_double_way --out DIR``
+writes it, with ``--stepping b`` for the B stepping, and ``make drain-test``
+writes both traces into ``build/drain/`` and replays them on the testbench.
+
+Eleven slow walks and the first walk of a page of ctx 110 take the twelve MMT
+entries. A second group on that page misses before the first fill and is held
+at the queue head behind a further page until the first entry has freed. Lane
+0 of the L2 port is then held low, so lane 0 hits fill its output register,
+its skid buffer and RS and stop the pipeline while one more batch on the page
+waits before XB. An invalidate of ctx 110 is accepted and stays in its drain,
+because that batch has not passed XB. The second group allocates after the
+accept, its walk is answered from the next generation of the page table, and
+its fill is written into the other way during the drain. When lane 0 is
+released, the waiting batch hits both ways.
+
+The events of the run are listed below in core cycles of the trace.
+
+================================ =====
+Event                            Cycle
+================================ =====
+first fill of the page, way 1    680
+invalidate accepted              774
+second fill of the page, way 0   827
+double-way hit, first TC cycle   871
+scan starts                      872
+``mmu_inv_done``                 1,129
+================================ =====
+
+The script prints 1,737 core cycles, 17 walks and 1 double-way hit, which
+falls in the drain, and the two words differ in ppn. Their perm is the same,
+because the kind of a page in the page table follows VPN[4:0] and not the
+generation. The script stops with an error when the run gives no draining
+double-way hit with different words. After ``mmu_inv_done`` the page misses
+and is walked once more. That batch carries a second lane in bank 2, because
+the residency rule of section 5.3 would count the page as held, its walk
+having been taken after the invalidate, although the scan has cleared the
+fill.
+
+The run passes the testbench on the base RTL and, with ``+stepping=b``, on the
+B stepping. A copy of the RTL whose ``tlb_bank`` takes perm and ppn from way 1
+where both ways hit passes the ten base runs, and fails this one with::
+
+    core cycle 873: l2_req_data lane 2 expected 42a7ef806c03 actual 42b8fc1e6c03
+
+Given a copy of ``model/`` whose fills wait while an invalidate drains, the
+script stops with::
+
+    RuntimeError: drain_double_way: 0 double-way hits while draining, 0 of them with different perm or ppn
+
+The RTL checks the same rule. ``tlb_bank`` asserts, in the first TC cycle of
+a lookup that hits both ways, that the two words carry the same perm and ppn,
+unless an invalidate of the lookup's ctx is draining. Sign-off builds the
+testbench without assertions, so ``make assertion-runs`` runs every run of
+both revisions in the simulator and fails on an assertion error or on a run
+that does not end with BENCH PASS. ``make drain-test`` applies the same rule
+to the directed run, whose double-way hit passes the assertion through the
+drain exception. All 22 runs and both directed runs pass. A copy of the RTL
+whose fill into way 1 inverts perm[1] fails the ``faults``, ``invalidate``
+and ``core_reset`` runs with::
+
+    ERROR: tlb_bank.sv:138: double-way hit, set 5 ctx 51: perm and ppn 0ea5a3a9 and 1ea5a3a9
 
 7 Figures
 =========

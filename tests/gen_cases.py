@@ -351,6 +351,7 @@ class Environment:
         self.checks = list(checks)
         self.observer = observer
         self.base_checks = []
+        self.notes = None
         self.log = {"invalidate": [], "done": [], "walk": [], "waiting": [],
                     "response": [], "line": [], "read": [], "loop": []}
         self.last_event = max([0] + [batch.at for batch in batches]
@@ -563,6 +564,8 @@ class TlbCopies:
         self.name = name
         self.double_hits = 0
         self.draining_hits = 0
+        self.draining_differ = 0
+        self.draining_cycles = []
         self.second_walks = 0
 
     def observe(self, model, k, out, inputs):
@@ -572,9 +575,12 @@ class TlbCopies:
             if not bank.fresh or any(word_page(word) != page for word in bank.read_data):
                 continue
             self.double_hits += 1
+            differ = (bank.read_data[0] ^ bank.read_data[1]) & TRANSLATION_MASK
             if clear.state == self.clear_drain and clear.ctx == bank.look_ctx:
                 self.draining_hits += 1
-            elif (bank.read_data[0] ^ bank.read_data[1]) & TRANSLATION_MASK:
+                self.draining_differ += int(differ != 0)
+                self.draining_cycles.append(k)
+            elif differ:
                 raise RuntimeError(
                     "%s: core cycle %d: bank %d ctx %d hits both ways with perm and ppn %x and %x"
                     % (self.name, k, bank.bank, bank.look_ctx,
@@ -1368,6 +1374,121 @@ def run_backpressure(seed):
 
 
 # ----------------------------------------------------------------------------
+# Directed runs
+# ----------------------------------------------------------------------------
+
+def observe_drain(page):
+    """Log the TLB words of one page's set and the state of the clear."""
+    ctx, vpn = page
+
+    def observer(env, model, k):
+        bank = model.lookup.banks[vpn & 3]
+        words = tuple(way[(vpn >> 2) & 0x7F] for way in bank.memory)
+        last = env.log["set"][-1][1] if env.log["set"] else None
+        if words != last:
+            env.log["set"].append((k, words))
+        state = model.lookup.clear.state
+        if not env.log["clear"] or env.log["clear"][-1][1] != state:
+            env.log["clear"].append((k, state))
+    return observer
+
+
+def run_drain_double_way(seed):
+    probe = PagedStream(0, 0x0D20000, ctx=110)
+    filler = PagedStream(1, 0x0D30000, ctx=111)
+    hold = PagedStream(2, 0x0D40000, ctx=112)
+    streams = [probe, filler, hold]
+    page = probe.page_in_bank(2)
+    fillers = [filler.page_in_bank(1 + 2 * (number % 2), number // 2) for number in range(12)]
+    hit_page = hold.page_in_bank(0)
+
+    def batch(at, stream, lane, page_number, line):
+        indices = [0] * 4
+        indices[lane] = stream.index(page_number, line)
+        return Batch(at, stream.number, indices, 1 << lane)
+
+    # warm page for the lane 0 hits
+    batches = [batch(0, hold, 0, hit_page, 1)]
+
+    # Eleven slow walks and the first walk of the page take all twelve
+    # entries. The next filler page holds the queue head, so the second
+    # group of the page, which missed before the first fill, reaches the
+    # loop only after that entry has freed.
+    batches += [batch(10 + number, filler, 1, fillers[number], number) for number in range(11)]
+    batches += [batch(30, probe, 2, page, 1), batch(32, filler, 1, fillers[11], 11),
+                batch(34, probe, 2, page, 2)]
+
+    # Lane 0 is held low so that its output register, its skid buffer and
+    # RS fill with hits and the pipeline stops. The last batch on the page
+    # waits before XB, so the invalidate stays in its drain, and XB holds a
+    # bank 0 lookup only, so the new fill wins bank 2.
+    stall = 160
+    stall_end = 260
+    batches += [batch(stall + number, hold, 0, hit_page, 10 + number) for number in range(6)]
+    batches.append(batch(stall + 6, probe, 2, page, 3))
+    invalidates = [(stall + 7, probe.ctx)]
+
+    # After mmu_inv_done the page misses and is walked once more. The
+    # testbench takes a page walked after the accept for resident, though
+    # the scan has cleared its fill, so a second lane in bank 2 keeps this
+    # batch out of the hit-latency bound.
+    batches.append(Batch(700, probe.number,
+                         [0, 0, probe.index(page, 4), probe.index(probe.page_in_bank(2, 1), 4)],
+                         lanes=0xC))
+
+    # The first filler answer frees the entry that the second group takes.
+    # Its walk leaves after the accept, so the MMU answers it from the next
+    # generation of the page table. Generations differ in ppn only, because
+    # the kind of a page follows VPN[4:0].
+    release = {filler.page_vpn(fillers[0]): 200}
+    for number in range(1, 12):
+        release[filler.page_vpn(fillers[number])] = 400 + 4 * number
+
+    def latency(walk, k, offset):
+        if walk.ctx == filler.ctx and offset is not None:
+            return max(k + 4, k - offset + release[walk.vpn])
+        if walk.ctx == probe.ctx and offset is not None and offset < 100:
+            return max(k + 4, k - offset + 70)
+        return k + 10
+
+    lane_zero = ReadyPattern(low_windows=[(stall - 10, stall_end)])
+    l2_ready = [lane_zero] + [ReadyPattern() for _ in range(3)]
+    mmu = Mmu(0, latency, ReadyPattern(), hold_on_invalidate=False, invalidates=invalidates)
+    key = (probe.ctx, probe.page_vpn(page))
+
+    def check(env):
+        copies = env.copies
+        if copies.draining_hits == 0 or copies.draining_differ == 0:
+            raise RuntimeError("drain_double_way: %d double-way hits while draining, %d of them "
+                               "with different perm or ppn" % (copies.draining_hits,
+                                                               copies.draining_differ))
+
+    def notes(env):
+        fills = []
+        previous = (0, 0)
+        for k, words in env.log["set"]:
+            for way in range(2):
+                if words[way] != previous[way] and word_page(words[way]) == (key[0], key[1] >> 9):
+                    fills.append("way %d in %d" % (way, k - 1))
+            previous = words
+        scan_state = importlib.import_module("lookup_model").CLEAR_SCAN
+        scan = [k for k, state in env.log["clear"] if state == scan_state]
+        return ("  invalidate accepted in cycle %d, page filled in %s, draining double-way "
+                "hits in %s (%d with different words), scan from %d, done in %d" % (
+                    env.log["invalidate"][0][0], ", ".join(fills),
+                    env.copies.draining_cycles, env.copies.draining_differ, scan[0],
+                    env.log["done"][0]))
+
+    operations = setup_operations(streams) + [("wait", 800)] + counter_reads()
+    env = Environment("drain_double_way", seed, batches, mmu, operations, l2_ready=l2_ready,
+                      checks=[check], observer=observe_drain(key))
+    env.log["set"] = []
+    env.log["clear"] = []
+    env.notes = notes
+    return env
+
+
+# ----------------------------------------------------------------------------
 # B stepping: parked-slot reserve
 # ----------------------------------------------------------------------------
 
@@ -1614,6 +1735,12 @@ B_RUNS = {name: RUNS[name] for name in (
 B_RUNS["reserve"] = (run_reserve, 11)
 B_RUNS["reserve_low"] = (run_reserve_low, 12)
 
+# Runs outside the committed traces, for either stepping. They are written
+# only when named, and only into a folder given with --out.
+NAMED_RUNS = {
+    "drain_double_way": (run_drain_double_way, 13),
+}
+
 
 # ----------------------------------------------------------------------------
 # Command line
@@ -1621,7 +1748,7 @@ B_RUNS["reserve_low"] = (run_reserve_low, 12)
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench traces.")
-    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: every committed run)")
     parser.add_argument("--stepping", choices=("base", "b"), default="base",
                         help="revision whose runs are written (default: base)")
     parser.add_argument("--model-dir", default=str(ROOT / "model"),
@@ -1636,10 +1763,16 @@ def main():
 
     b_stepping = arguments.stepping == "b"
     runs = B_RUNS if b_stepping else RUNS
-    out = arguments.out or str(ROOT / "tests" / ("cases_b" if b_stepping else "cases"))
     names = arguments.runs or list(runs)
+    unknown = [name for name in names if name not in runs and name not in NAMED_RUNS]
+    if unknown:
+        parser.error("unknown run %s" % ", ".join(unknown))
+    if arguments.out is None and any(name in NAMED_RUNS for name in names):
+        parser.error("runs outside the committed set need --out")
+    out = arguments.out or str(ROOT / "tests" / ("cases_b" if b_stepping else "cases"))
+
     for name in names:
-        build, seed = runs[name]
+        build, seed = runs[name] if name in runs else NAMED_RUNS[name]
         env = build(seed)
         core_lines, reg_lines, core_cycles = simulate(env, model_class, b_stepping)
         env.core_lines = core_lines[1]
@@ -1661,6 +1794,8 @@ def main():
                   name, core_cycles, len(reg_lines[0]), len(env.source.accepted),
                   env.mmu.walk_count, env.copies.double_hits, env.copies.draining_hits,
                   env.copies.second_walks))
+        if env.notes:
+            print(env.notes(env))
 
 
 if __name__ == "__main__":
