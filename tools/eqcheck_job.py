@@ -70,8 +70,6 @@ def main():
     parser.add_argument("--work", required=True, help="folder of the job; inputs go to its in/")
     parser.add_argument("--scan", action="store_true",
                         help="hold scan_en low and leave scan_out out of the comparison")
-    parser.add_argument("--golden-x", choices=["auto", "free", "dont_care"], default="auto",
-                        help="x of the reference: auto takes dont_care where the reference holds x")
     parser.add_argument("--wall", type=int, default=600, help="time budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
@@ -94,17 +92,14 @@ def main():
         with open(os.path.join(inputs, name), "w") as target:
             target.write(text)
 
-    # A read past the end of a table whose length is no power of two is x in
-    # the reference, and synthesis gives it any value. Under golden_x: free
-    # the netlist would have to match every value of that x, which leaves the
-    # proof open, so an x of the reference is taken as don't care. The cells
-    # behind each x are listed in x_sites.txt for review.
-    golden_x = arguments.golden_x
-    if golden_x == "auto":
-        golden_x = "dont_care" if sites else "free"
+    # An x of the reference is left free: the netlist must match for every
+    # value it can take, so the proof is complete. An x that reaches logic
+    # then ends the proof as a difference or without an answer, never as a
+    # pass. Those left after the RTL's guarded reads are defaults of enabled
+    # register muxes, which the enable masks; x_sites.txt lists them.
     with open(os.path.join(work, "x_sites.txt"), "w") as listing:
         listing.write("".join(site + "\n" for site in sites))
-    print("reference x: %d cells, golden_x: %s (x_sites.txt)" % (len(sites), golden_x))
+    print("reference x: %d cells, left free (x_sites.txt)" % len(sites))
 
     hints = []
     if arguments.stages:
@@ -122,7 +117,7 @@ def main():
         "verilog_design2_top: '%s'" % TOP,
         "liberty_files: %s" % quoted(libraries()),
         "mode: replace",
-        "golden_x: %s" % golden_x,
+        "golden_x: free",
         "coarse_cells: true",
         "clock: %s" % quoted(CLOCKS),
         # Two clocks: glitches and crossings are left to sign-off.
