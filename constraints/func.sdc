@@ -8,7 +8,14 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period 1111 [get_ports clk]
+# The core period is the level's own: 1111 ps at 900 MHz and 1000 ps for the
+# 1.0 GHz grade, which sets CORE_PERIOD_PS.
+set core_period 1111
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 35  [get_clocks clk]
@@ -65,17 +72,17 @@ proc port_budget {edge budget ports} {
     set_output_delay {*}$edge -min 0       $outputs
 }
 
-# batch input
-port_budget $core_edge 450 {bat_valid bat_ready bat_data[*]}
-
-# release
-port_budget $core_edge 390 {rel_valid rel_ready rel_data[*]}
-
-# L2 requests
-port_budget $core_edge 555 {l2_req_valid[*] l2_req_ready[*] l2_req_data[*]}
-
-# walk request, response and invalidate
-port_budget $core_edge 500 {mmu_req_* mmu_rsp_* mmu_inv_*}
+# Interface table: core port budgets in ps at the 1111 ps period. Every
+# level scales them with its own core period, to the nearest ps.
+set interface_table {
+    batch    450 {bat_valid bat_ready bat_data[*]}
+    release  390 {rel_valid rel_ready rel_data[*]}
+    l2       555 {l2_req_valid[*] l2_req_ready[*] l2_req_data[*]}
+    walk     500 {mmu_req_* mmu_rsp_* mmu_inv_*}
+}
+foreach {interface budget ports} $interface_table {
+    port_budget $core_edge [expr {round($budget * $core_period / 1111.0)}] $ports
+}
 
 # register port
 port_budget $register_edge 2000 {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
@@ -94,10 +101,10 @@ port_budget $register_edge 0 {scan_in[15] scan_out[15]}
 
 # Scan ports carry no data in this mode and have no budget here: bound the
 # path from scan_in to the first flop of each chain to one core period
-set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in[*]]
 # Scan ports carry no data in this mode: bound the path from the last flop
 # of each chain to scan_out to one core period
-set_max_delay 1111 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out[*]]
 
 # ----------------------------------------------------------------------------
 # Resets
@@ -110,13 +117,13 @@ set_input_delay {*}$register_edge 0 [get_ports reg_rst_n]
 
 # rst_n is asynchronous and reaches only the first stage of its synchronizer:
 # bound the wire to one core period
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n: no hold check against an asynchronous source
 set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n is asynchronous and reaches only the first stage of its
 # synchronizer: bound the wire to one core period
-set_max_delay 1111 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # reg_rst_n: no hold check against an asynchronous source
 set_false_path -hold -from [get_ports reg_rst_n]
 
@@ -131,11 +138,11 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # level that qualifies it.
 
 # request level, held address and write data into the core
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # reg_clk to clk: no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # acknowledge level and held read data back to the register clock
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # clk to reg_clk: no hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
