@@ -396,34 +396,76 @@ proc add_net {name} {
 # ----------------------------------------------------------------------------
 # Allocation condition in the miss table
 # ----------------------------------------------------------------------------
-# The table's allocation test reads the registered free count. The one cell
-# that reads both free_count[1] and the head's valid flop gives the net that
-# is low when a valid head may allocate by slot count, !(head_valid &&
-# free_count >= 2). Its load that also reads free_count[0] forms the append
-# test and stays on it. The others take the new net, which is also high below
-# the reserve. Buffers that repair may have put on any of these nets are
-# looked through.
+# The allocation test reads the registered free count from bit 1 up, and the
+# append test reads bit 0 as well. Among the cells that read the head's valid
+# flop, the allocation gate is the one whose inputs come, within a few
+# levels, from free_count[1] and never from free_count[0]. Its output is high
+# when a valid head may not allocate, whatever other terms synthesis has
+# merged into it. A load that also reads free_count[0] forms the append test
+# and stays on it. The others take the new net, which is also high below the
+# reserve. Buffers that repair may have put on any of these nets are looked
+# through.
 set free_low {}
 for {set bit 0} {$bit < 10} {incr bit} {
   lappend free_low [register_output "u_miss_handler.u_park.free_count\[$bit\]"]
 }
 set head_empty [register_output u_miss_handler.u_queue.head_valid]
 
-set head_readers [lmap iterm [loads_of $head_empty] {$iterm getInst}]
+# Nets in the fan-in of an instance, down to registers or the depth given
+proc fanin_nets {inst depth} {
+  set nets {}
+  set front [list $inst]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net in $nets} {
+          continue
+        }
+        lappend nets $net
+        set driver [driver_of $net]
+        if {$driver ne "" && ![[$driver getMaster] isSequential]} {
+          lappend next $driver
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+proc shares_net {first second} {
+  foreach net $first {
+    if {$net in $second} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set count_low_0 [copies [lindex $free_low 0]]
+set count_low_1 [copies [lindex $free_low 1]]
 set slot_gates {}
-foreach iterm [loads_of [lindex $free_low 1]] {
+foreach iterm [loads_of $head_empty] {
   set inst [$iterm getInst]
-  if {$inst in $head_readers && $inst ni $slot_gates} {
+  if {[[$inst getMaster] isSequential] || $inst in $slot_gates} {
+    continue
+  }
+  set fanin [fanin_nets $inst 3]
+  if {[shares_net $count_low_1 $fanin] && ![shares_net $count_low_0 $fanin]} {
     lappend slot_gates $inst
   }
 }
 if {[llength $slot_gates] != 1} {
-  error "eco: [llength $slot_gates] cells join free_count\[1\] and head_valid, one expected"
+  error "eco: [llength $slot_gates] cells read head_valid and free_count\[1\] but not free_count\[0\], one expected"
 }
 set slot_gate [lindex $slot_gates 0]
 set slot_net  [[$slot_gate getFirstOutput] getNet]
 
-set count_low_0  [copies [lindex $free_low 0]]
 set append_tests {}
 set slot_loads   {}
 foreach iterm [loads_of $slot_net] {
@@ -439,9 +481,9 @@ foreach iterm [loads_of $slot_net] {
     lappend slot_loads $iterm
   }
 }
-if {[llength $append_tests] != 1 || [llength $slot_loads] == 0} {
+if {[llength $append_tests] > 1 || [llength $slot_loads] == 0} {
   error "eco: the allocation net [$slot_net getName] has [llength $append_tests] append tests and\
-    [llength $slot_loads] other loads, one and at least one expected"
+    [llength $slot_loads] other loads, at most one and at least one expected"
 }
 puts "eco: allocation net [$slot_net getName] from [$slot_gate getName] ([[$slot_gate getMaster] getName]),\
   [llength $slot_loads] loads moved"
