@@ -4,9 +4,14 @@
 
 SHELL       := /bin/bash
 TOP         := maluku_vtlb
-DESIGN_JSON := designs/$(TOP).json
-SIGNOFF     := signoff/$(TOP).toml
-BUILD_DIR   ?= build/$(TOP)
+
+# LEVEL = fast builds the 1.0 GHz grade from synthesis on; make fast-TARGET
+# runs TARGET for it.
+LEVEL       ?= base
+LEVEL_NAME  := $(if $(filter fast,$(LEVEL)),$(TOP)_fast,$(TOP))
+DESIGN_JSON := designs/$(LEVEL_NAME).json
+SIGNOFF     := signoff/$(LEVEL_NAME).toml
+BUILD_DIR   ?= build/$(LEVEL_NAME)
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -16,7 +21,14 @@ include flow/flow.mk
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
-SYN_DIR        := build/syn/run
+ECO_PATCH      := eco/b_stepping.patch
+ECO_DIR        := build/maluku_vtlb_b
+ECO_RTL_DIR    := $(ECO_DIR)/rtl
+
+# The grade is synthesized from the patched RTL.
+SYNTH_SOURCES  := $(if $(filter fast,$(LEVEL)),$(ECO_RTL_DIR)/.patched,$(RTL_FILES))
+SYN_DIR        := $(if $(filter fast,$(LEVEL)),$(BUILD_DIR)/syn/run,build/syn/run)
+EQ_DIR         := $(if $(filter fast,$(LEVEL)),$(BUILD_DIR)/eq,build/syn/eq)
 SYNTH_NETLIST  := $(BUILD_DIR)/synth/synth.v
 PLACED_DEF     := $(BUILD_DIR)/place/place.def
 PLACED_ODB     := $(BUILD_DIR)/place/place.odb
@@ -62,7 +74,7 @@ synth: $(SYNTH_NETLIST)
 
 # Synthesis and its reference read a copy of the RTL, so that both see the
 # same text while the sources are being edited.
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) constraints/func.sdc tools/synth.tcl
 	rm -rf $(SYN_DIR)
 	mkdir -p $(SYN_DIR)/rtl $(@D)
 	cp $(RTL_FILES) $(SYN_DIR)/rtl/
@@ -71,23 +83,27 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 	cp $(SYN_DIR)/synth.v $@
 
 equivalence: $(SYNTH_NETLIST)
-	$(call run_equivalence,build/syn/eq/synth,$(SYN_DIR)/reference.v,$<,$(SYN_DIR)/stages)
+	$(call run_equivalence,$(EQ_DIR)/synth,$(SYN_DIR)/reference.v,$<,$(SYN_DIR)/stages)
 
 # The placed netlist holds scan flops and buffers, so scan_en is held low and
 # scan_out is left out of the comparison.
 equivalence-placed: $(PLACED_NETLIST)
-	$(call run_equivalence,build/syn/eq/placed,$(SYN_DIR)/reference.v,$<,$(SYN_DIR)/stages,--scan)
+	$(call run_equivalence,$(EQ_DIR)/placed,$(SYN_DIR)/reference.v,$<,$(SYN_DIR)/stages,--scan)
+
+# The routed netlist is compared the same way.
+equivalence-final: $(BUILD_DIR)/finish/finish.v
+	$(call run_equivalence,$(EQ_DIR)/final,$(SYN_DIR)/reference.v,$<,$(SYN_DIR)/stages,--scan)
 
 $(PLACED_NETLIST): $(PLACED_ODB)
-	@mkdir -p build/syn/export
-	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > build/syn/export/write_netlist.tcl
-	$(PNR) $(PNR_LOG) build/syn/export/write_netlist.log build/syn/export/write_netlist.tcl
+	@mkdir -p $(EQ_DIR)/export
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(EQ_DIR)/export/write_netlist.tcl
+	$(PNR) $(PNR_LOG) $(EQ_DIR)/export/write_netlist.log $(EQ_DIR)/export/write_netlist.tcl
 
 # ----------------------------------------------------------------------------
 # Placement checks
 # ----------------------------------------------------------------------------
 
-EARLY_OUT ?= build/signoff/$(TOP).early
+EARLY_OUT ?= build/signoff/$(LEVEL_NAME).early
 
 early: $(PLACED_DEF)
 	signoff run -j 4 $(SIGNOFF) --early $< --out $(EARLY_OUT)
@@ -122,10 +138,6 @@ vt-mix:
 # B stepping
 # ----------------------------------------------------------------------------
 
-ECO_PATCH   := eco/b_stepping.patch
-ECO_DIR     := build/maluku_vtlb_b
-ECO_RTL_DIR := $(ECO_DIR)/rtl
-
 .PHONY: eco-rtl
 
 eco-rtl: $(ECO_RTL_DIR)/.patched
@@ -145,12 +157,25 @@ $(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.sv) $(ECO_PATCH)
 
 include eco/eco.mk
 include flow/handoff.mk
+include tests/sim.mk
+
+# ----------------------------------------------------------------------------
+# 1.0 GHz grade
+# ----------------------------------------------------------------------------
+# make fast-TARGET runs TARGET with the grade's settings in its own build
+# folder. The folder and netlist are named on the command line, because the
+# 900 MHz values are exported to every sub-make.
+FAST_DIR := build/$(TOP)_fast
+
+fast-%:
+	$(MAKE) --no-print-directory LEVEL=fast BUILD_DIR=$(FAST_DIR) NETLIST=$(FAST_DIR)/synth/synth.v $*
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-bench ci-bench-b synth place equivalence-placed early floorplan-check scan-shift four-state vt-mix
+CI_STEPS := ci-bench ci-bench-b assertion-runs drain-test synth place equivalence-placed early floorplan-check \
+            scan-shift four-state vt-mix fast-place fast-early
 
 # The two bench runs read no layout, so they run beside the layout steps and
 # their logs are printed once the layout steps are done.
@@ -167,10 +192,10 @@ ci-bench:
 	signoff run -j 4 $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
 
 # Every step runs even after a failure, so one landing shows all that broke.
-# A step whose miss stands in signoff/pending (a row ci_STEP, with dashes as
+# A step whose miss stands in tb/pending (a row ci_STEP, with dashes as
 # underscores) is counted as a listed miss, never as a pass; a listed step
 # that passes fails CI until its row is removed.
-LISTED_STEPS := $(shell awk '/^ci_/ {sub(/^ci_/, "", $$1); gsub(/_/, "-", $$1); print $$1}' signoff/pending 2>/dev/null)
+LISTED_STEPS := $(shell awk '/^ci_/ {sub(/^ci_/, "", $$1); gsub(/_/, "-", $$1); print $$1}' tb/pending 2>/dev/null)
 
 ci:
 	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); \
@@ -209,22 +234,53 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole run reads the layout that make has just rebuilt, and the own
-# checks then run on the routed netlist. Each level's run writes its figures
-# to runs/signoff.csv, against which later runs and a release are compared.
-SIGNOFF_OUT  ?= build/signoff/$(TOP)
+# A whole run reads the layout that make has just rebuilt, and the own checks
+# and the equivalence proof then run on its routed netlist. Each run writes
+# its figures to runs/signoff.csv, against which later runs and a release are
+# compared. The three layouts are built side by side, and the runs follow
+# one at a time.
+SIGNOFF_OUT  ?= build/signoff/$(LEVEL_NAME)
 FINAL_NETLIST = $(BUILD_DIR)/finish/finish.v
+LEVEL_CHECKS ?= $(if $(filter fast,$(LEVEL)),$(BUILD_DIR)/checks,build/checks)
 
-signoff: gds
+.PHONY: signoff-level layouts standins
+
+signoff-level: gds
 	@status=0; \
 	signoff run -j 8 $(SIGNOFF) --record --out $(SIGNOFF_OUT); \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory clock-skew || status=1; \
-	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(FINAL_NETLIST) CHECK_DIR=$(LEVEL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
+	python3 -c 'import json,sys; d=json.load(open("$(SIGNOFF_OUT)/report.json")); print("$(LEVEL_NAME):", d["verdict"]); sys.exit(d["verdict"] != "PASS")' \
+	  || status=1; \
+	exit $$status
+
+layouts: eco-rtl
+	$(MAKE) --no-print-directory -j 2 eco-gds fast-gds
+
+# The grade's bench-driven checks cannot run at 1.0 ns (tb/pending), so the
+# bench on its routed netlist and the drop estimate at its SRAM power stand
+# in. They run beside the first sign-off run.
+standins: $(FINAL_NETLIST)
+	@status=0; \
+	$(MAKE) --no-print-directory netlist-runs NETLIST_UNDER_TEST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory ir-estimate || status=1; \
+	exit $$status
+
+signoff: layouts
+	@status=0; \
+	( $(MAKE) --no-print-directory fast-standins > build/standins.log 2>&1; echo $$? > build/standins.status ) & \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	python3 -c 'import json,sys; d=json.load(open("$(SIGNOFF_OUT)/report.json")); print("$(TOP):", d["verdict"]); sys.exit(d["verdict"] != "PASS")' \
-	  || status=1; \
+	wait; echo "standins:"; cat build/standins.log; \
+	[ "$$(cat build/standins.status)" = 0 ] || status=1; \
+	$(MAKE) --no-print-directory fast-signoff-level || status=1; \
+	for name in $(TOP) $(TOP)_b $(TOP)_fast; do \
+	  python3 -c 'import json,sys; print(sys.argv[1] + ":", json.load(open(sys.argv[2]))["verdict"])' \
+	    $$name build/signoff/$$name/report.json || status=1; \
+	done; \
 	exit $$status
 
 clean:

@@ -783,3 +783,71 @@ patch applied to a copy of the base sources. The ECO script adds or moves at
 most 300 instances on the routed base database, and the clock tree, macros
 and pins stay as they are. New flops join existing clock leaves and scan
 chains. The B stepping has its own sign-off configuration with the same limits.
+
+14 1.0 GHz grade
+================
+
+Parts whose memory fabric runs at 2.0 GHz clock the front end at 1.0 GHz,
+half the fabric clock as at 900 MHz. The grade ``maluku_vtlb_fast`` has the
+function of the B stepping (section 13), with the same reserve register and
+reset value, and is implemented on all layers from synthesis at a 1.0 ns
+core clock. It keeps the outline of section 10.1 (190.512 x 138.240 um, frozen
+with the RTL and not derived from the grade's netlist), the pins and their
+order, the ten macros, the scan chains and the layout settings of the base,
+except where listed below. The 900 MHz levels are unchanged.
+
+14.1 What changes
+-----------------
+
+The grade differs from the 900 MHz levels in the figures listed below.
+
+=============================== ================= =================
+Item                            900 MHz levels    1.0 GHz grade
+=============================== ================= =================
+``clk`` period in ``func``      1.111 ns          1.000 ns
+Batch input budget              450 ps            405 ps
+Release budget                  390 ps            351 ps
+L2 request budget               555 ps            500 ps
+Walk request, response and      500 ps            450 ps
+invalidate budget
+``fakeram7_128x64`` power       3.0 mW            3.34 mW
+``fakeram_256x64`` power        5.0 mW            5.56 mW
+SRAM power in all               34.0 mW           37.8 mW
+=============================== ================= =================
+
+The core port budgets are those of the interface table of section 2 scaled
+with the period and rounded to 1 ps, so both levels read the one table in
+the functional constraints, which take the period from ``CORE_PERIOD_PS``.
+The register port (2.0 ns on the 5.0 ns ``reg_clk``), the uncertainties
+(35 and 8 ps on ``clk``), the shift mode at 100 MHz, the static drop limit
+of 3% per rail, the cell ceiling, the routing layers, 4.0 translations per
+cycle and a hit latency of at most 10 cycles stay as they are. SLVT cells
+stay within 25% of all cells.
+
+14.2 Margins
+------------
+
+The time left inside the block for each port path is derived below as in
+section 2.
+
+============== ========== =========== ========== ==============
+Interface      Period     Uncertainty Budget     Left inside
+============== ========== =========== ========== ==============
+``bat_*``      1,000 ps   35 ps       405 ps     560 ps
+``rel_*``      1,000 ps   35 ps       351 ps     614 ps
+``l2_*``       1,000 ps   35 ps       500 ps     465 ps
+``mmu_*``      1,000 ps   35 ps       450 ps     515 ps
+``reg_*``      5,000 ps   150 ps      2,000 ps   2,850 ps
+============== ========== =========== ========== ==============
+
+Every port is registered at the boundary, so each port path is one flop and
+its wire to the pin, and the smallest margin (465 ps on ``l2_*``) is far
+above what such a path takes. A register-to-register path has 965 ps after
+the setup uncertainty, 10% less than at 900 MHz.
+
+The SRAM current rises by 11% with the clock. The macro band then draws
+37.8 mW, about 5.8 W/mm2 over the band of section 10.4. By the scaling of
+that section the drop over the band rises in proportion, from the 2.38% that
+sign-off read on VSS at 900 MHz to about 2.6%, still within 3%, with the
+grid of section 10.4 unchanged. The drop as measured is given in the README
+with the run that made it.

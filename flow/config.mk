@@ -14,6 +14,19 @@ export SDC_FILE           ?= constraints/func.sdc
 export VT_LIST            ?= L R SL
 
 # ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+# The 900 MHz levels by default. LEVEL = fast is the 1.0 GHz grade of the
+# B-stepping function.
+LEVEL                     ?= base
+
+ifeq ($(LEVEL),fast)
+export CORE_PERIOD_PS      = 1000
+else
+export CORE_PERIOD_PS      = 1111
+endif
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 export CORE_UTILIZATION    = 53
@@ -22,6 +35,10 @@ export CORE_MARGIN         = 2.16
 export MACRO_ROWS_HALO     = 1.08
 export MACRO_GAP           = 0.48
 export CHANNEL_MAX_DENSITY = 45
+
+# Outline at RTL freeze, kept by every level
+export DIE_AREA            = 0 0 190.512 138.240
+export CORE_AREA           = 2.160 3.240 188.352 136.080
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -33,8 +50,13 @@ export BUMP_PITCH          = 40
 export BUMP_OFFSET         = 20
 export BUMP_PAD            = 16
 export SUPPLY_VOLTAGE      = 0.70
+ifeq ($(LEVEL),fast)
+export SRAM_128X64_POWER   = 0.00334
+export SRAM_256X64_POWER   = 0.00556
+else
 export SRAM_128X64_POWER   = 0.003
 export SRAM_256X64_POWER   = 0.005
+endif
 
 # ----------------------------------------------------------------------------
 # Placement

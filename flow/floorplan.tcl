@@ -69,6 +69,16 @@ set core_ux [expr {$core_lx + $core_width}]
 set die_ux  [expr {$core_ux + $margin}]
 set die_uy  [expr {$core_uy + $margin}]
 
+# The outline was frozen with the RTL. Every level keeps it, so the area
+# derived above from the netlist is only reported.
+if {$::env(DIE_AREA) ne ""} {
+  lassign $::env(DIE_AREA) die_lx die_ly die_ux die_uy
+  lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+  puts [format "floorplan: derived core %.3f x %.3f um, frozen outline kept" $core_width $core_height]
+  set core_width  [expr {$core_ux - $core_lx}]
+  set core_height [expr {$core_uy - $core_ly}]
+}
+
 initialize_floorplan \
   -die_area  [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy] \

@@ -18,9 +18,9 @@ STAGES = floorplan pins scan pdn place cts route finish
 # ----------------------------------------------------------------------------
 # A stage depends on the values of its own settings, not on config.mk as a
 # whole, so that a change made for routing restarts the flow at routing.
-COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NETLIST SDC_FILE VT_LIST
+COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NETLIST SDC_FILE CORE_PERIOD_PS VT_LIST
 floorplan_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_ROWS_HALO CHANNEL_MAX_DENSITY \
-                     MACRO_GAP
+                     MACRO_GAP DIE_AREA CORE_AREA
 pins_SETTINGS      = MACRO_ROWS_HALO
 scan_SETTINGS      =
 pdn_SETTINGS       = CORE_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH MACRO_ROWS_HALO
@@ -88,6 +88,7 @@ layout-picture: $(BUILD_DIR)/place/place.def
 
 $(BUILD_DIR)/place/place.def $(BUILD_DIR)/scan/scan.def: %.def: %.odb
 $(BUILD_DIR)/cts/cts.def $(BUILD_DIR)/route/route.def $(BUILD_DIR)/finish/finish.def: %.def: %.odb
+$(BUILD_DIR)/finish/finish.v: $(BUILD_DIR)/finish/finish.odb
 
 # ----------------------------------------------------------------------------
 # Stream, clock report and pictures
@@ -110,11 +111,19 @@ clock-skew: $(FINAL_DEF)
 	scripts/clock_skew --def $< --sdc $(SDC_FILE) --platform $(PLATFORM_DIR) --tool "$(PNR)" \
 	  --parasitics extraction --out $(BUILD_DIR)/clocks
 
-route-pictures: $(FINAL_DEF) $(BUILD_DIR)/cts/cts.def
-	scripts/layout_picture $(FINAL_DEF) doc/layout.png 600
-	scripts/congestion_picture $(BUILD_DIR)/cts/cts.def runs/congestion.png 600
+# The congestion map bins the guides that the routing stage's own global
+# route left in its database.
+PICTURE_SUFFIX = $(if $(filter fast,$(LEVEL)),_fast)
+CONGESTION_DIR = $(BUILD_DIR)/congestion
+
+route-pictures: $(FINAL_DEF) $(BUILD_DIR)/route/route.odb $(BUILD_DIR)/route/route.def
+	scripts/layout_picture $(FINAL_DEF) doc/layout$(PICTURE_SUFFIX).png 600
+	scripts/congestion_picture --odb $(BUILD_DIR)/route/route.odb --def $(BUILD_DIR)/route/route.def \
+	  --tool "$(PNR) $(PNR_LOG) $(CONGESTION_DIR)/router.log" --config $(FLOW_DIR)/config.mk \
+	  --platform $(PLATFORM_DIR) --work $(CONGESTION_DIR) --report $(CONGESTION_DIR)/congestion.rpt \
+	  --out runs/congestion$(PICTURE_SUFFIX).png --width 600
 
 clean-layout:
-	rm -rf $(addprefix $(BUILD_DIR)/,$(STAGES) ir)
+	rm -rf $(addprefix $(BUILD_DIR)/,$(STAGES) ir congestion)
 
 .PHONY: check-floorplan ir-estimate layout-picture clean-layout gds clock-skew route-pictures

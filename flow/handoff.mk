@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk: hand-off views of the base and B layouts
+# handoff.mk: hand-off views of the three levels
 # ============================================================================
 
 HANDOFF_DIR      ?= build/handoff
@@ -8,11 +8,13 @@ HANDOFF_BASE_ODB ?= $(BUILD_DIR)/finish/finish.odb
 HANDOFF_BASE_GDS ?= $(BUILD_DIR)/finish/finish.gds
 HANDOFF_B_ODB    ?= build/$(DESIGN_NAME)_b/final/final.odb
 HANDOFF_B_GDS    ?= build/$(DESIGN_NAME)_b/final/final.gds
+HANDOFF_FAST_ODB ?= build/$(DESIGN_NAME)_fast/finish/finish.odb
+HANDOFF_FAST_GDS ?= build/$(DESIGN_NAME)_fast/finish/finish.gds
 HANDOFF_STA      ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
-.PHONY: handoff handoff-base handoff-b
+.PHONY: handoff handoff-base handoff-b handoff-fast
 
-handoff: handoff-base handoff-b
+handoff: handoff-base handoff-b handoff-fast
 
 # ----------------------------------------------------------------------------
 # Views of one revision
@@ -20,10 +22,11 @@ handoff: handoff-base handoff-b
 # The layouts are named by their full paths, so that make takes them as they
 # are and never rebuilds a layout from here.
 #
-# $(call handoff_rule,REVISION,ODB,GDS)
+# $(call handoff_rule,LEVEL,ODB,GDS,CORE_PERIOD_PS)
 define handoff_rule
 HANDOFF_$(1) := $(HANDOFF_DIR)/$(1)
-HANDOFF_$(1)_ENV := HANDOFF_DIR=$(HANDOFF_DIR)/$(1) INPUT_DB=$(abspath $(2)) LAYOUT_THREADS=$(HANDOFF_THREADS)
+HANDOFF_$(1)_ENV := HANDOFF_DIR=$(HANDOFF_DIR)/$(1) INPUT_DB=$(abspath $(2)) LAYOUT_THREADS=$(HANDOFF_THREADS) \
+                    CORE_PERIOD_PS=$(4)
 
 handoff-$(1): $(HANDOFF_DIR)/$(1)/readback.txt
 
@@ -87,5 +90,6 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_$(2).lib: $(HANDOFF_DIR)/$(1)/work/model.sdc 
 	  $(PNR) $(PNR_LOG) $$(@D)/logs/model_$(2).log $(FLOW_DIR)/handoff_model.tcl
 endef
 
-$(eval $(call handoff_rule,base,$(HANDOFF_BASE_ODB),$(HANDOFF_BASE_GDS)))
-$(eval $(call handoff_rule,b,$(HANDOFF_B_ODB),$(HANDOFF_B_GDS)))
+$(eval $(call handoff_rule,base,$(HANDOFF_BASE_ODB),$(HANDOFF_BASE_GDS),1111))
+$(eval $(call handoff_rule,b,$(HANDOFF_B_ODB),$(HANDOFF_B_GDS),1111))
+$(eval $(call handoff_rule,fast,$(HANDOFF_FAST_ODB),$(HANDOFF_FAST_GDS),1000))

@@ -21,6 +21,11 @@ def read_make_settings(path):
         match = re.match(r"\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+    # Settings that depend on the level are exported by make, so the
+    # environment takes precedence over the file's text.
+    for name in settings:
+        if name in os.environ:
+            settings[name] = os.environ[name]
     return settings
 
 
@@ -223,6 +228,13 @@ def check_outline(report, layout, floorplan, masters, settings):
         width_master, height_master = masters[component["master"]]["size"]
         used += width_master * height_master
     utilization = 100.0 * used / core_area
+    die = layout.die
+    frozen_die = [float(value) for value in settings["DIE_AREA"].split()]
+    frozen_core = [float(value) for value in settings["CORE_AREA"].split()]
+    same = all(abs(a - b) < 0.0005 for a, b in zip(list(die) + list(core), frozen_die + frozen_core))
+    report.item("frozen outline", same,
+                "die %.3f x %.3f um, core %.3f x %.3f um (DIE_AREA %s, CORE_AREA %s)" %
+                (die[2] - die[0], die[3] - die[1], width, height, settings["DIE_AREA"], settings["CORE_AREA"]))
     target = float(settings["CORE_UTILIZATION"])
     report.item("starting utilization", abs(utilization - target) <= 0.5,
                 "%.2f%% of the core with scan flops and macros (target %.0f%% within 0.5)" % (utilization, target))

@@ -51,3 +51,34 @@ assertion-runs: eco-rtl
 	  done < $(ASSERTION_DIR)/$$revision.runs; \
 	done; \
 	exit $$status
+
+# The bench on a gate netlist, every run of a revision, from an unknown
+# state (NETLIST_STARTS may add random). This stands in for sign-off's gate
+# runs of the 1.0 GHz grade, whose traces are clocked at 1.111 ns only.
+# make netlist-runs NETLIST_UNDER_TEST=NETLIST RUNS_JSON=DESIGN_JSON
+NETLIST_STARTS     ?= unknown
+NETLIST_UNDER_TEST ?= build/$(TOP)_fast/finish/finish.v
+RUNS_JSON          ?= designs/$(TOP)_fast.json
+NETLIST_RUN_DIR    ?= build/netlist_runs/$(notdir $(patsubst %/,%,$(dir $(NETLIST_UNDER_TEST))))
+
+netlist-runs: $(NETLIST_UNDER_TEST)
+	rm -rf $(NETLIST_RUN_DIR)
+	mkdir -p $(NETLIST_RUN_DIR)
+	python3 scripts/netlist_models.py --netlist $(NETLIST_UNDER_TEST) --out $(NETLIST_RUN_DIR) --extra tb/tb_maluku_vtlb.sv
+	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(RUNS_JSON) \
+	  > $(NETLIST_RUN_DIR)/runs.txt
+	@status=0; \
+	while read -r plusargs; do \
+	  for start in $(NETLIST_STARTS); do \
+	    name=$$start.$$(echo $$plusargs | tr -c 'a-z0-9_\n' '_'); \
+	    options=$$([ $$start = random ] && echo "--two-state=random:1 --two-state-module dut"); \
+	    $(CHECK_SIM) $$options -f $(NETLIST_RUN_DIR)/files.f --top tb_$(TOP) $$plusargs +period_ns=1.111 \
+	      > $(NETLIST_RUN_DIR)/$$name.log 2>&1; \
+	    if grep -q '^ERROR' $(NETLIST_RUN_DIR)/$$name.log || [ "$$(tail -n 1 $(NETLIST_RUN_DIR)/$$name.log)" != "BENCH PASS" ]; then \
+	      echo "FAIL  $$start $$plusargs"; tail -n 3 $(NETLIST_RUN_DIR)/$$name.log; status=1; \
+	    else \
+	      echo "PASS  $$start $$plusargs"; \
+	    fi; \
+	  done; \
+	done < $(NETLIST_RUN_DIR)/runs.txt; \
+	exit $$status
