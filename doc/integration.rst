@@ -14,7 +14,7 @@ and no pins on its north and east edges. Its south edge abuts the front
 end's crossbar stop and carries all 442 wide-port pins. The 120 pins of the
 register port, the clocks, the resets and scan lie on the west edge, below
 the macro band. Signals are routed on M2 to M7, and M8 and M9 carry only the
-supply grid. Both revisions have the same outline and pins.
+supply grid. All three levels have the same outline and pins.
 
 The south edge order, west to east, is the order of the crossbar stop's port
 list, as given below. Inside each group valid and ready come first and then
@@ -67,18 +67,19 @@ fabric clock does not enter the block. The port budgets count from the mean
 clock arrival at the block's registers, so the crossbar stop's side of the
 south ports must be clocked by ``clk``, or by a clock with the same rising
 edges, and the chip's tree must meet the block's insertion delay. The SRAM
-clock pins are on the ``clk`` tree. The clocks of the routed base layout of release 1.0 are listed
-below, as measured by ``make clock-skew`` on the extracted layout in run
-release-a. The B stepping adds nine flops to an existing leaf of ``clk`` and
-leaves the trees unchanged.
+clock pins are on the ``clk`` tree. The clocks of the routed base layout of
+release 1.1 are listed below, as measured by ``make clock-skew`` on the
+extracted layout in run rel11-a. The B stepping adds nine flops to an
+existing leaf of ``clk`` and leaves the trees unchanged. The 1.0 GHz grade
+has a tree of its own (section 9).
 
 ======== ====== ========= ================ ======== ====================
 Clock    Corner Registers Insertion (mean) Spread   Worst port register
 ======== ====== ========= ================ ======== ====================
-clk      SS     12,652    219.4 ps         39.3 ps  14.3 ps from the mean
-clk      FF     12,652    131.3 ps         21.1 ps  8.1 ps from the mean
-reg_clk  SS     90        69.4 ps          1.2 ps   0.7 ps from the mean
-reg_clk  FF     90        39.3 ps          1.3 ps   0.7 ps from the mean
+clk      SS     12,652    214.4 ps         27.5 ps  15.4 ps from the mean
+clk      FF     12,652    129.0 ps         21.3 ps  7.0 ps from the mean
+reg_clk  SS     90        69.4 ps          1.5 ps   0.8 ps from the mean
+reg_clk  FF     90        40.1 ps          2.2 ps   1.2 ps from the mean
 ======== ====== ========= ================ ======== ====================
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is
@@ -98,19 +99,18 @@ ports is given in *MALUKU-VTLB interface*, section 7.
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 14 hold the ``clk`` flops, and chain 15 holds the 90 ``reg_clk`` flops,
 so no chain crosses between the clocks. Every flop of the block is a scan
-flop on a chain. The chain lengths of both revisions are listed below, as
+flop on a chain. The chain lengths of the three levels are listed below, as
 counted from ``scan_in`` to ``scan_out`` in the routed netlists of release
-1.0 by ``make scan-shift``.
+1.1 by ``make scan-shift`` (runs rel11-a, rel11-b and rel11-f).
 
-============================== =========== ===========
-Chains                         Base        B stepping
-============================== =========== ===========
-0, 1, 3, 5, 7, 9, 13           843 each    843 each
-2, 4, 6, 8, 10, 12, 14         844 each    844 each
-11                             843         852
-15 (``reg_clk``)               90          90
-All                            12,742      12,751
-============================== =========== ===========
+=================== ============ ============ =============
+Chains              Base         B stepping   1.0 GHz grade
+=================== ============ ============ =============
+0 to 14 (``clk``)   843 to 844   843 to 844,  844 to 845
+                                 chain 11 852
+15 (``reg_clk``)    90           90           90
+All                 12,742       12,751       12,751
+=================== ============ ============ =============
 
 ``scan_en`` is high in shift and must be held low in functional operation.
 It is also the test enable of every clock gate, so gated clocks run during
@@ -150,8 +150,11 @@ Layout and run                   Block power  Worst drop       Source
 ================================ ============ ================ =====================================
 placed, default activity         93.5 mW      1.70 % / 2.05 %  *MALUKU-VTLB floorplan run record*,
                                                                section 5
-routed, release 1.0, workload    69.6 mW      1.18 % / 2.38 %  sign-off run release-a
-at TT
+routed 1.0, workload at TT       69.6 mW      1.18 % / 2.38 %  sign-off run release-a
+routed 1.1, workload at TT       69.8 mW      1.18 % / 2.38 %  sign-off run rel11-a
+grade, placed, default activity  101.0 mW     1.30 % / 1.83 %  estimate at 3.34 and 5.56 mW per SRAM,
+                                                               *MALUKU-VTLB 1.0 GHz grade record*,
+                                                               section 5
 ================================ ============ ================ =====================================
 
 The worst point of both rails lies at the north-west TLB SRAM, the corner
@@ -206,10 +209,11 @@ in *MALUKU-VTLB interface*, section 5.
 7 Hand-off views
 ================
 
-``make handoff`` builds the views of both revisions from their routed
-databases, the base from ``build/maluku_vtlb/finish`` and the B stepping
-from ``build/maluku_vtlb_b/final``, into ``build/handoff/base`` and
-``build/handoff/b``. The layouts are taken as they stand and never rebuilt
+``make handoff`` builds the views of the three levels from their routed
+databases, the base from ``build/maluku_vtlb/finish``, the B stepping from
+``build/maluku_vtlb_b/final`` and the 1.0 GHz grade from
+``build/maluku_vtlb_fast/finish``, into ``build/handoff/base``,
+``build/handoff/b`` and ``build/handoff/fast``. The layouts are taken as they stand and never rebuilt
 by the target, and the B stepping must be the ECO of the same base. Each view
 is written by ``flow/handoff_*.tcl`` and listed below.
 
@@ -267,9 +271,10 @@ pin list    each pin on its edge in the committed order
 
 In ``shift`` OpenSTA passes no clock edge through a clock gate
 whose test enable is held high, so the flops behind the gates, and the scan
-inputs that they drive, are untimed in that read-back. Both revisions carry
-the cell name ``maluku_vtlb``, so a chip library holds one revision at a
-time.
+inputs that they drive, are untimed in that read-back. All three levels carry
+the cell name ``maluku_vtlb``, so a chip library holds one of them at a
+time. ``make handoff`` took 17 minutes for the three levels on the build of
+release 1.1.
 
 8 B stepping
 ============
@@ -295,15 +300,41 @@ The change was made as a layout ECO on the routed base, with 108 cells added,
 no cell moved and the outline, pins, macros and clock trees unchanged. The
 nine new flops sit on the ungated ``clk`` and lengthen scan chain 11 from 843
 to 852 flops. Its timing after the ECO is listed below against the base, in
-ps on extracted wires (*MALUKU-VTLB B stepping ECO record*, section 5).
+ps on extracted wires, from the whole sign-off runs of release 1.1.
 
-=================== ======== ======== ======== ========
-Layout              Setup SS Hold SS  Setup FF Hold FF
-=================== ======== ======== ======== ========
-Base, filled        +120.1   +28.6    +310.0   +10.0
-B stepping ECO      +104.3   +28.6    +310.0   +10.0
-=================== ======== ======== ======== ========
+==================== ======== ======== ======== ========
+Layout               Setup SS Hold SS  Setup FF Hold FF
+==================== ======== ======== ======== ========
+Base (rel11-a)       +110.7   +22.7    +327.8   +9.4
+B stepping (rel11-b) +102.0   +22.7    +327.5   +9.4
+==================== ======== ======== ======== ========
 
-The B stepping has passed the sign-off checks ``frozen``, ``slack``,
-``electrical`` and ``routing`` but no whole sign-off run, and the equivalence
-of its routed netlist with the patched RTL is not shown.
+The routed B netlist is proved equal to the patched RTL by the project's
+equivalence job in every ``make signoff``.
+
+9 1.0 GHz grade
+===============
+
+The grade ``maluku_vtlb_fast`` is a third hard macro with the function of the
+B stepping (section 8), laid out anew from synthesis at a 1.0 ns ``clk``
+(*MALUKU-VTLB specification*, section 14). It has the outline, pins, pin
+order, macros, supply grid, bump plan and scan chains of the 900 MHz levels,
+and it differs from them as listed below.
+
+================= ============================================================
+Item              1.0 GHz grade
+================= ============================================================
+``clk``           1.000 ns (1.0 GHz), half the 2.0 GHz memory fabric clock
+Port budgets      ``bat_*`` 405 ps, ``rel_*`` 351 ps, ``l2_*`` 500 ps,
+                  ``mmu_*`` 450 ps, from the mean clock arrival, as at 900 MHz
+``reg_clk``       5.0 ns with a 2.0 ns register port budget, as at 900 MHz
+SRAM power        3.34 mW per ``fakeram7_128x64``, 5.56 mW per
+                  ``fakeram_256x64``, 37.8 mW in all
+Netlist           its own synthesis and layout, so cell names, clock tree and
+                  chain order differ from the B stepping's
+================= ============================================================
+
+``make handoff`` writes its views into ``build/handoff/fast`` with the same
+files and read-back as section 7. Its SDC carries the 1.0 ns clock and the
+scaled budgets. The cell name is ``maluku_vtlb`` in all three levels, so a
+chip library holds one of them at a time.

@@ -749,3 +749,29 @@ Two copies of a page A group queued behind a miss that reaches  4,018 double-way
                      would have saved, and the evicted page may
                      have to be walked again.
 ==================== ========================================== =================
+
+The weaknesses of the verification are listed below.
+
+======================== ===============================================================
+Weakness                 Effect
+======================== ===============================================================
+Traces at 1.111 ns only  The testbench accepts only a 1.111 ns ``clk`` and its traces
+                         interleave the two clocks at that period, so no bench run,
+                         coverage, mutant, gate-level or workload power run can start
+                         on the 1.0 GHz grade. The grade's RTL is the B stepping's, and
+                         ``make netlist-runs`` runs the twelve B runs on its routed
+                         netlist at 1.111 ns.
+Assertions outside       Sign-off builds the testbench without assertions, so the
+sign-off's bench         double-way assertion fires only in ``make assertion-runs`` and
+                         ``make drain-test``.
+Residency after a drain  The testbench counts a page as held when its walk was taken
+                         after the last invalidate, but a fill written while that
+                         invalidate drains is cleared by its scan. A hit-latency check
+                         on such a page would fail, so the directed drain run keeps
+                         its later lookup out of that check (section 6.3).
+Guarded reads            The one-hot reads that replaced the indexed table reads are
+                         checked by the traces, coverage and mutants only. The proof of
+                         old against new RTL was refused by the equivalence tool for
+                         the word-level reference, and every reachable index lies
+                         between 0 and 11.
+======================== ===============================================================

@@ -101,10 +101,10 @@ the SRAMs M6 is the only horizontal signal layer, and the half-pitch M8 grid
 of those trials doubled the M5-to-M8 stacks, whose M6 pads took 4.9 % of the
 M6 resource (455,659 to 433,029). Layout t7 keeps M8 at 8 um and reaches
 zero overflow on both global routes, with a tightest gcell of 99 %. The
-picture ``runs/congestion.png`` is OpenROAD's own global route of the t7
-clock-tree placement at its default settings, without the flow's layer
-adjustments, so its colours rank the spots but do not give the router's
-overflow.
+picture of t7 was OpenROAD's own global route of its clock-tree placement at
+default settings. From release 1.1 on, ``runs/congestion.png`` is drawn
+from the router's own guides of the signed-off layout (``make
+route-pictures``, run rel11-a).
 
 Design review R9 asked that the parked channel hold only the SRAMs' input
 flops, hold buffers and read capture. The channel of t7

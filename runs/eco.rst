@@ -62,8 +62,9 @@ Anchor                                     Kind      Used for
 The rest is found as follows. Buffers that repair may have added on any of
 these nets are looked through.
 
-- The allocation gate is the one cell that reads both ``free_count[1]`` and
-  ``head_valid``. Of the loads of its output, exactly one also reads
+- The allocation gate is the one load of ``head_valid`` whose fan-in, within
+  three levels of logic, reaches ``free_count[1]`` and not ``free_count[0]``
+  (section 12). Of the loads of its output, at most one also reads
   ``free_count[0]`` (the append test), and the others move to the new net.
 - The reset copies are the nets of the second stage's buffer and inverter
   tree, each with its polarity.
@@ -365,11 +366,57 @@ Power (workload, TT)             69.6 mW               69.7 mW
 Instances added or moved         none                  108
 ================================ ===================== =====================
 
-12 Open items
+12 Release 1.1
+==============
+
+The table reads of the RTL are guarded in release 1.1 (*MALUKU-VTLB test
+plan*, section 11), and synthesis then merged the slot-count test of the miss
+table into one AO331 cell with the entry-full and head-valid terms:
+
+.. code-block:: text
+
+   _17366_ AO331x1: (all twelve entries busy) | (free_count[9:1] == 0) | !head_valid
+
+No cell joined ``free_count[1]`` and ``head_valid`` directly, and the first
+run stopped with::
+
+   eco: 0 cells join free_count[1] and head_valid, one expected
+
+The gate is now found by its fan-in (section 2). Its output is high whenever
+the head may not allocate, so ORing the reserve compare into it gives the
+B-stepping condition whatever other terms it holds, and the proof below
+confirms it. On the release 1.1 base the script reports:
+
+.. code-block:: text
+
+   eco: allocation net _08560_ from _17366_ (AO331x1_ASAP7_75t_L), 1 loads moved
+   eco: logic added or moved 108 of at most 300, 154 with fill
+   eco: chain 11 holds 9 new flops at places 340 to 348, 852 flops in all
+   timing: final slow setup wns 84.0 tns 0.0 hold wns 23.1 tns 0.0
+   timing: final fast setup wns 324.7 tns 0.0 hold wns 9.6 tns 0.0
+   eco: all checks passed
+
+The routed B netlist was proved equal to the patched RTL with the
+reference's x left free (no don't-care), and the whole sign-off run rel11-b
+of ``make signoff`` on a clean checkout ended SIGNOFF PASS with 28 checks
+passed. Its figures are listed below against the base run rel11-a.
+
+================================ ===================== =====================
+Figure                           rel11-a (base)        rel11-b (B stepping)
+================================ ===================== =====================
+Setup slack, func, SS / TT / FF  +110.7 / +267.8 /     +102.0 / +268.0 /
+                                 +327.8 ps             +327.5 ps
+Hold slack, func, SS / TT / FF   +22.7 / +12.4 /       +22.7 / +12.4 /
+                                 +9.4 ps               +9.4 ps
+IR drop, VDD / VSS               1.18 % / 2.38 %       1.18 % / 2.38 %
+Cell area                        9,564.0 um2           9,575.8 um2
+Power (workload, TT)             69.8 mW               69.8 mW
+Instances added or moved         none                  108
+================================ ===================== =====================
+
+13 Open items
 =============
 
-The ECO netlist is proved with every x of the reference taken as
-don't-care, which the reads past entry 11 need. The script finds the
-allocation gate by its structure, so a synthesis that spreads the
-free-count test over several gates would stop it with a message rather than
-be patched wrongly.
+The anchor rule was run on the release 1.1 base only. The bases of release
+1.0 (section 1) were built from the older RTL and are gone, so the rule was
+not run on them again.

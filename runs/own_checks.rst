@@ -166,7 +166,31 @@ Four-state                  pass                         pass
 Vt mix, SLVT                1,135 of 59,129, 1.92 %      1,184 of 59,237, 2.00 %
 =========================== ============================ ============================
 
-5 Open items
+5 Release 1.1 runs
+==================
+
+``make signoff`` on a clean checkout of commit 21e0113 ran the same checks
+on the routed netlists of the three levels, and the equivalence proof of
+each routed netlist against its RTL. Every check passed, as listed below.
+
+=========================== ==================== ==================== ====================
+Check                       Base (rel11-a)       B stepping (rel11-b) Grade (rel11-f)
+=========================== ==================== ==================== ====================
+Floorplan and scan targets  17 of 17 items pass  frozen by the ECO    17 of 17 items pass
+Clock skew, ``clk`` at SS   mean 214.4 ps,       mean 214.6 ps,       mean 219.8 ps,
+                            spread 27.5 ps,      spread 27.5 ps,      spread 39.1 ps,
+                            port gap 15.4 ps     port gap 15.4 ps     port gap 18.0 ps
+Scan shift                  12,742 flops, chains 12,751 flops, chains 12,751 flops, chains
+                            843 to 844 (0.12 %)  843 to 852 (1.07 %)  844 to 845 (0.12 %)
+Four-state                  pass                 pass                 pass
+Vt mix, SLVT                1,307 of 59,753,     1,356 of 59,861,     1,924 of 60,601,
+                            2.19 %               2.27 %               3.17 %
+Equivalence, routed netlist equivalent           equivalent           equivalent
+Bench on the routed netlist not run              not run              12 of 12 B runs pass
+(``make netlist-runs``)                                               at 1.111 ns
+=========================== ==================== ==================== ====================
+
+6 Open items
 ============
 
 The simulations have no delays, so they say nothing about hold on the scan

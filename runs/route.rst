@@ -133,8 +133,9 @@ detailed routing. It ended with 10 gcell edges one track over that reduced
 capacity and none over the real track count. Eight of them lie at x 166 to
 173 um, y 55 to 62 um, under the parked pair, where the free maps of
 ``u_miss_handler.u_park`` and their search logic are packed. The ninth is at
-the mouth of bank 2's channel. The congestion map of the same placement is
-``runs/congestion.png``. One site of padding on the 3,600 cells of the two
+the mouth of bank 2's channel. The congestion map of that placement was
+drawn then, and ``runs/congestion.png`` now shows the release layout
+instead. One site of padding on the 3,600 cells of the two
 hot spots, 15 % in place of 20 % on the upper layers, and twice the router's
 iterations each left 9 or 10 such edges, so the count was taken as the
 router's floor for this placement. The placement record shows the same

@@ -45,3 +45,8 @@ close-t7,f9c2f97,finish FF,302.2,0.0,10.2,0,0,13903,
 close1,f9c2f97,whole sign-off,48.2,0,9.6,0,0,9515.9,
 release-a,6fa9555,whole sign-off,48.2,0,9.6,0,0,9515.9,
 release-b,6fa9555,whole sign-off,48.0,0,10.1,0,0,9527.7,
+fast-t0,71b7d85+,sign-off slack,66.5,0,9.3,,,,
+fast-w1,e2ea449+,whole sign-off (open),62.8,0,8.7,0,0,9613.4,52658
+rel11-a,21e0113,whole sign-off,110.7,0,9.4,0,0,9564.0,52160
+rel11-b,21e0113,whole sign-off,102.0,0,9.4,0,0,9575.8,52615
+rel11-f,21e0113,whole sign-off (open),62.8,0,8.7,0,0,9613.4,52658

@@ -168,3 +168,54 @@ compared too. The last lines of each run are quoted below.
 The hand-off views of both revisions were built from the same checkout by
 ``make handoff`` in 11 minutes, and every view read back, as in
 *MALUKU-VTLB integration notes*, section 7.
+
+6 Release 1.1 runs
+==================
+
+``make signoff`` on a clean checkout of commit 21e0113 rebuilt the three
+levels and ran the whole sign-off of each with ``--record``, in 107 minutes.
+The base and the B stepping are signed off. The grade's run ended SIGNOFF
+OPEN, because every bench-driven check stops at its 1.0 ns clock and stands
+in ``tb/pending`` (*MALUKU-VTLB 1.0 GHz grade record*, section 4). The last
+lines of each run are quoted below.
+
+.. code-block:: text
+
+   figures: ... synth_cells=52225 die_area_um2=26336 cell_area_um2=9564 power_mw=69.769
+            period_ns=1.111 setup_slack_ns=0.11073 hold_slack_ns=0.009361 ...
+   SIGNOFF PASS maluku_vtlb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   figures: ... synth_cells=52681 cell_area_um2=9575.8 power_mw=69.784
+            period_ns=1.111 setup_slack_ns=0.10204 hold_slack_ns=0.009361 ...
+   SIGNOFF PASS maluku_vtlb_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   FAIL  bench        0 of 12 items passed
+         fail run/test=workload,stepping=b: BENCH FAIL, after: testbench: clk period 1.000000 ns is not 1.111 ns within 1%
+   figures: synth_cells=52729 cell_area_um2=9613.4 period_ns=1 setup_slack_ns=0.062782 hold_slack_ns=0.00874 ...
+   SIGNOFF OPEN maluku_vtlb_fast (not signed off): 20 passed; open: bench, coverage, mutants, gatesim, power, ir, goals;
+     not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The main figures of the three runs are listed below.
+
+================================ ================ ================ ================
+Figure                           rel11-a          rel11-b          rel11-f
+================================ ================ ================ ================
+Setup slack, func, SS / TT / FF  +110.7 / +267.8  +102.0 / +268.0  +62.8 / +200.5
+                                 / +327.8 ps      / +327.5 ps      / +258.4 ps
+Hold slack, func, SS / TT / FF   +22.7 / +12.4 /  +22.7 / +12.4 /  +26.6 / +16.9 /
+                                 +9.4 ps          +9.4 ps          +8.7 ps
+Clock skew and port skew, SS     27.7 / 16.6 ps   27.7 / 16.6 ps   39.0 / 18.1 ps
+IR drop, VDD / VSS               1.18 % / 2.38 %  1.18 % / 2.38 %  not run
+Power (workload, TT)             69.8 mW          69.8 mW          not run
+Cell area                        9,564.0 um2      9,575.8 um2      9,613.4 um2
+Logic cells                      52,160           52,615           52,658
+DRC markers, router violations   0, 0             0, 0             0, 0
+================================ ================ ================ ================
+
+The lock printed N/A in these runs, because a clean checkout has no locked
+copy beside it. The hand-off views of the three levels were built from the
+same checkout by ``make handoff`` in 17 minutes, and every view read back.
