@@ -14,8 +14,9 @@ The testbench ``tb_maluku_vtlb`` (``tb/tb_maluku_vtlb.sv``) drives one
 model. It compares every output of both clock domains with the trace in every
 cycle, and it checks the port activity against rules taken from the
 specification alone, without the model. It is written from the specification,
-not from the RTL, and it runs in Verilator with ``--binary --timing`` and a
-timescale of 1ns/1fs. It reads no internal signal of ``dut``, writes no file
+not from the RTL. Sign-off runs it in Verilator with ``--binary --timing``
+and a timescale of 1ns/1fs, and the project's own runs (``make bench``,
+``make assertion-runs``) use the simulator of ``tools/``. It reads no internal signal of ``dut``, writes no file
 and overrides no parameter. The SRAM views come from ``tb/models/``.
 
 A run prints its figures and ends with ``BENCH PASS``. The first failed check

@@ -219,3 +219,23 @@ DRC markers, router violations   0, 0             0, 0             0, 0
 The lock printed N/A in these runs, because a clean checkout has no locked
 copy beside it. The hand-off views of the three levels were built from the
 same checkout by ``make handoff`` in 17 minutes, and every view read back.
+
+Both 900 MHz levels were then run with ``--release`` from the work tree on
+the layouts of that checkout, with the records of rel11-a and rel11-b in
+``runs/signoff.csv``, so the lock and the run record were compared too.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS maluku_vtlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS maluku_vtlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The grade was not run with ``--release``, which allows no open item.
