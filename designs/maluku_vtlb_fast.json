@@ -60,23 +60,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases_b"
+      "tests/cases_fast"
     ],
     "seconds": 40,
     "timescale": "1ns/1fs",
     "plusargs": [
-      "+test=workload +stepping=b",
-      "+test=cold_miss +stepping=b",
-      "+test=exhaustion +stepping=b",
-      "+test=replay +stepping=b",
-      "+test=faults +stepping=b",
-      "+test=invalidate +stepping=b",
-      "+test=core_reset +stepping=b",
-      "+test=reg_reset +stepping=b",
-      "+test=registers +stepping=b",
-      "+test=backpressure +stepping=b",
-      "+test=reserve +stepping=b",
-      "+test=reserve_low +stepping=b"
+      "+test=workload +stepping=b +traces=cases_fast",
+      "+test=cold_miss +stepping=b +traces=cases_fast",
+      "+test=exhaustion +stepping=b +traces=cases_fast",
+      "+test=replay +stepping=b +traces=cases_fast",
+      "+test=faults +stepping=b +traces=cases_fast",
+      "+test=invalidate +stepping=b +traces=cases_fast",
+      "+test=core_reset +stepping=b +traces=cases_fast",
+      "+test=reg_reset +stepping=b +traces=cases_fast",
+      "+test=registers +stepping=b +traces=cases_fast",
+      "+test=backpressure +stepping=b +traces=cases_fast",
+      "+test=reserve +stepping=b +traces=cases_fast",
+      "+test=reserve_low +stepping=b +traces=cases_fast"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,30 +27,34 @@ with ``BENCH FAIL`` 200 core cycles after the trace would have ended.
 The bench takes the plusargs below. The sign-off command adds ``+period_ns``
 after the run's own plusargs.
 
-================== =========================================================
-Plusarg            Meaning
-================== =========================================================
-``+test=NAME``     replay ``tests/cases/NAME/``
-``+stepping=b``    replay ``tests/cases_b/NAME/`` instead and apply the B
-                   stepping's checks (section 10), default ``base``
-``+period_ns=P``   ``clk`` period in ns, which must be 1.111 within 1%
-================== =========================================================
+==================== =======================================================
+Plusarg              Meaning
+==================== =======================================================
+``+test=NAME``       replay run NAME of the trace set
+``+stepping=b``      apply the B stepping's checks (section 10), default
+                     ``base``
+``+traces=SET``      replay ``tests/SET/NAME/``, default ``cases``, or
+                     ``cases_b`` with ``+stepping=b`` (section 2.1)
+``+period_ns=P``     ``clk`` period in ns, which must be the trace set's
+                     ``clk`` period within 1%, default that period
+==================== =======================================================
 
 The runs are given to the sign-off command as ``+test=workload``,
 ``+test=cold_miss``, ``+test=exhaustion``, ``+test=replay``, ``+test=faults``,
 ``+test=invalidate``, ``+test=core_reset``, ``+test=reg_reset``,
-``+test=registers`` and ``+test=backpressure``. The B stepping has its own
-list (section 10.1).
+``+test=registers`` and ``+test=backpressure``. The B stepping and the
+1.0 GHz grade have their own lists (sections 10.1 and 10.5).
 
 2 Traces
 ========
 
-Each run is a folder ``tests/cases/RUN/`` with the five files of
+Each run is a folder ``tests/SET/RUN/`` with the five files of
 *MALUKU-VTLB microarchitecture and contracts*, section 8. The bench loads at
 most 16,384 core lines and 4,096 register lines. ``clk`` rises at
-(k+1) x P and ``reg_clk`` at j x 5 ns + 2.5005 ns. Input line k is driven 1 ps
-after edge k, and the outputs are compared 1 ps before edge k+1. Before the
-first edge of each clock, line 0 is driven.
+(k+1) x P and ``reg_clk`` at j x R + phase, with P, R and the phase of the
+trace set (section 2.1). Input line k is driven 1 ps after edge k, and the
+outputs are compared 1 ps before edge k+1. ``clk`` falls at (k+1) x P + P/2.
+Before the first edge of each clock, line 0 is driven.
 
 ``meta.hex`` holds one 32-bit word per line, as listed below.
 
@@ -68,9 +72,9 @@ Word   Contents
 
 The traces are written by ``tests/gen_cases.py``, which runs the environment of
 section 3 against ``VtlbModel`` and is deterministic (fixed seeds). They are
-committed, and they are written again with ``python3 tests/gen_cases.py``
-whenever the model changes. Every file begins with a comment line that names
-the script and the run.
+committed, and they are written again with ``make cases``, ``make cases-b``
+and ``make cases-fast`` whenever the model changes. Every file begins with a
+comment line that names the script and the run.
 
 The script logs the handshakes of the model's ports. Runs that carry a
 directed case (section 6.1) check that log after the simulation, and the
@@ -79,6 +83,29 @@ example when batches meant to be accepted in consecutive cycles were not. A
 change of the model that moves such a case is therefore seen when the traces
 are written. The script also checks the two ways of the model's TLB in every
 cycle, and an assertion in the RTL checks the same rule (section 6.3).
+
+2.1 Trace sets
+--------------
+
+A trace set is written for one pair of clocks, because the model interleaves
+the edges of ``clk`` and ``reg_clk`` in time order. The testbench holds the
+clocks of each set in one table, listed below, and runs ``reg_clk`` from it.
+A run stops with ``BENCH FAIL`` when ``+period_ns`` is not the set's ``clk``
+period within 1%, and the message names the set and its period.
+
+============== ============= ======== =========== ========= ===================
+Set            Level         ``clk``  ``reg_clk`` Phase     Written by
+============== ============= ======== =========== ========= ===================
+``cases``      base, 900 MHz 1.111 ns 5.0 ns      2.5005 ns ``make cases``
+``cases_b``    B, 900 MHz    1.111 ns 5.0 ns      2.5005 ns ``make cases-b``
+``cases_fast`` 1.0 GHz grade 1.0 ns   5.0 ns      2.25 ns   ``make cases-fast``
+============== ============= ======== =========== ========= ===================
+
+At 1.0 ns, ``reg_clk`` spans exactly five ``clk`` cycles, so its edges keep
+one place relative to ``clk``. The phase of 2.25 ns puts its rising edges
+250 ps after a rising ``clk`` edge and its falling edges 250 ps after a
+falling one. Both stay 249 ps from the drive and compare points, so no edge
+of one clock meets an edge or a sample of the other.
 
 3 Environment
 =============
@@ -231,14 +258,23 @@ A batch is a clean hit when all of the following hold at its accept cycle A:
 * its lanes' pages lie in distinct banks, and no batch accepted in the 12
   cycles before it had two pages in one bank;
 * every page has a readable translation answered at least 64 cycles before A,
-  from a walk taken after the last invalidate of its ctx, with no walk of it
-  outstanding, and its set (vpn[8:0]) has taken at most two translations since
-  the last core reset;
+  from a walk taken after the last invalidate of its ctx and answered after
+  that invalidate's drain, with no walk of it outstanding, and its set
+  (vpn[8:0]) has taken at most two translations since the last core reset;
 * ``l2_req_ready`` is all ones from A until its first line request.
 
 The first cycle in which a clean hit's slot shows on ``l2_req_valid`` must be
 at most 10 cycles after A, and the run fails otherwise. The largest such
 latency of the run is printed as a figure.
+
+The scan of an invalidate clears every fill written while the invalidate
+drains, and no fill is written while the scan runs (*MALUKU-VTLB
+specification*, section 6). The ports do not show where the drain ends, but
+``bat_ready`` and ``mmu_inv_done`` both stay low until the second cycle after
+the last of the 256 scan cycles. The scan therefore started at least 257
+cycles before the first of the two to rise after the accept, and a
+translation answered before that cycle is taken as cleared. A translation
+answered later is written after the scan and counts as held.
 
 6 Runs
 ======
@@ -460,7 +496,9 @@ waits before XB. An invalidate of ctx 110 is accepted and stays in its drain,
 because that batch has not passed XB. The second group allocates after the
 accept, its walk is answered from the next generation of the page table, and
 its fill is written into the other way during the drain. When lane 0 is
-released, the waiting batch hits both ways.
+released, the waiting batch hits both ways. A group on a second page of ctx
+110 queues behind these, so its walk leaves after the accept and is answered
+during the scan.
 
 The events of the run are listed below in core cycles of the trace.
 
@@ -472,24 +510,37 @@ invalidate accepted              774
 second fill of the page, way 0   827
 double-way hit, first TC cycle   871
 scan starts                      872
+second page answered             1,007
 ``mmu_inv_done``                 1,129
+one-lane batch on the page       1,307
+one-lane batch on the second     1,327
+page
 ================================ =====
 
 The script prints 1,737 core cycles, 17 walks and 1 double-way hit, which
 falls in the drain, and the two words differ in ppn. Their perm is the same,
 because the kind of a page in the page table follows VPN[4:0] and not the
 generation. The script stops with an error when the run gives no draining
-double-way hit with different words. After ``mmu_inv_done`` the page misses
-and is walked once more. That batch carries a second lane in bank 2, because
-the residency rule of section 5.3 would count the page as held, its walk
-having been taken after the invalidate, although the scan has cleared the
-fill.
+double-way hit with different words, or when the second page is not walked
+once, after the accept, and answered between the start of the scan and
+``mmu_inv_done``.
+
+After ``mmu_inv_done`` a one-lane batch on the first page misses, because the
+scan has cleared the fill of cycle 827, and the page is walked once more.
+The residency rule of section 5.3 places the start of the scan no later than
+cycle 872, from ``bat_ready`` and ``mmu_inv_done`` in cycle 1,129, so the
+page is not held and the batch is not a clean hit. The fill of the second
+page, answered in cycle 1,007, is written after the scan, and its one-lane
+batch is the run's one clean hit, with a latency of 8 cycles. With the rule
+that looked at the walk cycle alone, the bench stops with::
+
+    core cycle 1318: hit batch 17 accepted in cycle 1307 has no line request after 10 cycles
 
 The run passes the testbench on the base RTL and, with ``+stepping=b``, on the
 B stepping. A copy of the RTL whose ``tlb_bank`` takes perm and ppn from way 1
 where both ways hit passes the ten base runs, and fails this one with::
 
-    core cycle 873: l2_req_data lane 2 expected 42a7ef806c03 actual 42b8fc1e6c03
+    core cycle 873: l2_req_data lane 2 expected 42c7ef806c03 actual 42d8fc1e6c03
 
 Given a copy of ``model/`` whose fills wait while an invalidate drains, the
 script stops with::
@@ -503,7 +554,10 @@ testbench without assertions, so ``make assertion-runs`` runs every run of
 both revisions in the simulator and fails on an assertion error or on a run
 that does not end with BENCH PASS. ``make drain-test`` applies the same rule
 to the directed run, whose double-way hit passes the assertion through the
-drain exception. All 22 runs and both directed runs pass. A copy of the RTL
+drain exception. Since the 1.0 GHz grade has its own traces,
+``make assertion-runs`` also runs its twelve runs at 1.0 ns (section 10.5).
+Each level's runs and ``clk`` period are read from its design file. All 34
+runs and both directed runs pass. A copy of the RTL
 whose fill into way 1 inverts perm[1] fails the ``faults``, ``invalidate``
 and ``core_reset`` runs with::
 
@@ -732,6 +786,56 @@ the compare taken as greater than (``registers``, ``reserve`` and
 ``reserve_low``), bit 8 of the write dropped (``registers`` and ``reserve``)
 and a reset value of 0 (``reserve``).
 
+10.5 1.0 GHz grade
+------------------
+
+The grade ``maluku_vtlb_fast`` has the RTL of the B stepping and a 1.0 ns
+``clk`` (*MALUKU-VTLB specification*, section 14). Its traces are the set
+``cases_fast`` of section 2.1, written by ``make cases-fast``
+(``python3 tests/gen_cases.py --stepping b --grade fast``). They hold the
+twelve runs of section 10.1 with the same names, seeds and stimulus, and each
+run is given as ``+test=NAME +stepping=b +traces=cases_fast``. The script
+refuses ``--grade fast`` without ``--stepping b``.
+
+A ``reg_clk`` cycle spans five core cycles instead of 4.5, so the host's
+accesses take more core cycles and every run is 37 to 189 cycles longer, as
+listed below. Every directed case of sections 6.1 and 10.2 still passes its
+check in the script, so no run was changed for the grade. ``core_reset`` and
+``reg_reset`` have no such check, and their resets land at other phases of
+the register handshake. ``core_reset`` gives 207 walks and 110 double-way
+hits against 208 and 148 at 900 MHz, and every other run gives the counts of
+its B trace.
+
+============== ======= ======= ============== ======= =======
+Run            Cycles  900 MHz Run            Cycles  900 MHz
+============== ======= ======= ============== ======= =======
+workload       3,391   3,322   core_reset     4,261   4,168
+cold_miss      4,649   4,596   reg_reset      2,401   2,349
+exhaustion     4,685   4,632   registers      11,608  11,419
+replay         2,180   2,143   backpressure   4,410   4,357
+faults         2,832   2,779   reserve        4,946   4,856
+invalidate     5,843   5,774   reserve_low    5,341   5,257
+============== ======= ======= ============== ======= =======
+
+The grade gives the results below from ``signoff run`` of
+``signoff/maluku_vtlb_fast.toml`` with ``--only bench,coverage,mutants``, on
+the same mutant draw as the B stepping.
+
+=========== ==================================================================
+Check       Result
+=========== ==================================================================
+bench       12 of 12 runs pass in 6.2 s of simulation at 1.0 ns, against
+            6.3 s for the B runs measured beside them, with 4.000
+            translations a cycle and a hit latency of 8 cycles on ``workload``
+coverage    1,039 of 1,039 lines and 382 of 382 branches
+mutants     30 of 30 over all modules and 18 of 20 in control logic, with the
+            two control survivors of section 10.4
+=========== ==================================================================
+
+The three checks are still listed as open for the grade in the pending list,
+which says that no bench run starts at 1.0 ns, so each also reports that
+nothing fails under its row.
+
 11 Known weaknesses
 ===================
 
@@ -756,20 +860,20 @@ The weaknesses of the verification are listed below.
 ======================== ===============================================================
 Weakness                 Effect
 ======================== ===============================================================
-Traces at 1.111 ns only  The testbench accepts only a 1.111 ns ``clk`` and its traces
-                         interleave the two clocks at that period, so no bench run,
-                         coverage, mutant, gate-level or workload power run can start
-                         on the 1.0 GHz grade. The grade's RTL is the B stepping's, and
-                         ``make netlist-runs`` runs the twelve B runs on its routed
-                         netlist at 1.111 ns.
+One crossing phase at    At 1.0 ns ``reg_clk`` spans exactly five ``clk`` cycles, so the
+1.0 GHz                  grade's runs meet the register crossing at one phase only,
+                         where the 900 MHz runs alternate between two.
+Register handshake       ``core_reset`` and ``reg_reset`` have no check of their own in
+phases at 1.0 GHz        the script, so the handshake phases at which their resets land
+                         in the grade's traces are not checked (section 10.5).
 Assertions outside       Sign-off builds the testbench without assertions, so the
 sign-off's bench         double-way assertion fires only in ``make assertion-runs`` and
                          ``make drain-test``.
-Residency after a drain  The testbench counts a page as held when its walk was taken
-                         after the last invalidate, but a fill written while that
-                         invalidate drains is cleared by its scan. A hit-latency check
-                         on such a page would fail, so the directed drain run keeps
-                         its later lookup out of that check (section 6.3).
+Residency after a drain  The start of the scan is bounded from ``bat_ready`` and
+                         ``mmu_inv_done`` (section 5.3). A fill answered late in the
+                         drain but written after the scan, or answered early in the
+                         scan while both signals rise late, is taken as cleared, and
+                         hits on its page are not held to the bound.
 Guarded reads            The one-hot reads that replaced the indexed table reads are
                          checked by the traces, coverage and mutants only. The proof of
                          old against new RTL was refused by the equivalence tool for

@@ -19,9 +19,7 @@ module tb_maluku_vtlb;
   localparam int          CLEAR_CYCLES    = 128;
   localparam int          NEVER           = 32'h7fff_ffff;
   localparam int          LONG_AGO        = -1_000_000;
-  localparam real         CORE_PERIOD_NS  = 1.111;
-  localparam real         REG_PERIOD_NS   = 5.0;
-  localparam real         REG_PHASE_NS    = 2.5005;
+  localparam int          SCAN_CYCLES     = 256;
   localparam real         DRIVE_DELAY_NS  = 0.001;
   localparam logic [31:0] IDENT_VALUE     = 32'h5654_0001;
   localparam logic [15:0] RESERVE_ADDR    = 16'h0008;
@@ -37,6 +35,19 @@ module tb_maluku_vtlb;
   // the hit bound is kept off batches that could still miss or wait.
   localparam int          RESIDENT_AGE    = 64;
   localparam int          CONFLICT_SHADOW = 12;
+
+  // ==========================================================================
+  // Trace sets
+  // ==========================================================================
+
+  // Clocks for which each set was written. A 1.0 ns set places both reg_clk
+  // edges a quarter period from the clk edges, clear of the drive and
+  // compare points on either side of the rising edge and of the falling edge.
+  localparam int    TRACE_SETS = 3;
+  localparam string TRACE_SET_NAMES      [TRACE_SETS] = '{"cases", "cases_b", "cases_fast"};
+  localparam real   TRACE_CORE_PERIOD_NS [TRACE_SETS] = '{1.111,   1.111,     1.0};
+  localparam real   TRACE_REG_PERIOD_NS  [TRACE_SETS] = '{5.0,     5.0,       5.0};
+  localparam real   TRACE_REG_PHASE_NS   [TRACE_SETS] = '{2.5005,  2.5005,    2.25};
 
   // ==========================================================================
   // Design under test
@@ -123,7 +134,10 @@ module tb_maluku_vtlb;
   string test_name;
   string stepping;
   bit    stepping_b;
+  string trace_set;
   real   period_ns;
+  real   reg_period_ns;
+  real   reg_phase_ns;
   int    core_cycles;
   int    reg_cycles;
   int    fault_threshold;
@@ -190,6 +204,9 @@ module tb_maluku_vtlb;
   int          oldest_pending;
   int          last_invalidate  [128];
   int          invalidates_pending;
+  int          scan_start_latest [128];
+  bit          reopen_pending;
+  logic [6:0]  reopen_ctx;
 
   // figures and hazards
   int          hit_latency_max;
@@ -253,7 +270,7 @@ module tb_maluku_vtlb;
   endfunction
 
   function automatic real reg_edge_ns(int j);
-    return j * REG_PERIOD_NS + REG_PHASE_NS;
+    return j * reg_period_ns + reg_phase_ns;
   endfunction
 
   function automatic int core_cycle_at(real time_ns);
@@ -621,7 +638,8 @@ module tb_maluku_vtlb;
 
   // A page counts as held in the TLB only when a readable translation came
   // back long enough ago, from a walk sent after the last invalidate of its
-  // ctx, and its set has taken at most two fills since reset.
+  // ctx and answered after that invalidate's drain, and its set has taken at
+  // most two fills since reset.
   function automatic bit page_resident(logic [6:0] ctx, logic [27:0] vpn, int accept);
     bit [34:0] key;
     key = {ctx, vpn};
@@ -637,6 +655,9 @@ module tb_maluku_vtlb;
     if (last_invalidate[ctx] >= page_walk[key]) begin
       return 1'b0;
     end
+    if (page_response[key] < scan_start_latest[ctx]) begin
+      return 1'b0;
+    end
     if (set_installs[vpn[8:0]] > 2) begin
       return 1'b0;
     end
@@ -647,6 +668,17 @@ module tb_maluku_vtlb;
     end
     return 1'b1;
   endfunction
+
+  // The scan clears every fill written while its invalidate drains, and the
+  // ports do not show where the drain ends. bat_ready and mmu_inv_done both
+  // stay low until the second cycle after the last scan cycle, so the first
+  // of them to rise bounds the start of the scan from above. A fill answered
+  // before that bound is taken as cleared.
+  task automatic note_scan_end(logic [6:0] ctx, int cycle);
+    if (cycle - SCAN_CYCLES - 1 < scan_start_latest[ctx]) begin
+      scan_start_latest[ctx] = cycle - SCAN_CYCLES - 1;
+    end
+  endtask
 
   task automatic classify_batch(int slot, int accept);
     int          stream;
@@ -712,6 +744,13 @@ module tb_maluku_vtlb;
     accepted_count = 0;
     invalidates_pending = 0;
     oldest_pending = invalidate_cycle.size();
+
+    // A pending invalidate ends here, and the TLB clear after the reset
+    // leaves no fill for its scan.
+    if (reopen_pending) begin
+      scan_start_latest[reopen_ctx] = cycle;
+      reopen_pending = 1'b0;
+    end
     previous_valid = 1'b0;
     for (int stream = 0; stream < 16; stream++) begin
       add_version(stream, 44'b0, 12'b0, 12'b0, 7'b0, 1'b0, cycle, cycle);
@@ -1055,6 +1094,12 @@ module tb_maluku_vtlb;
       note_walk_response(k);
     end
 
+    // end of an invalidate scan
+    if (bat_ready && reopen_pending) begin
+      note_scan_end(reopen_ctx, k);
+      reopen_pending = 1'b0;
+    end
+
     // release and accept
     if (rel_valid && rel_ready) begin
       check_release(k);
@@ -1070,6 +1115,7 @@ module tb_maluku_vtlb;
         fail($sformatf("core cycle %0d: mmu_inv_done with no invalidate pending", k));
       end
       invalidate_done[oldest_pending] = k;
+      note_scan_end(invalidate_ctx[oldest_pending], k);
       oldest_pending++;
       invalidates_pending--;
     end
@@ -1078,6 +1124,9 @@ module tb_maluku_vtlb;
       invalidate_ctx.push_back(mmu_inv_ctx);
       invalidate_done.push_back(NEVER);
       last_invalidate[mmu_inv_ctx] = k;
+      scan_start_latest[mmu_inv_ctx] = NEVER;
+      reopen_pending = 1'b1;
+      reopen_ctx = mmu_inv_ctx;
       invalidates_pending++;
     end
 
@@ -1248,7 +1297,7 @@ module tb_maluku_vtlb;
       reg_clk = 1'b1;
       wait_until(reg_edge_ns(j) + DRIVE_DELAY_NS);
       drive_reg(j);
-      wait_until(reg_edge_ns(j) + REG_PERIOD_NS / 2.0);
+      wait_until(reg_edge_ns(j) + reg_period_ns / 2.0);
       reg_clk = 1'b0;
       wait_until(reg_edge_ns(j + 1) - DRIVE_DELAY_NS);
       if (failed) begin
@@ -1287,7 +1336,10 @@ module tb_maluku_vtlb;
     end
     for (int ctx = 0; ctx < 128; ctx++) begin
       last_invalidate[ctx] = LONG_AGO;
+      scan_start_latest[ctx] = LONG_AGO;
     end
+    reopen_pending = 1'b0;
+    reopen_ctx = 7'b0;
     for (int set = 0; set < 512; set++) begin
       set_installs[set] = 0;
     end
@@ -1319,6 +1371,7 @@ module tb_maluku_vtlb;
 
   task automatic load_traces();
     string folder;
+    int    set;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("testbench: no +test=NAME given");
     end
@@ -1329,13 +1382,30 @@ module tb_maluku_vtlb;
       fail($sformatf("testbench: unknown +stepping=%s", stepping));
     end
     stepping_b = stepping == "b";
+
+    // trace set and its clocks
+    if (!$value$plusargs("traces=%s", trace_set)) begin
+      trace_set = stepping_b ? "cases_b" : "cases";
+    end
+    set = -1;
+    for (int index = 0; index < TRACE_SETS; index++) begin
+      if (TRACE_SET_NAMES[index] == trace_set) begin
+        set = index;
+      end
+    end
+    if (set < 0) begin
+      fail($sformatf("testbench: unknown +traces=%s", trace_set));
+    end
+    reg_period_ns = TRACE_REG_PERIOD_NS[set];
+    reg_phase_ns  = TRACE_REG_PHASE_NS[set];
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = CORE_PERIOD_NS;
+      period_ns = TRACE_CORE_PERIOD_NS[set];
     end
-    if (period_ns < CORE_PERIOD_NS * 0.99 || period_ns > CORE_PERIOD_NS * 1.01) begin
-      fail($sformatf("testbench: clk period %f ns is not 1.111 ns within 1%%", period_ns));
+    if (period_ns < TRACE_CORE_PERIOD_NS[set] * 0.99 || period_ns > TRACE_CORE_PERIOD_NS[set] * 1.01) begin
+      fail($sformatf("testbench: clk period %f ns is not the %0.3f ns of trace set %s within 1%%",
+                     period_ns, TRACE_CORE_PERIOD_NS[set], trace_set));
     end
-    folder = {stepping_b ? "tests/cases_b/" : "tests/cases/", test_name, "/"};
+    folder = {"tests/", trace_set, "/", test_name, "/"};
     $readmemh({folder, "meta.hex"}, meta);
     $readmemh({folder, "core_in.hex"}, core_in_trace);
     $readmemh({folder, "core_out.hex"}, core_out_trace);
@@ -1378,8 +1448,8 @@ module tb_maluku_vtlb;
     if (clean_hits > 0) begin
       $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     end
-    $display("run %s (%s): %0d core cycles, %0d clean hits checked against the bound", test_name,
-             stepping, core_cycles, clean_hits);
+    $display("run %s (%s, %s): %0d core cycles, %0d clean hits checked against the bound", test_name,
+             stepping, trace_set, core_cycles, clean_hits);
     $display("BENCH PASS");
     $finish;
   endtask

@@ -18,10 +18,29 @@ MISS_ENTRIES = 12
 # Time base
 # ----------------------------------------------------------------------------
 
-# Times are kept in half picoseconds so that the reg_clk phase stays integral.
-CORE_PERIOD = 2222
-REG_PERIOD = 10000
-REG_PHASE = 5001
+class TimeBase:
+    """Clock edges of one trace set, in half picoseconds."""
+
+    def __init__(self, core_period, reg_period, reg_phase):
+        self.core_period = core_period
+        self.reg_period = reg_period
+        self.reg_phase = reg_phase
+
+    def core_edge(self, k):
+        return (k + 1) * self.core_period
+
+    def reg_edge(self, j):
+        return j * self.reg_period + self.reg_phase
+
+
+# Half picoseconds keep the 900 MHz reg_clk phase integral. At 1.0 GHz both
+# reg_clk edges fall a quarter period from the clk edges, clear of the
+# testbench's drive and compare points and of the falling clk edge.
+TIME_BASES = {
+    "cases":      TimeBase(2222, 10000, 5001),
+    "cases_b":    TimeBase(2222, 10000, 5001),
+    "cases_fast": TimeBase(2000, 10000, 4500),
+}
 
 MAX_CORE_CYCLES = 16384
 MAX_REG_CYCLES = 4096
@@ -29,14 +48,6 @@ TAIL_CYCLES = 40
 
 INITIAL_CORE_RESET = 16
 INITIAL_REG_RESET = 4
-
-
-def core_edge_time(k):
-    return (k + 1) * CORE_PERIOD
-
-
-def reg_edge_time(j):
-    return j * REG_PERIOD + REG_PHASE
 
 
 # ----------------------------------------------------------------------------
@@ -602,7 +613,7 @@ class TlbCopies:
 # Simulation
 # ----------------------------------------------------------------------------
 
-def simulate(env, model_class, b_stepping=False):
+def simulate(env, model_class, b_stepping=False, time_base=TIME_BASES["cases"]):
     model = model_class(b_stepping=b_stepping)
     env.copies = TlbCopies(env.name)
     core_lines = ([], [])
@@ -618,7 +629,7 @@ def simulate(env, model_class, b_stepping=False):
         if k >= MAX_CORE_CYCLES:
             raise RuntimeError("%s: no quiet end within %d core cycles"
                                % (env.name, MAX_CORE_CYCLES))
-        if core_edge_time(k + 1) < reg_edge_time(j + 1):
+        if time_base.core_edge(k + 1) < time_base.reg_edge(j + 1):
             out = port_values(model.core_outputs(), CORE_OUTPUTS)
             inputs = env.core_inputs(k, out)
             core_lines[0].append(pack_core_inputs(inputs))
@@ -638,7 +649,7 @@ def simulate(env, model_class, b_stepping=False):
 
     # Keep only the register cycles that end before the last core edge.
     reg_count = 0
-    while reg_edge_time(reg_count + 1) <= core_edge_time(k):
+    while time_base.reg_edge(reg_count + 1) <= time_base.core_edge(k):
         reg_count += 1
     if reg_count > MAX_REG_CYCLES:
         raise RuntimeError("%s: too many register cycles" % env.name)
@@ -1418,6 +1429,12 @@ def run_drain_double_way(seed):
     batches += [batch(30, probe, 2, page, 1), batch(32, filler, 1, fillers[11], 11),
                 batch(34, probe, 2, page, 2)]
 
+    # A page of the same ctx queues behind them. Its walk leaves after the
+    # invalidate's accept and is answered during the scan, so its fill is
+    # written after the scan and survives.
+    kept_page = probe.page_in_bank(3)
+    batches.append(batch(36, probe, 3, kept_page, 1))
+
     # Lane 0 is held low so that its output register, its skid buffer and
     # RS fill with hits and the pipeline stops. The last batch on the page
     # waits before XB, so the invalidate stays in its drain, and XB holds a
@@ -1428,13 +1445,13 @@ def run_drain_double_way(seed):
     batches.append(batch(stall + 6, probe, 2, page, 3))
     invalidates = [(stall + 7, probe.ctx)]
 
-    # After mmu_inv_done the page misses and is walked once more. The
-    # testbench takes a page walked after the accept for resident, though
-    # the scan has cleared its fill, so a second lane in bank 2 keeps this
-    # batch out of the hit-latency bound.
-    batches.append(Batch(700, probe.number,
-                         [0, 0, probe.index(page, 4), probe.index(probe.page_in_bank(2, 1), 4)],
-                         lanes=0xC))
+    # After mmu_inv_done the page misses and is walked once more. Its last
+    # fill was answered in the drain and cleared by the scan, so the
+    # testbench must not hold this lookup to the hit-latency bound.
+    batches.append(batch(700, probe, 2, page, 4))
+
+    # The surviving page is a clean hit, held to the bound.
+    batches.append(batch(720, probe, 3, kept_page, 2))
 
     # The first filler answer frees the entry that the second group takes.
     # Its walk leaves after the accept, so the MMU answers it from the next
@@ -1449,6 +1466,8 @@ def run_drain_double_way(seed):
             return max(k + 4, k - offset + release[walk.vpn])
         if walk.ctx == probe.ctx and offset is not None and offset < 100:
             return max(k + 4, k - offset + 70)
+        if walk.vpn == probe.page_vpn(kept_page) and offset is not None:
+            return max(k + 4, k - offset + 400)
         return k + 10
 
     lane_zero = ReadyPattern(low_windows=[(stall - 10, stall_end)])
@@ -1462,6 +1481,18 @@ def run_drain_double_way(seed):
             raise RuntimeError("drain_double_way: %d double-way hits while draining, %d of them "
                                "with different perm or ppn" % (copies.draining_hits,
                                                                copies.draining_differ))
+        accepted = env.log["invalidate"][0][0]
+        scan = scan_start(env)
+        kept_walks = [k for k, walk in env.log["walk"] if walk.vpn == probe.page_vpn(kept_page)]
+        kept_answers = [k for k, walk in env.log["response"] if walk.vpn == probe.page_vpn(kept_page)]
+        if (len(kept_walks) != 1 or kept_walks[0] <= accepted
+                or not scan <= kept_answers[0] < env.log["done"][0]):
+            raise RuntimeError("drain_double_way: second page walked in %s and answered in %s, "
+                               "outside the scan from %d" % (kept_walks, kept_answers, scan))
+
+    def scan_start(env):
+        scan_state = importlib.import_module("lookup_model").CLEAR_SCAN
+        return [k for k, state in env.log["clear"] if state == scan_state][0]
 
     def notes(env):
         fills = []
@@ -1471,13 +1502,13 @@ def run_drain_double_way(seed):
                 if words[way] != previous[way] and word_page(words[way]) == (key[0], key[1] >> 9):
                     fills.append("way %d in %d" % (way, k - 1))
             previous = words
-        scan_state = importlib.import_module("lookup_model").CLEAR_SCAN
-        scan = [k for k, state in env.log["clear"] if state == scan_state]
+        kept_answers = [k for k, walk in env.log["response"] if walk.vpn == probe.page_vpn(kept_page)]
         return ("  invalidate accepted in cycle %d, page filled in %s, draining double-way "
-                "hits in %s (%d with different words), scan from %d, done in %d" % (
+                "hits in %s (%d with different words), scan from %d, done in %d, "
+                "second page answered in %d" % (
                     env.log["invalidate"][0][0], ", ".join(fills),
-                    env.copies.draining_cycles, env.copies.draining_differ, scan[0],
-                    env.log["done"][0]))
+                    env.copies.draining_cycles, env.copies.draining_differ, scan_start(env),
+                    env.log["done"][0], kept_answers[0]))
 
     operations = setup_operations(streams) + [("wait", 800)] + counter_reads()
     env = Environment("drain_double_way", seed, batches, mmu, operations, l2_ready=l2_ready,
@@ -1751,12 +1782,17 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to write (default: every committed run)")
     parser.add_argument("--stepping", choices=("base", "b"), default="base",
                         help="revision whose runs are written (default: base)")
+    parser.add_argument("--grade", choices=("fast",), default=None,
+                        help="write the 1.0 GHz grade's traces (B stepping only)")
     parser.add_argument("--model-dir", default=str(ROOT / "model"),
                         help="folder holding vtlb_model.py")
     parser.add_argument("--out", default=None,
                         help="folder that receives one folder per run "
-                             "(default: tests/cases, or tests/cases_b for the B stepping)")
+                             "(default: tests/cases, tests/cases_b for the B stepping, "
+                             "tests/cases_fast for the grade)")
     arguments = parser.parse_args()
+    if arguments.grade and arguments.stepping != "b":
+        parser.error("--grade fast needs --stepping b")
 
     sys.path.insert(0, arguments.model_dir)
     model_class = importlib.import_module("vtlb_model").VtlbModel
@@ -1769,12 +1805,22 @@ def main():
         parser.error("unknown run %s" % ", ".join(unknown))
     if arguments.out is None and any(name in NAMED_RUNS for name in names):
         parser.error("runs outside the committed set need --out")
-    out = arguments.out or str(ROOT / "tests" / ("cases_b" if b_stepping else "cases"))
+    if arguments.grade:
+        trace_set = "cases_fast"
+        label = "B stepping, 1.0 GHz grade"
+    elif b_stepping:
+        trace_set = "cases_b"
+        label = "B stepping"
+    else:
+        trace_set = "cases"
+        label = None
+    time_base = TIME_BASES[trace_set]
+    out = arguments.out or str(ROOT / "tests" / trace_set)
 
     for name in names:
         build, seed = runs[name] if name in runs else NAMED_RUNS[name]
         env = build(seed)
-        core_lines, reg_lines, core_cycles = simulate(env, model_class, b_stepping)
+        core_lines, reg_lines, core_cycles = simulate(env, model_class, b_stepping, time_base)
         env.core_lines = core_lines[1]
         for check in env.checks:
             check(env)
@@ -1783,12 +1829,11 @@ def main():
         # reserve is what changes them.
         if env.base_checks:
             base_env = build(seed)
-            base_env.core_lines = simulate(base_env, model_class)[0][1]
+            base_env.core_lines = simulate(base_env, model_class, time_base=time_base)[0][1]
             for check in env.base_checks:
                 check(env, base_env)
 
-        write_case(pathlib.Path(out) / name, env, core_lines, reg_lines, core_cycles,
-                   "B stepping" if b_stepping else None)
+        write_case(pathlib.Path(out) / name, env, core_lines, reg_lines, core_cycles, label)
         print("%-13s %5d core cycles %4d reg cycles %4d batches %4d walks"
               " %4d double-way hits (%d draining) %3d second walks" % (
                   name, core_cycles, len(reg_lines[0]), len(env.source.accepted),

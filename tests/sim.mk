@@ -1,6 +1,15 @@
 # ============================================================================
-# sim.mk: bench runs with assertions, and the drain trace
+# sim.mk: bench runs with assertions, traces and the drain trace
 # ============================================================================
+
+.PHONY: cases-fast
+
+cases-fast:
+	python3 tests/gen_cases.py --stepping b --grade fast
+
+# Command that prints the clk period of a design file.
+# $$($(call clk_period,DESIGN_JSON))
+clk_period = python3 -c 'import json,sys; print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"][0])' $(1)
 
 DRAIN_DIR ?= build/drain
 DRAIN_RUN := drain_double_way
@@ -8,12 +17,12 @@ DRAIN_ICG := tb/models/ICGx1_ASAP7_75t_L.sv
 
 .PHONY: drain-test assertion-runs
 
-# The testbench puts tests/cases/ or tests/cases_b/ in front of +test, so
+# The testbench puts the trace set's folder, tests/SET/, in front of +test, so
 # the trace is reached through ../../ and DRAIN_DIR must be relative to the
 # top folder. The simulator exits 0 on a failing bench and on a failed
 # assertion, so the log decides: no error line, and BENCH PASS last.
-# $(call drain_bench,FILE_LIST,TRACE,PLUSARGS,LOG)
-drain_bench = $(call run_bench,$(1),tb_$(TOP),+test=../../$(2) $(3) +period_ns=1.111) > $(4) 2>&1; \
+# $(call drain_bench,FILE_LIST,TRACE,PLUSARGS,LOG,DESIGN_JSON)
+drain_bench = $(call run_bench,$(1),tb_$(TOP),+test=../../$(2) $(3) +period_ns=$$($(call clk_period,$(5)))) > $(4) 2>&1; \
 	tail -n 3 $(4); ! grep -A1 '^ERROR' $(4) && test "$$(tail -n 1 $(4))" = "BENCH PASS"
 
 drain-test: eco-rtl
@@ -23,38 +32,40 @@ drain-test: eco-rtl
 	python3 tests/gen_cases.py $(DRAIN_RUN) --stepping b --out $(DRAIN_DIR)/b
 	printf '%s\n' $(DRAIN_ICG) $(RTL_FILES) $(BENCH_FILES) > $(DRAIN_DIR)/files.f
 	printf '%s\n' $(DRAIN_ICG) $(ECO_RTL_FILES) $(BENCH_FILES) > $(DRAIN_DIR)/files_b.f
-	$(call drain_bench,$(DRAIN_DIR)/files.f,$(DRAIN_DIR)/base/$(DRAIN_RUN),+stepping=base,$(DRAIN_DIR)/base.log)
-	$(call drain_bench,$(DRAIN_DIR)/files_b.f,$(DRAIN_DIR)/b/$(DRAIN_RUN),+stepping=b,$(DRAIN_DIR)/b.log)
+	$(call drain_bench,$(DRAIN_DIR)/files.f,$(DRAIN_DIR)/base/$(DRAIN_RUN),+stepping=base,$(DRAIN_DIR)/base.log,designs/$(TOP).json)
+	$(call drain_bench,$(DRAIN_DIR)/files_b.f,$(DRAIN_DIR)/b/$(DRAIN_RUN),+stepping=b,$(DRAIN_DIR)/b.log,designs/$(TOP)_b.json)
 
-# Every run of both revisions' benches in the simulator, whose runs check the
-# RTL's assertions. Sign-off's bench build leaves them out.
-ASSERTION_DIR ?= build/assertions
+# Every run of both revisions and of the 1.0 GHz grade in the simulator,
+# whose runs check the RTL's assertions. Sign-off's bench build leaves them
+# out. Each level's files, runs and clk period come from its design file.
+ASSERTION_DIR    ?= build/assertions
+ASSERTION_LEVELS := $(TOP) $(TOP)_b $(TOP)_fast
 
 assertion-runs: eco-rtl
 	rm -rf $(ASSERTION_DIR)
 	mkdir -p $(ASSERTION_DIR)
-	printf '%s\n' $(DRAIN_ICG) $(RTL_FILES) $(BENCH_FILES) > $(ASSERTION_DIR)/files.f
-	printf '%s\n' $(DRAIN_ICG) $(ECO_RTL_FILES) $(BENCH_FILES) > $(ASSERTION_DIR)/files_b.f
 	@status=0; \
-	for revision in base b; do \
-	  list=$$([ $$revision = base ] && echo files.f || echo files_b.f); \
-	  json=designs/$(TOP)$$([ $$revision = b ] && echo _b).json; \
-	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$json > $(ASSERTION_DIR)/$$revision.runs; \
+	for level in $(ASSERTION_LEVELS); do \
+	  json=designs/$$level.json; \
+	  python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + d["files"] + d["bench"]["files"]))' \
+	    $$json $(DRAIN_ICG) > $(ASSERTION_DIR)/$$level.f; \
+	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$json > $(ASSERTION_DIR)/$$level.runs; \
+	  period=$$($(call clk_period,$$json)); \
 	  while read -r plusargs; do \
-	    name=$$revision.$$(echo $$plusargs | tr -c 'a-z0-9_\n' '_'); \
-	    $(call run_bench,$(ASSERTION_DIR)/$$list,tb_$(TOP),$$plusargs +period_ns=1.111) > $(ASSERTION_DIR)/$$name.log 2>&1; \
+	    name=$$level.$$(echo $$plusargs | tr -c 'a-z0-9_\n' '_'); \
+	    $(call run_bench,$(ASSERTION_DIR)/$$level.f,tb_$(TOP),$$plusargs +period_ns=$$period) > $(ASSERTION_DIR)/$$name.log 2>&1; \
 	    if grep -q '^ERROR' $(ASSERTION_DIR)/$$name.log || [ "$$(tail -n 1 $(ASSERTION_DIR)/$$name.log)" != "BENCH PASS" ]; then \
-	      echo "FAIL  $$revision $$plusargs"; grep -A1 '^ERROR' $(ASSERTION_DIR)/$$name.log | head -n 4; status=1; \
+	      echo "FAIL  $$level $$plusargs"; grep -A1 '^ERROR' $(ASSERTION_DIR)/$$name.log | head -n 4; status=1; \
 	    else \
-	      echo "PASS  $$revision $$plusargs"; \
+	      echo "PASS  $$level $$plusargs"; \
 	    fi; \
-	  done < $(ASSERTION_DIR)/$$revision.runs; \
+	  done < $(ASSERTION_DIR)/$$level.runs; \
 	done; \
 	exit $$status
 
-# The bench on a gate netlist, every run of a revision, from an unknown
-# state (NETLIST_STARTS may add random). This stands in for sign-off's gate
-# runs of the 1.0 GHz grade, whose traces are clocked at 1.111 ns only.
+# The bench on a gate netlist, every run of a level at its own clk period,
+# from an unknown state (NETLIST_STARTS may add random). By default the
+# grade's routed netlist runs the grade's traces at 1.0 ns.
 # make netlist-runs NETLIST_UNDER_TEST=NETLIST RUNS_JSON=DESIGN_JSON
 NETLIST_STARTS     ?= unknown
 NETLIST_UNDER_TEST ?= build/$(TOP)_fast/finish/finish.v
@@ -72,7 +83,7 @@ netlist-runs: $(NETLIST_UNDER_TEST)
 	  for start in $(NETLIST_STARTS); do \
 	    name=$$start.$$(echo $$plusargs | tr -c 'a-z0-9_\n' '_'); \
 	    options=$$([ $$start = random ] && echo "--two-state=random:1 --two-state-module dut"); \
-	    $(CHECK_SIM) $$options -f $(NETLIST_RUN_DIR)/files.f --top tb_$(TOP) $$plusargs +period_ns=1.111 \
+	    $(CHECK_SIM) $$options -f $(NETLIST_RUN_DIR)/files.f --top tb_$(TOP) $$plusargs +period_ns=$$($(call clk_period,$(RUNS_JSON))) \
 	      > $(NETLIST_RUN_DIR)/$$name.log 2>&1; \
 	    if grep -q '^ERROR' $(NETLIST_RUN_DIR)/$$name.log || [ "$$(tail -n 1 $(NETLIST_RUN_DIR)/$$name.log)" != "BENCH PASS" ]; then \
 	      echo "FAIL  $$start $$plusargs"; tail -n 3 $(NETLIST_RUN_DIR)/$$name.log; status=1; \
