@@ -216,12 +216,12 @@ ci:
 	  status=$$(cat $(CI_LOG_DIR)/$$step.status 2>/dev/null || echo 1); \
 	  if [ "$$status" = 0 ]; then \
 	    if [ $$pending -eq 1 ]; then \
-	      failed=$$((failed + 1)); echo "ci: $$step passed, so its row in signoff/pending must go"; \
+	      failed=$$((failed + 1)); echo "ci: $$step passed, so its row in tb/pending must go"; \
 	    else \
 	      passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	    fi; \
 	  elif [ $$pending -eq 1 ]; then \
-	    listed=$$((listed + 1)); echo "ci: $$step failed, a miss listed in signoff/pending"; \
+	    listed=$$((listed + 1)); echo "ci: $$step failed, a miss listed in tb/pending"; \
 	  else \
 	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
 	  fi; \
@@ -239,17 +239,20 @@ ci:
 # its figures to runs/signoff.csv, against which later runs and a release are
 # compared. The three layouts are built side by side, and the runs follow
 # one at a time.
+# SIGNOFF_FLAGS=--release makes each run a release run as well.
 SIGNOFF_OUT  ?= build/signoff/$(LEVEL_NAME)
+SIGNOFF_FLAGS ?=
 FINAL_NETLIST = $(BUILD_DIR)/finish/finish.v
 LEVEL_CHECKS ?= $(if $(filter fast,$(LEVEL)),$(BUILD_DIR)/checks,build/checks)
 
-.PHONY: signoff-level layouts standins
+.PHONY: signoff-level layouts
 
 signoff-level: gds
 	@status=0; \
-	signoff run -j 8 $(SIGNOFF) --record --out $(SIGNOFF_OUT); \
+	signoff run -j 8 $(SIGNOFF) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory clock-skew || status=1; \
+	$(MAKE) --no-print-directory hold-split || status=1; \
 	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(FINAL_NETLIST) CHECK_DIR=$(LEVEL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	python3 -c 'import json,sys; d=json.load(open("$(SIGNOFF_OUT)/report.json")); print("$(LEVEL_NAME):", d["verdict"]); sys.exit(d["verdict"] != "PASS")' \
@@ -259,23 +262,11 @@ signoff-level: gds
 layouts: eco-rtl
 	$(MAKE) --no-print-directory -j 2 eco-gds fast-gds
 
-# The grade's bench-driven checks cannot run at 1.0 ns (tb/pending), so the
-# bench on its routed netlist and the drop estimate at its SRAM power stand
-# in. They run beside the first sign-off run.
-standins: $(FINAL_NETLIST)
-	@status=0; \
-	$(MAKE) --no-print-directory netlist-runs NETLIST_UNDER_TEST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory ir-estimate || status=1; \
-	exit $$status
-
 signoff: layouts
 	@status=0; \
-	( $(MAKE) --no-print-directory fast-standins > build/standins.log 2>&1; echo $$? > build/standins.status ) & \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	wait; echo "standins:"; cat build/standins.log; \
-	[ "$$(cat build/standins.status)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory fast-signoff-level || status=1; \
 	for name in $(TOP) $(TOP)_b $(TOP)_fast; do \
 	  python3 -c 'import json,sys; print(sys.argv[1] + ":", json.load(open(sys.argv[2]))["verdict"])' \

@@ -35,6 +35,7 @@ ECO_BASE_DB   := $(ECO_BASE)/finish.odb
 ECO_BASE_SPEF := $(ECO_BASE)/finish.spef
 
 $(BUILD_DIR)/finish/finish.spef: $(BUILD_DIR)/finish/finish.odb
+	@test -f $@
 
 eco: $(ECO_FINAL)/final.odb
 
@@ -46,6 +47,7 @@ $(ECO_FINAL)/final.odb: eco/eco.tcl $(FLOW_DIR)/views.tcl $(ECO_BASE_DB) $(ECO_B
 	grep -E '^(eco|timing):' $(ECO_FINAL)/eco.log
 
 $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v: $(ECO_FINAL)/final.odb
+	@test -f $@
 
 eco-gds: $(ECO_FINAL)/final.gds
 
@@ -79,9 +81,10 @@ ECO_CHECK_DIR ?= $(ECO_DIR)/checks
 ECO_MEMBERS   := u_register_file.park_reserve*=9
 
 signoff-b: $(ECO_FINAL)/final.gds $(ECO_NETLIST) $(BUILD_DIR)/finish/finish.def
-	signoff run -j 8 $(SIGNOFF_B) --record --out $(SIGNOFF_B_OUT) || true
+	signoff run -j 8 $(SIGNOFF_B) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_B_OUT) || true
 	scripts/clock_skew --def $(ECO_FINAL)/final.def --sdc $(SDC_FILE) --platform $(PLATFORM_DIR) --tool "$(PNR)" \
 	  --parasitics extraction --out $(ECO_DIR)/clocks
 	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(ECO_FINAL)/final.v CHECK_DIR=$(ECO_CHECK_DIR) \
 	  SCAN_MEMBERS='$(ECO_MEMBERS)'
+	$(MAKE) --no-print-directory hold-split HOLD_DEF=$(ECO_FINAL)/final.def HOLD_DIR=$(ECO_DIR)/hold
 	python3 -c 'import json,sys; d=json.load(open("$(SIGNOFF_B_OUT)/report.json")); print(d["verdict"]); sys.exit(d["verdict"] != "PASS")'

@@ -819,7 +819,9 @@ route_changes $touched
 # Repair
 # ----------------------------------------------------------------------------
 # Repair runs on extracted wires at both corners and aims at no margin, so
-# only ends that the change made miss get cells. Its new cells take filler
+# only ends that the change made miss get cells. Paths into the SRAMs keep
+# what the base's flow gave them (SRAM_HOLD_MARGIN), which make hold-split
+# reads on the result. Its new cells take filler
 # sites like the others, and a resized cell whose width changed moves to a
 # free run beside it.
 proc extracted_timing {name} {
@@ -842,21 +844,26 @@ foreach inst [$block getInsts] {
 repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
 
+# Cells are listed first and placed after, since each placement removes
+# fillers that the list of instances would still hold.
 set repaired {}
+set to_place {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
-    lassign [center $inst] x y
-    place_near $inst $x $y
+    lappend to_place $inst
     lappend repaired $inst
   } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     set before [[ord::get_db] findMaster [dict get $masters_before $name]]
     if {[$before getWidth] != [[$inst getMaster] getWidth]} {
-      lassign [center $inst] x y
-      place_near $inst $x $y
+      lappend to_place $inst
     }
     lappend repaired $inst
   }
+}
+foreach inst $to_place {
+  lassign [center $inst] x y
+  place_near $inst $x $y
 }
 puts "eco: repair added or resized [llength $repaired] cells"
 if {[llength $repaired] > 0} {

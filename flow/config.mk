@@ -91,6 +91,9 @@ export SRAM_CLOCK_REACH    = 60
 # ----------------------------------------------------------------------------
 export SETUP_MARGIN        = 10
 export HOLD_MARGIN         = 10
+# Paths into the SRAMs' input pins, repaired on global routes: 20 ps at
+# sign-off's FF corner, and up to 8 ps went from global to detailed routes
+export SRAM_HOLD_MARGIN    = 40
 export SLEW_MARGIN         = 10
 
 # ----------------------------------------------------------------------------

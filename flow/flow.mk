@@ -28,10 +28,10 @@ place_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY TAP_DISTA
                      SYNC_FIRST_STAGE ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES
 cts_SETTINGS       = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
                      CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_NDR CTS_TOOL_ARGS \
-                     SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
+                     SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN \
                      ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES
 route_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
-                     ROUTE_ADJUSTMENTS ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN \
+                     ROUTE_ADJUSTMENTS ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN \
                      ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES
 finish_SETTINGS    = FILL_CELLS
 
@@ -86,9 +86,14 @@ ir-estimate: $(BUILD_DIR)/place/place.def
 layout-picture: $(BUILD_DIR)/place/place.def
 	scripts/layout_picture $< $(BUILD_DIR)/place/place.png
 
+# A stage writes these beside its database. Each rule has a recipe, so that
+# make reads their new dates once the stage has run.
 $(BUILD_DIR)/place/place.def $(BUILD_DIR)/scan/scan.def: %.def: %.odb
+	@test -f $@
 $(BUILD_DIR)/cts/cts.def $(BUILD_DIR)/route/route.def $(BUILD_DIR)/finish/finish.def: %.def: %.odb
+	@test -f $@
 $(BUILD_DIR)/finish/finish.v: $(BUILD_DIR)/finish/finish.odb
+	@test -f $@
 
 # ----------------------------------------------------------------------------
 # Stream, clock report and pictures
@@ -111,6 +116,19 @@ clock-skew: $(FINAL_DEF)
 	scripts/clock_skew --def $< --sdc $(SDC_FILE) --platform $(PLATFORM_DIR) --tool "$(PNR)" \
 	  --parasitics extraction --out $(BUILD_DIR)/clocks
 
+# Worst hold slack at FF into SRAM input pins and elsewhere, in both modes
+HOLD_DEF  ?= $(FINAL_DEF)
+HOLD_DIR  ?= $(BUILD_DIR)/hold
+HOLD_SPEF ?=
+
+hold-split: $(HOLD_DEF)
+	@status=0; \
+	for mode in func shift; do \
+	  scripts/hold_split --def $< --sdc constraints/$$mode.sdc --mode $$mode --platform $(PLATFORM_DIR) \
+	    --tool "$(PNR)" $(if $(HOLD_SPEF),--spef $(HOLD_SPEF)) --out $(HOLD_DIR) || status=1; \
+	done; \
+	exit $$status
+
 # The congestion map bins the guides that the routing stage's own global
 # route left in its database.
 PICTURE_SUFFIX = $(if $(filter fast,$(LEVEL)),_fast)
@@ -126,4 +144,4 @@ route-pictures: $(FINAL_DEF) $(BUILD_DIR)/route/route.odb $(BUILD_DIR)/route/rou
 clean-layout:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(STAGES) ir congestion)
 
-.PHONY: check-floorplan ir-estimate layout-picture clean-layout gds clock-skew route-pictures
+.PHONY: check-floorplan ir-estimate layout-picture clean-layout gds clock-skew hold-split route-pictures

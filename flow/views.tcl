@@ -52,6 +52,42 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 source [file dirname [info script]]/padding.tcl
 
 # ----------------------------------------------------------------------------
+# Hold into the SRAMs
+# ----------------------------------------------------------------------------
+# The SRAMs' single typical view leaves their own hold need at FF unknown, so
+# paths that end on their input pins are repaired to SRAM_HOLD_MARGIN, above
+# HOLD_MARGIN. Every other end is set aside by a hold false path for this
+# pass and taken back after it; the clock uncertainty stays as the SDC sets it.
+proc sram_input_pins {} {
+  set macros {}
+  foreach cell [get_cells *] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      lappend macros $cell
+    }
+  }
+  return [get_pins -of_objects $macros -filter "direction == input"]
+}
+
+proc repair_sram_hold {args} {
+  set sram [dict create]
+  foreach pin [sram_input_pins] {
+    dict set sram [get_full_name $pin] 1
+  }
+  if {[dict size $sram] == 0} {
+    error "repair_sram_hold: no SRAM input pin found"
+  }
+  set others [all_outputs]
+  foreach pin [all_registers -data_pins] {
+    if {![dict exists $sram [get_full_name $pin]]} {
+      lappend others $pin
+    }
+  }
+  set_false_path -hold -to $others
+  repair_timing -hold -hold_margin $::env(SRAM_HOLD_MARGIN) {*}$args
+  unset_path_exceptions -hold -to $others
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 # Repair buffers are counted as the change in buffers and delay cells.
