@@ -239,9 +239,11 @@ ci:
 # its figures to runs/signoff.csv, against which later runs and a release are
 # compared. The three layouts are built side by side, and the runs follow
 # one at a time.
-# SIGNOFF_FLAGS=--release makes each run a release run as well.
-SIGNOFF_OUT  ?= build/signoff/$(LEVEL_NAME)
-SIGNOFF_FLAGS ?=
+# SIGNOFF_FLAGS=--release makes each run a release run instead, which
+# compares the figures with the record and writes none.
+SIGNOFF_OUT    ?= build/signoff/$(LEVEL_NAME)
+SIGNOFF_FLAGS  ?=
+SIGNOFF_RECORD  = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 FINAL_NETLIST = $(BUILD_DIR)/finish/finish.v
 LEVEL_CHECKS ?= $(if $(filter fast,$(LEVEL)),$(BUILD_DIR)/checks,build/checks)
 
@@ -249,7 +251,7 @@ LEVEL_CHECKS ?= $(if $(filter fast,$(LEVEL)),$(BUILD_DIR)/checks,build/checks)
 
 signoff-level: gds
 	@status=0; \
-	signoff run -j 8 $(SIGNOFF) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
+	signoff run -j 8 $(SIGNOFF) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory clock-skew || status=1; \
 	$(MAKE) --no-print-directory hold-split || status=1; \
