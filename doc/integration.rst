@@ -68,17 +68,17 @@ clock arrival at the block's registers, so the crossbar stop's side of the
 south ports must be clocked by ``clk``, or by a clock with the same rising
 edges, and the chip's tree must meet the block's insertion delay. The SRAM
 clock pins are on the ``clk`` tree. The clocks of the routed base layout of
-release 1.1 are listed below, as measured by ``make clock-skew`` on the
-extracted layout in run rel11-a. The B stepping adds nine flops to an
+release 1.2 are listed below, as measured by ``make clock-skew`` on the
+extracted layout in run rel12-a. The B stepping adds nine flops to an
 existing leaf of ``clk`` and leaves the trees unchanged. The 1.0 GHz grade
 has a tree of its own (section 9).
 
 ======== ====== ========= ================ ======== ====================
 Clock    Corner Registers Insertion (mean) Spread   Worst port register
 ======== ====== ========= ================ ======== ====================
-clk      SS     12,652    214.4 ps         27.5 ps  15.4 ps from the mean
-clk      FF     12,652    129.0 ps         21.3 ps  7.0 ps from the mean
-reg_clk  SS     90        69.4 ps          1.5 ps   0.8 ps from the mean
+clk      SS     12,652    214.0 ps         28.1 ps  15.9 ps from the mean
+clk      FF     12,652    128.7 ps         21.9 ps  7.5 ps from the mean
+reg_clk  SS     90        69.3 ps          1.5 ps   0.8 ps from the mean
 reg_clk  FF     90        40.1 ps          2.2 ps   1.2 ps from the mean
 ======== ====== ========= ================ ======== ====================
 
@@ -101,7 +101,7 @@ to 14 hold the ``clk`` flops, and chain 15 holds the 90 ``reg_clk`` flops,
 so no chain crosses between the clocks. Every flop of the block is a scan
 flop on a chain. The chain lengths of the three levels are listed below, as
 counted from ``scan_in`` to ``scan_out`` in the routed netlists of release
-1.1 by ``make scan-shift`` (runs rel11-a, rel11-b and rel11-f).
+1.2 by ``make scan-shift`` (runs rel12-a, rel12-b and rel12-f).
 
 =================== ============ ============ =============
 Chains              Base         B stepping   1.0 GHz grade
@@ -152,9 +152,12 @@ placed, default activity         93.5 mW      1.70 % / 2.05 %  *MALUKU-VTLB floo
                                                                section 5
 routed 1.0, workload at TT       69.6 mW      1.18 % / 2.38 %  sign-off run release-a
 routed 1.1, workload at TT       69.8 mW      1.18 % / 2.38 %  sign-off run rel11-a
+routed 1.2, workload at TT       69.8 mW      1.18 % / 2.38 %  sign-off run rel12-a
 grade, placed, default activity  101.0 mW     1.30 % / 1.83 %  estimate at 3.34 and 5.56 mW per SRAM,
                                                                *MALUKU-VTLB 1.0 GHz grade record*,
-                                                               section 5
+                                                               section 8
+grade, routed 1.2, workload      77.7 mW      1.31 % / 2.64 %  sign-off run rel12-f, at 3.34 and 5.56 mW
+at TT                                                          per SRAM
 ================================ ============ ================ =====================================
 
 The worst point of both rails lies at the north-west TLB SRAM, the corner
@@ -300,13 +303,13 @@ The change was made as a layout ECO on the routed base, with 108 cells added,
 no cell moved and the outline, pins, macros and clock trees unchanged. The
 nine new flops sit on the ungated ``clk`` and lengthen scan chain 11 from 843
 to 852 flops. Its timing after the ECO is listed below against the base, in
-ps on extracted wires, from the whole sign-off runs of release 1.1.
+ps on extracted wires, from the whole sign-off runs of release 1.2.
 
 ==================== ======== ======== ======== ========
 Layout               Setup SS Hold SS  Setup FF Hold FF
 ==================== ======== ======== ======== ========
-Base (rel11-a)       +110.7   +22.7    +327.8   +9.4
-B stepping (rel11-b) +102.0   +22.7    +327.5   +9.4
+Base (rel12-a)       +99.5    +23.8    +316.1   +9.3
+B stepping (rel12-b) +99.6    +23.8    +315.4   +9.3
 ==================== ======== ======== ======== ========
 
 The routed B netlist is proved equal to the patched RTL by the project's
@@ -338,3 +341,27 @@ Netlist           its own synthesis and layout, so cell names, clock tree and
 files and read-back as section 7. Its SDC carries the 1.0 ns clock and the
 scaled budgets. The cell name is ``maluku_vtlb`` in all three levels, so a
 chip library holds one of them at a time.
+
+The grade is verified at its own clock. Its testbench replays the twelve B
+runs written by the reference model for a 1.0 ns ``clk`` and the 5.0 ns
+``reg_clk`` (``tests/cases_fast``, made by ``make cases-fast``), with the
+checks and bounds of the 900 MHz levels, and sign-off runs the bench,
+coverage, mutants, the routed netlist's runs, power and the static drop on
+it as on the other levels (*MALUKU-VTLB specification*, section 14.3). A
+chip that uses the grade at 900 MHz gets the B stepping's function with more
+slack. Its behaviour on the ports is the B stepping's cycle for cycle, but
+the register crossing's latency in clk cycles follows the clock ratio.
+
+10 Hold into the SRAMs
+======================
+
+The SRAMs have a typical view only, so their own hold requirement at FF is
+not known. On every level the layout's hold repair gives the paths that end
+on an SRAM input pin their own margin (``SRAM_HOLD_MARGIN``, 40 ps on global
+routes, for at least 20 ps at sign-off's FF corner), while every other end is
+repaired to the usual 10 ps. The clock uncertainty is not raised for it. The
+B stepping keeps the base's SRAM paths, which the ECO does not touch. The
+worst hold slack at FF into SRAM input pins and elsewhere is given in the
+README for each level and both modes, on sign-off's FF parasitics; ``make
+hold-split`` gives the same split on the project's own extraction. A chip
+that knows the SRAMs' real hold time can check it against these figures.

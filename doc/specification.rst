@@ -702,7 +702,11 @@ after reset. Flat timing across a hierarchy is not applicable, because the
 block is closed flat.
 
 Timing on paths into and out of the SRAMs rests on their typical-only view at
-every corner, so those slacks are estimates.
+every corner, so those slacks are estimates. Their own hold requirement at FF
+is therefore unknown, and every path that ends on an SRAM input pin must have
+at least 20 ps of hold slack at FF, beyond the 8 ps uncertainty, in both
+modes and on every level. Every other end must have a hold slack of at least
+zero. ``make hold-split`` reports the two apart on each routed layout.
 
 12 Size and MISS_ENTRIES
 ========================
@@ -851,3 +855,23 @@ that section the drop over the band rises in proportion, from the 2.38% that
 sign-off read on VSS at 900 MHz to about 2.6%, still within 3%, with the
 grid of section 10.4 unchanged. The drop as measured is given in the README
 with the run that made it.
+
+14.3 Verification
+-----------------
+
+The grade has the B stepping's RTL, and it is verified at its own clock as
+the 900 MHz levels are at theirs. The reference model writes the twelve B
+runs again for a 1.0 ns ``clk`` and the 5.0 ns ``reg_clk``, whose edges fall
+2.25 ns after the clk edge that starts each of its cycles, a quarter period
+off both clk edges (*MALUKU-VTLB test plan*, section 2.1). The testbench
+replays them at 1.0 ns, and its checks and bounds are those of the 900 MHz
+levels: the hit latency bound of 10 cycles, the throughput figure and the
+windows of section 11.1. It stops on a clk period more than 1% away from
+the one for which the replayed traces were written. Sign-off then runs the
+bench, coverage, mutants, the routed netlist's runs, the power run on the
+workload's activity and the static drop at the SRAM power of section 14.1 on
+the grade as on the other levels.
+
+At an exact ratio of five clk cycles to one reg_clk cycle the register
+crossing meets one phase only, where the 900 MHz runs meet two; the
+crossing's own rules (section 8) do not depend on the phase.

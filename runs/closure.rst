@@ -10,13 +10,15 @@ MALUKU-VTLB closure run record
 ================
 
 Sign-off run full2 (layout of commit 664f8bf) failed two checks, and global
-routing of that layout ended with overflow. Its lines are repeated below.
+routing of that layout ended with overflow. Its failing lines are repeated below.
 
 .. code-block:: text
 
    FAIL  drc   fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (66.72, 63.31)
    FAIL  ir    fail drop/VSS: 3.1466 % (at most 3), 22 mV at g_bank[0].u_tlb_bank.g_way[0].u_sram.u_macro (10.52, 124.896)
-   [INFO GRT-9011] Tightest area (164.2, 55.9) (166.4, 58.1) um: 110% of what detailed routing can fill
+
+The router's global route named its tightest area as (164.2, 55.9) to
+(166.4, 58.1) um, at 110% of what detailed routing can fill.
 
 Every trial below was built by ``make finish`` into a folder of its own
 (``build/close/NAME``) from the same synthesized netlist, at the pinned

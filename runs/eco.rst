@@ -414,9 +414,56 @@ Power (workload, TT)             69.8 mW               69.8 mW
 Instances added or moved         none                  108
 ================================ ===================== =====================
 
-13 Open items
+13 Release 1.2
+==============
+
+Release 1.2 rebuilt the base from the tree on, with the flow's own hold
+margin into the SRAMs, and ``eco/eco.tcl`` ran unchanged in its rules on
+the new base in the clean checkout of commit 77cbd3e. The anchor rule found
+the allocation net again, and the result is listed below.
+
+.. code-block:: text
+
+   eco: allocation net _08560_ from _17366_ (AO331x1_ASAP7_75t_L), 1 loads moved
+   eco: clock leaf clknet_leaf_174_clk, driver 5.8 um from the register
+   eco: instances added 153 (logic 108, fill 45), moved 0, resized 0, removed 432 (fill 432)
+   eco: logic added or moved 108 of at most 300, 153 with fill
+   eco: chain 11 holds 9 new flops at places 340 to 348, 852 flops in all
+   timing: final slow setup wns 89.7 tns 0.0 hold wns 24.1 tns 0.0
+   timing: final fast setup wns 314.0 tns 0.0 hold wns 9.6 tns 0.0
+   eco: all checks passed
+
+The script's repair step now lists the new and resized cells first and
+places them after, because placing one removes fillers that a running list
+of the block's instances still held; with no repaired cell, as here, the
+result is the same. An SRAM hold pass inside the ECO was tried once and
+left out: it resized a buffer whose new width overlapped a filler at the
+final placement check, and the ECO does not touch the base's SRAM paths,
+which keep the base's margin (+24.3 ps at FF on sign-off's parasitics in
+both runs).
+
+================================ ===================== =====================
+Figure                           rel12-a (base)        rel12-b (B stepping)
+================================ ===================== =====================
+Setup slack, func, SS / TT / FF  +99.5 / +260.2 /      +99.6 / +262.1 /
+                                 +316.1 ps             +315.4 ps
+Hold slack, func, SS / TT / FF   +23.8 / +13.3 /       +23.8 / +13.3 /
+                                 +9.3 ps               +9.3 ps
+IR drop, VDD / VSS               1.18 % / 2.38 %       1.18 % / 2.38 %
+Cell area                        9,572.2 um2           9,584.0 um2
+Power (workload, TT)             69.8 mW               69.8 mW
+Instances added or moved         none                  108
+================================ ===================== =====================
+
+14 Open items
 =============
 
-The anchor rule was run on the release 1.1 base only. The bases of release
+A repair inside the ECO that resizes a cell to a wider one is not proven:
+in the one trial that did so (the SRAM hold pass above), the widened
+buffer overlapped a filler at the final placement check, and the
+cause was not found before the pass was left out. The ECO of each release
+so far needed no repaired cell.
+
+The anchor rule was run on the release 1.1 and 1.2 bases only. The bases of release
 1.0 (section 1) were built from the older RTL and are gone, so the rule was
 not run on them again.

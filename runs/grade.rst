@@ -25,6 +25,12 @@ fast-w1  e2ea449 and the    the grade as a level (guarded RTL), whole sign-off
          level settings     run and own checks in the work tree
 rel11-f  21e0113            whole sign-off run of ``make signoff`` from a
                             clean checkout
+fast-p2  77cbd3e in the     bench, coverage and mutants on the grade's own
+         work tree          traces at 1.0 ns (all three levels), then
+                            gatesim, power and ir on the layout with the
+                            SRAM hold margin
+rel12-f  77cbd3e            whole sign-off run of ``make signoff`` from a
+                            clean checkout, and the release run
 ======== ================== ===================================================
 
 2 First placed run and path families
@@ -85,36 +91,105 @@ FF                                                   data input
 4 Bench-driven checks
 =====================
 
-The locked testbench stops at any clk period other than 1.111 ns within 1%:
+Up to release 1.1 the testbench stopped at any clk period other than
+1.111 ns, and its traces were written for that period, so no bench-driven
+check could run on the grade (run rel11-f, section 8). The testbench now knows the clocks of each trace set and
+replays the grade's own set, ``tests/cases_fast``: the twelve B runs written
+by the reference model for a 1.0 ns clk and the 5.0 ns reg_clk, with the
+reg_clk edges 2.25 ns after a clk edge, a quarter period off both clk edges
+(*MALUKU-VTLB test plan*, sections 2.1 and 10.5). It still stops on a clk
+period more than 1% off the set's::
 
-    testbench: clk period 1.000000 ns is not 1.111 ns within 1%
+    testbench: clk period 1.111000 ns is not the 1.000 ns of trace set cases_fast within 1%
 
-Its traces also interleave the clk and reg_clk edges at that period, so they
-could not be replayed at 1.0 ns even without that test. Sign-off applies the
-period of the design description (1.0 ns) to every bench run, so on the grade
-the checks bench, coverage, mutants, gatesim, power, ir and the goals on the
-bench's figures fail in run fast-w1, and they stand in ``tb/pending``. The
-grade's RTL is the B stepping's (the same patched files), whose bench,
-coverage and mutant checks pass. Two own runs stand in for the rest:
-
-- ``make netlist-runs`` runs the twelve B runs on the grade's routed
-  netlist at 1.111 ns, from an unknown state. In the work tree all twelve
-  passed from an unknown state and from a random start (24 runs).
-- ``make fast-ir-estimate`` estimates the static drop at the grade's SRAM
-  power (section 5).
-
-Given the routed base netlist, which has no PARK_RESERVE register, the
-netlist runs fail the ``reserve`` run with::
-
-    FAIL  unknown +test=reserve +stepping=b
-    reg cycle 139: reg_rdata expected 20 actual 0
+In run fast-p2 the bench passed all twelve runs at 1.0 ns, with 4.0
+translations per cycle and a hit latency of 8 cycles, coverage was 100% of
+lines and branches, and the mutants were caught 30 of 30 and 18 of 20
+(control), the same two control mutants surviving as on the 900 MHz levels.
+The gate runs passed 24 of 24 items, power was 77.7 mW on the workload's
+activity, and the static drop was 2.64%, within 3%. ``make netlist-runs``
+now runs the grade's own traces at 1.0 ns on its routed netlist, as an own
+tool beside sign-off's gate runs.
 
 5 Static drop at the grade's SRAM power
 =======================================
 
-The estimate feeds the grid at the bumps with the cells at default activity
-at TT and the SRAMs at their given power, on the grade's placed layout. The
-SRAM power of both clocks was applied to the same layout, as listed below.
+Sign-off now measures the drop with the workload's activity and the SRAM
+power of the specification (3.34 and 5.56 mW). The grid is the one of the
+900 MHz levels; no change was needed.
+
+=================================== ========= ========== ==========
+Run                                 Power     VDD drop   VSS drop
+=================================== ========= ========== ==========
+rel12-a, base at 900 MHz            69.8 mW   1.18%      2.38%
+rel12-f, grade at 1.0 GHz           77.7 mW   1.31%      2.64%
+=================================== ========= ========== ==========
+
+The estimate of release 1.1 (``make ir-estimate``, default activity, VSS
+1.83% at the grade's SRAM power) read low; its projection from the B
+stepping's sign-off, about 2.66%, came within 0.02 points of the measured
+figure.
+
+6 Hold into the SRAMs
+=====================
+
+The SRAMs have a typical view only. In release 1.1 the grade's worst hold
+path at FF, +8.7 ps, ended on a data input of parked-store SRAM 1. The flow
+now repairs the ends on SRAM input pins to their own margin of 40 ps on
+global routes, for a floor of 20 ps at FF (*MALUKU-VTLB specification*,
+section 11.3). On the grade that pass added 95 buffers (65 after the tree,
+30 on global routes), on the base 235. Up to 14 ps of the margin went
+between global and detailed routes on the base, 7 ps on the grade. ``make hold-split`` on the routed layouts (own extraction) and
+on sign-off's FF parasitics gave:
+
+=============== ============ ============ ============ ============
+Layout          SRAM, own    other, own   SRAM,        other,
+                extraction   extraction   sign-off     sign-off
+=============== ============ ============ ============ ============
+base, rel12-a   +25.9 ps     +9.6 ps      +24.3 ps     +9.3 ps
+B, rel12-b      +25.9 ps     +9.6 ps      +24.3 ps     +9.3 ps
+grade, rel12-f  +32.8 ps     +9.9 ps      +29.8 ps     +10.2 ps
+=============== ============ ============ ============ ============
+
+``func`` and ``shift`` gave the same figures on each layout.
+
+7 Release run
+=============
+
+Run rel12-f, the grade's whole sign-off in ``make signoff`` on a clean
+checkout of commit 77cbd3e, ended as listed below.
+
+.. code-block:: text
+
+   figures: bench_cycles=3391 bench_hit_translations_per_cycle=4 bench_hit_latency_cycles=8
+            synth_cells=52729 cell_area_um2=9629.3 power_mw=77.652 period_ns=1
+            setup_slack_ns=0.064792 hold_slack_ns=0.010234 ...
+   SIGNOFF PASS maluku_vtlb_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack was +64.8 ps, +200.4 ps and +257.4 ps at SS, TT and FF, and
+hold slack +29.0, +17.1 and +10.2 ps, in both modes. The own checks passed on the routed netlist (*MALUKU-VTLB
+netlist checks record*, section 6), and its proof against the patched RTL
+ended EQUIVALENT. Run again with ``--release`` on the same layout, where the
+lock and the run record are compared too:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS maluku_vtlb_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+8 Release 1.1 run
+=================
+
+Run rel11-f, the grade's whole sign-off in ``make signoff`` on a clean
+checkout of commit 21e0113, ended SIGNOFF OPEN with 20 checks passed; bench,
+coverage, mutants, gatesim, power, ir and goals failed because the
+testbench stopped at 1.0 ns. Setup slack was +62.8 ps at SS, +200.5 ps at TT
+and +258.4 ps at FF, and hold slack +26.6, +16.9 and +8.7 ps. In its place
+``make netlist-runs`` ran the twelve B runs at 1.111 ns on the routed
+netlist, and ``make ir-estimate`` estimated the drop at the grade's SRAM
+power:
 
 =================================== ========= ========== ==========
 SRAM power                          Power     VDD drop   VSS drop
@@ -123,38 +198,16 @@ SRAM power                          Power     VDD drop   VSS drop
 1.0 GHz (3.34 and 5.56 mW)          101.0 mW  1.30%      1.83%
 =================================== ========= ========== ==========
 
-The estimate reads low against sign-off, which found 2.38% on VSS for the B
-stepping at 900 MHz with the workload's activity. Scaled by the estimate's
-ratio (1.83 / 1.64), that becomes about 2.66% at 1.0 GHz, within the limit of
-3%. This is a projection, not a sign-off figure.
-
-6 Release run
-=============
-
-Run rel11-f, the grade's whole sign-off in ``make signoff`` on a clean
-checkout of commit 21e0113, ended as listed below.
-
-.. code-block:: text
-
-   SIGNOFF OPEN maluku_vtlb_fast (not signed off): 20 passed; open: bench, coverage, mutants, gatesim, power, ir, goals;
-     not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-Setup slack was +62.8 ps at SS, +200.5 ps at TT and +258.4 ps at FF, and hold
-slack +26.6, +16.9 and +8.7 ps, in both modes. DRC found no marker, LVS, the
-grid, routing, clocks, electrical, sdc, crossings, rtl and equiv passed. The
-own checks passed on the routed netlist (*MALUKU-VTLB netlist checks record*,
-section 5), its proof against the patched RTL ended EQUIVALENT, and the
-twelve B runs passed on it at 1.111 ns.
-
-7 Open items
+9 Open items
 ============
 
-- The grade is not signed off. Its bench-driven checks cannot run while the
-  locked testbench accepts only a 1.111 ns clock; a testbench and traces at
-  1.0 ns would let them run.
-- The static drop at the grade's power is an estimate and a projection
-  (section 5), not a sign-off figure.
-- Hold at FF is +8.7 ps on the grade, into parked-store SRAM 1, whose view
-  is typical only.
-- The grade's netlist runs start from an unknown state; the random start
-  was run in the work tree only.
+- The grade's register crossing is met at one phase only: at an exact 5:1
+  clock ratio every reg_clk edge falls 250 ps after a clk edge, where the
+  900 MHz traces meet two phases. The core_reset and reg_reset runs have no
+  self-check of which handshake phase their resets hit at 1.0 GHz.
+- The residency rule after a drain is conservative: a fill answered late in
+  the drain but written after the scan is counted as cleared, since the
+  ports do not show when a fill is written.
+- Hold at FF elsewhere than the SRAMs stays thin: +9.3 ps on the 900 MHz levels and +10.2 ps on the grade, into scan inputs.
+- The SRAM hold floor rests on the SRAMs' typical view; their real hold
+  time at FF is not known.

@@ -42,6 +42,15 @@ edge on, so the reset synchronizer and one reset edge have passed.
 The Vt check counts every cell instance except the SRAM macros and the tap,
 fill and decap cells, and judges SLVT against 25% of that count.
 
+``make hold-split`` (``scripts/hold_split``) reads a routed layout with the
+FF libraries alone, extracts it with the platform's rules or reads a given
+SPEF, and times every hold end in ``func`` and in ``shift``. It sorts the
+ends into those on an SRAM input pin, found from the placed macros, and all
+others, and prints the worst of each with its path. It fails when an SRAM
+end is under 20 ps or another end under 0, when no SRAM pin or no end of
+either kind is found, and when the timing session stops. The floor for the
+SRAM ends is that of the *MALUKU-VTLB specification*, section 11.3.
+
 Cells of the netlist are simulated on the kit's RVT models where they lie,
 with a wrapper for each LVT and SLVT cell written into the run folder, the
 SRAM and clock-gate models of ``tb/models``, and no delays. The simulator's
@@ -133,6 +142,13 @@ simulator killed or failing    ``FOUR-STATE FAIL: the simulator ended with 139 a
                                ``verdict`` and ``SCAN-SHIFT FAIL: the simulator exited with 1``
 ============================== ==============================================================
 
+``make fast-hold-split`` on the grade's layout of release 1.1 (run rel11-f),
+whose flow repaired hold into the SRAMs to the common 10 ps only, failed
+with ``FAIL  func sram: 5 ends under 20.0 ps, worst 10.6 ps from
+u_miss_handler.u_park.write_record[5]$_DFFE_PP_/QN to
+u_miss_handler.u_park.g_sram[1].u_sram.u_macro/wd_in[5]``, and the same in
+``shift``.
+
 In the first two rows the flops are ``u_batch_tracker.g_group[1].g_slot[5].batch[2]``
 and ``u_batch_tracker.g_group[3].g_slot[0].pending[0]``, and the pin was tied
 to ``1'b0``. For the third row, the first-stage pattern was set to the name
@@ -190,7 +206,37 @@ Bench on the routed netlist not run              not run              12 of 12 B
 (``make netlist-runs``)                                               at 1.111 ns
 =========================== ==================== ==================== ====================
 
-6 Open items
+6 Release 1.2 runs
+==================
+
+``make signoff`` on a clean checkout of commit 77cbd3e ran the same checks
+and the new hold split on the routed netlists of the three levels, and the
+equivalence proof of each routed netlist against its RTL. Every check
+passed, as listed below.
+
+=========================== ==================== ==================== ====================
+Check                       Base (rel12-a)       B stepping (rel12-b) Grade (rel12-f)
+=========================== ==================== ==================== ====================
+Floorplan and scan targets  17 of 17 items pass  frozen by the ECO    17 of 17 items pass
+Clock skew, ``clk`` at SS   mean 214.0 ps,       mean 214.1 ps,       mean 219.8 ps,
+                            spread 28.1 ps,      spread 28.1 ps,      spread 40.0 ps,
+                            port gap 15.9 ps     port gap 15.9 ps     port gap 17.2 ps
+Hold split at FF, own       SRAM +25.9 ps,       SRAM +25.9 ps,       SRAM +32.8 ps,
+extraction, both modes      other +9.6 ps        other +9.6 ps        other +9.9 ps
+Scan shift                  12,742 flops, chains 12,751 flops, chains 12,751 flops, chains
+                            843 to 844 (0.12 %)  843 to 852 (1.07 %)  844 to 845 (0.12 %)
+Four-state                  pass                 pass                 pass
+Vt mix, SLVT                1,425 of 59,931,     1,474 of 60,039,     1,920 of 60,812,
+                            2.38 %               2.46 %               3.16 %
+Equivalence, routed netlist equivalent           equivalent           equivalent
+=========================== ==================== ==================== ====================
+
+On sign-off's FF parasitics of the same runs, the hold split reads SRAM
++24.3 ps and other +9.3 ps on the base and the B stepping, and SRAM +29.8 ps
+and other +10.2 ps on the grade; the figure for other ends equals
+sign-off's own hold slack at FF on each level.
+
+7 Open items
 ============
 
 The simulations have no delays, so they say nothing about hold on the scan

@@ -50,3 +50,7 @@ fast-w1,e2ea449+,whole sign-off (open),62.8,0,8.7,0,0,9613.4,52658
 rel11-a,21e0113,whole sign-off,110.7,0,9.4,0,0,9564.0,52160
 rel11-b,21e0113,whole sign-off,102.0,0,9.4,0,0,9575.8,52615
 rel11-f,21e0113,whole sign-off (open),62.8,0,8.7,0,0,9613.4,52658
+fast-p2,77cbd3e,sign-off gatesim power ir (work tree),,,,,,,
+rel12-a,77cbd3e,whole sign-off,99.5,0,9.3,0,0,9572.2,52160
+rel12-b,77cbd3e,whole sign-off,99.6,0,9.3,0,0,9584.0,52615
+rel12-f,77cbd3e,whole sign-off,64.8,0,10.2,0,0,9629.3,52658

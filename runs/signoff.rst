@@ -239,3 +239,80 @@ the layouts of that checkout, with the records of rel11-a and rel11-b in
    SIGNOFF PASS maluku_vtlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The grade was not run with ``--release``, which allows no open item.
+
+7 Release 1.2 runs
+==================
+
+``make signoff`` on a clean checkout of commit 77cbd3e rebuilt the three
+levels, with the flow's own hold margin into the SRAMs, and ran the whole
+sign-off of each with ``--record``, in 115 minutes. The grade now runs
+its bench-driven checks on its own traces at 1.0 ns (*MALUKU-VTLB 1.0 GHz
+grade record*, section 4). All three ended SIGNOFF PASS; the last lines of
+each run are quoted below.
+
+.. code-block:: text
+
+   figures: ... synth_cells=52225 die_area_um2=26336 cell_area_um2=9572.2 power_mw=69.769
+            period_ns=1.111 setup_slack_ns=0.099543 hold_slack_ns=0.00933 ...
+   SIGNOFF PASS maluku_vtlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   figures: ... synth_cells=52681 cell_area_um2=9584 power_mw=69.786
+            period_ns=1.111 setup_slack_ns=0.099578 hold_slack_ns=0.00933 ...
+   SIGNOFF PASS maluku_vtlb_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   figures: bench_cycles=3391 bench_hit_translations_per_cycle=4 bench_hit_latency_cycles=8
+            synth_cells=52729 cell_area_um2=9629.3 power_mw=77.652 period_ns=1
+            setup_slack_ns=0.064792 hold_slack_ns=0.010234 ...
+   SIGNOFF PASS maluku_vtlb_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures of the three runs are listed below.
+
+================================ ================ ================ ================
+Figure                           rel12-a          rel12-b          rel12-f
+================================ ================ ================ ================
+Setup slack, func, SS / TT / FF  +99.5 / +260.2   +99.6 / +262.1   +64.8 / +200.4
+                                 / +316.1 ps      / +315.4 ps      / +257.4 ps
+Hold slack, func, SS / TT / FF   +23.8 / +13.3 /  +23.8 / +13.3 /  +29.0 / +17.1 /
+                                 +9.3 ps          +9.3 ps          +10.2 ps
+Hold at FF into SRAM pins /      +24.3 / +9.3 ps  +24.3 / +9.3 ps  +29.8 / +10.2 ps
+elsewhere (``make hold-split``
+on sign-off's parasitics)
+Clock skew and port skew, SS     28.5 / 17.8 ps   28.4 / 17.7 ps   40.4 / 17.4 ps
+IR drop, VDD / VSS               1.18 % / 2.38 %  1.18 % / 2.38 %  1.31 % / 2.64 %
+Power (workload, TT)             69.8 mW          69.8 mW          77.7 mW
+Cell area                        9,572.2 um2      9,584.0 um2      9,629.3 um2
+Logic cells                      52,160           52,615           52,658
+DRC markers, router violations   0, 0             0, 0             0, 0
+================================ ================ ================ ================
+
+The clean checkout lay beside the locked copy, so the lock was compared in
+these runs too; the record check only wrote the figures. With the records of
+these runs committed in ``runs/signoff.csv`` (commit 646af7f), each level
+was run again by ``signoff run --release`` on the same layouts, where the
+record is compared and nothing may be open:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS maluku_vtlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS maluku_vtlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS maluku_vtlb_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off views of the three levels were built from the same checkout by
+``make handoff`` in 15 minutes, and every view read back.
+
