@@ -25,14 +25,16 @@ pins_SETTINGS      = MACRO_ROWS_HALO
 scan_SETTINGS      =
 pdn_SETTINGS       = CORE_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH MACRO_ROWS_HALO
 place_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY TAP_DISTANCE MACRO_ROWS_HALO \
-                     SYNC_FIRST_STAGE ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES
+                     SYNC_FIRST_STAGE ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES \
+                     SPARE_PITCH SPARE_SLVT_REACH SPARE_TIE_CELL SPARE_CELLS SPARE_REGULAR SPARE_REGISTER SPARE_ALLOCATION \
+                     SPARE_PADDING_SITES
 cts_SETTINGS       = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
                      CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_NDR CTS_TOOL_ARGS \
                      SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN \
-                     ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES
+                     ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES SPARE_PADDING_SITES
 route_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
                      ROUTE_ADJUSTMENTS ROUTE_ITERATIONS SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN \
-                     ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES
+                     ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES SPARE_PADDING_SITES
 finish_SETTINGS    = FILL_CELLS
 
 # The file is written again only when a value has changed.
@@ -67,7 +69,7 @@ $(eval $(call stage_rule,floorplan,$(NETLIST) $(SDC_FILE),))
 $(eval $(call stage_rule,pins,$(BUILD_DIR)/floorplan/floorplan.odb $(FLOW_DIR)/pin_order.txt,$(BUILD_DIR)/floorplan/floorplan.odb))
 $(eval $(call stage_rule,scan,$(BUILD_DIR)/pins/pins.odb,$(BUILD_DIR)/pins/pins.odb))
 $(eval $(call stage_rule,pdn,$(BUILD_DIR)/scan/scan.odb,$(BUILD_DIR)/scan/scan.odb))
-$(eval $(call stage_rule,place,$(BUILD_DIR)/pdn/pdn.odb $(FLOW_DIR)/scan_stitch.tcl,$(BUILD_DIR)/pdn/pdn.odb))
+$(eval $(call stage_rule,place,$(BUILD_DIR)/pdn/pdn.odb $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_stitch.tcl,$(BUILD_DIR)/pdn/pdn.odb))
 $(eval $(call stage_rule,cts,$(BUILD_DIR)/place/place.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/place/place.odb))
 $(eval $(call stage_rule,route,$(BUILD_DIR)/cts/cts.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/cts/cts.odb))
 $(eval $(call stage_rule,finish,$(BUILD_DIR)/route/route.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/route/route.odb))
@@ -141,7 +143,17 @@ route-pictures: $(FINAL_DEF) $(BUILD_DIR)/route/route.odb $(BUILD_DIR)/route/rou
 	  --platform $(PLATFORM_DIR) --work $(CONGESTION_DIR) --report $(CONGESTION_DIR)/congestion.rpt \
 	  --out runs/congestion$(PICTURE_SUFFIX).png --width 600
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARE_TABLE   ?= $(BUILD_DIR)/spares/spares.csv
+SPARE_PICTURE ?= doc/spares$(PICTURE_SUFFIX).png
+
+spare-map: $(FINAL_DEF) scripts/spare_map
+	scripts/spare_map --def $< --platform $(PLATFORM_DIR) --title $(DESIGN_NAME)$(PICTURE_SUFFIX) \
+	  --table $(SPARE_TABLE) --picture $(SPARE_PICTURE)
+
 clean-layout:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(STAGES) ir congestion)
 
-.PHONY: check-floorplan ir-estimate layout-picture clean-layout gds clock-skew hold-split route-pictures
+.PHONY: check-floorplan ir-estimate layout-picture clean-layout gds clock-skew hold-split route-pictures spare-map

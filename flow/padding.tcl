@@ -68,4 +68,21 @@ proc set_cell_padding {} {
   set_placement_padding -instances [get_cells $dense_cells] -left $sites -right $sites
 
   puts "padding: [llength $eco_cells] cells for the ECO, [llength $dense_cells] dense cells"
+  set_spare_padding
+}
+
+# Spare cells keep free sites on both sides, so that a metal fix can reach
+# their pins among routed neighbours. They exist from placement on.
+proc set_spare_padding {} {
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares [$inst getName]
+    }
+  }
+  if {[llength $spares]} {
+    set sites $::env(SPARE_PADDING_SITES)
+    set_placement_padding -instances [get_cells $spares] -left $sites -right $sites
+    puts "padding: [llength $spares] spare cells"
+  }
 }

@@ -103,7 +103,13 @@ foreach chain $chains {
       $scan_input disconnect
     }
     $scan_input connect $previous
-    set previous [[$inst findITerm QN] getNet]
+
+    # A spare flop drives no logic, so its QN gets a net for the chain alone.
+    set scan_output [$inst findITerm QN]
+    if {[$scan_output getNet] eq "NULL"} {
+      $scan_output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set previous [$scan_output getNet]
   }
 
   # scan_out is held low in the netlist, by a tie cell or a buffer behind
@@ -126,7 +132,8 @@ foreach chain $chains {
 }
 
 # Tie cells and buffers left without loads are removed. A tie cell loses its
-# last load only with the buffers, so the sweep runs twice.
+# last load only with the buffers, so the sweep runs twice. Spare gates and
+# their tie cells drive nothing by design and are kept by their dont_touch.
 proc drives_nothing {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -141,6 +148,9 @@ proc drives_nothing {inst} {
 
 foreach pass {1 2} {
   foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     if {[regexp {^(TIE|BUF)} [[$inst getMaster] getName]] && [drives_nothing $inst]} {
       odb::dbInst_destroy $inst
     }

@@ -10,6 +10,10 @@ import re
 import sys
 from collections import defaultdict
 
+SPARE_PREFIX = "spare_"
+SPARE_SHARE = 1.0
+SPARE_TOLERANCE = 0.2
+
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
@@ -224,7 +228,9 @@ def check_outline(report, layout, floorplan, masters, settings):
                 "core %.3f x %.3f um, %.3f:1 (target %.1f:1 within 1%%)" % (width, height, aspect, target))
 
     used = 0.0
-    for component in floorplan.components.values():
+    for name, component in floorplan.components.items():
+        if name.startswith(SPARE_PREFIX):
+            continue
         width_master, height_master = masters[component["master"]]["size"]
         used += width_master * height_master
     utilization = 100.0 * used / core_area
@@ -237,12 +243,28 @@ def check_outline(report, layout, floorplan, masters, settings):
                 (die[2] - die[0], die[3] - die[1], width, height, settings["DIE_AREA"], settings["CORE_AREA"]))
     target = float(settings["CORE_UTILIZATION"])
     report.item("starting utilization", abs(utilization - target) <= 0.5,
-                "%.2f%% of the core with scan flops and macros (target %.0f%% within 0.5)" % (utilization, target))
+                "%.2f%% of the core with scan flops and macros, without spare cells (target %.0f%% within 0.5)"
+                % (utilization, target))
 
     placed = sum(area(box_of(component, masters)) for component in layout.components.values()
                  if component["location"] is not None)
     report.item("placed utilization", placed / core_area <= 0.70,
-                "%.2f%% with taps, repair buffers and scan buffers (at most 70%%)" % (100.0 * placed / core_area))
+                "%.2f%% with taps, repair buffers, scan buffers and spare cells (at most 70%%)"
+                % (100.0 * placed / core_area))
+
+    # Spare cells, tie cells included, are judged against the other placed
+    # cells, taps and fill left out.
+    spares = [component for name, component in layout.components.items()
+              if name.startswith(SPARE_PREFIX) and component["location"] is not None]
+    others = sum(1 for name, component in layout.components.items()
+                 if not name.startswith(SPARE_PREFIX) and component["location"] is not None
+                 and is_cell(component, masters) and not is_physical(component, masters))
+    spare_area = sum(area(box_of(component, masters)) for component in spares)
+    share = 100.0 * len(spares) / others if others else 0.0
+    report.item("spare cells", abs(share - SPARE_SHARE) <= SPARE_TOLERANCE,
+                "%d cells, %.1f um2, %.2f%% of the core; %.2f%% of the %d other placed cells (target %.0f%% within %.1f)"
+                % (len(spares), spare_area, 100.0 * spare_area / core_area, share, others, SPARE_SHARE,
+                   SPARE_TOLERANCE))
 
 
 def tlb_position(name):
