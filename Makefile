@@ -156,6 +156,7 @@ $(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.sv) $(ECO_PATCH)
 	touch $@
 
 include eco/eco.mk
+include eco/b1.mk
 include flow/handoff.mk
 include tests/sim.mk
 
@@ -174,19 +175,22 @@ fast-%:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-bench ci-bench-b assertion-runs drain-test synth place equivalence-placed early floorplan-check \
+CI_STEPS := ci-bench ci-bench-b ci-bench-b1 assertion-runs drain-test synth place equivalence-placed early floorplan-check \
             scan-shift four-state vt-mix fast-place fast-early
 
-# The two bench runs read no layout, so they run beside the layout steps and
+# The bench runs read no layout, so they run beside the layout steps and
 # their logs are printed once the layout steps are done.
-CI_BACKGROUND := ci-bench ci-bench-b
+CI_BACKGROUND := ci-bench ci-bench-b ci-bench-b1
 CI_LOG_DIR    := build/ci
 
 BENCH_OUT ?= build/signoff/ci-bench
 
-.PHONY: ci-bench ci-bench-b
+.PHONY: ci-bench ci-bench-b ci-bench-b1
 ci-bench-b: eco-rtl
 	signoff run -j 4 signoff/$(TOP)_b.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-b
+
+ci-bench-b1: b1-rtl
+	signoff run -j 4 signoff/$(TOP)_b1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-b1
 
 ci-bench:
 	signoff run -j 4 $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
@@ -199,7 +203,7 @@ LISTED_STEPS := $(shell awk '/^ci_/ {sub(/^ci_/, "", $$1); gsub(/_/, "-", $$1); 
 
 ci:
 	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); \
-	$(MAKE) --no-print-directory eco-rtl > $(CI_LOG_DIR)/eco-rtl.log 2>&1; \
+	$(MAKE) --no-print-directory eco-rtl b1-rtl > $(CI_LOG_DIR)/eco-rtl.log 2>&1; \
 	for step in $(CI_BACKGROUND); do \
 	  ( $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; \
 	    echo $$? > $(CI_LOG_DIR)/$$step.status ) & \
@@ -237,7 +241,7 @@ ci:
 # A whole run reads the layout that make has just rebuilt, and the own checks
 # and the equivalence proof then run on its routed netlist. Each run writes
 # its figures to runs/signoff.csv, against which later runs and a release are
-# compared. The three layouts are built side by side, and the runs follow
+# compared. The layouts are built side by side, and the runs follow
 # one at a time.
 # SIGNOFF_FLAGS=--release makes each run a release run instead, which
 # compares the figures with the record and writes none.
@@ -261,16 +265,18 @@ signoff-level: gds
 	  || status=1; \
 	exit $$status
 
-layouts: eco-rtl
-	$(MAKE) --no-print-directory -j 2 eco-gds fast-gds
+layouts: eco-rtl b1-rtl
+	$(MAKE) --no-print-directory -j 2 metal-gds fast-gds
 
 signoff: layouts
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory signoff-b1 || status=1; \
+	$(MAKE) --no-print-directory b1-equivalence || status=1; \
 	$(MAKE) --no-print-directory fast-signoff-level || status=1; \
-	for name in $(TOP) $(TOP)_b $(TOP)_fast; do \
+	for name in $(TOP) $(TOP)_b $(TOP)_b1 $(TOP)_fast; do \
 	  python3 -c 'import json,sys; print(sys.argv[1] + ":", json.load(open(sys.argv[2]))["verdict"])' \
 	    $$name build/signoff/$$name/report.json || status=1; \
 	done; \

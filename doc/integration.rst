@@ -365,3 +365,34 @@ worst hold slack at FF into SRAM input pins and elsewhere is given in the
 README for each level and both modes, on sign-off's FF parasitics; ``make
 hold-split`` gives the same split on the project's own extraction. A chip
 that knows the SRAMs' real hold time can check it against these figures.
+
+11 B1 stepping
+==============
+
+The B1 stepping ``maluku_vtlb_b1`` differs from the B stepping only in the
+walk limit, listed below (*MALUKU-VTLB specification*, section 13.1). It lets
+the chip keep one front end from holding all of the MMU's shared page walkers.
+
+============ =========================================================================
+Item         B1 stepping
+============ =========================================================================
+Register     WALK_LIMIT at 0x000C, read and write, bits [3:0], in the core domain
+Reset value  0, on a core reset. A register reset leaves it alone.
+Allocation   While WALK_LIMIT is not 0, a page with no MMT entry is allocated only
+             while fewer than WALK_LIMIT MMT entries wait for a walk response.
+             Appends are not held.
+Timing       A write takes effect for allocations from the second cycle after the
+             access, one cycle later than a PARK_RESERVE write.
+Walks        The MMU holds at most WALK_LIMIT walks of the block, except after a
+             write has lowered the limit below the walks already sent.
+B behaviour  0 and values from 12 to 15 give the behaviour of the B stepping.
+Identity     IDENT is the same as in the B stepping.
+============ =========================================================================
+
+Because IDENT does not tell the steppings apart, software tests the register
+itself. It writes a nonzero value to 0x000C, reads 0x000C back and then writes
+0 to restore it. The B1 stepping returns the written bits [3:0], and the B
+stepping and the base revision, where 0x000C is unmapped, return 0 and ignore
+both writes. A test value of 15 (0x0000_000F) can be used in traffic, because
+with 12 MMT entries a limit of 12 or more holds no allocation. The base revision is
+told from the B stepping by 0x0008, as in section 8.

@@ -233,8 +233,12 @@ Address    Name              Access Reset        Contents
 0x0004     STATUS            RO     0x0000_0000  [0] a TLB clear runs,
                                                  [1] an invalidate is accepted and
                                                  its done has not pulsed
-0x0008     PARK_RESERVE      RW     0x0000_0020  B stepping only. [8:0] free parked
-                                                 slots kept back from allocation
+0x0008     PARK_RESERVE      RW     0x0000_0020  B stepping and later. [8:0] free
+                                                 parked slots kept back from
+                                                 allocation
+0x000C     WALK_LIMIT        RW     0x0000_0000  B1 stepping only. [3:0] open walks
+                                                 at which allocation waits, 0 for
+                                                 no limit
 0x0100+16s DESC_BASE_LO[s]   RW     0x0000_0000  [31:0] base[31:0] of stream s
 0x0104+16s DESC_BASE_HI[s]   RW     0x0000_0000  [11:0] base[43:32]
 0x0108+16s DESC_SHAPE[s]     RW     0x0000_0000  [11:0] stride, [27:16] offset
@@ -242,11 +246,19 @@ Address    Name              Access Reset        Contents
 0x0200+4i  COUNT[i]          RC     0x0000_0000  event counter i, 32 bits
 ========== ================= ====== ============ ==================================
 
-PARK_RESERVE exists in the B stepping only, and 0x0008 is unmapped in the base
-revision. In the B stepping a page that has no MMT entry is allocated only
-while at least PARK_RESERVE parked slots are free, and groups that append to
-an existing entry are not held. A write takes effect for allocations from the
-cycle after the access.
+PARK_RESERVE exists in the B stepping and in the revisions built on it, and
+0x0008 is unmapped in the base revision. In the B stepping a page that has no
+MMT entry is allocated only while at least PARK_RESERVE parked slots are free,
+and groups that append to an existing entry are not held. A write takes effect
+for allocations from the cycle after the access.
+
+WALK_LIMIT exists in the B1 stepping only, and 0x000C is unmapped in the base
+revision and the B stepping. In the B1 stepping, while WALK_LIMIT is not 0, a
+page that has no MMT entry is allocated only while fewer than WALK_LIMIT MMT
+entries are queued or walking (section 6.11). A write takes effect for
+allocations from the second cycle after the access, one cycle after a
+PARK_RESERVE write would. WALK_LIMIT is reset to 0, which holds nothing back,
+so after a core reset the B1 stepping behaves as the B stepping.
 
 Streams s run from 0 to 15 and counters i from 0 to 7. STATUS reads zero after
 a core reset, because an access waits until the clear has ended. After a core
@@ -428,6 +440,32 @@ write uses the new descriptor.
 No request is lost when a store is full. Where no MMT entry or parked slot is
 free, the group at the queue head waits and hits go on. Where the miss queue
 credits run short or the tracker has no slot, ``bat_ready`` is low.
+
+6.11 Walk limit
+---------------
+
+In the B1 stepping the limit acts at the allocation point only. In a cycle in
+which the group at the queue head needs a new MMT entry and WALK_LIMIT is not
+0, the loop allocates only if fewer than WALK_LIMIT entries are queued or
+walking at the start of the cycle. Otherwise the group stays at the head, and
+the groups behind it in the miss queue wait with it, whether they would append
+or allocate. A group at the head that appends to an existing entry is not
+held, and hits go on.
+
+Every walk that the block sends belongs to an entry, which stays queued or
+walking from its allocation up to the cycle after its response is taken. At
+the walk port, the walks waiting in the block, offered on ``mmu_req`` or taken
+by the MMU and not yet answered therefore number at most WALK_LIMIT together,
+once every open entry was allocated under the limit in force. The MMU then
+holds at most WALK_LIMIT walks of the block. Only a response frees a place,
+and an entry marked stale by an invalidate counts until its response arrives.
+A response whose id names no walking entry frees nothing.
+
+After a write lowers the limit, the walks of entries allocated before it are
+still sent and answered, so the port may carry more walks than the new limit
+until enough responses have arrived. No page is allocated meanwhile. A limit of
+``MISS_ENTRIES`` (12) or more never holds a group, because every entry is busy
+by the time that many walks are open.
 
 7 Resets
 ========

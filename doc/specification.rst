@@ -788,6 +788,67 @@ most 300 instances on the routed base database, and the clock tree, macros
 and pins stay as they are. New flops join existing clock leaves and scan
 chains. The B stepping has its own sign-off configuration with the same limits.
 
+13.1 B1 stepping
+----------------
+
+The MMU's page walkers are shared by the chip's eight front ends, and one front
+end must not hold them all. The B1 stepping ``maluku_vtlb_b1`` is a metal-only
+revision of the B stepping that bounds the walks of the block by the register
+listed below.
+
+========== ============ ====== ============ ====================================
+Address    Name         Access Reset        Contents
+========== ============ ====== ============ ====================================
+0x000C     WALK_LIMIT   RW     0x0000_0000  [3:0] open walks at which allocation
+                                            waits, 0 for no limit. [31:4] read
+                                            zero and ignore writes.
+========== ============ ====== ============ ====================================
+
+The open walks are the MMT entries whose registered state at the start of the
+cycle is queued or walking. An entry is therefore counted from the cycle after
+its allocation up to the cycle after its response is taken, and a walk still
+waiting in the block counts as well as one that the MMU has taken. While
+WALK_LIMIT is not 0, a page that has no MMT entry is allocated only in a cycle
+in which fewer than WALK_LIMIT walks are open. Otherwise the group waits at
+the queue head, as it does for a full table. Groups that append to an existing
+entry are not held, and the PARK_RESERVE rule applies as in the B stepping. A
+limit of 0 holds nothing back. A limit of 12 or more never holds a group
+either, because at 12 open walks every entry is busy.
+
+The register file performs a WALK_LIMIT write in the same ``clk`` cycle in
+which it would perform a PARK_RESERVE write, from the same write strobe and
+access address, and the register holds the new value from the next cycle.
+The limit in force in a cycle is the value that the register held in the
+cycle before, so a write decides allocation from the second ``clk`` cycle
+after the one in which it is performed, one cycle later than a PARK_RESERVE
+write. A write that lowers the limit below the walks already open cancels
+none of them. Their walks are sent and answered as usual, and no page is
+allocated until the count has fallen below the new limit.
+
+The count and the compare are made a cycle ahead, so that the allocation
+loop reads registers only. Each cycle the open walks are compared with the
+limit less one, the limit and the limit plus one, and the three results are
+registered with the cycle's allocation and its walk response. In the next
+cycle the count has risen by one after an allocation with no answered walk,
+fallen by one after an answered walk with no allocation, and is unchanged
+otherwise, so one of the three registered results is the compare of that
+cycle's count. The rule above is met exactly, cycle for cycle. The change
+is made in metal alone on the spare cells of the layout, and at the spare
+places a compare made in the cycle of the allocation would miss timing at
+SS by about 600 ps.
+
+A core reset sets WALK_LIMIT to 0 and a register reset leaves it alone, as
+for PARK_RESERVE. After a core reset the B1 stepping behaves as the B stepping
+cycle for cycle, so every B run replays on it unchanged. IDENT is that of the
+B stepping, and software tells the two apart by writing 0x000C and reading it
+back (*MALUKU-VTLB integration notes*, section 11). The two invariants and the
+batch order of section 1 hold at every limit. The loop, the queue order,
+appends, PARK_RESERVE and the rest of the register map are those of the B
+stepping. The RTL change is a second patch applied to the B stepping's
+sources. The four flops of the register and the five of the compare sit on
+the ungated ``clk``. The B1 stepping has its own sign-off configuration with
+the limits of the B stepping.
+
 14 1.0 GHz grade
 ================
 

@@ -101,11 +101,12 @@ def tlb_word(entry):
 
 class MissHandlerModel:
 
-    def __init__(self, miss_entries=12, queue_depth=32, b_stepping=False):
+    def __init__(self, miss_entries=12, queue_depth=32, b_stepping=False, b1_stepping=False):
         assert 12 <= miss_entries <= 24
         self.miss_entries = miss_entries
         self.queue_depth = queue_depth
-        self.b_stepping = b_stepping
+        self.b_stepping = b_stepping or b1_stepping
+        self.b1_stepping = b1_stepping
         self.sram = {}
         self.state = self.reset_state()
 
@@ -174,6 +175,15 @@ class MissHandlerModel:
             return False
         return True
 
+    def open_walks(self):
+        return sum(1 for entry in self.state.entries if entry.state in (QUEUED, WALKING))
+
+    def walk_room(self, ins):
+        if not self.b1_stepping:
+            return True
+        limit = ins.get("walk_limit", 0)
+        return limit == 0 or self.open_walks() < limit
+
     def choose_slots(self):
         # The SRAM with more free slots gives the first slot (SRAM 0 on a tie).
         # An allocation takes its reserved tail from the other SRAM, or the
@@ -240,7 +250,7 @@ class MissHandlerModel:
             if match:
                 if not entries[match[0]].stale and len(s.free_slots) >= 1:
                     append = match[0]
-            elif free_entries and self.allocation_slots_ok(ins):
+            elif free_entries and self.allocation_slots_ok(ins) and self.walk_room(ins):
                 allocate = free_entries[0]
         taken = append is not None or allocate is not None
 

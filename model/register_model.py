@@ -7,6 +7,8 @@ ADDR_IDENT = 0x0000
 ADDR_STATUS = 0x0004
 ADDR_PARK_RESERVE = 0x0008
 PARK_RESERVE_RESET = 32
+ADDR_WALK_LIMIT = 0x000C
+WALK_LIMIT_RESET = 0
 PAGE_DESC = 0x01
 PAGE_COUNT = 0x010
 SETTLE_CYCLES = 2
@@ -33,8 +35,9 @@ class RegisterModel:
     so the environment must call the two clock methods in time order.
     """
 
-    def __init__(self, b_stepping=False):
-        self.b_stepping = b_stepping
+    def __init__(self, b_stepping=False, b1_stepping=False):
+        self.b_stepping = b_stepping or b1_stepping
+        self.b1_stepping = b1_stepping
 
         # reg_clk side
         self.request_pin = 0
@@ -63,6 +66,8 @@ class RegisterModel:
         self.desc_commit = 0
         self.count = [0] * len(EVENTS)
         self.park_reserve = PARK_RESERVE_RESET
+        self.walk_limit = WALK_LIMIT_RESET
+        self.walk_limit_in_force = WALK_LIMIT_RESET
 
     # ------------------------------------------------------------------------
     # reg_clk domain
@@ -134,6 +139,8 @@ class RegisterModel:
         }
         if self.b_stepping:
             values["park_reserve"] = self.park_reserve
+        if self.b1_stepping:
+            values["walk_limit"] = self.walk_limit_in_force
         return values
 
     def core_comb(self, ins):
@@ -154,6 +161,8 @@ class RegisterModel:
             return (ins["inv_busy"] << 1) | ins["clear_busy"]
         if self.b_stepping and self.access_addr == ADDR_PARK_RESERVE:
             return self.park_reserve
+        if self.b1_stepping and self.access_addr == ADDR_WALK_LIMIT:
+            return self.walk_limit
         if hit_desc:
             base = ins["desc_read_base"]
             if word == 0:
@@ -178,6 +187,9 @@ class RegisterModel:
 
         self.req_sync = [self.req_level, self.req_sync[0]]
 
+        # The allocation takes the limit that the register held a cycle before.
+        self.walk_limit_in_force = self.walk_limit
+
         if rst:
             self.startup = 1
             self.pending = 0
@@ -189,6 +201,7 @@ class RegisterModel:
             self.desc_commit = 0
             self.count = [0] * len(EVENTS)
             self.park_reserve = PARK_RESERVE_RESET
+            self.walk_limit = WALK_LIMIT_RESET
             return
 
         # access of the previous capture
@@ -204,6 +217,8 @@ class RegisterModel:
         self.desc_commit = int(bool(write and hit_desc and word == 3))
         if self.b_stepping and write and self.access_addr == ADDR_PARK_RESERVE:
             self.park_reserve = self.access_wdata & 0x1FF
+        if self.b1_stepping and write and self.access_addr == ADDR_WALK_LIMIT:
+            self.walk_limit = self.access_wdata & 0xF
         for i, step in enumerate(steps):
             if write and hit_count and index == i:
                 self.count[i] = step

@@ -39,12 +39,13 @@ class ResetSync:
 
 class VtlbModel:
 
-    def __init__(self, b_stepping=False, miss_entries=MISS_ENTRIES):
-        self.b_stepping = b_stepping
+    def __init__(self, b_stepping=False, miss_entries=MISS_ENTRIES, b1_stepping=False):
+        self.b_stepping = b_stepping or b1_stepping
+        self.b1_stepping = b1_stepping
         self.lookup = LookupModel(MISS_QUEUE_DEPTH)
-        self.miss = MissHandlerModel(miss_entries, MISS_QUEUE_DEPTH, b_stepping)
+        self.miss = MissHandlerModel(miss_entries, MISS_QUEUE_DEPTH, b_stepping, b1_stepping)
         self.tracker = BatchTrackerModel()
-        self.registers = RegisterModel(b_stepping)
+        self.registers = RegisterModel(b_stepping, b1_stepping)
         self.core_reset = ResetSync()
         self.reg_reset = ResetSync()
         self.core_cycle = 0

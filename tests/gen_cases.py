@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import importlib
 import pathlib
 import random
@@ -40,6 +41,7 @@ TIME_BASES = {
     "cases":      TimeBase(2222, 10000, 5001),
     "cases_b":    TimeBase(2222, 10000, 5001),
     "cases_fast": TimeBase(2000, 10000, 4500),
+    "cases_b1":   TimeBase(2222, 10000, 5001),
 }
 
 MAX_CORE_CYCLES = 16384
@@ -57,6 +59,7 @@ INITIAL_REG_RESET = 4
 IDENT = 0x0000
 STATUS = 0x0004
 PARK_RESERVE = 0x0008
+WALK_LIMIT = 0x000C
 COUNT_BASE = 0x0200
 
 PARK_SLOTS = 512
@@ -613,8 +616,11 @@ class TlbCopies:
 # Simulation
 # ----------------------------------------------------------------------------
 
-def simulate(env, model_class, b_stepping=False, time_base=TIME_BASES["cases"]):
-    model = model_class(b_stepping=b_stepping)
+def simulate(env, model_class, b_stepping=False, time_base=TIME_BASES["cases"], b1_stepping=False):
+    if b1_stepping:
+        model = model_class(b1_stepping=True)
+    else:
+        model = model_class(b_stepping=b_stepping)
     env.copies = TlbCopies(env.name)
     core_lines = ([], [])
     reg_lines = ([], [])
@@ -1535,6 +1541,7 @@ def observe_loop(env, model, k):
     state = model.miss.state
     free = len(state.free_slots)
     reserve = model.registers.park_reserve if model.b_stepping else 0
+    limit = model.registers.walk_limit if getattr(model, "b1_stepping", False) else 0
     head = state.head
     if head is None:
         env.log["loop"].append((k, None, free, reserve, None))
@@ -1555,6 +1562,8 @@ def observe_loop(env, model, k):
         kind = "slots"
     elif free < reserve:
         kind = "reserve"
+    elif limit and model.miss.open_walks() >= limit:
+        kind = "walks"
     else:
         kind = "allocate"
     env.log["loop"].append((k, kind, free, reserve, head))
@@ -1744,6 +1753,223 @@ def run_reserve_low(seed):
     return env
 
 
+# ----------------------------------------------------------------------------
+# B1 stepping: walk limit
+# ----------------------------------------------------------------------------
+
+def observe_walks(env, model, k):
+    """Log the open walks and the limit in force beside the loop's decision."""
+    observe_loop(env, model, k)
+    if not model.core_reset.active():
+        env.log["open"].append((k, model.miss.open_walks(), model.registers.walk_limit))
+
+
+def cold_burst(stream, at, count):
+    """Batches of four pages never seen before, one page in each bank."""
+    return [Batch(at + number, stream.number,
+                  lane_indices(stream, [4 * number + lane for lane in range(4)],
+                               [number, 1, 2, 3]))
+            for number in range(count)]
+
+
+def port_walks(env, first, last):
+    """Most walks taken by the MMU and not yet answered in core cycles first
+    to last."""
+    taken = sorted(k for k, _ in env.log["walk"])
+    answered = sorted(k for k, _ in env.log["response"])
+    return max(bisect.bisect_right(taken, k) - bisect.bisect_right(answered, k)
+               for k in range(first, last))
+
+
+def open_walks(env, first, last):
+    return [entry for entry in env.log["open"] if first <= entry[0] < last]
+
+
+def loop_kinds(env, first, last, kind):
+    return [entry[0] for entry in env.log["loop"] if first <= entry[0] < last and entry[1] == kind]
+
+
+def limit_reads(env):
+    return [data for _, address, data in env.log["read"] if address == WALK_LIMIT]
+
+
+def limit_from(env, value, after=0):
+    """First core cycle from which the limit holds value."""
+    return [k for k, _, limit in env.log["open"] if k >= after and limit == value][0]
+
+
+class LimitPhase:
+    """A cold-miss burst on a stream of its own under one walk limit."""
+
+    def __init__(self, number, limit, start, batches, latency, length):
+        self.limit = limit
+        self.stream = PagedStream(number, 0x0C00000 + 0x10000 * number, ctx=120 + number)
+        self.start = start
+        self.end = start + length
+        self.latency = latency
+        self.batches = cold_burst(self.stream, start, batches)
+
+    def window(self, env):
+        ready = env.marks["ready"]
+        return ready + self.start, ready + self.end
+
+
+def run_walk_limit(seed):
+    generator = random.Random(seed)
+
+    # The MMU answers each burst slowly enough that every limit binds: one
+    # walk at a time, four with the fifth page waiting, and the whole table
+    # at 12 and 15, where the limit can never hold a group.
+    phases = [LimitPhase(0, 1, 100, 3, (28, 32), 600),
+              LimitPhase(1, 4, 800, 6, (140, 160), 1100),
+              LimitPhase(2, 12, 2000, 6, (110, 130), 450),
+              LimitPhase(3, 15, 2550, 6, (110, 130), 450)]
+    streams = [phase.stream for phase in phases]
+    batches = [batch for phase in phases for batch in phase.batches]
+
+    operations = setup_operations(streams)
+    for phase in phases:
+        operations += [("wait", phase.start - 100), ("write", WALK_LIMIT, phase.limit),
+                       ("read", WALK_LIMIT)]
+    operations += [("wait", phases[-1].end), ("write", WALK_LIMIT, 0), ("read", WALK_LIMIT)]
+    operations += counter_reads()
+
+    def latency(walk, k, offset):
+        for phase in phases:
+            if walk.ctx == phase.stream.ctx:
+                return k + generator.randint(*phase.latency)
+        return k + 30
+
+    def check(env):
+        reads = limit_reads(env)
+        if reads != [phase.limit for phase in phases] + [0]:
+            raise RuntimeError("walk_limit: WALK_LIMIT read %s" % reads)
+        for phase in phases:
+            first, last = phase.window(env)
+            opened = open_walks(env, first, last)
+            held = loop_kinds(env, first, last, "walks")
+            full = loop_kinds(env, first, last, "entries")
+            most = port_walks(env, first, last)
+            walked = [k for k, walk in env.log["walk"] if walk.ctx == phase.stream.ctx]
+            answered = [k for k, walk in env.log["response"] if walk.ctx == phase.stream.ctx]
+            if (any(limit != phase.limit for _, _, limit in opened)
+                    or len(walked) != 4 * len(phase.batches) or len(answered) != len(walked)
+                    or max(answered) >= last):
+                raise RuntimeError("walk_limit %d: limit not in force through the phase, or "
+                                   "%d walks and %d answers" % (phase.limit, len(walked), len(answered)))
+            bound = min(phase.limit, MISS_ENTRIES)
+            if most != bound or max(count for _, count, _ in opened) != bound:
+                raise RuntimeError("walk_limit %d: %d walks outstanding at the port"
+                                   % (phase.limit, most))
+            if phase.limit < MISS_ENTRIES and not held:
+                raise RuntimeError("walk_limit %d: no group held by the limit" % phase.limit)
+            if phase.limit >= MISS_ENTRIES and (held or not full):
+                raise RuntimeError("walk_limit %d: %d groups held by the limit, %d by a full table"
+                                   % (phase.limit, len(held), len(full)))
+
+    def check_b(env, b_env):
+        first, last = phases[1].window(b_env)
+        if env.core_lines == b_env.core_lines or port_walks(b_env, first, last) <= 4:
+            raise RuntimeError("walk_limit: the B stepping gives the same walks")
+
+    def notes(env):
+        return "  walks outstanding at the port by phase: %s" % ", ".join(
+            "limit %d: %d" % (phase.limit, port_walks(env, *phase.window(env)))
+            for phase in phases)
+
+    env = Environment("walk_limit", seed, batches, Mmu(0, latency, ReadyPattern()), operations,
+                      checks=[check], observer=observe_walks)
+    env.log["open"] = []
+    env.base_checks = [check_b]
+    env.notes = notes
+    return env
+
+
+def run_walk_limit_change(seed):
+    generator = random.Random(seed)
+    lower = LimitPhase(0, 3, 100, 6, (280, 420), 1000)
+    raise_phase = LimitPhase(1, 6, 1100, 6, (150, 200), 900)
+    streams = [lower.stream, raise_phase.stream]
+    batches = lower.batches + raise_phase.batches
+    end = raise_phase.end
+
+    # Software tells B1 from B by a write and a read back of 0x000C, and the
+    # bits above [3:0] are dropped.
+    operations = [("read", IDENT), ("write", WALK_LIMIT, 0xFFFF_FFF7), ("read", WALK_LIMIT),
+                  ("write", WALK_LIMIT, 0), ("read", WALK_LIMIT)]
+    operations += setup_operations(streams)
+
+    # The limit falls to 3 with the whole table walking, rises to 6 while
+    # groups wait on it, and is lifted while they still wait.
+    operations += [("wait", 110), ("write", WALK_LIMIT, 3), ("read", WALK_LIMIT)]
+    operations += [("wait", 1150), ("write", WALK_LIMIT, 6), ("read", WALK_LIMIT)]
+    operations += [("wait", 1400), ("write", WALK_LIMIT, 0), ("read", WALK_LIMIT)]
+
+    # A register reset leaves the limit alone and a core reset clears it.
+    operations += [("wait", end), ("write", WALK_LIMIT, 9), ("read", WALK_LIMIT)]
+    operations += [("wait", end + 140), ("read", WALK_LIMIT)]
+    operations += [("wait", end + 400), ("read", WALK_LIMIT)] + counter_reads()
+    reg_resets = [(end + 100, 3)]
+    core_resets = [(end + 200, 6)]
+
+    def latency(walk, k, offset):
+        if walk.ctx == lower.stream.ctx:
+            if offset is not None and offset < 300:
+                return k + generator.randint(*lower.latency)
+            return k + generator.randint(40, 80)
+        return k + generator.randint(*raise_phase.latency)
+
+    def check(env):
+        reads = limit_reads(env)
+        if reads != [7, 0, 3, 6, 0, 9, 9, 0]:
+            raise RuntimeError("walk_limit_change: WALK_LIMIT read %s" % reads)
+        ready = env.marks["ready"]
+        lowered = limit_from(env, 3, ready)
+        raised = limit_from(env, 6, lowered)
+        lifted = limit_from(env, 0, raised)
+        opened = {k: count for k, count, _ in env.log["open"]}
+
+        # nothing allocates until the open walks are below the new limit
+        first = loop_kinds(env, lowered, raised, "allocate")[0]
+        held = loop_kinds(env, lowered, first, "walks")
+        if (opened[lowered] <= 3 or port_walks(env, lowered, lowered + 1) <= 3
+                or opened[first] >= 3 or not held):
+            raise RuntimeError("walk_limit_change: %d walks open when the limit fell to 3, first "
+                               "allocation in cycle %d at %d open" % (opened[lowered], first,
+                                                                      opened[first]))
+        if port_walks(env, first, raised) > 3:
+            raise RuntimeError("walk_limit_change: more than 3 walks at the port under limit 3")
+
+        # the raise lets waiting groups in up to 6, and the lift past it
+        waiting = loop_kinds(env, raised - 20, raised, "walks")
+        six = [count for _, count, _ in open_walks(env, raised, lifted)]
+        after = [count for _, count, _ in open_walks(env, lifted, ready + end)]
+        if not waiting or max(six) != 6 or not loop_kinds(env, raised, lifted, "walks") \
+                or max(after) <= 6:
+            raise RuntimeError("walk_limit_change: open walks %d under limit 6 and %d after "
+                               "the lift" % (max(six), max(after)))
+
+    def check_b(env, b_env):
+        if env.core_lines == b_env.core_lines:
+            raise RuntimeError("walk_limit_change: the B stepping gives the same outputs")
+
+    def notes(env):
+        ready = env.marks["ready"]
+        lowered = limit_from(env, 3, ready)
+        opened = {k: count for k, count, _ in env.log["open"]}
+        first = loop_kinds(env, lowered, ready + end, "allocate")[0]
+        return ("  limit 3 in force from cycle %d with %d walks open, next allocation in %d"
+                % (lowered, opened[lowered], first))
+
+    env = Environment("walk_limit_change", seed, batches, Mmu(0, latency, ReadyPattern()),
+                      operations, reg_resets=reg_resets, core_resets=core_resets,
+                      checks=[check], observer=observe_walks)
+    env.log["open"] = []
+    env.base_checks = [check_b]
+    env.notes = notes
+    return env
+
+
 RUNS = {
     "workload": (run_workload, 1),
     "cold_miss": (run_cold_miss, 2),
@@ -1766,11 +1992,38 @@ B_RUNS = {name: RUNS[name] for name in (
 B_RUNS["reserve"] = (run_reserve, 11)
 B_RUNS["reserve_low"] = (run_reserve_low, 12)
 
+# Directed runs of the B1 stepping. Its bench also replays the B runs, which
+# the B1 model gives unchanged at a limit of 0.
+B1_RUNS = {
+    "walk_limit": (run_walk_limit, 14),
+    "walk_limit_change": (run_walk_limit_change, 15),
+}
+
 # Runs outside the committed traces, for either stepping. They are written
 # only when named, and only into a folder given with --out.
 NAMED_RUNS = {
     "drain_double_way": (run_drain_double_way, 13),
 }
+
+
+B1_README = """\
+.. ===========================================================================
+.. README.rst: testbench traces of the B1 stepping
+.. ===========================================================================
+.. generated by tests/gen_cases.py (make cases-b1), do not edit
+
+The run folders here hold the directed runs of the B1 stepping's walk limit,
+written by the reference model through ``make cases-b1`` (``--stepping b1``)
+for a 1.111 ns ``clk`` and a 5.0 ns ``reg_clk``, as ``tests/cases_b``. The
+testbench replays them with ``+stepping=b1``. The B1 stepping behaves as the
+B stepping while WALK_LIMIT is 0, so the B runs of ``tests/cases_b`` replay
+unchanged on it with ``+stepping=b1 +traces=cases_b``.
+"""
+
+
+def write_readme(directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    (directory / "README.rst").write_text(B1_README)
 
 
 # ----------------------------------------------------------------------------
@@ -1780,7 +2033,7 @@ NAMED_RUNS = {
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench traces.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: every committed run)")
-    parser.add_argument("--stepping", choices=("base", "b"), default="base",
+    parser.add_argument("--stepping", choices=("base", "b", "b1"), default="base",
                         help="revision whose runs are written (default: base)")
     parser.add_argument("--grade", choices=("fast",), default=None,
                         help="write the 1.0 GHz grade's traces (B stepping only)")
@@ -1789,7 +2042,7 @@ def main():
     parser.add_argument("--out", default=None,
                         help="folder that receives one folder per run "
                              "(default: tests/cases, tests/cases_b for the B stepping, "
-                             "tests/cases_fast for the grade)")
+                             "tests/cases_b1 for the B1 stepping, tests/cases_fast for the grade)")
     arguments = parser.parse_args()
     if arguments.grade and arguments.stepping != "b":
         parser.error("--grade fast needs --stepping b")
@@ -1798,12 +2051,16 @@ def main():
     model_class = importlib.import_module("vtlb_model").VtlbModel
 
     b_stepping = arguments.stepping == "b"
-    runs = B_RUNS if b_stepping else RUNS
+    b1_stepping = arguments.stepping == "b1"
+    runs = B1_RUNS if b1_stepping else B_RUNS if b_stepping else RUNS
+
+    # The B runs can be written on the B1 model too, to compare with cases_b.
+    named_runs = dict(NAMED_RUNS, **B_RUNS) if b1_stepping else NAMED_RUNS
     names = arguments.runs or list(runs)
-    unknown = [name for name in names if name not in runs and name not in NAMED_RUNS]
+    unknown = [name for name in names if name not in runs and name not in named_runs]
     if unknown:
         parser.error("unknown run %s" % ", ".join(unknown))
-    if arguments.out is None and any(name in NAMED_RUNS for name in names):
+    if arguments.out is None and any(name not in runs for name in names):
         parser.error("runs outside the committed set need --out")
     if arguments.grade:
         trace_set = "cases_fast"
@@ -1811,6 +2068,9 @@ def main():
     elif b_stepping:
         trace_set = "cases_b"
         label = "B stepping"
+    elif b1_stepping:
+        trace_set = "cases_b1"
+        label = "B1 stepping"
     else:
         trace_set = "cases"
         label = None
@@ -1818,29 +2078,34 @@ def main():
     out = arguments.out or str(ROOT / "tests" / trace_set)
 
     for name in names:
-        build, seed = runs[name] if name in runs else NAMED_RUNS[name]
+        build, seed = runs[name] if name in runs else named_runs[name]
         env = build(seed)
-        core_lines, reg_lines, core_cycles = simulate(env, model_class, b_stepping, time_base)
+        core_lines, reg_lines, core_cycles = simulate(env, model_class, b_stepping, time_base,
+                                                      b1_stepping)
         env.core_lines = core_lines[1]
         for check in env.checks:
             check(env)
 
-        # Directed B cases also run on the base model, to show that the
-        # reserve is what changes them.
+        # Directed cases also run on the revision before, the base for B and
+        # B for B1, to show that the new register is what changes them.
         if env.base_checks:
             base_env = build(seed)
-            base_env.core_lines = simulate(base_env, model_class, time_base=time_base)[0][1]
+            b_before = b1_stepping and name in B1_RUNS
+            base_env.core_lines = simulate(base_env, model_class, b_before, time_base)[0][1]
             for check in env.base_checks:
                 check(env, base_env)
 
         write_case(pathlib.Path(out) / name, env, core_lines, reg_lines, core_cycles, label)
-        print("%-13s %5d core cycles %4d reg cycles %4d batches %4d walks"
+        print("%-17s %5d core cycles %4d reg cycles %4d batches %4d walks"
               " %4d double-way hits (%d draining) %3d second walks" % (
                   name, core_cycles, len(reg_lines[0]), len(env.source.accepted),
                   env.mmu.walk_count, env.copies.double_hits, env.copies.draining_hits,
                   env.copies.second_walks))
         if env.notes:
             print(env.notes(env))
+
+    if b1_stepping and not arguments.runs:
+        write_readme(pathlib.Path(out))
 
 
 if __name__ == "__main__":
