@@ -33,8 +33,11 @@ Plusarg              Meaning
 ``+test=NAME``       replay run NAME of the trace set
 ``+stepping=b``      apply the B stepping's checks (section 10), default
                      ``base``
+``+stepping=b1``     apply the B stepping's checks and those of the B1
+                     stepping (section 10.7)
 ``+traces=SET``      replay ``tests/SET/NAME/``, default ``cases``, or
-                     ``cases_b`` with ``+stepping=b`` (section 2.1)
+                     ``cases_b`` with ``+stepping=b`` and ``cases_b1`` with
+                     ``+stepping=b1`` (section 2.1)
 ``+period_ns=P``     ``clk`` period in ns, which must be the trace set's
                      ``clk`` period within 1%, default that period
 ==================== =======================================================
@@ -42,8 +45,9 @@ Plusarg              Meaning
 The runs are given to the sign-off command as ``+test=workload``,
 ``+test=cold_miss``, ``+test=exhaustion``, ``+test=replay``, ``+test=faults``,
 ``+test=invalidate``, ``+test=core_reset``, ``+test=reg_reset``,
-``+test=registers`` and ``+test=backpressure``. The B stepping and the
-1.0 GHz grade have their own lists (sections 10.1 and 10.5).
+``+test=registers`` and ``+test=backpressure``. The B stepping, the
+1.0 GHz grade and the B1 stepping have their own lists (sections 10.1, 10.5
+and 10.6).
 
 2 Traces
 ========
@@ -99,6 +103,7 @@ Set            Level         ``clk``  ``reg_clk`` Phase     Written by
 ``cases``      base, 900 MHz 1.111 ns 5.0 ns      2.5005 ns ``make cases``
 ``cases_b``    B, 900 MHz    1.111 ns 5.0 ns      2.5005 ns ``make cases-b``
 ``cases_fast`` 1.0 GHz grade 1.0 ns   5.0 ns      2.25 ns   ``make cases-fast``
+``cases_b1``   B1, 900 MHz   1.111 ns 5.0 ns      2.5005 ns ``make cases-b1``
 ============== ============= ======== =========== ========= ===================
 
 At 1.0 ns, ``reg_clk`` spans exactly five ``clk`` cycles, so its edges keep
@@ -555,11 +560,12 @@ both revisions in the simulator and fails on an assertion error or on a run
 that does not end with BENCH PASS. ``make drain-test`` applies the same rule
 to the directed run, whose double-way hit passes the assertion through the
 drain exception. Since the 1.0 GHz grade has its own traces,
-``make assertion-runs`` also runs its twelve runs at 1.0 ns (section 10.5).
-Each level's runs and ``clk`` period are read from its design file. All 34
-runs and both directed runs pass. A copy of the RTL
-whose fill into way 1 inverts perm[1] fails the ``faults``, ``invalidate``
-and ``core_reset`` runs with::
+``make assertion-runs`` also runs its twelve runs at 1.0 ns (section 10.5),
+and the twelve runs of the B1 stepping with the two replays of section 10.6
+that its own list leaves out. Each level's runs and ``clk`` period are read
+from its design file. All 48 runs and both directed runs pass. A copy of the
+RTL whose fill into way 1 inverts perm[1] fails the ``faults``,
+``invalidate`` and ``core_reset`` runs with::
 
     ERROR: tlb_bank.sv:138: double-way hit, set 5 ctx 51: perm and ppn 0ea5a3a9 and 1ea5a3a9
 
@@ -835,6 +841,189 @@ mutants     30 of 30 over all modules and 18 of 20 in control logic, with the
 The three checks are still listed as open for the grade in the pending list,
 which says that no bench run starts at 1.0 ns, so each also reports that
 nothing fails under its row.
+
+10.6 B1 stepping
+----------------
+
+The B1 stepping (*MALUKU-VTLB specification*, section 13.1) is the B stepping
+with WALK_LIMIT at 0x000C, which holds back the allocation of a new MMT entry
+while that many walks are open. The testbench runs it with ``+stepping=b1``,
+which keeps every check of the B stepping and adds those of section 10.7. Its
+traces are the set ``cases_b1``, written by ``make cases-b1``
+(``python3 tests/gen_cases.py --stepping b1``) against the B1 model. A core
+reset sets WALK_LIMIT to 0, and B1 then behaves as B cycle for cycle, so the
+B traces are also replayed on it with ``+stepping=b1 +traces=cases_b``.
+
+The directed runs are listed below.
+
+================= ==== ====== ==================================================
+Run               Seed Cycles Stimulus
+================= ==== ====== ==================================================
+walk_limit        14   4154   Four phases of six cold batches (three in the
+                              first), each with four new pages in four banks on
+                              a stream of its own, under WALK_LIMIT 1, 4, 12 and
+                              15. Walks take 28 to 32, 140 to 160 and 110 to 130
+                              cycles, so every limit binds. The limit is read
+                              back after each write and set to 0 at the end.
+walk_limit_change 15   3412   A write of 0xFFFF_FFF7 reads back 7, and the limit
+                              is then set to 0. It falls to 3 while all 12
+                              entries walk, rises to 6 while groups wait on it
+                              and is lifted to 0 while they still wait. A write
+                              of 9 outlasts a register reset, and a core reset
+                              sets 0.
+================= ==== ====== ==================================================
+
+The script checks each case on the model while it writes the traces, as in
+section 10.2, and stops when one does not take place. In ``walk_limit`` the
+walks taken and not answered reach exactly the limit in each phase (12 in the
+last two), the limit holds a group in the phases at 1 and 4 and a full table
+holds one at 12 and 15, and the B model gives other walks. In
+``walk_limit_change`` more than three walks are open when the limit falls to
+3, no page is allocated until fewer than three are open, and the port then
+carries at most three walks. The raise to 6 admits waiting groups up to six
+open walks, and the lift lets more than six open. WALK_LIMIT reads 7, 0, 3,
+6, 0, 9, 9 and 0.
+
+The runs of the B1 stepping are given to the sign-off command as
+``+test=walk_limit +stepping=b1``, ``+test=walk_limit_change +stepping=b1``
+and ten replays, ``+test=NAME +stepping=b1 +traces=cases_b`` for every run of
+section 10.1 except ``reg_reset`` and ``reserve_low``. ``make assertion-runs``
+replays those two as well, so every B run is seen on the B1 RTL.
+
+10.7 B1 checks
+--------------
+
+The rules below are added to those of sections 5.2 and 10.3 on B1 runs.
+
+=============== ===============================================================
+Subject         Rule
+=============== ===============================================================
+registers       0x000C is mapped under ``+stepping=b1`` and stays unmapped
+                under ``+stepping=b``. A read returns [31:4] zero and in [3:0]
+                a value that WALK_LIMIT may hold during the access. Writes are
+                followed with the bounds of descriptor writes (section 5.1),
+                and a core reset sets 0.
+walk limit      At every walk request taken by the MMU, the walks taken and not
+                yet answered, the new one included, are at most the largest
+                WALK_LIMIT that may hold from 4 cycles before the last cycle
+                with ``mmu_req_valid`` low up to the cycle before the request.
+                Where a limit of 0 may hold in that window, the walk is not
+                compared.
+end of run      A run that writes a WALK_LIMIT other than 0 compares at least
+                one walk.
+=============== ===============================================================
+
+The walk rule follows from the allocation rule. An entry is open from the
+cycle after its allocation to the cycle after its response, and the loop
+allocates at most one entry a cycle. The walks outstanding at a new walk
+belong to entries that were all open before the last of them was allocated,
+so they number at most the limit in force at that allocation. That
+allocation is not earlier than the one of the new walk. A walk waiting in the
+block is offered as soon as the port register is free, and an allocation can
+be offered in the next cycle, so the new walk was allocated after the last
+cycle with ``mmu_req_valid`` low. The 4 cycles are a margin on that latency.
+Entries allocated under a higher limit still send their walks after a write
+lowers it, and the port stays busy until they have gone, so the window then
+reaches back to the higher limit. A write acknowledged after a core reset may
+have been performed on either side of the reset, and both values then stay
+possible until the next write.
+
+Each B1 run prints the walks compared, the most walks outstanding at a
+compared walk and the most at any walk, for example::
+
+    walk limit: 84 walks checked, at most 12 outstanding, 12 over all walks
+
+The figures of the directed runs are listed below by the limit in force. The
+last column counts the compared walks whose outstanding walks equal the
+limit. At 15 the table of 12 entries binds first. The replays write no limit
+and compare no walk.
+
+================= ===== ======== =========== ========
+Run               Limit Compared Outstanding At limit
+================= ===== ======== =========== ========
+walk_limit        1     12       at most 1   12
+walk_limit        4     24       at most 4   15
+walk_limit        12    24       at most 12  2
+walk_limit        15    24       at most 12  0
+walk_limit_change 3     15       at most 3   12
+walk_limit_change 6     9        at most 6   7
+================= ===== ======== =========== ========
+
+The 24 walks of ``walk_limit_change`` under a limit of 0, before the fall to
+3, are not compared. After the fall, walks already allocated under 0 are sent
+with the port busy, and the first walk compared against 3 comes once the
+open walks have fallen below it.
+
+The bench checks only that the limit is kept. A group held longer than the
+limit asks for is seen by the trace comparison alone.
+
+Each check was seen to fail on the inputs below. The RTL copies were made by
+hand from the patched sources in a build folder. One ignores the limit, one
+allocates while the open walks equal it, one keeps bit 4 of a write and reads
+it back, and one resets WALK_LIMIT to 1. The two that break the walk rule
+also drop the RTL's assertion of the same rule, which the simulator would
+otherwise report first. Where the trace is named as off, a copy of the
+testbench skips the comparison of that domain, so that the check itself is
+seen. The testbench copies take every limit one lower, or open the window
+100,000 cycles early.
+
+========================================= ================= ======================================
+Bad input                                 Run               First failure
+========================================= ================= ======================================
+RTL ignoring the limit                    walk_limit        ``core cycle 861: mmu_req_valid
+                                                            expected 0 actual 1``
+The same, core trace off                  walk_limit        ``core cycle 861: walk of page c00001
+                                                            ctx 120 leaves 2 walks outstanding,
+                                                            WALK_LIMIT at most 1 since core cycle
+                                                            855``
+The same, core trace off                  walk_limit_change ``core cycle 1042: ... leaves 12 walks
+                                                            outstanding, WALK_LIMIT at most 3
+                                                            since core cycle 1037``
+RTL allocating at the limit, trace off    walk_limit_change ``core cycle 1101: ... leaves 4 walks
+                                                            outstanding, WALK_LIMIT at most 3
+                                                            since core cycle 1096``
+Testbench taking each limit one lower     walk_limit        ``core cycle 1563: ... leaves 4 walks
+                                                            outstanding, WALK_LIMIT at most 3
+                                                            since core cycle 1555``
+RTL keeping bit 4, register trace off     walk_limit_change ``reg cycle 51: WALK_LIMIT read 17``
+RTL resetting to 1, register trace off    walk_limit_change ``reg cycle 681: WALK_LIMIT read 1``
+RTL resetting to 1, B traces              11 of 12 replays  ``mmu_req_valid expected 1 actual 0``
+Testbench with the window opened early    both directed     ``end of run: WALK_LIMIT was set, but
+                                                            no walk was checked against it``
+B1 RTL under ``+stepping=b``              walk_limit_change ``reg cycle 51: unmapped address c
+                                                            read 7``
+========================================= ================= ======================================
+
+The one replay that passes on the RTL that resets the limit to 1 is
+``registers``, whose reserve of 511 lets one walk out at a time.
+
+10.8 B1 results
+---------------
+
+The B1 configuration gives the results below on the patched RTL, with the
+mutant draw of the default seed, from ``signoff run`` of
+``signoff/maluku_vtlb_b1.toml`` with ``--only lock,design,bench,coverage,mutants``.
+
+=========== ==================================================================
+Check       Result
+=========== ==================================================================
+bench       12 of 12 runs pass in 4.1 s of simulation, 4.000 translations a
+            cycle and a hit latency of 8 cycles on the ``workload`` replay
+coverage    1,056 of 1,056 lines and 386 of 386 branches
+mutants     30 of 30 over all modules and 18 of 20 in control logic, with 19
+            set aside by the check's rule for SRAM pins
+=========== ==================================================================
+
+The two control survivors are those of section 10.4. One control mutant falls
+in the walk limit: the answered-walk term of ``miss_table`` stuck at 0, which
+holds allocations too long and is caught by the trace of
+``walk_limit_change`` (``core cycle 1106: mmu_req_valid expected 1 actual
+0``). A mutant that lets too many walks out is left to the hand-made changes
+of section 10.7.
+
+The B configuration, run beside it, still passes its twelve runs, in 4.2 s,
+with 1,039 of 1,039 lines, 382 of 382 branches and the mutant counts of
+section 10.4. ``make assertion-runs`` passes all 48 runs in about 30 s.
 
 11 Known weaknesses
 ===================

@@ -25,6 +25,14 @@ module tb_maluku_vtlb;
   localparam logic [15:0] RESERVE_ADDR    = 16'h0008;
   localparam int          RESERVE_RESET   = 32;
   localparam int          PARK_SLOTS      = 512;
+  localparam logic [15:0] LIMIT_ADDR      = 16'h000C;
+
+  // An allocation reaches the walk port one cycle later at the earliest, and
+  // a waiting walk is offered whenever the port is free. The walk limit
+  // window opens this many cycles before the last cycle in which no walk was
+  // offered, so that the walk being checked cannot have been allocated
+  // earlier.
+  localparam int          ALLOCATION_LEAD = 4;
 
   // A batch can wait behind bank splits before DS, so any descriptor commit
   // up to this many cycles after its accept may be the one it reads.
@@ -43,11 +51,11 @@ module tb_maluku_vtlb;
   // Clocks for which each set was written. A 1.0 ns set places both reg_clk
   // edges a quarter period from the clk edges, clear of the drive and
   // compare points on either side of the rising edge and of the falling edge.
-  localparam int    TRACE_SETS = 3;
-  localparam string TRACE_SET_NAMES      [TRACE_SETS] = '{"cases", "cases_b", "cases_fast"};
-  localparam real   TRACE_CORE_PERIOD_NS [TRACE_SETS] = '{1.111,   1.111,     1.0};
-  localparam real   TRACE_REG_PERIOD_NS  [TRACE_SETS] = '{5.0,     5.0,       5.0};
-  localparam real   TRACE_REG_PHASE_NS   [TRACE_SETS] = '{2.5005,  2.5005,    2.25};
+  localparam int    TRACE_SETS = 4;
+  localparam string TRACE_SET_NAMES      [TRACE_SETS] = '{"cases", "cases_b", "cases_fast", "cases_b1"};
+  localparam real   TRACE_CORE_PERIOD_NS [TRACE_SETS] = '{1.111,   1.111,     1.0,          1.111};
+  localparam real   TRACE_REG_PERIOD_NS  [TRACE_SETS] = '{5.0,     5.0,       5.0,          5.0};
+  localparam real   TRACE_REG_PHASE_NS   [TRACE_SETS] = '{2.5005,  2.5005,    2.25,         2.5005};
 
   // ==========================================================================
   // Design under test
@@ -134,6 +142,7 @@ module tb_maluku_vtlb;
   string test_name;
   string stepping;
   bit    stepping_b;
+  bit    stepping_b1;
   string trace_set;
   real   period_ns;
   real   reg_period_ns;
@@ -169,6 +178,18 @@ module tb_maluku_vtlb;
   int          reserve_value [$];
   int          reserve_from  [$];
   int          reserve_until [$];
+
+  // WALK_LIMIT values of the B1 stepping, each with its earliest cycle and
+  // the cycle from which it is certainly in force
+  int          limit_value   [$];
+  int          limit_from    [$];
+  int          limit_certain [$];
+  int          limit_access;
+  bit          limit_written;
+  int          walk_port_idle;
+  int          walks_checked;
+  int          walks_checked_peak;
+  int          walks_peak;
 
   // batches in flight, by tracker slot
   bit          slot_busy     [128];
@@ -633,6 +654,110 @@ module tb_maluku_vtlb;
   endtask
 
   // ==========================================================================
+  // Walk limit (B1 stepping)
+  // ==========================================================================
+
+  task automatic add_limit(int value, int earliest, int certain);
+    limit_value.push_back(value);
+    limit_from.push_back(earliest);
+    limit_certain.push_back(certain);
+  endtask
+
+  task automatic open_limit(int value, int earliest);
+    add_limit(value, earliest, NEVER);
+    limit_access = limit_value.size() - 1;
+    if (value != 0) begin
+      limit_written = 1'b1;
+    end
+  endtask
+
+  // A write acknowledged after a core reset may have landed on either side
+  // of it. Its value is added again with no certain cycle, so that both it
+  // and the reset value stay possible until the next write.
+  task automatic settle_limit(int certain);
+    if (limit_access == limit_value.size() - 1) begin
+      limit_certain[limit_access] = certain;
+    end else if (limit_access >= 0) begin
+      add_limit(limit_value[limit_access], limit_from[limit_access], NEVER);
+    end
+    limit_access = -1;
+  endtask
+
+  function automatic bit limit_in_force(int version, int first, int last);
+    if (limit_from[version] > last) begin
+      return 1'b0;
+    end
+    for (int later = version + 1; later < limit_value.size(); later++) begin
+      if (limit_certain[later] < first) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit limit_possible(int value, int first, int last);
+    for (int version = 0; version < limit_value.size(); version++) begin
+      if (limit_in_force(version, first, last) && limit_value[version] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // largest limit that may have held, or 0 where a limit of 0 may have held
+  function automatic int limit_ceiling(int first, int last);
+    int highest;
+    highest = 0;
+    for (int version = 0; version < limit_value.size(); version++) begin
+      if (limit_in_force(version, first, last)) begin
+        if (limit_value[version] == 0) begin
+          return 0;
+        end
+        if (limit_value[version] > highest) begin
+          highest = limit_value[version];
+        end
+      end
+    end
+    return highest;
+  endfunction
+
+  function automatic int walks_outstanding();
+    int count;
+    count = 0;
+    for (int id = 0; id < 32; id++) begin
+      count += int'(walk_busy[id]);
+    end
+    return count;
+  endfunction
+
+  // The walks outstanding at a new walk, this one included, belong to
+  // entries that were all open when the last of them was allocated, that one
+  // aside. That allocation is no earlier than the new walk's, which falls
+  // inside the window, so the walks are at most the largest limit of the
+  // window. After a write lowers the limit, walks allocated under the old
+  // one keep the port busy, and the window reaches back to it.
+  task automatic check_walk_limit(int k, logic [6:0] ctx, logic [27:0] vpn);
+    int outstanding;
+    int ceiling;
+    outstanding = walks_outstanding() + 1;
+    if (outstanding > walks_peak) begin
+      walks_peak = outstanding;
+    end
+    ceiling = limit_ceiling(walk_port_idle - ALLOCATION_LEAD, k - 1);
+    if (ceiling == 0) begin
+      return;
+    end
+    walks_checked++;
+    if (outstanding > walks_checked_peak) begin
+      walks_checked_peak = outstanding;
+    end
+    if (outstanding > ceiling) begin
+      fail($sformatf("core cycle %0d: walk of page %0h ctx %0d leaves %0d walks outstanding, WALK_LIMIT at most %0d since core cycle %0d",
+                     k, vpn, ctx, outstanding, ceiling, walk_port_idle - ALLOCATION_LEAD));
+    end
+  endtask
+
+  // ==========================================================================
   // Residency of a page for the hit-latency bound
   // ==========================================================================
 
@@ -756,6 +881,8 @@ module tb_maluku_vtlb;
       add_version(stream, 44'b0, 12'b0, 12'b0, 7'b0, 1'b0, cycle, cycle);
     end
     add_reserve(RESERVE_RESET, cycle, cycle);
+    add_limit(0, cycle, cycle);
+    walk_port_idle = cycle;
   endtask
 
   task automatic mismatch(string domain, int cycle, string port, logic [191:0] expected,
@@ -956,6 +1083,9 @@ module tb_maluku_vtlb;
     if (stepping_b) begin
       check_reserve(k, ctx, vpn);
     end
+    if (stepping_b1) begin
+      check_walk_limit(k, ctx, vpn);
+    end
     walk_busy[id]  = 1'b1;
     walk_ctx[id]   = ctx;
     walk_vpn[id]   = vpn;
@@ -1093,6 +1223,9 @@ module tb_maluku_vtlb;
     if (mmu_rsp_valid && mmu_rsp_ready) begin
       note_walk_response(k);
     end
+    if (stepping_b1 && !mmu_req_valid) begin
+      walk_port_idle = k;
+    end
 
     // end of an invalidate scan
     if (bat_ready && reopen_pending) begin
@@ -1143,6 +1276,7 @@ module tb_maluku_vtlb;
 
   function automatic bit address_mapped(logic [15:0] addr);
     return addr == 16'h0000 || addr == 16'h0004 || (stepping_b && addr == RESERVE_ADDR)
+        || (stepping_b1 && addr == LIMIT_ADDR)
         || (addr >= 16'h0100 && addr < 16'h0200)
         || (addr >= 16'h0200 && addr < 16'h0220);
   endfunction
@@ -1167,6 +1301,9 @@ module tb_maluku_vtlb;
     reg_access_from   = core_cycle_at(reg_edge_ns(j)) - 1;
     if (stepping_b && inputs[48] && addr == RESERVE_ADDR) begin
       add_reserve(int'(data[8:0]), reg_access_from, NEVER);
+    end
+    if (stepping_b1 && inputs[48] && addr == LIMIT_ADDR) begin
+      open_limit(int'(data[3:0]), reg_access_from);
     end
     if (!inputs[48] || addr < 16'h0100 || addr >= 16'h0200) begin
       return;
@@ -1197,6 +1334,14 @@ module tb_maluku_vtlb;
       end else if (reg_rdata[31:9] != 23'b0
                    || !reserve_possible(int'(reg_rdata[8:0]), reg_access_from, core_cycle_at(reg_edge_ns(j)) + 1)) begin
         fail($sformatf("reg cycle %0d: PARK_RESERVE read %0h", j, reg_rdata));
+      end
+    end
+    if (stepping_b1 && reg_access_addr == LIMIT_ADDR) begin
+      if (reg_access_write) begin
+        settle_limit(core_cycle_at(reg_edge_ns(j)) + 1);
+      end else if (reg_rdata[31:4] != 28'b0
+                   || !limit_possible(int'(reg_rdata[3:0]), reg_access_from, core_cycle_at(reg_edge_ns(j)) + 1)) begin
+        fail($sformatf("reg cycle %0d: WALK_LIMIT read %0h", j, reg_rdata));
       end
     end
     if (reg_access_write && reg_rdata != 32'b0) begin
@@ -1367,6 +1512,13 @@ module tb_maluku_vtlb;
     reg_access_stream = -1;
     reg_access_from = 0;
     stepping_b = 1'b0;
+    stepping_b1 = 1'b0;
+    limit_access = -1;
+    limit_written = 1'b0;
+    walk_port_idle = LONG_AGO;
+    walks_checked = 0;
+    walks_checked_peak = 0;
+    walks_peak = 0;
   endtask
 
   task automatic load_traces();
@@ -1378,14 +1530,17 @@ module tb_maluku_vtlb;
     if (!$value$plusargs("stepping=%s", stepping)) begin
       stepping = "base";
     end
-    if (stepping != "base" && stepping != "b") begin
+    if (stepping != "base" && stepping != "b" && stepping != "b1") begin
       fail($sformatf("testbench: unknown +stepping=%s", stepping));
     end
-    stepping_b = stepping == "b";
+
+    // B1 is the B stepping with WALK_LIMIT, and +traces=cases_b replays B
+    stepping_b  = stepping == "b" || stepping == "b1";
+    stepping_b1 = stepping == "b1";
 
     // trace set and its clocks
     if (!$value$plusargs("traces=%s", trace_set)) begin
-      trace_set = stepping_b ? "cases_b" : "cases";
+      trace_set = stepping_b1 ? "cases_b1" : stepping_b ? "cases_b" : "cases";
     end
     set = -1;
     for (int index = 0; index < TRACE_SETS; index++) begin
@@ -1440,6 +1595,9 @@ module tb_maluku_vtlb;
         fail("end of run: an invalidate never signalled mmu_inv_done");
       end
     end
+    if (stepping_b1 && limit_written && walks_checked == 0) begin
+      fail("end of run: WALK_LIMIT was set, but no walk was checked against it");
+    end
     $display("FIGURE cycles %0d", core_cycles);
     if (steady_end > steady_first) begin
       $display("FIGURE hit_translations_per_cycle %0.3f",
@@ -1450,6 +1608,10 @@ module tb_maluku_vtlb;
     end
     $display("run %s (%s, %s): %0d core cycles, %0d clean hits checked against the bound", test_name,
              stepping, trace_set, core_cycles, clean_hits);
+    if (stepping_b1) begin
+      $display("walk limit: %0d walks checked, at most %0d outstanding, %0d over all walks",
+               walks_checked, walks_checked_peak, walks_peak);
+    end
     $display("BENCH PASS");
     $finish;
   endtask

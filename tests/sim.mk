@@ -2,10 +2,13 @@
 # sim.mk: bench runs with assertions, traces and the drain trace
 # ============================================================================
 
-.PHONY: cases-fast
+.PHONY: cases-fast cases-b1
 
 cases-fast:
 	python3 tests/gen_cases.py --stepping b --grade fast
+
+cases-b1:
+	python3 tests/gen_cases.py --stepping b1
 
 # Command that prints the clk period of a design file.
 # $$($(call clk_period,DESIGN_JSON))
@@ -35,22 +38,37 @@ drain-test: eco-rtl
 	$(call drain_bench,$(DRAIN_DIR)/files.f,$(DRAIN_DIR)/base/$(DRAIN_RUN),+stepping=base,$(DRAIN_DIR)/base.log,designs/$(TOP).json)
 	$(call drain_bench,$(DRAIN_DIR)/files_b.f,$(DRAIN_DIR)/b/$(DRAIN_RUN),+stepping=b,$(DRAIN_DIR)/b.log,designs/$(TOP)_b.json)
 
-# Every run of both revisions and of the 1.0 GHz grade in the simulator,
-# whose runs check the RTL's assertions. Sign-off's bench build leaves them
-# out. Each level's files, runs and clk period come from its design file.
+# Every run of the three revisions and of the 1.0 GHz grade in the
+# simulator, whose runs check the RTL's assertions. Sign-off's bench build
+# leaves them out. Each level's files, runs and clk period come from its
+# design file. Every B run is also replayed on the B1 RTL with WALK_LIMIT
+# left at 0, where B1 must give B's outputs. Replays that B1's own run list
+# holds already are not repeated.
 ASSERTION_DIR    ?= build/assertions
-ASSERTION_LEVELS := $(TOP) $(TOP)_b $(TOP)_fast
+ASSERTION_LEVELS := $(TOP) $(TOP)_b $(TOP)_b1 $(TOP)_fast
 
-assertion-runs: eco-rtl
+# replay of B on B1
+B1_REPLAY      := $(TOP)_b_on_b1
+B1_REPLAY_ARGS := +stepping=b1 +traces=cases_b
+
+assertion-runs: eco-rtl b1-rtl
 	rm -rf $(ASSERTION_DIR)
 	mkdir -p $(ASSERTION_DIR)
-	@status=0; \
-	for level in $(ASSERTION_LEVELS); do \
+	@for level in $(ASSERTION_LEVELS); do \
 	  json=designs/$$level.json; \
 	  python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + d["files"] + d["bench"]["files"]))' \
-	    $$json $(DRAIN_ICG) > $(ASSERTION_DIR)/$$level.f; \
-	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$json > $(ASSERTION_DIR)/$$level.runs; \
-	  period=$$($(call clk_period,$$json)); \
+	    $$json $(DRAIN_ICG) > $(ASSERTION_DIR)/$$level.f || exit 1; \
+	  python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$json > $(ASSERTION_DIR)/$$level.runs || exit 1; \
+	  $(call clk_period,$$json) > $(ASSERTION_DIR)/$$level.period || exit 1; \
+	done
+	cp $(ASSERTION_DIR)/$(TOP)_b1.f $(ASSERTION_DIR)/$(B1_REPLAY).f
+	cp $(ASSERTION_DIR)/$(TOP)_b1.period $(ASSERTION_DIR)/$(B1_REPLAY).period
+	sed -E 's/\+stepping=b( |$$)/$(B1_REPLAY_ARGS)\1/' $(ASSERTION_DIR)/$(TOP)_b.runs > $(ASSERTION_DIR)/$(B1_REPLAY).all
+	test "$$(grep -c -- '$(B1_REPLAY_ARGS)' $(ASSERTION_DIR)/$(B1_REPLAY).all)" = "$$(wc -l < $(ASSERTION_DIR)/$(TOP)_b.runs)"
+	grep -vxF -f $(ASSERTION_DIR)/$(TOP)_b1.runs $(ASSERTION_DIR)/$(B1_REPLAY).all > $(ASSERTION_DIR)/$(B1_REPLAY).runs; test $$? -le 1
+	@status=0; \
+	for level in $(ASSERTION_LEVELS) $(B1_REPLAY); do \
+	  period=$$(cat $(ASSERTION_DIR)/$$level.period); \
 	  while read -r plusargs; do \
 	    name=$$level.$$(echo $$plusargs | tr -c 'a-z0-9_\n' '_'); \
 	    $(call run_bench,$(ASSERTION_DIR)/$$level.f,tb_$(TOP),$$plusargs +period_ns=$$period) > $(ASSERTION_DIR)/$$name.log 2>&1; \
