@@ -45,25 +45,43 @@ B1_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MAC
 
 metal: $(B1_FINAL)/final.def
 
-$(B1_FINAL)/edited.def: eco/metal.tcl $(FLOW_DIR)/views.tcl $(ECO_FINAL)/final.odb
-	@mkdir -p $(@D)
-	STAGE_DIR=$(B1_FINAL) INPUT_DB=$(ECO_FINAL)/final.odb $(B1_ROUTE_ENV) \
-	  $(PNR) $(PNR_LOG) $(B1_FINAL)/metal.log eco/metal.tcl || { rm -f $@; exit 1; }
-	grep -E '^metal:' $(B1_FINAL)/metal.log
+# A spare whose pin the held wires shut in stops the route (DRT-0073), and a
+# route can leave violations among the pins of a cluster. The spare named,
+# or the used one nearest each violation, goes on the list of spares that
+# the connections leave out, and the connections, the cut and the route run
+# again, at most four times.
+B1_ATTEMPTS := 4
 
-$(B1_FINAL)/cut.def: $(B1_FINAL)/edited.def eco/metal_wires.py
-	python3 eco/metal_wires.py cut --def $< --lef $(B1_LEFS) --removed $(B1_FINAL)/removed_pins.txt \
-	  --layers $(B1_LAYERS) --reconnect $(B1_FINAL)/parted_pins.txt --out $@ > $(B1_FINAL)/cut.log \
-	  || { cat $(B1_FINAL)/cut.log; rm -f $@; exit 1; }
-	tail -n 2 $(B1_FINAL)/cut.log
-	cat $(B1_FINAL)/added_pins.txt $(B1_FINAL)/parted_pins.txt > $(B1_FINAL)/route_pins.txt
-
-$(B1_FINAL)/scratch/routed.def: $(B1_FINAL)/cut.def eco/metal_route.tcl
+$(B1_FINAL)/scratch/routed.def: eco/metal.tcl eco/metal_wires.py eco/metal_route.tcl $(FLOW_DIR)/views.tcl \
+                                $(ECO_FINAL)/final.odb
 	@mkdir -p $(@D)
-	STAGE_DIR=$(B1_FINAL)/scratch SCRATCH_DEF=$< ADDED_PINS=$(B1_FINAL)/route_pins.txt \
-	  NEW_NETS=$(B1_FINAL)/new_nets.txt $(B1_ROUTE_ENV) \
-	  $(PNR) $(PNR_LOG) $(B1_FINAL)/scratch/route.log eco/metal_route.tcl || { rm -f $@; exit 1; }
-	grep -E '^metal_route:|Number of violations' $(B1_FINAL)/scratch/route.log | tail -n 4
+	rm -f $(B1_FINAL)/blocked_spares.txt; touch $(B1_FINAL)/blocked_spares.txt
+	@for attempt in $$(seq $(B1_ATTEMPTS)); do \
+	  echo "metal: attempt $$attempt, spares left out: $$(tr '\n' ' ' < $(B1_FINAL)/blocked_spares.txt)"; \
+	  STAGE_DIR=$(B1_FINAL) INPUT_DB=$(ECO_FINAL)/final.odb BLOCKED_SPARES=$(B1_FINAL)/blocked_spares.txt \
+	    $(B1_ROUTE_ENV) $(PNR) $(PNR_LOG) $(B1_FINAL)/metal.log eco/metal.tcl || exit 1; \
+	  grep -E '^metal: [0-9]' $(B1_FINAL)/metal.log; \
+	  python3 eco/metal_wires.py cut --def $(B1_FINAL)/edited.def --lef $(B1_LEFS) \
+	    --removed $(B1_FINAL)/removed_pins.txt --layers $(B1_LAYERS) --reconnect $(B1_FINAL)/parted_pins.txt \
+	    --out $(B1_FINAL)/cut.def > $(B1_FINAL)/cut.log || { cat $(B1_FINAL)/cut.log; exit 1; }; \
+	  tail -n 2 $(B1_FINAL)/cut.log; \
+	  cat $(B1_FINAL)/added_pins.txt $(B1_FINAL)/parted_pins.txt > $(B1_FINAL)/route_pins.txt; \
+	  if STAGE_DIR=$(B1_FINAL)/scratch SCRATCH_DEF=$(B1_FINAL)/cut.def ADDED_PINS=$(B1_FINAL)/route_pins.txt \
+	       NEW_NETS=$(B1_FINAL)/new_nets.txt $(B1_ROUTE_ENV) \
+	       $(PNR) $(PNR_LOG) $(B1_FINAL)/scratch/route.log eco/metal_route.tcl; then \
+	    grep -E '^metal_route:|Number of violations' $(B1_FINAL)/scratch/route.log | tail -n 4; exit 0; \
+	  fi; \
+	  blocked=$$(grep -oE 'DRT-0073\] No access point for spare_[A-Za-z0-9_]+' $(B1_FINAL)/scratch/route.log \
+	    | sed 's/.* for //'); \
+	  if [ -z "$$blocked" ] && [ -s $(B1_FINAL)/scratch/route_drc.rpt ]; then \
+	    blocked=$$(python3 eco/metal_wires.py blockers --drc $(B1_FINAL)/scratch/route_drc.rpt \
+	      --used $(B1_FINAL)/spares_used.txt) || exit 1; \
+	  fi; \
+	  if [ -z "$$blocked" ]; then tail -n 5 $(B1_FINAL)/scratch/route.log; exit 1; fi; \
+	  echo "metal: left out next: $$blocked"; \
+	  echo $$blocked | tr ' ' '\n' >> $(B1_FINAL)/blocked_spares.txt; \
+	done; \
+	rm -f $@; exit 1
 
 $(B1_FINAL)/spliced.def: $(B1_FINAL)/scratch/routed.def
 	python3 eco/metal_wires.py splice --def $(B1_FINAL)/cut.def --routed $< \

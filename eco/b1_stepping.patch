@@ -72,7 +72,7 @@
    logic    entry_available;
    vector_t free_entry;
    logic    do_append;
-@@ -206,8 +208,45 @@
+@@ -206,8 +208,49 @@
    assign hit       = |match;
    assign hit_stale = |(match & stale);
  
@@ -96,6 +96,7 @@
 +  logic limit_passed_q;
 +  logic allocated_q;
 +  logic answered_q;
++  logic dropped_q;
 +  logic walk_answered;
 +  logic walks_held;
 +
@@ -105,9 +106,12 @@
 +    limit_passed_q  <= walk_limit != 4'd0 && walks_open > {1'b0, walk_limit};
 +    allocated_q     <= do_alloc;
 +    answered_q      <= rsp_valid;
++    dropped_q       <= !rst && rsp_drop;
 +  end
 +
-+  assign walk_answered = answered_q && !event_rsp_drop;
++  // dropped_q repeats event_rsp_drop beside the allocation, whose own flop
++  // drives the counter in the register file.
++  assign walk_answered = answered_q && !dropped_q;
 +  assign walks_held    = limit_passed_q
 +                      || (limit_reached_q && !(walk_answered && !allocated_q))
 +                      || (limit_near_q && allocated_q && !walk_answered);
@@ -119,12 +123,13 @@
    assign append_slots_ok     = free_count != 10'd0;
    assign entry_available     = !(&busy);
    assign free_entry          = lowest(~busy);
-@@ -568,5 +607,7 @@
+@@ -568,5 +611,8 @@
    end
  
    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(match));
 +  assert property (@(posedge clk) disable iff (rst !== 1'b0)
 +                   walks_held == ($past(walk_limit) != 4'd0 && walks_open >= {1'b0, $past(walk_limit)}));
++  assert property (@(posedge clk) disable iff (rst !== 1'b0) dropped_q == event_rsp_drop);
  
  endmodule
 --- a/rtl/register_file.sv
