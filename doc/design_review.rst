@@ -197,3 +197,84 @@ results*, section 6. A run that does not exist yet is stated as such.
      - Run ``faults`` (case S4), with first accesses to unreadable pages
        alone, beside good lanes and parked behind a long walk, and later hits
        on them.
+
+2 Release 1.3 plan
+==================
+
+The plan for spare cells and the metal-only revision B1 was reviewed in the
+same way before the work began, against the requirements, the plan, the
+implementation's records and the sign-off command's notes on frozen layouts,
+ECOs and spares. Its five findings, here S1 to S5 of that review, their fixes
+and the runs that close them are listed below. Runs rel13-a, rel13-b, rel13-b1
+and rel13-f are the whole sign-off runs of release 1.3 (``runs/signoff.rst``,
+section 8), and the metal-only stage is recorded in ``runs/eco.rst``,
+section 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A B1 script written like the B ECO removes each touched net's whole
+       wire and reroutes it incrementally. The router then also moves
+       neighbours and clock trunks, so a hold on M5 to M9 fails whatever the
+       change needs, and three such attempts would wrongly show that upper
+       layers are needed.
+     - serious
+     - The metal-only stage holds every unchanged net as special wires in a
+       scratch session read from the DEF and routes only the changed nets,
+       on M2 to M4. An old net that gains a pin keeps its wires, and the
+       router adds only the branch to the new pin. Wires that led only to a
+       pin that left its net are cut back. The routed nets' wires are
+       spliced into the patched DEF, and the splice fails on any change on
+       V4 to M9. Old nets with wire above M4 are never tapped.
+     - Sign-off's frozen check of B1 in run rel13-b1, with base_layers and
+       the wires and vias of V4 to M9 held.
+   * - S2
+     - Unclocked spare scan flops fail the scan check, and using them in B1
+       would add clock sinks on leaf nets that run on M4 to M7. A dont_touch
+       spare flop stops the tree builder.
+     - serious
+     - Spare flops are clocked from the ungated ``clk`` and stitched into
+       the chains in the base layout, with no dont_touch. B1 changes only
+       their D inputs and reads their QN, and keeps the clock tree whole.
+       Used spares keep their names, and the equivalence job maps them to
+       the registers.
+     - ``make scan-shift`` on all four routed netlists, and the frozen
+       check of clock_tree in run rel13-b1.
+   * - S3
+     - The platform has no MUX2, a metal fix cannot change Vt, and a count
+       that includes the cycle's walk and response puts the state update into
+       the loop.
+     - serious
+     - AO22 with an inverter stands in for a multiplexer. The clusters beside
+       the miss table are SLVT and XOR-rich, the rest RVT. The count is the
+       entries' registered state. Timed at the spare places on the B
+       database, a compare in the allocation's own cycle missed setup at SS
+       by 579 ps, so the count is compared a cycle ahead and the limit
+       in force is the register's value of the cycle before (specification,
+       section 13.1).
+     - Setup at SS in both modes in run rel13-b1.
+   * - S4
+     - The bench treats 0x000C as unmapped and has no independent check of
+       the limit, and twelve B runs plus the directed runs exceed the twelve
+       runs that sign-off's bench takes.
+     - serious
+     - The bench adds the B1 register map with its read check and a check
+       at each new walk. B1's design file lists the two directed runs and ten
+       B runs, and CI's assertion runs replay every B run on B1.
+     - B1's bench, coverage and mutants in run rel13-b1, and
+       ``make assertion-runs`` in CI.
+   * - S5
+     - Spares at 2 % of the cells would raise the starting utilization by
+       about 0.6 points, past the floorplan check's 0.5.
+     - serious
+     - Starting utilization is judged without spares, and says so. The
+       spares are about 1 % of the cells, and their area is its own figure
+       beside placed utilization.
+     - ``make check-floorplan`` on the base and the grade.

@@ -396,3 +396,46 @@ stepping and the base revision, where 0x000C is unmapped, return 0 and ignore
 both writes. A test value of 15 (0x0000_000F) can be used in traffic, because
 with 12 MMT entries a limit of 12 or more holds no allocation. The base revision is
 told from the B stepping by 0x0008, as in section 8.
+
+12 Spare cells
+==============
+
+Every layout carries spare cells for a later fix in metal alone. The flow adds
+them after global placement (``flow/spares.tcl``), in clusters on a grid of
+25 um over the free rows, kept off the macros with their halos and off the ECO
+room, with two clusters among the register file's access and read-data
+registers and four beside the miss table's allocation. The clusters within
+30 um of the miss table are SLVT and the rest RVT. ``make spare-map`` lists
+every spare with its type, Vt and place, and draws them (``doc/spares.png``).
+The base layout and the B and B1 layouts, which keep its cells, hold the
+spares listed below, 616 cells with the tie cells, about 1.1 % of the placed
+cells and 70 um2. The grade holds 570 in 29 clusters.
+
+============ ===== ===== ===================================================
+Cell         RVT   SLVT  Use in a fix
+============ ===== ===== ===================================================
+INVx1        42    24    inverter, and with AO22 a multiplexer
+BUFx2        17    8     buffer
+BUFx4        21    12    driver of a long wire, repeater
+NAND2xp5     38    20    gate
+NOR2xp33     40    20    gate
+AND2x2       25    20    gate
+OR2x2        23    20    gate, late input of an OR
+AO21x1       23    16    AND-OR, or an AND with B left tied
+AO22x1       40    28    multiplexer with an inverter, full-adder carry
+XOR2xp5      17    40    compare, parity, full-adder sum
+XNOR2xp5     17    12    compare
+SDFHx1       38    24    register, in a scan chain
+TIELOx1      31    0     one tie cell for each cluster
+============ ===== ===== ===================================================
+
+The gates' inputs hang on their cluster's tie cell, their outputs are open,
+and gates, tie cells and tie nets are dont_touch. The spare flops take the
+ungated ``clk`` from the clock tree, ``scan_en`` and a place in a scan chain,
+with D on the tie cell, so they are clock sinks and chain members from the
+start. A fix uses a spare by moving its inputs from the tie net to the nets
+of the change and giving its output a new net; a spare flop changes only its
+D input, and its QN keeps the chain link and gains the new loads. The metal
+change of the B1 stepping is made that way by ``eco/metal.tcl`` (*MALUKU-VTLB
+B stepping ECO record*, section 15). Only the masks of M1 to M4 and their
+vias change, and the chains, the clock tree and every cell keep their places.

@@ -833,9 +833,9 @@ cycle the count has risen by one after an allocation with no answered walk,
 fallen by one after an answered walk with no allocation, and is unchanged
 otherwise, so one of the three registered results is the compare of that
 cycle's count. The rule above is met exactly, cycle for cycle. The change
-is made in metal alone on the spare cells of the layout, and at the spare
-places a compare made in the cycle of the allocation would miss timing at
-SS by about 600 ps.
+is made in metal alone on the spare cells of the layout, where a compare made
+in the cycle of the allocation missed setup at SS by 579 ps
+(*MALUKU-VTLB B stepping ECO record*, section 15).
 
 A core reset sets WALK_LIMIT to 0 and a register reset leaves it alone, as
 for PARK_RESERVE. After a core reset the B1 stepping behaves as the B stepping

@@ -467,3 +467,144 @@ so far needed no repaired cell.
 The anchor rule was run on the release 1.1 and 1.2 bases only. The bases of release
 1.0 (section 1) were built from the older RTL and are gone, so the rule was
 not run on them again.
+
+15 Metal-only revision B1
+=========================
+
+B1 (``maluku_vtlb_b1``) is made from the spare cells of the routed B layout by
+``make metal``, in metal alone. No cell is added, removed, moved or resized,
+the fill stays, and every used spare keeps its name. The stage has four steps,
+each with its own output in ``build/maluku_vtlb_b1/final/``.
+
+============================ =================================================
+Step                         Work
+============================ =================================================
+Connections (``metal.tcl``)  in the B database: anchors by RTL register name
+                             and by the B change's cell and net names, the
+                             nearest unused spare of each kind for each gate,
+                             inputs moved off the tie nets, loads moved at the
+                             ends of old nets; writes the edits as lists
+Cut (``metal_wires.py``)     removes the wire pieces that touch a pin which
+                             left its net and those that led only to it; pins
+                             that a cut parts from the rest of their net are
+                             routed again
+Route (``metal_route.tcl``)  a scratch session read from the DEF: every other
+                             net holds its wires as special wires, an old net
+                             that gains a pin keeps its wires and the router
+                             adds only the branch, new nets are routed whole,
+                             all on M2 to M4
+Splice and checks            the routed nets' wires replace theirs in the
+(``metal_wires.py``,         patched DEF, failing on any change on V4 to M9;
+``metal_final.tcl``)         placement, the router's rules, antennas, the
+                             grid, slew and capacitance, and timing at SS and
+                             FF on extracted wires; the cells are compared
+                             with B's
+============================ =================================================
+
+An old net whose wires reach M5 or above is never tapped, because the router
+would route it anew with its new branch. The stage takes a buffered copy of
+such a net, an inverter of the design that reads it, or rebuilds the value
+with a spare inverter from the input of the inverter that drives it. A spare
+whose pin the held wires shut in (DRT-0073), or the used spare nearest a
+violation that the route leaves, is left out and the stage runs again, at
+most four times.
+
+15.1 Attempts
+-------------
+
+The figures below come from the stage's own extraction. Attempts 1 and 2 ran
+on trial layouts with spares that the flow has since changed (their mix, the
+two clusters among the register file's access registers, and the padding).
+
+======= =========================== ================================ =========================
+Attempt Change                      Result                           Cause and next step
+======= =========================== ================================ =========================
+1       count and compare in the    setup at SS -578.9 ps at the     11 to 13 levels of XOR
+        allocation's own cycle      allocation join, -638.3 ps       and AO22 through clusters
+                                    worst; slew up to 730 ps         up to 40 um apart; compare
+                                                                     a cycle ahead
+2       compares a cycle ahead      join +43.0 ps; register side     register side spread over
+                                    -614 ps, 5 router violations     clusters 30 to 50 um away,
+                                                                     cells packed in clusters;
+                                                                     access clusters, padding
+3       release base, padding 2     setup +29.6 ps, hold +7.9 ps;    end-of-line spacing on M2
+                                    6 router violations              between pins of packed
+                                                                     spares; padding 4
+4       release base, padding 4,    setup +32.0 ps, hold +7.0 ps,    one spare left out after
+        richer access clusters      no violation                     the first route
+======= =========================== ================================ =========================
+
+An early form of the route took the changed nets out of the held set and
+routed each from the old pin nearest its new pins. It left 22 violations in
+the splice, shorts among them, because the changed nets did not see each
+other's old wires. The form above has the router add branches to the wires
+it loads, which left none. No attempt needed a layer above M4.
+
+15.2 Result
+-----------
+
+The change uses 141 of the 584 spares, listed below by type. The B ECO's
+write-strobe and decode nets are tapped at the register file.
+
+=============== ===== ===== =========================================
+Cell            RVT   SLVT  Use
+=============== ===== ===== =========================================
+XOR2xp5         0     33    open walks, count, limit less one
+AO22x1          7     10    full-adder carries, limit multiplexers,
+                            walks held
+AO21x1          5     10    carry chains, AND with B tied
+AND2x2          8     12    decode, carry terms, next values
+OR2x2           4     11    carry terms, joins, read-back
+INVx1           8     6     complements
+NAND2xp5        0     3     limit not zero, count not down
+NOR2xp33        4     2     reset of the limit, answered, count up
+BUFx4           6     2     the limit's 140 um run to the table
+SDFHx1          4     6     WALK_LIMIT[3:0], the five loop registers
+                            and dropped_q
+=============== ===== ===== =========================================
+
+The edits move 292 pins off 19 old nets (the tie nets of 14 spare
+clusters, the allocation join's output and the four read-data next values
+of the B change), add 70 pins to 59 old nets and make 131 new nets. The cut parts 318 pins of the tie nets from their tie cells, and they
+are routed again. Of the 1,033 wire elements of the changed old nets, 1,015
+are kept as they were. The masks that change are M1 to M4 and V1 to V3; the
+wires and vias of V4 to M9 are those of B, which sign-off's frozen check
+confirms with base_layers and the clock tree.
+
+=============================== ========= =========
+Figure (stage's extraction)     B         B1
+=============================== ========= =========
+Setup at SS, worst              +37.5 ps  +32.0 ps
+Hold at FF, worst               +7.0 ps   +7.0 ps
+Router violations, antennas     0, 0      0, 0
+Cells, masters and places       421,634   the same
+=============================== ========= =========
+
+The worst setup path of B1 at SS is the allocation loop through the join,
+from the registered compares and events into the park store. The B1 netlist
+is proved equal to the B1 RTL by ``make b1-equivalence``, with the ten used
+spare flops given their registers' names by a map that the stage writes.
+The whole sign-off is run rel13-b1 (``runs/signoff.rst``, section 8).
+
+15.3 Failure runs
+-----------------
+
+The stage's own guards were run on damaged inputs, each of which failed as
+listed below.
+
+============================================ ================================================
+Input                                        Result
+============================================ ================================================
+B1's final DEF with one spare moved by one   ``cells: changed spare_c00_and2x2_1: ...``
+site, against B's                            ``(70848, 19170) ... to ... (70902, 19170)``
+                                             and ``metal_wires: 1 cells differ between the
+                                             layouts``
+The scratch route's DEF with an M5 segment   ``metal_wires: the router changed``
+added to ``b1_no_allocation``                ``u_miss_handler.u_table.b1_no_allocation on``
+                                             ``held layers``
+A cut on B's DEF of a load of an address     ``metal_wires: the cut would remove a shape on``
+bit's net, with only M1, V1 and M2 allowed   ``M3: M3 ( 16209 24489 ) RECT ( -9 -29 9 -5 )``
+The first route of attempt 4                 violations beside ``spare_c28_ao22x1_1``, which
+                                             the stage then left out; the second route was
+                                             clean
+============================================ ================================================
