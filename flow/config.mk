@@ -82,7 +82,7 @@ export SPARE_TIE_CELL      = TIELOx1_ASAP7_75t_R
 export SPARE_PADDING_SITES = 4
 export SPARE_CELLS         = INVx1 BUFx2 BUFx4 NAND2xp5 NOR2xp33 AND2x2 OR2x2 AO21x1 AO22x1 XOR2xp5 XNOR2xp5 SDFHx1
 export SPARE_REGULAR       = 2     1     1     2        2        1      1     1      2      1       1        2
-export SPARE_REGISTER      = 4     0     2     2        3        4      1     3      3      0       0        2
+export SPARE_REGISTER      = 4     0     2     2        3        4      3     3      3      0       0        2
 export SPARE_ALLOCATION    = 2     0     1     1        1        3      3     2      3      8       1        2
 
 # ----------------------------------------------------------------------------
