@@ -54,3 +54,9 @@ fast-p2,77cbd3e,sign-off gatesim power ir (work tree),,,,,,,
 rel12-a,77cbd3e,whole sign-off,99.5,0,9.3,0,0,9572.2,52160
 rel12-b,77cbd3e,whole sign-off,99.6,0,9.3,0,0,9584.0,52615
 rel12-f,77cbd3e,whole sign-off,64.8,0,10.2,0,0,9629.3,52658
+metal-1,work tree,B1 metal stage on a trial base (compare in the allocation's cycle),-638.3,,,,,,
+metal-4,a111610,B1 metal stage on the release base (own extraction),32.0,0,7.0,0,0,,
+rel13-a,a111610,whole sign-off,65.1,0,6.9,0,0,9660.4,52160
+rel13-b,a111610,whole sign-off,55.4,0,6.9,0,0,9672.2,52615
+rel13-b1,a111610,whole sign-off,47.9,0,6.9,0,0,9672.2,52035
+rel13-f,a111610,whole sign-off,40.1,0,8.8,0,0,9723.8,52658

@@ -316,3 +316,92 @@ record is compared and nothing may be open:
 The hand-off views of the three levels were built from the same checkout by
 ``make handoff`` in 15 minutes, and every view read back.
 
+
+8 Release 1.3 runs
+==================
+
+The four layouts of release 1.3 were built in the work tree from the files
+of commit a111610: the base and the grade with spare cells from placement on,
+the B stepping by its ECO script on the new base, and B1 by the metal-only
+stage on the B layout. Each was then signed off whole with ``--record``, one
+run at a time at ``-j 8``. All four ended SIGNOFF PASS; the last lines of
+each run are quoted below.
+
+.. code-block:: text
+
+   figures: ... synth_cells=52225 cell_area_um2=9660.4 power_mw=69.794
+            period_ns=1.111 setup_slack_ns=0.065068 hold_slack_ns=0.006912 ...
+   SIGNOFF PASS maluku_vtlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   figures: ... synth_cells=52681 cell_area_um2=9672.2 power_mw=69.811 eco_instances=108
+            period_ns=1.111 setup_slack_ns=0.055352 hold_slack_ns=0.006912 ...
+   SIGNOFF PASS maluku_vtlb_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   figures: ... synth_cells=52112 cell_area_um2=9672.2 power_mw=69.814
+            period_ns=1.111 setup_slack_ns=0.047887 hold_slack_ns=0.006912 ...
+   SIGNOFF PASS maluku_vtlb_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   figures: bench_cycles=3391 bench_hit_translations_per_cycle=4 bench_hit_latency_cycles=8
+            synth_cells=52729 cell_area_um2=9723.8 power_mw=77.604 period_ns=1
+            setup_slack_ns=0.040129 hold_slack_ns=0.008817 ...
+   SIGNOFF PASS maluku_vtlb_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The frozen check of B1 against the B layout is quoted below. It keeps every
+cell and fill (base_layers), the clock tree, the ports, pins, pin order and
+outline, and the wires and vias of each layer from V4 to M9.
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed
+   base_layers 0 changes, ports 0 changes, pins 0 changes, pin_order 0 changes,
+   outline 0 changes, clock_tree 0 changes, layer/V4 to layer/M9 0 changes each
+   cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=204
+
+The main figures of the four runs are listed below, beside those of release
+1.2.
+
+================================ =========== =========== =========== =========== ===========
+Figure                           rel12-a     rel13-a     rel13-b     rel13-b1    rel13-f
+                                 (base, 1.2)                                     (grade)
+================================ =========== =========== =========== =========== ===========
+Setup slack, func, SS            +99.5 ps    +65.1 ps    +55.4 ps    +47.9 ps    +40.1 ps
+Setup slack, func, TT / FF       +260.2 /    +256.0 /    +257.4 /    +257.4 /    +198.4 /
+                                 +316.1 ps   +310.4 ps   +312.2 ps   +312.2 ps   +259.1 ps
+Hold slack, func, SS / TT / FF   +23.8 /     +20.1 /     +20.1 /     +20.1 /     +30.5 /
+                                 +13.3 /     +10.6 /     +10.6 /     +10.6 /     +18.5 /
+                                 +9.3 ps     +6.9 ps     +6.9 ps     +6.9 ps     +8.8 ps
+Hold at FF into SRAM pins /      +24.3 /     +31.4 /     +31.4 /     +31.4 /     +24.9 /
+elsewhere (``make hold-split``   +9.3 ps     +6.9 ps     +6.9 ps     +6.9 ps     +8.8 ps
+on sign-off's parasitics)
+Port skew, SS                    17.8 ps     9.6 ps      9.6 ps      9.6 ps      10.8 ps
+IR drop, VDD / VSS               1.18 /      1.18 /      1.18 /      1.18 /      1.31 /
+                                 2.38 %      2.38 %      2.38 %      2.38 %      2.64 %
+Power (workload, TT)             69.8 mW     69.8 mW     69.8 mW     69.8 mW     77.6 mW
+Cell area                        9,572.2 um2 9,660.4 um2 9,672.2 um2 9,672.2 um2 9,723.8 um2
+SLVT share (``make vt-mix``)     2.38 %      2.32 %      2.40 %      2.40 %      2.55 %
+Spare cells                      none        616         616         616, 141    570
+                                                                     used
+DRC markers, router violations   0, 0        0, 0        0, 0        0, 0        0, 0
+================================ =========== =========== =========== =========== ===========
+
+The release 1.2 grade (rel12-f) had +64.8 ps of setup at SS, +10.2 ps of
+hold at FF, 3.16 % SLVT, 77.7 mW and 9,629.3 um2. The cell area of each
+level grew by the spare cells (70 um2 in the base, 65 um2 in the grade) and
+the flow's placement with them. The drop and the power are unchanged within
+0.1 mW. Setup at SS fell on every level. The worst path of the base, B and
+B1 now runs through the miss table's allocation loop into the park store's
+free count, beside which the four SLVT allocation clusters of the spares
+stand, and the grade's through the miss-group event into event counter 2.
+Hold at FF outside the SRAMs is now set by the register request input
+(``reg_req`` to ``u_register_port.request_pin``) on the 900 MHz levels, and
+the SRAM ends gained 7 ps.
+
+With the record of these runs committed (00fe2b8), each level is run again
+by ``signoff run --release`` on the same layouts, where the lock and the
+record are compared and nothing may be open.
