@@ -608,3 +608,25 @@ The first route of attempt 4                 violations beside ``spare_c28_ao22x
                                              the stage then left out; the second route was
                                              clean
 ============================================ ================================================
+
+15.4 Open items
+---------------
+
+The tie nets of the spare clusters run from pin to pin, so a cut that frees
+one input parts the rest of the net from its tie cell; 318 such pins were
+routed again. A tie cell for each few spares, or tie wires that end at each
+pin, would keep later fixes smaller.
+
+The route needs room among the spares' pins: with two free sites beside each
+spare, end-of-line spacing on M2 between pins of packed spares was left
+unsolved (attempt 3), and four sites were needed. One spare was still left
+out after the first route of attempt 4.
+
+The stage chooses spares by distance alone, and the popcount and compares
+that feed the loop registers take spares from four clusters up to 27 um
+apart. Their paths have a whole cycle; the limit of that choice at a later,
+larger fix is not known.
+
+Old nets with wires on M5 or above are never tapped. At the register file,
+the address bit 0 and the write bit are rebuilt from the design's
+inverters for that reason, which a later fix may also meet.

@@ -211,3 +211,16 @@ SRAM power                          Power     VDD drop   VSS drop
 - Hold at FF elsewhere than the SRAMs stays thin: +9.3 ps on the 900 MHz levels and +10.2 ps on the grade, into scan inputs.
 - The SRAM hold floor rests on the SRAMs' typical view; their real hold
   time at FF is not known.
+
+10 Release 1.3
+==============
+
+The grade was rebuilt with the spare cells of every layout, 570 cells in 29
+clusters (1.02 % of its placed cells, 64.8 um2), and signed off in run
+rel13-f (*MALUKU-VTLB sign-off run record*, section 8): SIGNOFF PASS with 28
+checks passed, setup at SS +40.1 ps (release 1.2: +64.8 ps), hold at FF
++8.8 ps (+10.2 ps), SRAM hold at FF +24.9 ps on sign-off's parasitics, drop
+VDD 1.31 % and VSS 2.64 %, 77.6 mW, SLVT 2.55 %. Its worst setup path is now
+the miss-group event into event counter 2 of the register file; the loss
+against release 1.2 was not traced. The bench, coverage and mutants ran on
+the grade's traces at 1.0 ns as before.
