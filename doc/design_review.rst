@@ -206,9 +206,9 @@ same way before the work began, against the requirements, the plan, the
 implementation's records and the sign-off command's notes on frozen layouts,
 ECOs and spares. Its five findings, here S1 to S5 of that review, their fixes
 and the runs that close them are listed below. Runs rel13-a, rel13-b, rel13-b1
-and rel13-f are the whole sign-off runs of release 1.3 (``runs/signoff.rst``,
-section 8), and the metal-only stage is recorded in ``runs/eco.rst``,
-section 15.
+and rel13-f are the whole sign-off runs of release 1.3 (*MALUKU-VTLB sign-off run record*,
+section 8), and the metal-only stage is recorded in *MALUKU-VTLB B stepping
+ECO record*, section 15.
 
 .. list-table::
    :header-rows: 1

@@ -584,7 +584,8 @@ The worst setup path of B1 at SS is the allocation loop through the join,
 from the registered compares and events into the park store. The B1 netlist
 is proved equal to the B1 RTL by ``make b1-equivalence``, with the ten used
 spare flops given their registers' names by a map that the stage writes.
-The whole sign-off is run rel13-b1 (``runs/signoff.rst``, section 8).
+The whole sign-off is run rel13-b1 (*MALUKU-VTLB sign-off run record*,
+section 8).
 
 15.3 Failure runs
 -----------------
