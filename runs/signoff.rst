@@ -402,6 +402,16 @@ Hold at FF outside the SRAMs is now set by the register request input
 (``reg_req`` to ``u_register_port.request_pin``) on the 900 MHz levels, and
 the SRAM ends gained 7 ps.
 
-With the record of these runs committed (00fe2b8), each level is run again
-by ``signoff run --release`` on the same layouts, where the lock and the
-record are compared and nothing may be open.
+With the record of these runs committed (00fe2b8), each level was run again
+by ``signoff run --release`` on the same layouts, one at a time at
+``-j 12``, where the lock and the record are compared and nothing may be
+open. The runs ended as quoted below.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       16 of 16 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS maluku_vtlb_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+@MORE_RELEASES@
