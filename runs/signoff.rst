@@ -414,4 +414,4 @@ open. The runs ended as quoted below.
    PASS  goals        4 of 4 items passed
    PASS  record       18 of 18 items passed
    SIGNOFF PASS maluku_vtlb_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-@MORE_RELEASES@
+The release runs of the base, B and the grade follow in that order.
