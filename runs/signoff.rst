@@ -414,4 +414,11 @@ open. The runs ended as quoted below.
    PASS  goals        4 of 4 items passed
    PASS  record       18 of 18 items passed
    SIGNOFF PASS maluku_vtlb_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-The release runs of the base, B and the grade follow in that order.
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS maluku_vtlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release runs of B and the grade follow in that order.
