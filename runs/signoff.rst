@@ -421,4 +421,12 @@ open. The runs ended as quoted below.
    PASS  record       18 of 18 items passed
    SIGNOFF PASS maluku_vtlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release runs of B and the grade follow in that order.
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS maluku_vtlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run of the grade follows.
