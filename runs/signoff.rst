@@ -429,4 +429,12 @@ open. The runs ended as quoted below.
    PASS  record       19 of 19 items passed
    SIGNOFF PASS maluku_vtlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The release run of the grade follows.
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS maluku_vtlb_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off views of the four levels were built by ``make handoff`` from the
+signed-off layouts, and every view read back.
