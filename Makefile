@@ -5,10 +5,11 @@
 SHELL       := /bin/bash
 TOP         := maluku_vtlb
 
-# LEVEL = fast builds the 1.0 GHz grade from synthesis on; make fast-TARGET
-# runs TARGET for it.
+# LEVEL = fast builds the 1.0 GHz grade and LEVEL = dense the dense
+# derivative, each from synthesis on; make fast-TARGET and make dense-TARGET
+# run TARGET for them.
 LEVEL       ?= base
-LEVEL_NAME  := $(if $(filter fast,$(LEVEL)),$(TOP)_fast,$(TOP))
+LEVEL_NAME  := $(TOP)$(if $(filter fast dense,$(LEVEL)),_$(LEVEL))
 DESIGN_JSON := designs/$(LEVEL_NAME).json
 SIGNOFF     := signoff/$(LEVEL_NAME).toml
 BUILD_DIR   ?= build/$(LEVEL_NAME)
@@ -25,10 +26,12 @@ ECO_PATCH      := eco/b_stepping.patch
 ECO_DIR        := build/maluku_vtlb_b
 ECO_RTL_DIR    := $(ECO_DIR)/rtl
 
-# The grade is synthesized from the patched RTL.
-SYNTH_SOURCES  := $(if $(filter fast,$(LEVEL)),$(ECO_RTL_DIR)/.patched,$(RTL_FILES))
-SYN_DIR        := $(if $(filter fast,$(LEVEL)),$(BUILD_DIR)/syn/run,build/syn/run)
-EQ_DIR         := $(if $(filter fast,$(LEVEL)),$(BUILD_DIR)/eq,build/syn/eq)
+# The grade is synthesized from the B stepping's RTL and the dense derivative
+# from B1's.
+B1_SOURCES     := build/$(TOP)_b1/rtl/.patched
+SYNTH_SOURCES  := $(if $(filter fast,$(LEVEL)),$(ECO_RTL_DIR)/.patched,$(if $(filter dense,$(LEVEL)),$(B1_SOURCES),$(RTL_FILES)))
+SYN_DIR        := $(if $(filter fast dense,$(LEVEL)),$(BUILD_DIR)/syn/run,build/syn/run)
+EQ_DIR         := $(if $(filter fast dense,$(LEVEL)),$(BUILD_DIR)/eq,build/syn/eq)
 SYNTH_NETLIST  := $(BUILD_DIR)/synth/synth.v
 PLACED_DEF     := $(BUILD_DIR)/place/place.def
 PLACED_ODB     := $(BUILD_DIR)/place/place.odb
@@ -172,16 +175,28 @@ fast-%:
 	$(MAKE) --no-print-directory LEVEL=fast BUILD_DIR=$(FAST_DIR) NETLIST=$(FAST_DIR)/synth/synth.v $*
 
 # ----------------------------------------------------------------------------
+# Dense derivative
+# ----------------------------------------------------------------------------
+# The B1 function in a smaller outline, synthesized and laid out anew
+DENSE_DIR := build/$(TOP)_dense
+
+dense-%:
+	$(MAKE) --no-print-directory LEVEL=dense BUILD_DIR=$(DENSE_DIR) NETLIST=$(DENSE_DIR)/synth/synth.v $*
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := ci-bench ci-bench-b ci-bench-b1 assertion-runs drain-test synth place equivalence-placed early floorplan-check \
-            scan-shift four-state vt-mix fast-place fast-early
-
-# The bench runs read no layout, so they run beside the layout steps and
-# their logs are printed once the layout steps are done.
-CI_BACKGROUND := ci-bench ci-bench-b ci-bench-b1
-CI_LOG_DIR    := build/ci
+# Each level's chain from synthesis to its early run goes in the
+# background beside the others and the benches, and its steps run in
+# order. Logs are printed once every chain is done.
+CI_CHAIN_BASE  := synth place equivalence-placed early floorplan-check scan-shift four-state vt-mix
+CI_CHAIN_FAST  := fast-place fast-early
+CI_CHAIN_DENSE := dense-place dense-early
+CI_BENCHES     := ci-bench ci-bench-b ci-bench-b1
+CI_FOREGROUND  := assertion-runs drain-test
+CI_STEPS       := $(CI_BENCHES) $(CI_FOREGROUND) $(CI_CHAIN_BASE) $(CI_CHAIN_FAST) $(CI_CHAIN_DENSE)
+CI_LOG_DIR     := build/ci
 
 BENCH_OUT ?= build/signoff/ci-bench
 
@@ -202,20 +217,24 @@ ci-bench:
 LISTED_STEPS := $(shell awk '/^ci_/ {sub(/^ci_/, "", $$1); gsub(/_/, "-", $$1); print $$1}' tb/pending 2>/dev/null)
 
 ci:
-	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); \
+	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco-rtl b1-rtl > $(CI_LOG_DIR)/eco-rtl.log 2>&1; \
-	for step in $(CI_BACKGROUND); do \
-	  ( $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; \
-	    echo $$? > $(CI_LOG_DIR)/$$step.status ) & \
+	for chain in $(CI_BENCHES) "$(CI_CHAIN_BASE)" "$(CI_CHAIN_FAST)" "$(CI_CHAIN_DENSE)"; do \
+	  ( for step in $$chain; do \
+	      $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; \
+	      echo $$? > $(CI_LOG_DIR)/$$step.status; \
+	      echo "ci: $$step ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
+	    done ) & \
 	done; \
-	for step in $(filter-out $(CI_BACKGROUND),$(CI_STEPS)); do \
-	  echo "ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step; echo $$? > $(CI_LOG_DIR)/$$step.status; \
+	for step in $(CI_FOREGROUND); do \
+	  $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; \
+	  echo $$? > $(CI_LOG_DIR)/$$step.status; \
+	  echo "ci: $$step ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	done; \
 	wait; \
+	for step in $(CI_STEPS); do echo "ci: $$step"; cat $(CI_LOG_DIR)/$$step.log; done; \
 	passed=0; failed=0; listed=0; \
 	for step in $(CI_STEPS); do \
-	  case " $(CI_BACKGROUND) " in *" $$step "*) echo "ci: $$step"; cat $(CI_LOG_DIR)/$$step.log ;; esac; \
 	  case " $(LISTED_STEPS) " in *" $$step "*) pending=1 ;; *) pending=0 ;; esac; \
 	  status=$$(cat $(CI_LOG_DIR)/$$step.status 2>/dev/null || echo 1); \
 	  if [ "$$status" = 0 ]; then \
@@ -249,7 +268,7 @@ SIGNOFF_OUT    ?= build/signoff/$(LEVEL_NAME)
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RECORD  = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 FINAL_NETLIST = $(BUILD_DIR)/finish/finish.v
-LEVEL_CHECKS ?= $(if $(filter fast,$(LEVEL)),$(BUILD_DIR)/checks,build/checks)
+LEVEL_CHECKS ?= $(if $(filter fast dense,$(LEVEL)),$(BUILD_DIR)/checks,build/checks)
 
 .PHONY: signoff-level layouts
 
@@ -266,7 +285,7 @@ signoff-level: gds
 	exit $$status
 
 layouts: eco-rtl b1-rtl
-	$(MAKE) --no-print-directory -j 2 metal-gds fast-gds
+	$(MAKE) --no-print-directory -j 3 metal-gds fast-gds dense-gds
 
 signoff: layouts
 	@status=0; \
@@ -276,7 +295,8 @@ signoff: layouts
 	$(MAKE) --no-print-directory signoff-b1 || status=1; \
 	$(MAKE) --no-print-directory b1-equivalence || status=1; \
 	$(MAKE) --no-print-directory fast-signoff-level || status=1; \
-	for name in $(TOP) $(TOP)_b $(TOP)_b1 $(TOP)_fast; do \
+	$(MAKE) --no-print-directory dense-signoff-level || status=1; \
+	for name in $(TOP) $(TOP)_b $(TOP)_b1 $(TOP)_fast $(TOP)_dense; do \
 	  python3 -c 'import json,sys; print(sys.argv[1] + ":", json.load(open(sys.argv[2]))["verdict"])' \
 	    $$name build/signoff/$$name/report.json || status=1; \
 	done; \

@@ -34,11 +34,31 @@ export CORE_ASPECT_RATIO   = 1.4
 export CORE_MARGIN         = 2.16
 export MACRO_ROWS_HALO     = 1.08
 export MACRO_GAP           = 0.48
+ifeq ($(LEVEL),dense)
+export CHANNEL_MAX_DENSITY = 60
+export DENSITY_REGIONS     =
+export SEARCH_REGION       =
+export SEARCH_CELLS        = u_miss_handler.u_park.*
+export SEARCH_EXCLUDED     = u_miss_handler.u_park.write_* u_miss_handler.u_park.read_* u_miss_handler.u_park.g_sram*
+else
 export CHANNEL_MAX_DENSITY = 45
+export DENSITY_REGIONS     =
+export SEARCH_REGION       =
+export SEARCH_CELLS        =
+export SEARCH_EXCLUDED     =
+endif
 
-# Outline at RTL freeze, kept by every level
+# Outline at RTL freeze, kept by every level but the dense derivative
+# The dense derivative's outline was derived by the floorplan stage from
+# CORE_UTILIZATION = 65 on its first netlist, and is kept from then on.
+ifeq ($(LEVEL),dense)
+export CORE_UTILIZATION    = 65
+export DIE_AREA            = 0 0 172.260 125.280
+export CORE_AREA           = 2.160 2.970 170.100 123.120
+else
 export DIE_AREA            = 0 0 190.512 138.240
 export CORE_AREA           = 2.160 3.240 188.352 136.080
+endif
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -63,7 +83,11 @@ endif
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+ifeq ($(LEVEL),dense)
+export PLACE_DENSITY       = 0.70
+else
 export PLACE_DENSITY       = 0.60
+endif
 export TAP_DISTANCE        = 25
 export SYNC_FIRST_STAGE    = *first_stage*
 export ECO_PADDING_SITES   = 2
@@ -115,6 +139,16 @@ export SLEW_MARGIN         = 10
 # ----------------------------------------------------------------------------
 export ROUTE_ADJUSTMENTS   = M2-M7 0.20
 export ROUTE_ITERATIONS    = 100
+
+# Hot spots of the global route, reported by the congestion map: under the
+# parked pair, at the mouth of bank 2's channel, and over the l2_req pins
+ifeq ($(LEVEL),dense)
+export CONGESTION_REGIONS  = parked_pair 123.27 41.12 170.10 81.12 bank2_mouth 62.38 69.44 75.78 79.44 \
+                             l2_req_pins 58.60 2.97 134.20 15.00
+else
+export CONGESTION_REGIONS  = parked_pair 137.85 54.08 188.35 94.08 bank2_mouth 69.71 82.40 86.79 92.40 \
+                             l2_req_pins 64.70 3.24 148.50 15.00
+endif
 
 # ----------------------------------------------------------------------------
 # Fill and stream

@@ -194,4 +194,10 @@ create_blockage -region [list [expr {$west_x + $park_width}] $park_y $east_x $ba
 
 puts [format "floorplan: channels %.3f um, band %.3f to %.3f um" $channel $band_bottom $band_top]
 
+# Density caps over the router's hot spots
+foreach {name x1 y1 x2 y2 density} $::env(DENSITY_REGIONS) {
+  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+  puts [format "floorplan: %s held to %d %% from (%.2f, %.2f) to (%.2f, %.2f) um" $name $density $x1 $y1 $x2 $y2]
+}
+
 save_stage floorplan

@@ -20,14 +20,14 @@ STAGES = floorplan pins scan pdn place cts route finish
 # whole, so that a change made for routing restarts the flow at routing.
 COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NETLIST SDC_FILE CORE_PERIOD_PS VT_LIST
 floorplan_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_ROWS_HALO CHANNEL_MAX_DENSITY \
-                     MACRO_GAP DIE_AREA CORE_AREA
+                     MACRO_GAP DIE_AREA CORE_AREA DENSITY_REGIONS
 pins_SETTINGS      = MACRO_ROWS_HALO
 scan_SETTINGS      =
 pdn_SETTINGS       = CORE_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH MACRO_ROWS_HALO
 place_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY TAP_DISTANCE MACRO_ROWS_HALO \
                      SYNC_FIRST_STAGE ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES \
                      SPARE_PITCH SPARE_SLVT_REACH SPARE_TIE_CELL SPARE_CELLS SPARE_REGULAR SPARE_REGISTER SPARE_ALLOCATION \
-                     SPARE_PADDING_SITES
+                     SPARE_PADDING_SITES SEARCH_REGION SEARCH_CELLS SEARCH_EXCLUDED
 cts_SETTINGS       = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
                      CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_NDR CTS_TOOL_ARGS \
                      SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN \
@@ -69,7 +69,7 @@ $(eval $(call stage_rule,floorplan,$(NETLIST) $(SDC_FILE),))
 $(eval $(call stage_rule,pins,$(BUILD_DIR)/floorplan/floorplan.odb $(FLOW_DIR)/pin_order.txt,$(BUILD_DIR)/floorplan/floorplan.odb))
 $(eval $(call stage_rule,scan,$(BUILD_DIR)/pins/pins.odb,$(BUILD_DIR)/pins/pins.odb))
 $(eval $(call stage_rule,pdn,$(BUILD_DIR)/scan/scan.odb,$(BUILD_DIR)/scan/scan.odb))
-$(eval $(call stage_rule,place,$(BUILD_DIR)/pdn/pdn.odb $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_stitch.tcl,$(BUILD_DIR)/pdn/pdn.odb))
+$(eval $(call stage_rule,place,$(BUILD_DIR)/pdn/pdn.odb $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/regions.tcl,$(BUILD_DIR)/pdn/pdn.odb))
 $(eval $(call stage_rule,cts,$(BUILD_DIR)/place/place.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/place/place.odb))
 $(eval $(call stage_rule,route,$(BUILD_DIR)/cts/cts.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/cts/cts.odb))
 $(eval $(call stage_rule,finish,$(BUILD_DIR)/route/route.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/route/route.odb))
@@ -133,7 +133,7 @@ hold-split: $(HOLD_DEF)
 
 # The congestion map bins the guides that the routing stage's own global
 # route left in its database.
-PICTURE_SUFFIX = $(if $(filter fast,$(LEVEL)),_fast)
+PICTURE_SUFFIX = $(if $(filter fast dense,$(LEVEL)),_$(LEVEL))
 CONGESTION_DIR = $(BUILD_DIR)/congestion
 
 route-pictures: $(FINAL_DEF) $(BUILD_DIR)/route/route.odb $(BUILD_DIR)/route/route.def
@@ -141,6 +141,7 @@ route-pictures: $(FINAL_DEF) $(BUILD_DIR)/route/route.odb $(BUILD_DIR)/route/rou
 	scripts/congestion_picture --odb $(BUILD_DIR)/route/route.odb --def $(BUILD_DIR)/route/route.def \
 	  --tool "$(PNR) $(PNR_LOG) $(CONGESTION_DIR)/router.log" --config $(FLOW_DIR)/config.mk \
 	  --platform $(PLATFORM_DIR) --work $(CONGESTION_DIR) --report $(CONGESTION_DIR)/congestion.rpt \
+	  --regions '$(CONGESTION_REGIONS)' \
 	  --out runs/congestion$(PICTURE_SUFFIX).png --width 600
 
 # ----------------------------------------------------------------------------

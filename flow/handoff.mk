@@ -1,22 +1,24 @@
 # ============================================================================
-# handoff.mk: hand-off views of the four levels
+# handoff.mk: hand-off views of the five levels
 # ============================================================================
 
-HANDOFF_DIR      ?= build/handoff
-HANDOFF_THREADS  ?= 4
-HANDOFF_BASE_ODB ?= $(BUILD_DIR)/finish/finish.odb
-HANDOFF_BASE_GDS ?= $(BUILD_DIR)/finish/finish.gds
-HANDOFF_B_ODB    ?= build/$(DESIGN_NAME)_b/final/final.odb
-HANDOFF_B_GDS    ?= build/$(DESIGN_NAME)_b/final/final.gds
-HANDOFF_B1_ODB   ?= build/$(DESIGN_NAME)_b1/final/final.odb
-HANDOFF_B1_GDS   ?= build/$(DESIGN_NAME)_b1/final/final.gds
-HANDOFF_FAST_ODB ?= build/$(DESIGN_NAME)_fast/finish/finish.odb
-HANDOFF_FAST_GDS ?= build/$(DESIGN_NAME)_fast/finish/finish.gds
-HANDOFF_STA      ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_THREADS   ?= 4
+HANDOFF_BASE_ODB  ?= $(BUILD_DIR)/finish/finish.odb
+HANDOFF_BASE_GDS  ?= $(BUILD_DIR)/finish/finish.gds
+HANDOFF_B_ODB     ?= build/$(DESIGN_NAME)_b/final/final.odb
+HANDOFF_B_GDS     ?= build/$(DESIGN_NAME)_b/final/final.gds
+HANDOFF_B1_ODB    ?= build/$(DESIGN_NAME)_b1/final/final.odb
+HANDOFF_B1_GDS    ?= build/$(DESIGN_NAME)_b1/final/final.gds
+HANDOFF_FAST_ODB  ?= build/$(DESIGN_NAME)_fast/finish/finish.odb
+HANDOFF_FAST_GDS  ?= build/$(DESIGN_NAME)_fast/finish/finish.gds
+HANDOFF_DENSE_ODB ?= build/$(DESIGN_NAME)_dense/finish/finish.odb
+HANDOFF_DENSE_GDS ?= build/$(DESIGN_NAME)_dense/finish/finish.gds
+HANDOFF_STA       ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
-.PHONY: handoff handoff-base handoff-b handoff-b1 handoff-fast
+.PHONY: handoff handoff-base handoff-b handoff-b1 handoff-fast handoff-dense
 
-handoff: handoff-base handoff-b handoff-b1 handoff-fast
+handoff: handoff-base handoff-b handoff-b1 handoff-fast handoff-dense
 
 # ----------------------------------------------------------------------------
 # Views of one revision
@@ -96,3 +98,4 @@ $(eval $(call handoff_rule,base,$(HANDOFF_BASE_ODB),$(HANDOFF_BASE_GDS),1111))
 $(eval $(call handoff_rule,b,$(HANDOFF_B_ODB),$(HANDOFF_B_GDS),1111))
 $(eval $(call handoff_rule,b1,$(HANDOFF_B1_ODB),$(HANDOFF_B1_GDS),1111))
 $(eval $(call handoff_rule,fast,$(HANDOFF_FAST_ODB),$(HANDOFF_FAST_GDS),1000))
+$(eval $(call handoff_rule,dense,$(HANDOFF_DENSE_ODB),$(HANDOFF_DENSE_GDS),1111))

@@ -33,6 +33,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file dirname [info script]]/padding.tcl
 set_cell_padding
 
+source [file dirname [info script]]/regions.tcl
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
