@@ -439,3 +439,14 @@ D input, and its QN keeps the chain link and gains the new loads. The metal
 change of the B1 stepping is made that way by ``eco/metal.tcl`` (*MALUKU-VTLB
 B stepping ECO record*, section 15). Only the masks of M1 to M4 and their
 vias change, and the chains, the clock tree and every cell keep their places.
+
+The setting ``SPARE_PLACEMENT`` chooses when the clusters come in. The
+default, ``late``, adds them after global placement as described above. With
+``early``, a first placement of the same netlist gives the points and Vt, the
+clusters are placed on free sites with their padding and fixed, and the
+netlist is then placed again from the start around them. That stage fails if
+an access or allocation cluster then stands more than ``SPARE_ANCHOR_REACH``
+(8 um) from the box of its registers. With ``none`` the layout holds no
+spares, which serves comparison runs only. The three were compared in the
+*MALUKU-VTLB placement run record*, section 9, and the late insertion was
+kept.

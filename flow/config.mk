@@ -99,7 +99,12 @@ export DENSE_PADDING_SITES = 1
 # room. Clusters within SPARE_SLVT_REACH um of the miss table take SLVT
 # cells. Each column gives a cell's count in a regular cluster, in one among
 # the register file's access registers and in one beside the table's
-# allocation.
+# allocation. SPARE_PLACEMENT is late (after global placement), early (fixed
+# at the points of a first placement, the netlist then placed around them)
+# or none. Early clusters must stand within SPARE_ANCHOR_REACH um of their
+# registers once the netlist is placed.
+export SPARE_PLACEMENT     = late
+export SPARE_ANCHOR_REACH  = 8
 export SPARE_PITCH         = 25
 export SPARE_SLVT_REACH    = 30
 export SPARE_TIE_CELL      = TIELOx1_ASAP7_75t_R

@@ -27,7 +27,7 @@ pdn_SETTINGS       = CORE_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH MACRO_ROWS
 place_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY TAP_DISTANCE MACRO_ROWS_HALO \
                      SYNC_FIRST_STAGE ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES \
                      SPARE_PITCH SPARE_SLVT_REACH SPARE_TIE_CELL SPARE_CELLS SPARE_REGULAR SPARE_REGISTER SPARE_ALLOCATION \
-                     SPARE_PADDING_SITES SEARCH_REGION SEARCH_CELLS SEARCH_EXCLUDED
+                     SPARE_PADDING_SITES SPARE_PLACEMENT SPARE_ANCHOR_REACH SEARCH_REGION SEARCH_CELLS SEARCH_EXCLUDED
 cts_SETTINGS       = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
                      CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_NDR CTS_TOOL_ARGS \
                      SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_REACH SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN SLEW_MARGIN \
@@ -47,6 +47,22 @@ endef
 
 FORCE:
 .PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# First placement of the early spares
+# ----------------------------------------------------------------------------
+# The place script runs once more ahead of the stage, up to the cluster
+# points, and writes them here.
+SPARE_FILES       = $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spare_points.tcl
+export SPARE_PLAN = $(BUILD_DIR)/place/first/clusters.txt
+
+$(SPARE_PLAN): $(BUILD_DIR)/pdn/pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/padding.tcl \
+               $(FLOW_DIR)/regions.tcl $(SPARE_FILES) $(BUILD_DIR)/place/settings.txt
+	@mkdir -p $(@D)
+	rm -f $@
+	STAGE_DIR=$(@D) INPUT_DB=$(BUILD_DIR)/pdn/pdn.odb SPARE_PASS=first \
+	  $(PNR) $(PNR_LOG) $(@D)/first.log $(FLOW_DIR)/place.tcl
+	@test -f $@
 
 # ----------------------------------------------------------------------------
 # Stage rules
@@ -69,7 +85,8 @@ $(eval $(call stage_rule,floorplan,$(NETLIST) $(SDC_FILE),))
 $(eval $(call stage_rule,pins,$(BUILD_DIR)/floorplan/floorplan.odb $(FLOW_DIR)/pin_order.txt,$(BUILD_DIR)/floorplan/floorplan.odb))
 $(eval $(call stage_rule,scan,$(BUILD_DIR)/pins/pins.odb,$(BUILD_DIR)/pins/pins.odb))
 $(eval $(call stage_rule,pdn,$(BUILD_DIR)/scan/scan.odb,$(BUILD_DIR)/scan/scan.odb))
-$(eval $(call stage_rule,place,$(BUILD_DIR)/pdn/pdn.odb $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/regions.tcl,$(BUILD_DIR)/pdn/pdn.odb))
+$(eval $(call stage_rule,place,$(BUILD_DIR)/pdn/pdn.odb $(SPARE_FILES) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/regions.tcl \
+  $(if $(filter early,$(SPARE_PLACEMENT)),$(SPARE_PLAN)),$(BUILD_DIR)/pdn/pdn.odb))
 $(eval $(call stage_rule,cts,$(BUILD_DIR)/place/place.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/place/place.odb))
 $(eval $(call stage_rule,route,$(BUILD_DIR)/cts/cts.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/cts/cts.odb))
 $(eval $(call stage_rule,finish,$(BUILD_DIR)/route/route.odb $(FLOW_DIR)/views.tcl,$(BUILD_DIR)/route/route.odb))
@@ -157,4 +174,15 @@ spare-map: $(FINAL_DEF) scripts/spare_map
 clean-layout:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(STAGES) ir congestion)
 
-.PHONY: check-floorplan ir-estimate layout-picture clean-layout gds clock-skew hold-split route-pictures spare-map
+# ----------------------------------------------------------------------------
+# Drop picture
+# ----------------------------------------------------------------------------
+# Drawn from the voltages of the sign-off run's own drop check
+DROP_PICTURE ?= runs/drop$(PICTURE_SUFFIX).png
+
+drop-picture: $(FINAL_DEF) scripts/drop_map
+	scripts/drop_map --vdd $(SIGNOFF_OUT)/ir/VDD.voltage.csv --vss $(SIGNOFF_OUT)/ir/VSS.voltage.csv \
+	  --def $(FINAL_DEF) --config $(SIGNOFF) --platform $(PLATFORM_DIR) --out $(DROP_PICTURE)
+
+.PHONY: check-floorplan ir-estimate layout-picture clean-layout gds clock-skew hold-split route-pictures spare-map \
+        drop-picture

@@ -36,6 +36,21 @@ set_cell_padding
 source [file dirname [info script]]/regions.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells, early
+# ----------------------------------------------------------------------------
+# The clusters stand at the points of a first placement of the netlist
+# (SPARE_PASS=first, which stops after writing them) and are fixed there
+# before the netlist is placed around them.
+set spare_placement $::env(SPARE_PLACEMENT)
+if {$spare_placement ni {late early none}} {
+  error "place: SPARE_PLACEMENT must be late, early or none, not '$spare_placement'"
+}
+set first_pass [expr {[info exists ::env(SPARE_PASS)] && $::env(SPARE_PASS) eq "first"}]
+if {$spare_placement eq "early" && !$first_pass} {
+  source [file dirname [info script]]/spares.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
@@ -48,9 +63,14 @@ foreach blockage [$block getBlockages] {
 }
 
 # ----------------------------------------------------------------------------
-# Spare cells
+# Spare cells, late
 # ----------------------------------------------------------------------------
-source [file dirname [info script]]/spares.tcl
+if {$first_pass || $spare_placement eq "late"} {
+  source [file dirname [info script]]/spares.tcl
+}
+if {$first_pass} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -74,6 +94,12 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+
+# The early clusters were placed by the first placement, so the access and
+# allocation registers must still stand beside them.
+if {$spare_placement eq "early"} {
+  check_spare_anchors $::env(SPARE_ANCHOR_REACH)
+}
 
 # Every placed cell, tap and macro must reach both supplies.
 foreach net {VDD VSS} {

@@ -62,6 +62,25 @@ estimate_parasitics -global_routing
 report_corners repaired
 
 # ----------------------------------------------------------------------------
+# Trials stop at the global route
+# ----------------------------------------------------------------------------
+# ROUTE_STOP=global ends the stage here, with the repaired global route's
+# timing, database and estimated wires in global/. The stage's database is
+# not written, so make runs the whole stage next time.
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  set global_dir $reports/global
+  file mkdir $global_dir
+  report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format end \
+    > $global_dir/setup_ends.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack -fields {slew capacitance} \
+    > $global_dir/setup_slow.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack > $global_dir/hold_fast.rpt
+  write_db $global_dir/global.odb
+  estimate_parasitics -global_routing -spef_file $global_dir/global.spef
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 # The platform's LEF has no antenna rules, so both checks are expected to

@@ -2,8 +2,9 @@
 # spares.tcl: spare cell clusters for metal-only fixes
 # ============================================================================
 
-# Sourced by place.tcl after global placement and ahead of scan stitching,
-# so that the spare flops join the chains.
+# Sourced by place.tcl ahead of scan stitching, so that the spare flops join
+# the chains. In the first placement of the early flow (SPARE_PASS=first) it
+# only writes the cluster list.
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -68,6 +69,10 @@ proc find_instances {args} {
   return $found
 }
 
+proc first_pass {} {
+  return [expr {[info exists ::env(SPARE_PASS)] && $::env(SPARE_PASS) eq "first"}]
+}
+
 proc microns {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $::units}}]
 }
@@ -126,112 +131,43 @@ proc beside {box gap pitch} {
   return $points
 }
 
-# ----------------------------------------------------------------------------
-# Cell area
-# ----------------------------------------------------------------------------
-# A cluster spreads about 1.5 um each way from its point once legalized, so
-# each point keeps this clearance from the core edge, the macros' halos and
-# the ECO room.
-set clearance 2.0
-
-set row_x {}
-set row_y {}
-foreach row [$block getRows] {
-  lassign [microns [$row getBBox]] x0 y0 x1 y1
-  lappend row_x $x0 $x1
-  lappend row_y $y0 $y1
+# The two register groups of the access clusters and the allocation
+# registers. The early flow checks its clusters against them once the
+# netlist is placed.
+set access_groups {
+  {u_register_file.access_addr* u_register_file.access_we* u_register_file.pending*}
+  {u_register_file.ack_rdata*}
 }
-set core_box [list [tcl::mathfunc::min {*}$row_x] [tcl::mathfunc::min {*}$row_y] \
-                   [tcl::mathfunc::max {*}$row_x] [tcl::mathfunc::max {*}$row_y]]
-set usable [grow $core_box -$clearance]
+set allocation_patterns {u_miss_handler.u_table.state* u_miss_handler.u_table.allocated_last*}
+set plan_file $::env(SPARE_PLAN)
 
-set keep_out {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
-    lappend keep_out [grow [microns [$inst getBBox]] [expr {$::env(MACRO_ROWS_HALO) + $clearance}]]
+if {$::env(SPARE_PLACEMENT) eq "early" && ![first_pass]} {
+  set clusters {}
+  set handle [open $plan_file]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lappend clusters $line
   }
-}
-
-# The padded cells of the ECO room keep their free sites for the B stepping.
-foreach pattern $::env(ECO_ROOM_PATTERNS) {
-  lappend keep_out [grow [cells_box [find_instances $pattern]] $clearance]
-}
-
-proc usable {x y} {
-  if {![inside $::usable $x $y]} {
-    return 0
-  }
-  foreach box $::keep_out {
-    if {[inside $box $x $y]} {
-      return 0
-    }
-  }
-  return 1
+  close $handle
+  puts "spares: [llength $clusters] clusters from $plan_file"
+} else {
+  source [file dirname [info script]]/spare_points.tcl
 }
 
 # ----------------------------------------------------------------------------
-# Cluster points
+# Cluster list of the first placement
 # ----------------------------------------------------------------------------
-set pitch  $::env(SPARE_PITCH)
-set gap    [expr {2 * $clearance}]
-set extras {}
-
-# Beside the register file
-set register_file_box [cells_box [find_instances u_register_file.*]]
-foreach point [beside $register_file_box $gap $pitch] {
-  if {[usable {*}$point]} {
-    lappend extras [list regular "register file" {*}$point]
+if {[first_pass]} {
+  file mkdir [file dirname $plan_file]
+  set handle [open $plan_file w]
+  foreach cluster $clusters {
+    puts $handle $cluster
+    lassign $cluster name kind place vt x y
+    puts [format "spares: %s %-10s %-13s %-2s at (%6.1f, %6.1f) um" $name $kind $place $vt $x $y]
   }
+  close $handle
+  puts "spares: [llength $clusters] clusters written to $plan_file"
+  return
 }
-
-# The register file runs along the die's west edge, so its access and
-# read-data registers have nothing beside them. One cluster stands among
-# each group, at the centre of its cells, for the decode and the read-back
-# of a new register.
-foreach patterns {{u_register_file.access_addr* u_register_file.access_we* u_register_file.pending*}
-                  {u_register_file.ack_rdata*}} {
-  lassign [cells_box [find_instances {*}$patterns]] box_x0 box_y0 box_x1 box_y1
-  lappend extras [list register "register access" [expr {($box_x0 + $box_x1) / 2.0}] [expr {($box_y0 + $box_y1) / 2.0}]]
-}
-
-# Beside the miss table's allocation, whose entry state and last-allocation
-# flops stand in the table's ECO room
-set allocation_box [cells_box [find_instances u_miss_handler.u_table.state* u_miss_handler.u_table.allocated_last*]]
-foreach point [beside $allocation_box $gap $pitch] {
-  if {[usable {*}$point]} {
-    lappend extras [list allocation allocation {*}$point]
-  }
-}
-
-# Grid, less the points that an extra cluster already serves
-set merge [expr {$pitch / 4.0}]
-lassign $core_box x0 y0 x1 y1
-set columns [expr {int(($x1 - $x0) / $pitch)}]
-set rows    [expr {int(($y1 - $y0) / $pitch)}]
-set left    [expr {$x0 + ($x1 - $x0 - ($columns - 1) * $pitch) / 2.0}]
-set bottom  [expr {$y0 + ($y1 - $y0 - ($rows - 1) * $pitch) / 2.0}]
-set grid    {}
-set dropped 0
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$left + $column * $pitch}]
-    set y [expr {$bottom + $row * $pitch}]
-    set served 0
-    foreach extra $extras {
-      if {hypot([lindex $extra 2] - $x, [lindex $extra 3] - $y) < $merge} {
-        set served 1
-      }
-    }
-    if {$served} {
-      incr dropped
-    } elseif {[usable $x $y]} {
-      lappend grid [list regular grid $x $y]
-    }
-  }
-}
-set clusters [concat $grid $extras]
-puts [format "spares: %d x %d grid at %.1f um, %d points free, %d served by extra clusters" \
-  $columns $rows $pitch [llength $grid] $dropped]
 
 # ----------------------------------------------------------------------------
 # Clusters
@@ -285,6 +221,11 @@ proc add_cluster {name cells vt x y} {
   }
   $tie_net setDoNotTouch 1
 
+  if {$::env(SPARE_PLACEMENT) eq "early"} {
+    legalize_cluster $members $x $y
+    return
+  }
+
   # Rows of up to 3 um around the point
   set width 0
   foreach inst $members {
@@ -306,11 +247,124 @@ proc add_cluster {name cells vt x y} {
   }
 }
 
-# Clusters beside the miss table take SLVT cells, and so does a regular
-# cluster within SPARE_SLVT_REACH of the table. A few of the table's cells
-# sit at its far ports, so its box is taken over the central 80 % of its
-# cells in each axis.
-set table_box [cells_box [find_instances u_miss_handler.u_table.*] 0.1]
+# ----------------------------------------------------------------------------
+# Legal sites of the early clusters
+# ----------------------------------------------------------------------------
+# The early clusters are placed here, before the netlist, on free sites of
+# the rows near their points, nearest first. As in legalization, a spare's
+# padding holds no tap or end cap and overlaps no other spare's padding, and
+# the rows stop short of the macros' halos. The cells are then fixed, so
+# that placement and every later legalization work around them.
+set spare_padding $::env(SPARE_PADDING_SITES)
+set site_rows {}
+set rows_at [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  dict lappend rows_at $row_y [llength $site_rows]
+  lappend site_rows [dict create row_x $row_x row_y $row_y site $site_width count [$row getSiteCount] \
+    orient [$row getOrient] bodies {} pads {}]
+}
+
+proc sites_of {row_index x0 x1} {
+  set row [lindex $::site_rows $row_index]
+  set site [dict get $row site]
+  set first [expr {int(floor(double($x0 - [dict get $row row_x]) / $site))}]
+  set last  [expr {int(ceil(double($x1 - [dict get $row row_x]) / $site))}]
+  return [list $first $last]
+}
+
+proc overlaps {intervals first last} {
+  foreach interval $intervals {
+    if {[lindex $interval 0] < $last && $first < [lindex $interval 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Taps and end caps on the rows
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set row_y [$box yMin]} {$row_y < [$box yMax]} {incr row_y $row_height} {
+    if {![dict exists $rows_at $row_y]} {
+      continue
+    }
+    foreach index [dict get $rows_at $row_y] {
+      set row [lindex $site_rows $index]
+      set row_x [dict get $row row_x]
+      set row_end [expr {$row_x + [dict get $row count] * [dict get $row site]}]
+      if {[$box xMin] < $row_end && [$box xMax] > $row_x} {
+        dict lappend row bodies [sites_of $index [$box xMin] [$box xMax]]
+        lset site_rows $index $row
+      }
+    }
+  }
+}
+
+proc legalize_cluster {members x y} {
+  global site_rows spare_padding row_height units
+  set point_x [expr {round($x * $units)}]
+  set point_y [expr {round($y * $units)}]
+
+  foreach inst $members {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_cost 0
+    set index 0
+    foreach row $site_rows {
+      set row_index $index
+      incr index
+      set cost_y [expr {abs([dict get $row row_y] + $row_height / 2 - $point_y)}]
+      if {$best ne "" && $cost_y >= $best_cost} {
+        continue
+      }
+      set site  [dict get $row site]
+      set sites [expr {($width + $site - 1) / $site}]
+      set start [expr {round(double($point_x - [dict get $row row_x] - $width / 2) / $site)}]
+      set count [dict get $row count]
+      for {set step 0} {$step < $count} {incr step} {
+        set cost [expr {$cost_y + $step * $site}]
+        if {$best ne "" && $cost >= $best_cost} {
+          break
+        }
+        foreach first [list [expr {$start - $step}] [expr {$start + $step}]] {
+          set last [expr {$first + $sites}]
+          if {$first - $spare_padding < 0 || $last + $spare_padding > $count} {
+            continue
+          }
+          set padded_first [expr {$first - $spare_padding}]
+          set padded_last  [expr {$last + $spare_padding}]
+          if {[overlaps [dict get $row bodies] $padded_first $padded_last]
+              || [overlaps [dict get $row pads] $padded_first $padded_last]} {
+            continue
+          }
+          set best [list $row_index $first $last]
+          set best_cost $cost
+          break
+        }
+        if {$best ne "" && [lindex $best 0] == $row_index} {
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "spares: no free site for [$inst getName]"
+    }
+
+    lassign $best row_index first last
+    set row [lindex $site_rows $row_index]
+    dict lappend row bodies [list $first $last]
+    dict lappend row pads [list [expr {$first - $spare_padding}] [expr {$last + $spare_padding}]]
+    lset site_rows $row_index $row
+    $inst setOrient [dict get $row orient]
+    $inst setLocation [expr {[dict get $row row_x] + $first * [dict get $row site]}] [dict get $row row_y]
+    $inst setPlacementStatus FIRM
+  }
+}
 
 set placed_cells 0
 foreach inst [$block getInsts] {
@@ -321,21 +375,13 @@ foreach inst [$block getInsts] {
 }
 
 set totals [dict create]
-set index  0
 foreach cluster $clusters {
-  lassign $cluster kind place x y
-  if {$kind eq "allocation" || [distance $table_box $x $y] <= $::env(SPARE_SLVT_REACH)} {
-    set vt SL
-  } else {
-    set vt R
-  }
-  set name [format "spare_c%02d" $index]
+  lassign $cluster name kind place vt x y
   add_cluster $name [dict get $mix $kind] $vt $x $y
   dict for {cell count} [dict get $mix $kind] {
     dict incr totals "$cell $vt" $count
   }
   puts [format "spares: %s %-10s %-13s %-2s at (%6.1f, %6.1f) um" $name $kind $place $vt $x $y]
-  incr index
 }
 
 # ----------------------------------------------------------------------------
@@ -357,11 +403,44 @@ foreach cell $cells {
 set ties [llength $clusters]
 puts [format "spares: %-10s %5d %5d" gates [dict get $by_vt R] [dict get $by_vt SL]]
 puts [format "spares: %-10s %5d %5d" tie $ties 0]
+set on_grid [llength [lsearch -all -index 2 $clusters grid]]
 puts [format "spares: %d gates and %d tie cells in %d clusters (%d grid, %d extra)" \
-  $gates $ties $ties [llength $grid] [llength $extras]]
+  $gates $ties $ties $on_grid [expr {$ties - $on_grid}]]
 puts [format "spares: %d cells, %.2f %% of the %d placed cells (aim 1 %%), %.2f %% without the tie cells" \
   [expr {$gates + $ties}] [expr {100.0 * ($gates + $ties) / $placed_cells}] $placed_cells \
   [expr {100.0 * $gates / $placed_cells}]]
 
 # Legalization keeps free sites beside each spare from here on.
 set_spare_padding
+
+# ----------------------------------------------------------------------------
+# Clusters against their registers
+# ----------------------------------------------------------------------------
+# Called once the netlist is placed. A cluster of the register file's access
+# or the table's allocation must still stand within the limit of its
+# registers' box, or a metal fix would run its logic across the core.
+proc check_spare_anchors {limit} {
+  set far {}
+  foreach cluster $::clusters {
+    lassign $cluster name kind place vt x y anchor
+    if {[llength $anchor] == 0} {
+      continue
+    }
+    set registers [find_instances {*}$anchor]
+    set away [distance [cells_box $registers] $x $y]
+    set spans {}
+    foreach inst $registers {
+      lassign [microns [$inst getBBox]] x0 y0 x1 y1
+      lappend spans [expr {hypot(($x0 + $x1) / 2.0 - $x, ($y0 + $y1) / 2.0 - $y)}]
+    }
+    set median [lindex [lsort -real $spans] [expr {[llength $spans] / 2}]]
+    puts [format "spares: %s %-10s %5.1f um from the box of its %d registers, median %5.1f um" \
+      $name $kind $away [llength $registers] $median]
+    if {$away > $limit} {
+      lappend far $name
+    }
+  }
+  if {[llength $far] > 0} {
+    error "spares: [join $far {, }] stand more than $limit um from their registers"
+  }
+}
