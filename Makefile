@@ -265,6 +265,7 @@ ci:
 # SIGNOFF_FLAGS=--release makes each run a release run instead, which
 # compares the figures with the record and writes none.
 SIGNOFF_OUT    ?= build/signoff/$(LEVEL_NAME)
+SIGNOFF_JOBS   ?= 12
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RECORD  = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 FINAL_NETLIST = $(BUILD_DIR)/finish/finish.v
@@ -274,7 +275,7 @@ LEVEL_CHECKS ?= $(if $(filter fast dense,$(LEVEL)),$(BUILD_DIR)/checks,build/che
 
 signoff-level: gds
 	@status=0; \
-	signoff run -j 8 $(SIGNOFF) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory clock-skew || status=1; \
 	$(MAKE) --no-print-directory hold-split || status=1; \

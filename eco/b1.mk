@@ -145,7 +145,7 @@ SIGNOFF_B1_OUT ?= build/signoff/$(TOP)_b1
 B1_CHECK_DIR   ?= $(B1_DIR)/checks
 
 signoff-b1: $(B1_FINAL)/final.gds $(B1_NETLIST) $(ECO_FINAL)/final.def
-	signoff run -j 8 $(SIGNOFF_B1) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_B1_OUT) || true
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_B1) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_B1_OUT) || true
 	scripts/clock_skew --def $(B1_FINAL)/final.def --sdc $(SDC_FILE) --platform $(PLATFORM_DIR) --tool "$(PNR)" \
 	  --parasitics extraction --out $(B1_DIR)/clocks
 	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(B1_FINAL)/final.v CHECK_DIR=$(B1_CHECK_DIR) \

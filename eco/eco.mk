@@ -81,7 +81,7 @@ ECO_CHECK_DIR ?= $(ECO_DIR)/checks
 ECO_MEMBERS   := u_register_file.park_reserve*=9
 
 signoff-b: $(ECO_FINAL)/final.gds $(ECO_NETLIST) $(BUILD_DIR)/finish/finish.def
-	signoff run -j 8 $(SIGNOFF_B) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_B_OUT) || true
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_B) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_B_OUT) || true
 	scripts/clock_skew --def $(ECO_FINAL)/final.def --sdc $(SDC_FILE) --platform $(PLATFORM_DIR) --tool "$(PNR)" \
 	  --parasitics extraction --out $(ECO_DIR)/clocks
 	$(MAKE) --no-print-directory scan-shift four-state vt-mix NETLIST=$(ECO_FINAL)/final.v CHECK_DIR=$(ECO_CHECK_DIR) \
