@@ -18,6 +18,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/trials.mk
 
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
