@@ -278,3 +278,94 @@ ECO record*, section 15.
        spares are about 1 % of the cells, and their area is its own figure
        beside placed utilization.
      - ``make check-floorplan`` on the base and the grade.
+
+3 Release 1.4 plan
+==================
+
+The plan to place the spare cells with the logic and to add the dense
+derivative was reviewed in the same way before the work began. Its findings,
+here T1 to T7, their fixes and the runs that close them are listed below.
+Runs rel14-a, rel14-b, rel14-b1, rel14-f and rel14-d are the whole sign-off
+runs of release 1.4 (*MALUKU-VTLB sign-off run record*, section 9). The
+spares' diagnosis is in *MALUKU-VTLB placement run record*, section 9, and
+the derivative's floorplan in *MALUKU-VTLB dense derivative floorplan run
+record*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - Limits that add a new outline goal to B1's would hold both die-area
+       goals, 25,800 to 26,400 um2 and 21,300 to 22,100 um2, which no die
+       can meet.
+     - serious
+     - The derivative's limits are B1's with the outline goal replaced. Its
+       die is derived at 65 % and 1.4:1 and kept at 172.260 x 125.280 um
+       (21,581 um2).
+     - Sign-off's goals check of ``maluku_vtlb_dense`` in run rel14-d.
+   * - T2
+     - Spare clusters placed before global placement have no placed
+       registers to stand beside and no SLVT reach to the miss table, and
+       allocation clusters moved off the join would lengthen B1's loop.
+     - serious
+     - The early variant takes its points and Vt from a first placement of
+       the same netlist, inserts and fixes the clusters and places the
+       netlist again, with the allocation clusters at the join. Against
+       the late stage it lost 60 ps on the loop at global route on one set
+       of cluster points and gained 26 ps on points moved by about 2 um, so
+       neither beats the flow's spread, and the late stage is kept. B1's
+       join was timed at the spare places of the rebuilt base.
+     - The placement runs of the diagnosis, and setup at SS of B1 in run
+       rel14-b1.
+   * - T3
+     - On the dense die VDD keeps 12 of its 20 bumps, and the far corner of
+       the east parked SRAM lies about 22 um from a VDD pad.
+     - serious
+     - Bump sources are written anew for the dense die with the base's model
+       by ``scripts/ir_estimate``, and both rails were estimated on the first
+       dense floorplan. Sign-off's drop check on the first routed layout
+       read 1.29 % on VDD and 2.38 % on VSS, both worst at the north-west
+       SRAM, so the straps were left as they are. The feed was neither made
+       denser nor moved.
+     - Sign-off's ir check of ``maluku_vtlb_dense`` in run rel14-d.
+   * - T4
+     - Below the band the dense rows carry 62 to 69 % cells, above a
+       placement target of 0.60, and the ``l2_req`` hot spot was left out.
+     - serious
+     - The derivative places at a target of 0.70 with the channels capped at
+       60 % (45 % in the base), so the channels take logic beyond the hold
+       buffers. The congestion map reports all three hot spots on every
+       trial. Caps on the hot spots and a region that moved the free-map
+       search toward the miss table cost the loop 58 to 420 ps, and were
+       left out.
+     - Global route of trials D1 to D5, and sign-off's routing and slack
+       checks of ``maluku_vtlb_dense`` in run rel14-d.
+   * - T5
+     - A fifth chain from synthesis to the early run in series would take CI
+       to about 30 minutes.
+     - serious
+     - Each level's chain from synthesis to its early run goes in the
+       background beside the others and the benches.
+     - CI's time on a clean clone (README, section 2).
+   * - T6
+     - Setup at SS moves by up to 80 ps between runs whose inputs differ in
+       unrelated ways, more than the 35 to 45 ps lost with the spares.
+     - minor
+     - Each variant was placed under six placement targets from 0.590 to
+       0.615, which nothing in the spares depends on, and judged on the
+       allocation loop's own paths and on the grade's worst family.
+     - The placement runs of the diagnosis.
+   * - T7
+     - The plan gave channels of 17.5 um, a band depth and a south pin
+       pitch of the wrong value.
+     - minor
+     - The records give the measured values: channels of 17.064 um in the
+       base and 13.392 um dense, a band of 43.68 um, south pitches of
+       0.421 um and 0.380 um.
+     - The dense derivative floorplan run record, sections 3 and 4.
