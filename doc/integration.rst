@@ -450,3 +450,51 @@ an access or allocation cluster then stands more than ``SPARE_ANCHOR_REACH``
 spares, which serves comparison runs only. The three were compared in the
 *MALUKU-VTLB placement run record*, section 9, and the late insertion was
 kept.
+
+13 Dense derivative
+===================
+
+The dense derivative ``maluku_vtlb_dense`` is a fourth hard macro with the
+function of the B1 stepping (section 11), synthesized and laid out anew in a
+smaller outline for a chip that gives the block less room. It keeps every
+port, the pin order, the clocks, port budgets, modes, scan chains, register
+map and IDENT of B1, and the ten SRAMs in one band along the north edge. It
+differs from the base and from B1 as listed below (*MALUKU-VTLB dense
+derivative floorplan run record*).
+
+================= ============================================================
+Item              Dense derivative
+================= ============================================================
+Die               172.260 x 125.280 um (21,581 um2, 18 % below the base's
+                  190.512 x 138.240 um), origin at the lower-left corner
+Core              (2.160, 2.970) to (170.100, 123.120) um
+Macro band        y 79.44 to 123.12 um, same order and orientations, channels
+                  of 13.392 um between the SRAM columns
+South pins        the 442 wide-port pins in the committed order, M5 and M7
+                  alternately, at a mean pitch of 0.380 um (0.760 um on each
+                  layer) from x 2.35 um to 169.95 um
+West pins         the 120 register, clock, reset and scan pins on M4 and M6
+                  at 0.628 um, from y 3.26 to 78.05 um
+Bumps             VDD on a 40 um grid from (20, 20) um, 12 bumps; VSS on a
+                  40 um grid from (40, 40) um, 12 bumps, the top row half on
+                  the die. Each bump lands on the M9 straps under its 16 um
+                  pad, at the same strap pitch and offset as the base.
+Netlist           its own synthesis and layout of the B1 RTL, so cell names,
+                  clock tree, spare places and chain order differ from B1's.
+                  It is not a metal revision of B1.
+================= ============================================================
+
+A chip that moves from the base die to the dense die keeps its wiring to the
+block in the same order, but every pin moves: the south pins close up from
+0.421 um to 0.380 um and the west pins from 0.734 um to 0.628 um. The bump
+grids stay aligned to the block's lower-left corner, so a chip grid of 40 um
+lands on the same relative places, with eight fewer VDD bumps (the column
+over the parked pair and the row over the north-west SRAMs fall off the
+die). The drop stays within 3 % on both rails with that feed.
+
+``make handoff`` writes its views into ``build/handoff/dense`` with the same
+files and read-back as section 7. The cell name is ``maluku_vtlb`` on every
+level, so a chip library holds one of them at a time. The derivative is
+verified as B1 is, by B1's twelve runs (``tests/cases_b``, ``tests/cases_b1``)
+and by sign-off's bench, coverage, mutants, gate-level runs, power and drop
+on its own layout.

@@ -1025,6 +1025,31 @@ The B configuration, run beside it, still passes its twelve runs, in 4.2 s,
 with 1,039 of 1,039 lines, 382 of 382 branches and the mutant counts of
 section 10.4. ``make assertion-runs`` passes all 48 runs in about 30 s.
 
+10.9 Dense derivative
+---------------------
+
+The dense derivative ``maluku_vtlb_dense`` has the B1 function, so its
+design file lists B1's twelve runs on B1's traces (``tests/cases_b1`` and
+``tests/cases_b``), and no trace set changes. Its sign-off configuration
+runs them on the B1 RTL and on its own routed netlist. The first whole
+sign-off of the derivative (run dense-d1, without ``--record``) gave the
+results below on the RTL.
+
+=========== ==================================================================
+Check       Result
+=========== ==================================================================
+bench       12 of 12 runs pass, 4.000 translations a cycle and a hit latency
+            of 8 cycles on the ``workload`` replay
+coverage    1,057 of 1,057 lines and 386 of 386 branches
+mutants     30 of 30 over all modules and 18 of 20 in control logic, with 19
+            set aside by the check's rule for SRAM pins
+gatesim     every run on the routed netlist passes
+=========== ==================================================================
+
+The two control survivors are those of section 10.4. CI synthesizes and
+places the derivative and runs its early sign-off on every landing
+(``make dense-place dense-early``), beside the other levels' chains.
+
 11 Known weaknesses
 ===================
 

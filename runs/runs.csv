@@ -60,3 +60,9 @@ rel13-a,a111610,whole sign-off,65.1,0,6.9,0,0,9660.4,52160
 rel13-b,a111610,whole sign-off,55.4,0,6.9,0,0,9672.2,52615
 rel13-b1,a111610,whole sign-off,47.9,0,6.9,0,0,9672.2,52035
 rel13-f,a111610,whole sign-off,40.1,0,8.8,0,0,9723.8,52658
+dense-d1,9f55ce8,dense trial D1 (target 0.70 and channels at 60 %),64.3,0,8.8,0,0,,
+dense-d2,9f55ce8+,dense trial D2 (D1 with caps on the three hot spots),40.8,0,9.4,0,0,,
+dense-d3,9f55ce8+,dense trial D3 (free-map search region x 108-150 um and placement only),-102.3,,,,,,
+dense-d4,9f55ce8+,dense trial D4 (free-map search region x 115-165 um and placement only),-352.7,,,,,,
+dense-d5,9f55ce8+,dense trial D5 (50 % cap east of x 148 um and placement only),-36.1,,,,,,
+dense-d1,9f55ce8,whole sign-off without --record,70.6,0,8.9,0,0,9560,52112
