@@ -66,3 +66,9 @@ dense-d3,9f55ce8+,dense trial D3 (free-map search region x 108-150 um and placem
 dense-d4,9f55ce8+,dense trial D4 (free-map search region x 115-165 um and placement only),-352.7,,,,,,
 dense-d5,9f55ce8+,dense trial D5 (50 % cap east of x 148 um and placement only),-36.1,,,,,,
 dense-d1,9f55ce8,whole sign-off without --record,70.6,0,8.9,0,0,9560,52112
+trials-a,da76a28,spare trials of the base (late and early at six densities) with the trimmed keep-out,,,,,,,
+rel14-a,8d29f1c,whole sign-off (make signoff on a clean clone),63.8,0,9.8,0,0,9642.7,52160
+rel14-b,8d29f1c,whole sign-off (make signoff on a clean clone),63.8,0,9.8,0,0,9654.5,52615
+rel14-b1,8d29f1c,whole sign-off (make signoff on a clean clone),60.8,0,9.8,0,0,9654.5,52035
+rel14-f,8d29f1c,whole sign-off (make signoff on a clean clone),47.7,0,9.5,0,0,9720.4,52658
+rel14-d,8d29f1c,whole sign-off (make signoff on a clean clone),64.3,0,8.9,0,0,9625.8,52035

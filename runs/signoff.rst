@@ -438,3 +438,93 @@ open. The runs ended as quoted below.
 
 The hand-off views of the four levels were built by ``make handoff`` from the
 signed-off layouts, and every view read back.
+
+9 Release 1.4 runs
+==================
+
+``make signoff`` ran on a clean clone of commit 8d29f1c. It rebuilt the five
+layouts to GDS, the base, the grade and the dense derivative side by side and
+then B by its ECO script and B1 by the metal-only stage, in 10
+minutes, and each layout equalled the one built in the work tree from the
+same files byte for byte. It then ran the whole sign-off of each level with
+``--record``, one at a time at ``-j 12``, and the project's own checks and
+the equivalence proof after each. The clone lay outside the work area, where
+no lock is found, so every run reported the lock check as not applicable.
+All five ended SIGNOFF PASS; the last lines of each are quoted below.
+
+.. code-block:: text
+
+   figures: ... synth_cells=52225 cell_area_um2=9642.7 power_mw=69.903
+            period_ns=1.111 setup_slack_ns=0.06382 hold_slack_ns=0.009846 ...
+   SIGNOFF PASS maluku_vtlb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   SIGNOFF PASS maluku_vtlb_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   SIGNOFF PASS maluku_vtlb_b1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   figures: bench_cycles=3391 ... synth_cells=52729 cell_area_um2=9720.4 power_mw=77.697
+            period_ns=1 setup_slack_ns=0.047675 hold_slack_ns=0.009512 ...
+   SIGNOFF PASS maluku_vtlb_fast: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed
+         die_area_um2/min 21581 (at least 21300), die_area_um2/max 21581 (at most 22100)
+   figures: ... synth_cells=52112 die_area_um2=21581 cell_area_um2=9625.8 power_mw=69.6
+            period_ns=1.111 setup_slack_ns=0.064266 hold_slack_ns=0.008887 ...
+   SIGNOFF PASS maluku_vtlb_dense: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+B1's frozen check against the B layout held every cell and fill, the clock
+tree, the ports, pins, pin order and outline, and the wires and vias of each
+layer from V4 to M9 (16 of 16 items, 0 cells added, removed, resized or
+moved, 202 nets routed again). The metal-only stage used 140 of the B
+layout's 585 spare gates and passed at its first attempt.
+
+The main figures of the five runs are listed below, beside the base of
+release 1.3.
+
+================================ =========== =========== =========== =========== =========== ===========
+Figure                           rel13-a     rel14-a     rel14-b     rel14-b1    rel14-f     rel14-d
+                                 (base, 1.3)                                     (grade)     (dense)
+================================ =========== =========== =========== =========== =========== ===========
+Setup slack, func, SS            +65.1 ps    +63.8 ps    +63.8 ps    +60.8 ps    +47.7 ps    +64.3 ps
+Setup slack, func, TT / FF       +256.0 /    +231.2 /    +231.5 /    +231.1 /    +200.0 /    +244.1 /
+                                 +310.4 ps   +301.9 ps   +301.8 ps   +301.6 ps   +260.3 ps   +314.9 ps
+Hold slack, func, SS / TT / FF   +20.1 /     +23.4 /     +23.4 /     +23.4 /     +24.8 /     +22.3 /
+                                 +10.6 /     +12.9 /     +12.9 /     +13.0 /     +13.8 /     +11.9 /
+                                 +6.9 ps     +9.8 ps     +9.8 ps     +9.8 ps     +9.5 ps     +8.9 ps
+Hold at FF into SRAM pins /      +31.4 /     +32.7 /     +32.7 /     +32.7 /     +33.1 /     +35.7 /
+elsewhere (``make hold-split``)  +6.9 ps     +9.9 ps     +9.9 ps     +9.9 ps     +10.3 ps    +8.6 ps
+Port skew, SS                    9.6 ps      12.0 ps     12.0 ps     12.1 ps     10.7 ps     20.4 ps
+IR drop, VDD / VSS               1.18 /      1.18 /      1.18 /      1.18 /      1.31 /      1.29 /
+                                 2.38 %      2.38 %      2.38 %      2.38 %      2.64 %      2.38 %
+Power (workload, TT)             69.8 mW     69.9 mW     69.9 mW     69.9 mW     77.7 mW     69.6 mW
+Cell area                        9,660.4 um2 9,642.7 um2 9,654.5 um2 9,654.5 um2 9,720.4 um2 9,625.8 um2
+Die area                         26,336 um2  26,336 um2  26,336 um2  26,336 um2  26,336 um2  21,581 um2
+SLVT share (``make vt-mix``)     2.32 %      2.39 %      2.47 %      2.47 %      2.69 %      1.89 %
+Spare cells                      616         616         616         616, 140    624         552
+                                                                     used
+DRC markers, router violations   0, 0        0, 0        0, 0        0, 0        0, 0        0, 0
+================================ =========== =========== =========== =========== =========== ===========
+
+
+The base lost 1.3 ps of setup at SS against release 1.3 and gained 2.9 ps
+of hold at FF, and the grade gained 7.6 ps of setup. The worst setup path
+of the base, B and B1 runs from the miss table's ``active_tail`` into the
+parked store's ``free_count``, that of the grade from ``engine_entry`` into
+``sram_count``, and that of the dense derivative through B1's join
+(``state`` into ``limit_near_q``). The dense derivative's port skew (20.4
+ps against a limit of 55.6 ps) is the highest of the five, and its cause was
+not traced. The hold-split figures of release 1.4 were taken by ``make
+signoff`` on the flow's own extraction, those of release 1.3 on sign-off's
+FF parasitics. The whole ``make signoff`` took 167 minutes: 10 for the five
+layouts and 26 to 28 for each sign-off run with its checks and proofs.
+``signoff run --release`` was not yet run on these layouts. The hand-off
+views of the five levels were built by ``make handoff`` in the work tree
+from layouts equal to these (22 minutes), and every view read back.
