@@ -342,8 +342,9 @@ record*.
        60 % (45 % in the base), so the channels take logic beyond the hold
        buffers. The congestion map reports all three hot spots on every
        trial. Caps on the hot spots and a region that moved the free-map
-       search toward the miss table cost the loop 58 to 420 ps, and were
-       left out.
+       search toward the miss table lost 24 to 424 ps of setup at SS against
+       the first trial (58 ps on the loop with the caps), and were left
+       out.
      - Global route of trials D1 to D5, and sign-off's routing and slack
        checks of ``maluku_vtlb_dense`` in run rel14-d.
    * - T5

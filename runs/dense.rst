@@ -256,6 +256,7 @@ congestion and spares in ``doc/layout_dense.png``,
 =============
 
 The free-map search stays under the west half of the parked pair, because
-every trial that moved it (D2 to D5) lost setup at SS, 24 ps after routing
-in D2 and 36 to 353 ps at placement in the others (section 6). The SRAM paths, their power and the drop rest on the SRAMs'
+every trial that moved it (D2 to D5) lost setup at SS against D1, 24 ps
+after routing in D2 and 107 to 424 ps at placement in the others (section
+6). The SRAM paths, their power and the drop rest on the SRAMs'
 typical-only views, as on every level.
