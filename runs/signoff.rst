@@ -525,6 +525,17 @@ not traced. The hold-split figures of release 1.4 were taken by ``make
 signoff`` on the flow's own extraction, those of release 1.3 on sign-off's
 FF parasitics. The whole ``make signoff`` took 167 minutes: 10 for the five
 layouts and 26 to 28 for each sign-off run with its checks and proofs.
-``signoff run --release`` was not yet run on these layouts. The hand-off
-views of the five levels were built by ``make handoff`` in the work tree
+With the record committed (25f0266), ``signoff run --release`` was run on
+the dense derivative's layout from a clone of 30d40f3 that lies beside the
+lock, at ``-j 12``. It compared the lock and the record and ended as quoted
+below. The release runs of the other four levels were not yet made.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS maluku_vtlb_dense: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off views of the five levels were built by ``make handoff`` in the work tree
 from layouts equal to these (22 minutes), and every view read back.
