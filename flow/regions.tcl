@@ -13,7 +13,10 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 # The parked store's free maps and their search are kept in a region of
 # their own on the miss table's side. Its SRAM write and read registers stay
-# free to stand in the parked channel.
+# free to stand in the parked channel. SEARCH_CELLS is a list of patterns,
+# so that other units (the miss table in trial D6) can share the region.
+# Global placement keeps every cell outside the group out of the region,
+# although its type is inclusive.
 if {$::env(SEARCH_REGION) ne ""} {
   set region [odb::dbRegion_create $block search]
   $region setRegionType INCLUSIVE
@@ -22,7 +25,14 @@ if {$::env(SEARCH_REGION) ne ""} {
   set members 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set member [expr {![[$inst getMaster] isBlock] && [string match $::env(SEARCH_CELLS) $name]}]
+    set member 0
+    if {![[$inst getMaster] isBlock]} {
+      foreach pattern $::env(SEARCH_CELLS) {
+        if {[string match $pattern $name]} {
+          set member 1
+        }
+      }
+    }
     foreach pattern $::env(SEARCH_EXCLUDED) {
       if {[string match $pattern $name]} {
         set member 0
