@@ -18,6 +18,12 @@ from the floorplan and placement settings under ``LEVEL = dense`` in
 D2 to D5 with the settings named on the make command line. Each trial was
 judged at global route on the three hot spots of the base and on the slack
 of the allocation loop before the next was set up. D1 is the layout kept.
+Trials D6a to D6c were placed after the release from commit 06e57d5, on the
+release layout's stages up to the power grid (copied into a folder of their
+own), by ``make LEVEL=dense BUILD_DIR=<trial folder>
+NETLIST=build/maluku_vtlb_dense/synth/synth.v place`` with ``SEARCH_REGION``
+and ``SEARCH_CELLS`` on the command line, and measured at placement by
+``flow/trial_timing.tcl`` with the place stage's settings.
 
 2 Outline
 =========
@@ -148,6 +154,13 @@ D4    as D3, region x 115 to 165 um  not       not       not       not       -35
                                      routed    routed    routed    routed    placed
 D5    D1 with a 50 % cap east of     not       not       not       not       -36.1 ps
       x 148 um under the pair        routed    routed    routed    routed    placed
+D6a   release settings, search and   not       not       not       not       -41.6 ps
+      miss table in one region x 92  routed    routed    routed    routed    placed
+      to 124 um, y 36 to 96 um
+D6b   as D6a, x 88 to 128 um, y 30   not       not       not       not       -88.5 ps
+      to 100 um                      routed    routed    routed    routed    placed
+D6c   as D6a, x 92 to 140 um, y 36   not       not       not       not       -228.5 ps
+      to 100 um                      routed    routed    routed    routed    placed
 ===== ============================== ========= ========= ========= ========= =========
 
 D1 routed with 0 violations, and only
@@ -170,6 +183,35 @@ between the rows and the parked channel and missed by 36 ps. The search
 therefore stays where the placer puts it, between the miss table and the
 parked channel, under the west half of the pair, and D1's settings are
 kept. ``DENSITY_REGIONS`` and ``SEARCH_REGION`` stay in the flow, empty.
+
+D6 put the miss table's cells into the search's region as well
+(``SEARCH_CELLS = u_miss_handler.u_park.* u_miss_handler.u_table.*``), so
+that the region could not push the table away. The placer keeps every cell
+outside the group out of the region, although the region's type is
+inclusive: the three boxes held 6,718, 6,760 and 6,743 members and no other
+cell, where the release layout has 5,067, 7,350 and 8,103 other cells
+(983, 1,386 and 1,436 um2) in the same boxes. The search did move out from
+under the pair, as listed below with the place stage's timing (release
+layout: worst +71.3 ps, loop +108.3 ps, join +212.0 ps at placement), but
+the logic put out of the region (the replay engine's ``engine_cur`` and the
+parked store's ``write_slot`` and ``write_record`` registers) moved away
+from it, and the table's fill registers missed.
+
+========= ============== ============== ========= ========= ============
+Placement Search, median Table, median  Worst     Loop      Join
+          x (um)         x (um)         (ps)      (ps)      (ps)
+========= ============== ============== ========= ========= ============
+Release   149.6          118.6          +71.3     +108.3    +212.0
+D6a       115.2          99.9           -41.6     +80.0     +124.7
+D6b       117.3          98.5           -88.5     +41.9     +139.6
+D6c       127.7          103.7          -228.5    +118.8    -1.3
+========= ============== ============== ========= ========= ============
+
+The parked pair starts at x = 123.27 um. Three kinds of attempt (density
+caps in D2 and D5, a region for the search alone in D3 and D4, a region for
+the search and the table in D6) all lost setup: 24 ps after routing in D2
+and 107 to 424 ps at placement in the others, so the search stays where
+the placer puts it.
 
 7 Sign-off of D1
 ================
@@ -243,6 +285,17 @@ Bank 2 mouth, mean / worst gcell    42.8 /        42.4 /
                                     99.0 %        97.6 %
 =================================== ============= =============
 
+The port skew of 20.4 ps at SS (limit 55.6 ps), the highest of the five
+levels (base 12.0 ps), comes from the seven ``u_tlb_clear.clear_ctx``
+registers, which capture the ``mmu_inv_valid`` input and stand at x 118 to
+120 um, y 64 to 68 um beside the miss table, about 65 um north of the
+south pins. Their clock passes seven tree buffers (``clkbuf_0_clk`` to
+``clkbuf_leaf_25_clk``, ``clkbuf_6_18__f_clk`` and
+``clkbuf_leaf_213_clk``), one more than the south edge's port registers
+(``u_l2_output.skid_data[103]``: six), so they are clocked 20.4 ps after
+the mean of the 814 port registers. The trace reads the routed database
+and its SPEF at SS with the flow's views.
+
 The worst setup path of rel14-d runs through B1's join, from the table's
 ``state`` into ``limit_near_q``. The floorplan check passed all 18 items
 with a starting utilization of 65.02 %, and the clock skew, hold split, scan
@@ -255,8 +308,8 @@ congestion and spares in ``doc/layout_dense.png``,
 10 Open items
 =============
 
-The free-map search stays under the west half of the parked pair, because
-every trial that moved it (D2 to D5) lost setup at SS against D1, 24 ps
-after routing in D2 and 107 to 424 ps at placement in the others (section
-6). The SRAM paths, their power and the drop rest on the SRAMs'
+The free-map search stays under the parked pair (median x 149.6 um),
+because every trial that moved it (D2 to D6c) lost setup at SS against D1
+or the release layout, 24 ps after routing in D2 and 107 to 424 ps at
+placement in the others (section 6). The SRAM paths, their power and the drop rest on the SRAMs'
 typical-only views, as on every level.

@@ -230,7 +230,18 @@ Against the spare-free placement of the same density, legalization moved
 cluster it moved 14 to 19 % of the cells, by 0.03 to 0.05 um on average.
 The collector also reports single moves of 65 to 203 um, by cells of the
 same name, in most pairs away from the clusters and in three grade pairs
-beside them, which were not traced. The cells of the worst
+beside them. They are not moves: every cell that moved by more than 20 um
+in the pairs of densities 0.590 to 0.600 is a slew buffer of the place
+stage's design repair (``load_slew4257`` to ``load_slew4261`` on the base
+at 0.590, for instance), which the repair numbers in the order in which it
+inserts them. With the spares, the first of these numbers go to the buffer
+tree of ``scan_en`` into the spare scan flops' SE pins (``load_slew4257``
+drives ``load_slew4258``, ``load_slew4261`` and SE of
+``spare_c11_sdfhx1_1``); without them, the same names stand on other nets
+(``load_slew4257`` drives the output ``mmu_inv_ready``), often as another
+size. The collector matches cells by name and so pairs different buffers;
+these few cells raise the mean move away from the clusters by about
+0.01 um. The cells of the worst
 loop path moved by 0.01 to 0.19 um on average and 0.97 um at most, and its
 wire (sum of the nets' half perimeters) changed by less than 2 um in every
 pair. Detailed placement moved 5 to 7 % more in total with the spares (9,374
