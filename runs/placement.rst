@@ -356,8 +356,36 @@ against +44.6 ps on average), where it was worse in all six before. The late
 placements still equal the spare-free ones within 2 ps at placement. A
 change of a few cluster points thus turns the comparison of the two
 variants around by about 85 ps on average, which is the flow's spread after
-the clock tree and not a cost of either variant. The late stage is kept. The
-grade was not run again.
+the clock tree and not a cost of either variant. The late stage is kept.
+
+The grade's late and early trials were then run again in the same way
+(commit 2479a81, whose flow equals that of da76a28 on every level without a
+search region; ``make spare-trials TRIAL_LEVELS=fast TRIAL_VARIANTS="late
+early" TRIAL_MARGINS= DETAILED=no``), and their rows were added to
+``runs/spare_trials_rerun.csv``. Its loop (``engine_entry`` into the
+parked store's counts) and the grade's own family (the miss-group event
+into event counter 2) at the repaired global route are compared below, in
+ps, with the spare-free runs of section 9.4.
+
+================= ======= ======= ======= ======= ======= ======= =======
+Variant           0.590   0.595   0.600   0.605   0.610   0.615   Mean
+================= ======= ======= ======= ======= ======= ======= =======
+Loop, late        +66.0   +63.5   +58.1   +35.2   +29.1   +80.4   +55.4
+Loop, early       +28.3   +62.9   +31.0   +51.4   +57.9   +24.9   +42.7
+Loop, none (9.4)  +48.0   +25.6   +36.1   +37.3   +23.2   +83.6   +42.3
+Family, late      +221.4  +222.1  +181.7  +248.0  +316.7  +213.6  +233.9
+Family, early     +216.6  +234.8  +258.5  +113.1  +179.6  +152.7  +192.5
+Family, none      +186.8  +204.3  +141.4  +243.9  +284.8  +190.8  +208.7
+================= ======= ======= ======= ======= ======= ======= =======
+
+On the grade, early reads worse than late on the loop in four of six pairs
+(-12.7 ps on average) and on the family in four (-41.4 ps), and the worst
+path differs by -21.6 to +24.3 ps (+2.3 ps on average). The late
+placements with the trimmed keep-out keep +55.4 ps on the loop against
++54.8 ps before the change and +42.3 ps without spares. The grade thus
+agrees with the base: neither variant leads beyond the spread between
+densities (51 ps on the late loop), and the late stage stays on every
+level.
 
 9.8 Not checked
 ---------------
