@@ -319,8 +319,10 @@ record*.
        netlist again, with the allocation clusters at the join. Against
        the late stage it lost 60 ps on the loop at global route on one set
        of cluster points and gained 26 ps on points moved by about 2 um, so
-       neither beats the flow's spread, and the late stage is kept. B1's
-       join was timed at the spare places of the rebuilt base.
+       neither beats the flow's spread, and the late stage is kept. On the
+       grade's rerun with the trimmed keep-out, early trailed late by
+       12.7 ps on the loop on average, within the spread. B1's join was
+       timed at the spare places of the rebuilt base.
      - The placement runs of the diagnosis, and setup at SS of B1 in run
        rel14-b1.
    * - T3
@@ -341,12 +343,14 @@ record*.
      - The derivative places at a target of 0.70 with the channels capped at
        60 % (45 % in the base), so the channels take logic beyond the hold
        buffers. The congestion map reports all three hot spots on every
-       trial. Caps on the hot spots and a region that moved the free-map
-       search toward the miss table lost 24 to 424 ps of setup at SS against
-       the first trial (58 ps on the loop with the caps), and were left
-       out.
-     - Global route of trials D1 to D5, and sign-off's routing and slack
-       checks of ``maluku_vtlb_dense`` in run rel14-d.
+       trial. Caps on the hot spots and regions that moved the free-map
+       search toward the miss table (alone, or with the table in the same
+       region) lost 24 to 424 ps of setup at SS against the first trial or
+       the release layout (58 ps on the loop with the caps), and were left
+       out; the search stays under the parked pair.
+     - Global route of trials D1 to D5, placement of trials D6a to D6c, and
+       sign-off's routing and slack checks of ``maluku_vtlb_dense`` in run
+       rel14-d.
    * - T5
      - A fifth chain from synthesis to the early run in series would take CI
        to about 30 minutes.

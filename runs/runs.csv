@@ -73,3 +73,7 @@ rel14-b1,8d29f1c,whole sign-off (make signoff on a clean clone),60.8,0,9.8,0,0,9
 rel14-f,8d29f1c,whole sign-off (make signoff on a clean clone),47.7,0,9.5,0,0,9720.4,52658
 rel14-d,8d29f1c,whole sign-off (make signoff on a clean clone),64.3,0,8.9,0,0,9625.8,52035
 rel14-d-release,30d40f3,release run (signoff run --release beside the lock),64.3,0,8.9,0,0,9625.8,52035
+rel14-a-release,30d40f3,release run (signoff run --release beside the lock),63.8,0,9.8,0,0,9642.7,52160
+rel14-b-release,30d40f3,release run (signoff run --release beside the lock),63.8,0,9.8,0,0,9654.5,52615
+rel14-b1-release,30d40f3,release run (signoff run --release beside the lock),60.8,0,9.8,0,0,9654.5,52035
+rel14-f-release,30d40f3,release run (signoff run --release beside the lock),47.7,0,9.5,0,0,9720.4,52658

@@ -520,15 +520,17 @@ of the base, B and B1 runs from the miss table's ``active_tail`` into the
 parked store's ``free_count``, that of the grade from ``engine_entry`` into
 ``sram_count``, and that of the dense derivative through B1's join
 (``state`` into ``limit_near_q``). The dense derivative's port skew (20.4
-ps against a limit of 55.6 ps) is the highest of the five, and its cause was
-not traced. The hold-split figures of release 1.4 were taken by ``make
+ps against a limit of 55.6 ps) is the highest of the five: seven port
+registers of the TLB clear stand beside the miss table, one clock tree
+level deeper than the south edge's (*MALUKU-VTLB dense derivative floorplan
+run record*, section 9). The hold-split figures of release 1.4 were taken by ``make
 signoff`` on the flow's own extraction, those of release 1.3 on sign-off's
 FF parasitics. The whole ``make signoff`` took 167 minutes: 10 for the five
 layouts and 26 to 28 for each sign-off run with its checks and proofs.
 With the record committed (25f0266), ``signoff run --release`` was run on
 the dense derivative's layout from a clone of 30d40f3 that lies beside the
 lock, at ``-j 12``. It compared the lock and the record and ended as quoted
-below. The release runs of the other four levels were not yet made.
+below.
 
 .. code-block:: text
 
@@ -536,6 +538,55 @@ below. The release runs of the other four levels were not yet made.
    PASS  goals        4 of 4 items passed
    PASS  record       18 of 18 items passed
    SIGNOFF PASS maluku_vtlb_dense: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release runs of the other four levels were made in the same clone, on
+the layouts that ``make signoff`` had built from 8d29f1c, one at a time at
+``-j 12`` (runs rel14-a-release, rel14-b-release, rel14-b1-release and
+rel14-f-release). Each compared the lock and the record and ended SIGNOFF
+PASS, with the figures of its record run. The grade's first release run
+stopped at its start when the disk filled (the layout and sign-off tools
+could not write their outputs, and 27 checks failed); space was
+freed and the run made again from the start, as quoted last.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   figures: ... synth_cells=52225 cell_area_um2=9642.7 power_mw=69.903
+            period_ns=1.111 setup_slack_ns=0.06382 hold_slack_ns=0.009846 ...
+   SIGNOFF PASS maluku_vtlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       19 of 19 items passed
+   figures: ... synth_cells=52681 cell_area_um2=9654.5 power_mw=69.92
+            period_ns=1.111 setup_slack_ns=0.06379 hold_slack_ns=0.009847 ... eco_instances=108
+   SIGNOFF PASS maluku_vtlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  frozen       16 of 16 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   figures: ... synth_cells=52112 cell_area_um2=9654.5 power_mw=69.923
+            period_ns=1.111 setup_slack_ns=0.060799 hold_slack_ns=0.009841 ...
+   SIGNOFF PASS maluku_vtlb_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       18 of 18 items passed
+   figures: bench_cycles=3391 ... synth_cells=52729 cell_area_um2=9720.4 power_mw=77.697
+            period_ns=1 setup_slack_ns=0.047675 hold_slack_ns=0.009512 ...
+   SIGNOFF PASS maluku_vtlb_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All five levels of release 1.4 are therefore signed off.
 
 The hand-off views of the five levels were built by ``make handoff`` in the work tree
 from layouts equal to these (22 minutes), and every view read back.
