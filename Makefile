@@ -5,11 +5,12 @@
 SHELL       := /bin/bash
 TOP         := maluku_vtlb
 
-# LEVEL = fast builds the 1.0 GHz grade and LEVEL = dense the dense
-# derivative, each from synthesis on; make fast-TARGET and make dense-TARGET
-# run TARGET for them.
+# LEVEL = fast builds the 1.0 GHz grade, LEVEL = dense the dense derivative
+# and LEVEL = 2k the 2,048-entry derivative, each from synthesis on; make
+# fast-TARGET, dense-TARGET and 2k-TARGET run TARGET for them.
 LEVEL       ?= base
-LEVEL_NAME  := $(TOP)$(if $(filter fast dense,$(LEVEL)),_$(LEVEL))
+OWN_LEVELS  := fast dense 2k
+LEVEL_NAME  := $(TOP)$(if $(filter $(OWN_LEVELS),$(LEVEL)),_$(LEVEL))
 DESIGN_JSON := designs/$(LEVEL_NAME).json
 SIGNOFF     := signoff/$(LEVEL_NAME).toml
 BUILD_DIR   ?= build/$(LEVEL_NAME)
@@ -27,12 +28,13 @@ ECO_PATCH      := eco/b_stepping.patch
 ECO_DIR        := build/maluku_vtlb_b
 ECO_RTL_DIR    := $(ECO_DIR)/rtl
 
-# The grade is synthesized from the B stepping's RTL and the dense derivative
-# from B1's.
+# The grade is synthesized from the B stepping's RTL, the dense derivative
+# from B1's and the 2,048-entry derivative from its own patch of B1's.
 B1_SOURCES     := build/$(TOP)_b1/rtl/.patched
-SYNTH_SOURCES  := $(if $(filter fast,$(LEVEL)),$(ECO_RTL_DIR)/.patched,$(if $(filter dense,$(LEVEL)),$(B1_SOURCES),$(RTL_FILES)))
-SYN_DIR        := $(if $(filter fast dense,$(LEVEL)),$(BUILD_DIR)/syn/run,build/syn/run)
-EQ_DIR         := $(if $(filter fast dense,$(LEVEL)),$(BUILD_DIR)/eq,build/syn/eq)
+TLB2K_SOURCES  := build/$(TOP)_2k/rtl/.patched
+SYNTH_SOURCES  := $(if $(filter fast,$(LEVEL)),$(ECO_RTL_DIR)/.patched,$(if $(filter dense,$(LEVEL)),$(B1_SOURCES),$(if $(filter 2k,$(LEVEL)),$(TLB2K_SOURCES),$(RTL_FILES))))
+SYN_DIR        := $(if $(filter $(OWN_LEVELS),$(LEVEL)),$(BUILD_DIR)/syn/run,build/syn/run)
+EQ_DIR         := $(if $(filter $(OWN_LEVELS),$(LEVEL)),$(BUILD_DIR)/eq,build/syn/eq)
 SYNTH_NETLIST  := $(BUILD_DIR)/synth/synth.v
 PLACED_DEF     := $(BUILD_DIR)/place/place.def
 PLACED_ODB     := $(BUILD_DIR)/place/place.odb
@@ -161,6 +163,7 @@ $(ECO_RTL_DIR)/.patched: $(wildcard rtl/*.sv) $(ECO_PATCH)
 
 include eco/eco.mk
 include eco/b1.mk
+include eco/tlb2k.mk
 include flow/handoff.mk
 include tests/sim.mk
 
@@ -185,6 +188,16 @@ dense-%:
 	$(MAKE) --no-print-directory LEVEL=dense BUILD_DIR=$(DENSE_DIR) NETLIST=$(DENSE_DIR)/synth/synth.v $*
 
 # ----------------------------------------------------------------------------
+# 2,048-entry derivative
+# ----------------------------------------------------------------------------
+# The B1 function with a TLB of 256 sets per way, synthesized and laid out
+# anew in its own outline
+TLB2K_DIR := build/$(TOP)_2k
+
+2k-%:
+	$(MAKE) --no-print-directory LEVEL=2k BUILD_DIR=$(TLB2K_DIR) NETLIST=$(TLB2K_DIR)/synth/synth.v $*
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -194,19 +207,23 @@ dense-%:
 CI_CHAIN_BASE  := synth place equivalence-placed early floorplan-check scan-shift four-state vt-mix
 CI_CHAIN_FAST  := fast-place fast-early
 CI_CHAIN_DENSE := dense-place dense-early
-CI_BENCHES     := ci-bench ci-bench-b ci-bench-b1
+CI_CHAIN_2K    := 2k-place 2k-early
+CI_BENCHES     := ci-bench ci-bench-b ci-bench-b1 ci-bench-2k
 CI_FOREGROUND  := assertion-runs drain-test
-CI_STEPS       := $(CI_BENCHES) $(CI_FOREGROUND) $(CI_CHAIN_BASE) $(CI_CHAIN_FAST) $(CI_CHAIN_DENSE)
+CI_STEPS       := $(CI_BENCHES) $(CI_FOREGROUND) $(CI_CHAIN_BASE) $(CI_CHAIN_FAST) $(CI_CHAIN_DENSE) $(CI_CHAIN_2K)
 CI_LOG_DIR     := build/ci
 
 BENCH_OUT ?= build/signoff/ci-bench
 
-.PHONY: ci-bench ci-bench-b ci-bench-b1
+.PHONY: ci-bench ci-bench-b ci-bench-b1 ci-bench-2k
 ci-bench-b: eco-rtl
 	signoff run -j 4 signoff/$(TOP)_b.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-b
 
 ci-bench-b1: b1-rtl
 	signoff run -j 4 signoff/$(TOP)_b1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-b1
+
+ci-bench-2k: 2k-rtl
+	signoff run -j 4 signoff/$(TOP)_2k.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench-2k
 
 ci-bench:
 	signoff run -j 4 $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BENCH_OUT)
@@ -219,8 +236,8 @@ LISTED_STEPS := $(shell awk '/^ci_/ {sub(/^ci_/, "", $$1); gsub(/_/, "-", $$1); 
 
 ci:
 	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco-rtl b1-rtl > $(CI_LOG_DIR)/eco-rtl.log 2>&1; \
-	for chain in $(CI_BENCHES) "$(CI_CHAIN_BASE)" "$(CI_CHAIN_FAST)" "$(CI_CHAIN_DENSE)"; do \
+	$(MAKE) --no-print-directory eco-rtl b1-rtl 2k-rtl > $(CI_LOG_DIR)/eco-rtl.log 2>&1; \
+	for chain in $(CI_BENCHES) "$(CI_CHAIN_BASE)" "$(CI_CHAIN_FAST)" "$(CI_CHAIN_DENSE)" "$(CI_CHAIN_2K)"; do \
 	  ( for step in $$chain; do \
 	      $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; \
 	      echo $$? > $(CI_LOG_DIR)/$$step.status; \
@@ -270,7 +287,7 @@ SIGNOFF_JOBS   ?= 12
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RECORD  = $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 FINAL_NETLIST = $(BUILD_DIR)/finish/finish.v
-LEVEL_CHECKS ?= $(if $(filter fast dense,$(LEVEL)),$(BUILD_DIR)/checks,build/checks)
+LEVEL_CHECKS ?= $(if $(filter $(OWN_LEVELS),$(LEVEL)),$(BUILD_DIR)/checks,build/checks)
 
 .PHONY: signoff-level layouts
 
@@ -286,8 +303,8 @@ signoff-level: gds
 	  || status=1; \
 	exit $$status
 
-layouts: eco-rtl b1-rtl
-	$(MAKE) --no-print-directory -j 3 metal-gds fast-gds dense-gds
+layouts: eco-rtl b1-rtl 2k-rtl
+	$(MAKE) --no-print-directory -j 4 metal-gds fast-gds dense-gds 2k-gds
 
 signoff: layouts
 	@status=0; \
@@ -298,7 +315,8 @@ signoff: layouts
 	$(MAKE) --no-print-directory b1-equivalence || status=1; \
 	$(MAKE) --no-print-directory fast-signoff-level || status=1; \
 	$(MAKE) --no-print-directory dense-signoff-level || status=1; \
-	for name in $(TOP) $(TOP)_b $(TOP)_b1 $(TOP)_fast $(TOP)_dense; do \
+	$(MAKE) --no-print-directory 2k-signoff-level || status=1; \
+	for name in $(TOP) $(TOP)_b $(TOP)_b1 $(TOP)_fast $(TOP)_dense $(TOP)_2k; do \
 	  python3 -c 'import json,sys; print(sys.argv[1] + ":", json.load(open(sys.argv[2]))["verdict"])' \
 	    $$name build/signoff/$$name/report.json || status=1; \
 	done; \

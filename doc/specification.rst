@@ -126,7 +126,8 @@ TLB is being cleared after a core reset (section 9.2).
 
 The ten macros are the kit's fakeram views. A lookup reads both ways of one
 bank, and a fill or an invalidate writes one whole word, so no write mask or
-read-modify-write is needed. The stores are listed below.
+read-modify-write is needed. The stores are listed below. The memories of the
+2,048-entry derivative are given in section 15.
 
 ================= ==================== ===== ==================================
 Store             Macro                Count Organisation
@@ -936,3 +937,77 @@ the grade as on the other levels.
 At an exact ratio of five clk cycles to one reg_clk cycle the register
 crossing meets one phase only, where the 900 MHz runs meet two; the
 crossing's own rules (section 8) do not depend on the phase.
+
+15 2,048-entry derivative
+=========================
+
+The derivative ``maluku_vtlb_2k`` has the function of the B1 stepping
+(section 13.1) with a TLB of 2,048 entries. The four banks keep two ways
+each, and each way holds 256 sets in one ``fakeram_256x64`` behind the
+``sram_256x64`` wrapper, the macro type of the parked store. All ten macros
+are therefore ``fakeram_256x64``, and ``fakeram7_128x64`` is not used. The
+derivative is synthesized and laid out anew in its own outline.
+
+15.1 What changes
+-----------------
+
+The derivative differs from B1 in the items listed below.
+
+=============================== ===================== ======================
+Item                            B1 stepping           2,048-entry derivative
+=============================== ===================== ======================
+TLB entries                     1,024                 2,048
+Sets per way                    128                   256
+TLB macros                      8 ``fakeram7_128x64`` 8 ``fakeram_256x64``
+Set index                       VPN[8:2]              VPN[9:2]
+Tag                             VPN[27:9], 19 bits    VPN[27:10], 18 bits
+Replacement bits                512                   1,024
+Clear after a core reset        128 cycles            256 cycles
+Invalidate scan                 256 cycles            512 cycles
+IDENT (0x0000)                  0x5654_0001           0x5654_0002
+=============================== ===================== ======================
+
+The bank is VPN[1:0] as on B1. A TLB word is laid out as listed below, 57 bits
+in all, and the seven upper bits are written as zero. Perm and ppn keep the
+bit positions of B1, and the fields above them move down by one bit.
+
+======= ================= ===================================================
+Bits    Field             Meaning
+======= ================= ===================================================
+63:57   zero
+56      valid             the word holds a translation
+55:49   ctx[6:0]          context of the page
+48:31   tag[17:0]         VPN[27:10]
+30:27   perm[3:0]         permission from the walk response
+26:0    ppn[26:0]         physical page
+======= ================= ===================================================
+
+The clear after a core reset writes one set a cycle in both ways of every
+bank and takes 256 cycles, during which the ports and the register port are
+held as in section 9.2. An invalidate scan reads a set in one cycle and
+writes it in the next (section 6) and takes 512 cycles, with ``bat_ready``
+low throughout. For the same drain and traffic, ``mmu_inv_done`` pulses 256
+cycles later than on B1. The lookup of *MALUKU-VTLB interface*, section 4,
+uses the set and tag of the table above.
+
+15.2 What stays
+---------------
+
+Everything else is that of B1: the ports and their widths, the 12-entry MMT,
+the parked store, the register map with PARK_RESERVE and WALK_LIMIT, the
+hit path of eight cycles and four translations a cycle on hits to distinct
+banks. Replacement follows section 5.4 with one most-recently-used bit per
+set and bank, held in flops behind the clock gate of each bank, and a fill
+writes the way that was not used last. A page walked again after its entry
+has freed can therefore still hold both ways of its set, as on B1.
+
+Synthesis of the derivative's RTL gives 56,814 standard cells, 4,702 more
+than that of B1's RTL, and 4,323 of them are in the replacement bits.
+
+15.3 RTL
+--------
+
+The derivative's RTL is a third patch, applied to a copy of B1's sources
+after the patches of the B and B1 steppings. The base sources stay frozen,
+because a change to them would move the netlists and layouts of the released
+levels.

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk: hand-off views of the five levels
+# handoff.mk: hand-off views of the six levels
 # ============================================================================
 
 HANDOFF_DIR       ?= build/handoff
@@ -14,11 +14,13 @@ HANDOFF_FAST_ODB  ?= build/$(DESIGN_NAME)_fast/finish/finish.odb
 HANDOFF_FAST_GDS  ?= build/$(DESIGN_NAME)_fast/finish/finish.gds
 HANDOFF_DENSE_ODB ?= build/$(DESIGN_NAME)_dense/finish/finish.odb
 HANDOFF_DENSE_GDS ?= build/$(DESIGN_NAME)_dense/finish/finish.gds
+HANDOFF_2K_ODB    ?= build/$(DESIGN_NAME)_2k/finish/finish.odb
+HANDOFF_2K_GDS    ?= build/$(DESIGN_NAME)_2k/finish/finish.gds
 HANDOFF_STA       ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
-.PHONY: handoff handoff-base handoff-b handoff-b1 handoff-fast handoff-dense
+.PHONY: handoff handoff-base handoff-b handoff-b1 handoff-fast handoff-dense handoff-2k
 
-handoff: handoff-base handoff-b handoff-b1 handoff-fast handoff-dense
+handoff: handoff-base handoff-b handoff-b1 handoff-fast handoff-dense handoff-2k
 
 # ----------------------------------------------------------------------------
 # Views of one revision
@@ -99,3 +101,4 @@ $(eval $(call handoff_rule,b,$(HANDOFF_B_ODB),$(HANDOFF_B_GDS),1111))
 $(eval $(call handoff_rule,b1,$(HANDOFF_B1_ODB),$(HANDOFF_B1_GDS),1111))
 $(eval $(call handoff_rule,fast,$(HANDOFF_FAST_ODB),$(HANDOFF_FAST_GDS),1000))
 $(eval $(call handoff_rule,dense,$(HANDOFF_DENSE_ODB),$(HANDOFF_DENSE_GDS),1111))
+$(eval $(call handoff_rule,2k,$(HANDOFF_2K_ODB),$(HANDOFF_2K_GDS),1111))
