@@ -183,7 +183,9 @@ committed descriptor. Index, stride and offset are unsigned, and stride and
 offset are in bytes. The page is VA[43:16] (vpn), the line within it is
 VA[15:6], and a page is identified by the pair of ctx and vpn. The lookup uses
 bank vpn[1:0], set vpn[8:2] and tag vpn[27:9], and hits when the word is valid
-and both its ctx and tag match. Where both ways hit, way 0 is used.
+and both its ctx and tag match. Where both ways hit, way 0 is used. The
+2,048-entry derivative uses set vpn[9:2] and tag vpn[27:10] (*MALUKU-VTLB
+specification*, section 15).
 
 Valid lanes in one 64-byte line form one line request. It is sent on the L2
 lane of the lowest of them, and its lane_mask names all of them. Lanes on one
@@ -229,7 +231,8 @@ access types are RO (read only, writes ignored), RW (read and write) and RC
 ========== ================= ====== ============ ==================================
 Address    Name              Access Reset        Contents
 ========== ================= ====== ============ ==================================
-0x0000     IDENT             RO     0x5654_0001  identification
+0x0000     IDENT             RO     0x5654_0001  identification; 0x5654_0002 on
+                                                 the 2,048-entry derivative
 0x0004     STATUS            RO     0x0000_0000  [0] a TLB clear runs,
                                                  [1] an invalidate is accepted and
                                                  its done has not pulsed
@@ -406,7 +409,8 @@ free.
 ``bat_ready`` is low from the cycle after acceptance until the cycle after the
 last scan cycle. The invalidate first drains, and the scan starts once every
 batch accepted up to the accept cycle has passed XB. The scan reads and writes each
-set in two cycles, 256 cycles in all, and no fill is written while it runs.
+set in two cycles, 256 cycles in all (512 on the 2,048-entry derivative), and
+no fill is written while it runs.
 
 Every lookup made before the scan starts, including those made while the
 invalidate drains, may hit a word from before the invalidate. These lookups

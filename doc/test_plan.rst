@@ -37,7 +37,8 @@ Plusarg              Meaning
                      stepping (section 10.7)
 ``+traces=SET``      replay ``tests/SET/NAME/``, default ``cases``, or
                      ``cases_b`` with ``+stepping=b`` and ``cases_b1`` with
-                     ``+stepping=b1`` (section 2.1)
+                     ``+stepping=b1`` (section 2.1). ``cases_2k`` is
+                     always named.
 ``+period_ns=P``     ``clk`` period in ns, which must be the trace set's
                      ``clk`` period within 1%, default that period
 ==================== =======================================================
@@ -46,8 +47,8 @@ The runs are given to the sign-off command as ``+test=workload``,
 ``+test=cold_miss``, ``+test=exhaustion``, ``+test=replay``, ``+test=faults``,
 ``+test=invalidate``, ``+test=core_reset``, ``+test=reg_reset``,
 ``+test=registers`` and ``+test=backpressure``. The B stepping, the
-1.0 GHz grade and the B1 stepping have their own lists (sections 10.1, 10.5
-and 10.6).
+1.0 GHz grade, the B1 stepping and the 2,048-entry derivative have their own
+lists (sections 10.1, 10.5, 10.6 and 10.10).
 
 2 Traces
 ========
@@ -72,12 +73,19 @@ Word   Contents
 4      core cycle that ends the steady phase (exclusive)
 5      bit 0: the run drains, so every accepted batch must be released, every
        walk answered and every invalidate done by the last cycle
+6      first core cycle of the capacity pass (section 10.11), or 0 where the
+       run has none
+7      core cycle that ends the capacity pass (exclusive)
 ====== ======================================================================
+
+Words 6 and 7 are written only for a run that holds a capacity pass, and the
+testbench reads a missing word as 0.
 
 The traces are written by ``tests/gen_cases.py``, which runs the environment of
 section 3 against ``VtlbModel`` and is deterministic (fixed seeds). They are
-committed, and they are written again with ``make cases``, ``make cases-b``
-and ``make cases-fast`` whenever the model changes. Every file begins with a
+committed, and they are written again with ``make cases``, ``make cases-b``,
+``make cases-fast``, ``make cases-b1`` and ``make cases-2k`` whenever the
+model changes. Every file begins with a
 comment line that names the script and the run.
 
 The script logs the handshakes of the model's ports. Runs that carry a
@@ -104,6 +112,7 @@ Set            Level         ``clk``  ``reg_clk`` Phase     Written by
 ``cases_b``    B, 900 MHz    1.111 ns 5.0 ns      2.5005 ns ``make cases-b``
 ``cases_fast`` 1.0 GHz grade 1.0 ns   5.0 ns      2.25 ns   ``make cases-fast``
 ``cases_b1``   B1, 900 MHz   1.111 ns 5.0 ns      2.5005 ns ``make cases-b1``
+``cases_2k``   2,048-entry   1.111 ns 5.0 ns      2.5005 ns ``make cases-2k``
 ============== ============= ======== =========== ========= ===================
 
 At 1.0 ns, ``reg_clk`` spans exactly five ``clk`` cycles, so its edges keep
@@ -111,6 +120,24 @@ one place relative to ``clk``. The phase of 2.25 ns puts its rising edges
 250 ps after a rising ``clk`` edge and its falling edges 250 ps after a
 falling one. Both stay 249 ps from the drive and compare points, so no edge
 of one clock meets an edge or a sample of the other.
+
+A second table of the testbench holds the TLB of the level for which each
+set was written, listed below. The checks of sections 5.2, 5.3 and 10.11
+read it by the set that the run replays. A floor of 0 asserts nothing.
+
+============== ======== =============== ============== ============ ========
+Set            TLB sets Clear after     Invalidate     IDENT        Capacity
+               per way  reset (cycles)  scan (cycles)               floor
+============== ======== =============== ============== ============ ========
+``cases``      128      128             256            0x5654_0001  0
+``cases_b``    128      128             256            0x5654_0001  0
+``cases_fast`` 128      128             256            0x5654_0001  0
+``cases_b1``   128      128             256            0x5654_0001  0
+``cases_2k``   256      256             512            0x5654_0002  0.9
+============== ======== =============== ============== ============ ========
+
+The testbench keeps the installs of at most 1,024 sets and banks, and it
+stops with ``BENCH FAIL`` on a set with more than 256 sets per way.
 
 3 Environment
 =============
@@ -239,16 +266,17 @@ tracker         No batch is accepted while its slot (accept count modulo 128)
                 still holds a batch.
 holds           A valid L2 lane, release or walk request not taken keeps its
                 valid and data in the next cycle.
-reset           In the 128 cycles after a core reset window, ``bat_ready``,
-                ``mmu_rsp_ready``, ``mmu_inv_ready``, ``rel_valid``,
-                ``l2_req_valid``, ``mmu_req_valid`` and ``mmu_inv_done`` are
-                low.
+reset           In the clear cycles of the trace set (section 2.1) after a core
+                reset window, ``bat_ready``, ``mmu_rsp_ready``,
+                ``mmu_inv_ready``, ``rel_valid``, ``l2_req_valid``,
+                ``mmu_req_valid`` and ``mmu_inv_done`` are low.
 invalidate      ``mmu_inv_done`` pulses only while an accepted invalidate has
                 not yet been answered, and it answers the oldest one. A line
                 request taken in a cycle after the done of an invalidate of
                 its ctx must fit a generation that counts that invalidate.
-registers       IDENT reads 0x5654_0001, an unmapped address reads zero and a
-                write is acknowledged with ``reg_rdata`` zero.
+registers       IDENT reads the value of the trace set (section 2.1), an
+                unmapped address reads zero and a write is acknowledged with
+                ``reg_rdata`` zero.
 end of run      Where ``meta.hex`` word 5 bit 0 is set, no batch, walk or
                 invalidate is left open.
 =============== ===============================================================
@@ -264,8 +292,9 @@ A batch is a clean hit when all of the following hold at its accept cycle A:
   cycles before it had two pages in one bank;
 * every page has a readable translation answered at least 64 cycles before A,
   from a walk taken after the last invalidate of its ctx and answered after
-  that invalidate's drain, with no walk of it outstanding, and its set
-  (vpn[8:0]) has taken at most two translations since the last core reset;
+  that invalidate's drain, with no walk of it outstanding, and its set and
+  bank (vpn[8:0] at 128 sets, vpn[9:0] at 256) has taken at most two
+  translations since the last core reset;
 * ``l2_req_ready`` is all ones from A until its first line request.
 
 The first cycle in which a clean hit's slot shows on ``l2_req_valid`` must be
@@ -276,9 +305,10 @@ The scan of an invalidate clears every fill written while the invalidate
 drains, and no fill is written while the scan runs (*MALUKU-VTLB
 specification*, section 6). The ports do not show where the drain ends, but
 ``bat_ready`` and ``mmu_inv_done`` both stay low until the second cycle after
-the last of the 256 scan cycles. The scan therefore started at least 257
-cycles before the first of the two to rise after the accept, and a
-translation answered before that cycle is taken as cleared. A translation
+the last scan cycle. With S scan cycles for the trace set (section 2.1) the
+scan therefore started at least S + 1 cycles before the first of the two to
+rise after the accept, and a translation answered before that cycle is taken
+as cleared. A translation
 answered later is written after the scan and counts as held.
 
 6 Runs
@@ -489,8 +519,9 @@ inverts perm[1], a bit that reaches no port. Given that copy with
 The exception for a draining invalidate is exercised by the directed run
 ``drain_double_way`` (seed 13), which is kept out of ``tests/cases/`` and
 ``tests/cases_b/``. ``python3 tests/gen_cases.py drain_double_way --out DIR``
-writes it, with ``--stepping b`` for the B stepping, and ``make drain-test``
-writes both traces into ``build/drain/`` and replays them on the testbench.
+writes it, with ``--stepping b`` for the B stepping and ``--stepping 2k`` for
+the 2,048-entry derivative, and ``make drain-test`` writes the three traces
+into ``build/drain/`` and replays them on the testbench.
 
 Eleven slow walks and the first walk of a page of ctx 110 take the twelve MMT
 entries. A second group on that page misses before the first fill and is held
@@ -562,8 +593,10 @@ to the directed run, whose double-way hit passes the assertion through the
 drain exception. Since the 1.0 GHz grade has its own traces,
 ``make assertion-runs`` also runs its twelve runs at 1.0 ns (section 10.5),
 and the twelve runs of the B1 stepping with the two replays of section 10.6
-that its own list leaves out. Each level's runs and ``clk`` period are read
-from its design file. All 48 runs and both directed runs pass. A copy of the
+that its own list leaves out. The 2,048-entry derivative adds its twelve
+runs, its two replays and the capacity pass on the B1 RTL (section 10.10),
+63 runs in all. Each level's runs and ``clk`` period are read from its
+design file. All 63 runs and the three directed runs pass. A copy of the
 RTL whose fill into way 1 inverts perm[1] fails the ``faults``,
 ``invalidate`` and ``core_reset`` runs with::
 
@@ -573,7 +606,8 @@ RTL whose fill into way 1 inverts perm[1] fails the ``faults``,
 =========
 
 The workload run prints the two figures of the specification, listed below.
-The other runs print ``hit_latency_cycles`` where they hold a clean hit.
+The other runs print ``hit_latency_cycles`` where they hold a clean hit, and
+a run with a capacity pass prints the third figure.
 
 ================================ ====================================== =========
 Figure                           Definition                             Goal
@@ -583,6 +617,9 @@ Figure                           Definition                             Goal
                                  words 3 and 4), divided by its length
 ``hit_latency_cycles``           largest latency of a clean hit in the  at most 10
                                  run (section 5.3)
+``capacity_hit_fraction``        pages of the capacity pass not walked  at least 0.9
+                                 again, divided by its pages (section   on the
+                                 10.11)                                 derivative
 ================================ ====================================== =========
 
 The current RTL gives 4.000 and 8 on the workload run.
@@ -1050,6 +1087,354 @@ The two control survivors are those of section 10.4. CI synthesizes and
 places the derivative and runs its early sign-off on every landing
 (``make dense-place dense-early``), beside the other levels' chains.
 
+10.10 2,048-entry derivative
+----------------------------
+
+The 2,048-entry derivative ``maluku_vtlb_2k`` has the B1 function with twice
+the TLB (*MALUKU-VTLB specification*, section 15). Each way of each bank
+holds 256 sets, the set is VPN[9:2] and the tag VPN[27:10]. The clear after a
+core reset takes 256 cycles, an invalidate scan takes 512, and IDENT reads
+0x5654_0002. No trace of the released levels replays on it, so it has its
+own trace set ``cases_2k``, written by ``make cases-2k``
+(``python3 tests/gen_cases.py --stepping 2k``) against the B1 model at 256
+sets with the derivative's IDENT. The model takes the set count as a
+parameter with a default of 128, and at the default it writes every
+released set byte for byte as before.
+
+The set holds the twelve B runs and the two directed runs of section 10.6,
+with their names and seeds. The design file gives the twelve runs listed
+below to the sign-off command, each as
+``+test=NAME +stepping=b1 +traces=cases_2k``. As on B1, ``reg_reset`` and
+``reserve_low`` are left out of that list and replayed by
+``make assertion-runs``. The last column gives the length of the same run
+for B1.
+
+================= ====== ====== ===============================================
+Run               Cycles B1     Stimulus
+================= ====== ====== ===============================================
+walk_limit        4,285  4,154  as B1 (section 10.6)
+walk_limit_change 3,596  3,412  as B1
+workload          3,457  3,322  as B (section 10.1)
+cold_miss         11,005 4,596  pages of the replacement case 1,024 pages
+                                apart, the capacity pass (section 10.11), and
+                                the case again in set 246
+exhaustion        4,763  4,632  as B
+replay            2,274  2,143  as B
+faults            2,910  2,779  as B
+invalidate        8,721  5,774  the ctx 3 and ctx 4 phases moved for the
+                                longer scan, as listed below
+core_reset        4,429  4,168  as B
+registers         11,530 11,419 as B
+backpressure      4,884  4,357  as B
+reserve           5,045  4,856  as B
+reg_reset         2,480  2,349  as B, replayed by ``make assertion-runs``
+reserve_low       5,387  5,257  as B, replayed by ``make assertion-runs``
+================= ====== ====== ===============================================
+
+The twelve listed runs take 66,899 core cycles against 55,612 on B1. Every
+run starts about 128 cycles later because of the longer clear, each core
+reset adds about 128 cycles more and each invalidate about 256. Every
+directed case of sections 6.1, 10.2 and 10.6 still passes its check in the
+script on the derivative's model. The script counts 3,919 double-way hits and 188 second
+walks over the fourteen runs, none of them in a drain.
+
+Two runs change their stimulus for the larger TLB. In ``cold_miss`` the three
+pages of the replacement case lie 4 x 256 pages apart, so that they still
+share set 118 of bank 2. After the capacity pass the case runs a second time
+in set 246 of bank 2 (stream 8, ctx 36, from offset 9,600), the other set
+whose low seven bits are 118, while bank 2 takes no other fill. It answers a
+mutant of the recent-way bit of that set (section 10.13). In ``invalidate``
+the scan and the slow walks of the first phase take 256 cycles more, so the
+traffic of that phase ends 1,536 cycles later. The ctx 3 phase therefore
+starts at offset 4,136 instead of 2,600, and each later phase of ctx 3 and
+ctx 4 moves by another 256 cycles for each invalidate before it. The checks
+of case S3 take the scan as 512 cycles.
+
+10.11 Capacity pass
+-------------------
+
+``cold_miss`` of the derivative ends with a capacity pass over 1,536 pages,
+three quarters of the 2,048 entries. Stream 9 (ctx 37) maps 1,536
+consecutive pages from VPN 0x40_0000, so pages p and p + 1,024 share a set
+and bank and no set and bank takes more than two of the pages. The first
+pass is 384 batches, each with four pages in four banks, offered one a cycle
+behind the rest of the run, and the MMU answers each of its walks 16 cycles
+after taking it. The second pass offers the same pages with new lines
+7,600 cycles later, again one batch a cycle. The misses of the first pass are
+bound by the replay of their records, about three cycles a page, so the pass
+costs about 5,700 cycles in whichever run holds it. ``cold_miss`` was chosen
+because cold misses and replacement are its subject and it is short on B1.
+With the pass it stays shorter than ``registers``, and the twelve runs keep
+well inside the time budget (section 10.13).
+
+The script stops unless every page of the first pass was walked once and
+answered at least 64 cycles before the second pass starts, and unless the
+second pass is accepted in 384 consecutive cycles with no other batch among
+them. It also stops unless the model walks no page of the second pass again
+at 256 sets, and more than half of them at 128. Words 6 and 7 of
+``meta.hex`` bound the accepts of the second pass.
+
+The testbench takes every page of a batch accepted in that window into the
+pass, and a page walked after it joined the pass has missed. The run prints
+``FIGURE capacity_hit_fraction`` as the pages not walked again divided by
+all pages of the pass, and it fails when the fraction lies below the floor of
+its trace set (section 2.1). A window that holds no page, or a batch in it
+whose descriptor version is not certain, also fails the run.
+
+The same stimulus is written on B1's model by
+``python3 tests/gen_cases.py --stepping b1 --capacity cold_miss --out DIR``,
+and ``make assertion-runs`` writes it into its own folder and runs it on the
+B1 RTL, under the floor of 0 of ``cases_b1``. At 128 sets every set and bank
+takes three of the pages, one more than its ways. Each fill of the first pass
+then evicts the page filled two before it in that set, and the second pass
+misses on every page. The results on the model and on the RTL are listed
+below.
+
+================== ==== ====== ================= ============ =========
+Level              Sets Cycles Second pass       Pages walked Hit
+                               accepted (cycles) again        fraction
+================== ==== ====== ================= ============ =========
+``maluku_vtlb_2k`` 256  11,005 9,826 to 10,209   0            1.000
+B1                 128  14,231 9,551 to 14,057   1,536        0.000
+================== ==== ====== ================= ============ =========
+
+The floor of 0.9 allows for a page walked again after its entry has freed,
+whose fill can evict the other page of its set (section 11). The pass
+touches each page once in each pass and so shows no such eviction. The
+derivative gives 1.000 on the model and on the RTL.
+
+10.12 Derivative checks
+-----------------------
+
+The derivative is run with ``+stepping=b1``, so every check of the B and B1
+steppings applies to it unchanged. The checks that depend on the TLB read the
+second table of section 2.1 by the trace set of the run. These are the idle
+ports through the clear and the IDENT value (section 5.2), the set and the
+scan length of the residency rule (section 5.3), and the capacity floor
+(section 10.11). No check was weakened for the derivative, and every run of
+the released levels still passes (section 10.13).
+
+Each new check was seen to fail on the bad input listed below. A testbench
+copy changes one value of the testbench's table and nothing else. The runs
+were made in the simulator on the derivative's RTL as it stood at the time
+of section 10.13, or on B1's RTL where B1 is named.
+
+================ ================================ ======================================
+Check            Bad input and run                First failure
+================ ================================ ======================================
+clear length     ``walk_limit`` of                ``core cycle 147: a port is active
+                 ``tests/cases_b1`` (128-cycle    during the TLB clear after reset``
+                 clear) replayed as ``cases_2k``
+                 on the B1 RTL
+IDENT            testbench copy with 0x5654_0001  ``reg cycle 64: IDENT read 56540002``
+                 for ``cases_2k``,
+                 ``walk_limit_change``
+scan length      testbench copy with 1,024 scan   ``core cycle 1527: hit batch 17
+                 cycles for ``cases_2k``,         accepted in cycle 1516 has no line
+                 ``drain_double_way`` written     request after 10 cycles``
+                 with ``--stepping 2k``
+set count        testbench copy with 256 sets for ``core cycle 1062: hit batch 5
+                 ``cases_b1``, B1 capacity trace  accepted in cycle 1051 has no line
+                 on the B1 RTL                    request after 10 cycles``
+set count        testbench copy with 256 sets for ``core cycle 918: hit batch 5 accepted
+                 ``cases_b``, ``cold_miss`` of    in cycle 907 has no line request
+                 ``tests/cases_b`` on the B1 RTL  after 10 cycles``
+set count limit  testbench copy with 512 sets for ``testbench: trace set cases_2k has
+                 ``cases_2k``, ``cold_miss``      512 TLB sets, more than the 256
+                                                  tracked``
+capacity floor   testbench copy with a floor of   ``end of run: capacity hit fraction
+                 1.001 for ``cases_2k``,          1.000 below the floor 1.001 of trace
+                 ``cold_miss``                    set cases_2k``
+capacity floor   testbench copy with a floor of   ``end of run: capacity hit fraction
+                 0.9 for ``cases_b1``, B1         0.000 below the floor 0.900 of trace
+                 capacity trace on the B1 RTL     set cases_b1``
+capacity window  ``cold_miss`` with ``meta.hex``  ``end of run: no page accepted in the
+                 words 6 and 7 set to 1 and 10    capacity pass, core cycles 1 to 9``
+capacity window  ``core_reset`` with the window   ``core cycle 1198: capacity pass batch
+                 over the whole run               af accepted while stream 13 is
+                                                  rewritten``
+================ ================================ ======================================
+
+With the scan at 1,024 cycles the latest start of the scan is placed 512
+cycles too early, before the answer of the fill that the drain run writes
+during the drain. The page is then taken as held, and its miss after
+``mmu_inv_done`` is held to the bound. Under the table's 512 cycles the same
+trace passes in ``make drain-test``, with its one clean hit at 8 cycles and
+the RTL's double-way assertion passed through the drain exception. On the
+derivative the invalidate is accepted in cycle 905, the scan runs from cycle
+1,003 and ``mmu_inv_done`` pulses in cycle 1,516. A scan
+taken too short, or too few sets, only makes the rule take more pages as
+cleared or evicted, so those values cannot fail a run.
+
+The checks of the script were seen to fail as listed below.
+
+================ ================================ ======================================
+Check            Bad input                        First failure
+================ ================================ ======================================
+capacity case    a copy of ``model/`` whose fills ``RuntimeError: cold_miss: 1024 of
+                 leave the recent-way bit alone,  1536 pages walked again in the second
+                 given with ``--model-dir`` to    capacity pass with 256 sets``
+                 ``--stepping 2k cold_miss``
+replacement case ``cold_miss`` with the page      ``RuntimeError: cold_miss: pages of
+                 spacing of 128 sets, on the      set 118 walked in the order [0, 512,
+                 model at 256 sets                1024]``
+phase shift      ``invalidate`` with the ctx 3    ``RuntimeError: invalidate: no ctx 3
+                 phase moved by 5 x 256 cycles    walk waiting at cycle 4774``
+================ ================================ ======================================
+
+10.13 Derivative results
+------------------------
+
+The derivative's configuration gives the results below on its patched RTL
+(``make 2k-rtl``), with the mutant draw of the default seed, from
+``signoff run`` of ``signoff/maluku_vtlb_2k.toml`` with
+``--only lock,design,bench,coverage,mutants``.
+
+=========== ==================================================================
+Check       Result
+=========== ==================================================================
+bench       12 of 12 runs pass in 5.2 s of simulation, 4.000 translations a
+            cycle and a hit latency of 8 cycles on ``workload``, and a
+            capacity hit fraction of 1.000 on ``cold_miss``
+coverage    1,057 of 1,057 lines and 386 of 386 branches
+mutants     30 of 30 over all modules and 18 of 20 in control logic, with two
+            more proved equivalent
+=========== ==================================================================
+
+The two control survivors are those of section 10.4. The first two runs of
+the draw caught 29 of 30 over all modules. The survivor was the fill
+condition of the recent-way bit of bank 2, set 246, stuck at 1. It survived
+a ``cold_miss`` with no case in set 246, and one with the case beside the
+set 118 case, 30 cycles after each of its batches. There the fill way that
+the mutant copies into the bit follows the fills of set 118, and the walks
+keep their order. Run at the end of ``cold_miss``, where bank 2 takes no
+other fill, the case catches the mutant with::
+
+    core cycle 10874: l2_req_valid expected 1 actual 0
+
+The released configurations, run beside it with the same checks, still pass
+as listed below. The base ran as ``make ci-bench`` with its own
+``BENCH_OUT``, and the others as the sign-off command of
+``make ci-bench-b`` with their own configuration and output folder.
+
+================ ======== ========== ============== ========== ======== ========
+Configuration    Bench    Simulation Lines          Branches   Mutants, Mutants,
+                          (s)                                  all      control
+================ ======== ========== ============== ========== ======== ========
+base             10 of 10 2.8        1,032 of 1,032 378 of 378 30 of 30 18 of 20
+B                12 of 12 4.9        1,039 of 1,039 382 of 382 30 of 30 18 of 20
+B1               12 of 12 4.2        1,057 of 1,057 386 of 386 30 of 30 18 of 20
+1.0 GHz grade    12 of 12 4.0        1,039 of 1,039 382 of 382 30 of 30 18 of 20
+dense derivative 12 of 12 4.8        1,057 of 1,057 386 of 386 30 of 30 18 of 20
+================ ======== ========== ============== ========== ======== ========
+
+``make assertion-runs`` passes all 63 runs in about 45 s, and
+``make drain-test`` passes its three directed runs. ``signoff lock`` prints
+``LOCK PASS`` after the four released trace sets are written again.
+
+10.14 Changes since release 1.4
+-------------------------------
+
+The hunks of ``git diff 8d29f1c -- tb/ tests/gen_cases.py model/`` are listed
+below by file and by the first line of each hunk in the new file, with the
+reason for each. At the default of 128 sets the model and the script write
+``tests/cases``, ``tests/cases_b``, ``tests/cases_b1`` and
+``tests/cases_fast`` byte for byte as before, and ``tb/models/`` is
+unchanged.
+
+===================== ======= ==================================================
+File                  Line    Change and reason
+===================== ======= ==================================================
+``lookup_model.py``   5       ``TLB_SETS`` of 128, the default set count
+\                     25      ``tlb_set`` and ``tlb_tag`` give the set and tag of
+                              a VPN for any power-of-two set count
+\                     365     ``TlbBankModel`` sizes its ways by the set count
+\                     452     ``TlbReplacementModel`` keeps one bit per set of
+                              that count
+\                     490     ``BankCrossbarModel`` keeps the set count
+\                     532     the lookup's set and tag come from ``tlb_set`` and
+                              ``tlb_tag`` (VPN[9:2] and VPN[27:10] at 256 sets)
+\                     611     ``TlbClearModel`` keeps the last set
+\                     664     the clear after reset ends at the last set, so it
+                              takes one cycle a set
+\                     680     the invalidate scan ends at the last set, so it
+                              takes two cycles a set
+\                     827     ``LookupModel`` passes the set count to its units
+``miss_model.py``     4       imports of the set helpers
+\                     96      the fill word's tag and the handler follow the set
+                              count
+\                     389     the fill's set and word follow the set count
+``register_model.py`` 35      ``RegisterModel`` takes the IDENT value
+\                     157     an IDENT read returns that value
+``vtlb_model.py``     7       imports of the defaults
+\                     39      ``VtlbModel`` takes ``tlb_sets`` and ``ident`` and
+                              passes them down
+``tb_maluku_vtlb.sv`` 16      the fixed clear, scan and IDENT values give way to
+                              the table of section 2.1, and ``BANK_SETS``
+                              (1,024) sizes the install counts
+\                     49      ``cases_2k`` joins the clock table, and the second
+                              table gives sets, clear, scan, IDENT and floor of
+                              each set
+\                     152     variables for the values of the replayed set
+\                     165     the capacity window of ``meta.hex``
+\                     230     install counts sized by ``BANK_SETS``
+\                     244     the pages of the capacity pass
+\                     329     ``bank_set`` gives the set and bank of a page at
+                              the set's count (VPN[9:0] at 256 sets)
+\                     806     the residency rule counts installs by
+                              ``bank_set``
+\                     823     the latest scan start uses the set's scan length
+\                     868     the capacity pass: pages join at accept, the
+                              figure and the floor at the end
+\                     930     a core reset clears every install count
+\                     1159    a walk of a page of the pass marks it missed
+\                     1182    installs counted by ``bank_set``
+\                     1241    a batch accepted in the window joins the pass
+\                     1281    the ports stay idle for the set's clear length
+\                     1426    IDENT is compared with the set's value
+\                     1564    every install count starts at zero
+\                     1630    the set's values are read from the table, and a
+                              set count beyond ``BANK_SETS`` stops the run
+\                     1660    words 6 and 7 of ``meta.hex``
+\                     1688    the capacity figure and floor before the other
+                              figures
+``gen_cases.py``      5       ``functools`` for the derivative's run builders
+\                     16      the released and the derivative's set counts and
+                              the derivative's IDENT
+\                     48      clocks of ``cases_2k``
+\                     373     an environment may carry a capacity pass
+\                     583     the double-way observer keeps the set helpers
+\                     617     second walks are looked up at the model's set
+                              count
+\                     628     ``simulate`` gives the set count and IDENT to the
+                              model of either stepping
+\                     698     words 6 and 7 of ``meta.hex`` for a capacity pass
+\                     780     ``cold_miss`` places the replacement case at the
+                              set count, and again in set 246 at 256 sets
+\                     832     the capacity pass, its latency, checks and notes,
+                              and the offset of the set 246 case
+\                     1185    ``invalidate`` takes the scan length
+\                     1220    the ctx 3 phase moves by 6 x 256 cycles at 512
+\                     1229    the later ctx 3 phases and lane 0 windows move
+\                     1256    the ctx 4 outstanding-walk phase moves
+\                     1266    the ctx 4 pending-fill phase and the slow walks
+                              move
+\                     1309    the checks of case S3 use the scan length
+\                     1522    the drain observer reads the set at the model's
+                              count
+\                     1629    the drain notes compare the tag at that count
+\                     2123    the derivative's fourteen runs
+\                     2152    the README of ``tests/cases_2k``
+\                     2181    ``--stepping 2k`` and ``--capacity``
+\                     2202    the derivative is written as B1 with its own set
+                              count and IDENT, and ``--capacity`` puts the pass
+                              into ``cold_miss`` of another stepping
+\                     2248    the traces are written with those options
+\                     2258    the revision before, for a directed case, is run
+                              at the same set count
+\                     2273    the README of the set that was written
+===================== ======= ==================================================
+
 11 Known weaknesses
 ===================
 
@@ -1093,4 +1478,18 @@ Guarded reads            The one-hot reads that replaced the indexed table reads
                          old against new RTL was refused by the equivalence tool for
                          the word-level reference, and every reachable index lies
                          between 0 and 11.
+Capacity pass without    The capacity pass touches each page once in each pass, so the
+second walks             eviction by a page walked again, for which the floor of 0.9
+                         leaves room, never takes place in it. The derivative gives
+                         1.000, and no run shows the floor being approached by that
+                         effect (section 10.11).
+One-sided table values   A scan length taken too short, or a set count too small, in
+                         the testbench's table only takes more pages as cleared or
+                         evicted. Such a mistake keeps fewer hits under the bound and
+                         fails no run (section 10.12).
+Set 246 case and the     The replacement case in set 246 answers the mutant of that
+mutant draw              set's recent-way bit only when bank 2 takes no other fill
+                         (section 10.13). The recent-way bits of the other 1,022 sets
+                         and banks are covered by the traces and the capacity pass
+                         alone.
 ======================== ===============================================================

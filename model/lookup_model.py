@@ -5,6 +5,9 @@
 MASK44 = (1 << 44) - 1
 MASK27 = (1 << 27) - 1
 
+# sets per TLB way and bank
+TLB_SETS = 128
+
 # TLB word fields
 WORD_VALID = 57
 WORD_CTX = 50
@@ -20,6 +23,14 @@ CLEAR_WAIT = 3
 
 def popcount(value):
     return bin(value).count("1")
+
+
+def tlb_set(vpn, sets):
+    return (vpn >> 2) % sets
+
+
+def tlb_tag(vpn, sets):
+    return vpn >> (2 + sets.bit_length() - 1)
 
 
 def unpack_batch(data):
@@ -354,9 +365,9 @@ class LineMergeModel:
 
 class TlbBankModel:
 
-    def __init__(self, bank):
+    def __init__(self, bank, sets=TLB_SETS):
         self.bank = bank
-        self.memory = [[0] * 128, [0] * 128]
+        self.memory = [[0] * sets, [0] * sets]
         self.read_data = [0, 0]
         self.reset()
 
@@ -441,11 +452,12 @@ class TlbBankModel:
 
 class TlbReplacementModel:
 
-    def __init__(self):
+    def __init__(self, sets=TLB_SETS):
+        self.sets = sets
         self.reset()
 
     def reset(self):
-        self.recent = [[0] * 128 for _ in range(4)]
+        self.recent = [[0] * self.sets for _ in range(4)]
 
     def regs(self):
         return {}
@@ -478,7 +490,8 @@ def empty_rs():
 
 class BankCrossbarModel:
 
-    def __init__(self):
+    def __init__(self, sets=TLB_SETS):
+        self.sets = sets
         self.reset()
 
     def reset(self):
@@ -519,7 +532,8 @@ class BankCrossbarModel:
             for g in range(4):
                 if (sel >> g) & 1:
                     vpn = xb["vpn"][g]
-            bank_request.append({"set": (vpn >> 2) & 0x7F, "tag": (vpn >> 9) & 0x7FFFF, "ctx": xb["ctx"]})
+            bank_request.append({"set": tlb_set(vpn, self.sets), "tag": tlb_tag(vpn, self.sets),
+                                 "ctx": xb["ctx"]})
         fill_grant = int(
             ins["fill_valid"]
             and not (xb["valid"] and (xb["bank_used"] >> ins["fill_bank"]) & 1)
@@ -597,7 +611,8 @@ class BankCrossbarModel:
 
 class TlbClearModel:
 
-    def __init__(self):
+    def __init__(self, sets=TLB_SETS):
+        self.last_set = sets - 1
         self.reset()
 
     def reset(self):
@@ -649,7 +664,7 @@ class TlbClearModel:
         self.inv_mark = ins["inv_accept"]
         was_reset_clear = self.reset_clear
         if self.reset_clear:
-            if self.set == 127:
+            if self.set == self.last_set:
                 self.reset_clear = 0
                 self.set = 0
             else:
@@ -665,7 +680,7 @@ class TlbClearModel:
                 self.phase = 0
         elif self.state == CLEAR_SCAN:
             if self.phase:
-                if self.set == 127:
+                if self.set == self.last_set:
                     self.state = CLEAR_WAIT
                     self.set = 0
                 else:
@@ -812,15 +827,15 @@ class LookupModel:
     """The lookup pipeline and the top-level units that the lookup author
     owns, evaluated in the order of the unit contracts."""
 
-    def __init__(self, queue_depth=32):
+    def __init__(self, queue_depth=32, sets=TLB_SETS):
         self.batch_input = BatchInputModel(queue_depth)
         self.stream_table = StreamTableModel()
         self.lanes = [AddressLaneModel(i) for i in range(4)]
         self.line_merge = LineMergeModel()
-        self.crossbar = BankCrossbarModel()
-        self.banks = [TlbBankModel(b) for b in range(4)]
-        self.replacement = TlbReplacementModel()
-        self.clear = TlbClearModel()
+        self.crossbar = BankCrossbarModel(sets)
+        self.banks = [TlbBankModel(b, sets) for b in range(4)]
+        self.replacement = TlbReplacementModel(sets)
+        self.clear = TlbClearModel(sets)
         self.output = L2OutputModel()
         self.units = [self.batch_input, self.stream_table] + self.lanes + [
             self.line_merge, self.crossbar, self.replacement, self.clear, self.output]

@@ -4,6 +4,8 @@
 
 from dataclasses import dataclass, field, replace
 
+from lookup_model import TLB_SETS, tlb_set, tlb_tag
+
 FREE, QUEUED, WALKING, READY, REPLAYING = range(5)
 
 PARK_SLOTS = 512
@@ -94,16 +96,18 @@ def unpack_record(word):
     }
 
 
-def tlb_word(entry):
-    tag = entry.vpn >> 9
+def tlb_word(entry, sets=TLB_SETS):
+    tag = tlb_tag(entry.vpn, sets)
     return (1 << 57) | (entry.ctx << 50) | (tag << 31) | (entry.perm << 27) | entry.ppn
 
 
 class MissHandlerModel:
 
-    def __init__(self, miss_entries=12, queue_depth=32, b_stepping=False, b1_stepping=False):
+    def __init__(self, miss_entries=12, queue_depth=32, b_stepping=False, b1_stepping=False,
+                 tlb_sets=TLB_SETS):
         assert 12 <= miss_entries <= 24
         self.miss_entries = miss_entries
+        self.tlb_sets = tlb_sets
         self.queue_depth = queue_depth
         self.b_stepping = b_stepping or b1_stepping
         self.b1_stepping = b1_stepping
@@ -385,8 +389,8 @@ class MissHandlerModel:
             nxt.fill = self.oldest(candidates)
             if nxt.fill is not None:
                 nxt.fill_bank = entries[nxt.fill].vpn & 0x3
-                nxt.fill_set = (entries[nxt.fill].vpn >> 2) & 0x7F
-                nxt.fill_word = tlb_word(entries[nxt.fill])
+                nxt.fill_set = tlb_set(entries[nxt.fill].vpn, self.tlb_sets)
+                nxt.fill_word = tlb_word(entries[nxt.fill], self.tlb_sets)
 
         # parked SRAM write from last cycle's decision
         if s.write is not None:

@@ -35,9 +35,10 @@ class RegisterModel:
     so the environment must call the two clock methods in time order.
     """
 
-    def __init__(self, b_stepping=False, b1_stepping=False):
+    def __init__(self, b_stepping=False, b1_stepping=False, ident=IDENT_VALUE):
         self.b_stepping = b_stepping or b1_stepping
         self.b1_stepping = b1_stepping
+        self.ident = ident
 
         # reg_clk side
         self.request_pin = 0
@@ -156,7 +157,7 @@ class RegisterModel:
     def _read_value(self, ins):
         hit_desc, hit_count, word, index = self._decode()
         if self.access_addr == ADDR_IDENT:
-            return IDENT_VALUE
+            return self.ident
         if self.access_addr == ADDR_STATUS:
             return (ins["inv_busy"] << 1) | ins["clear_busy"]
         if self.b_stepping and self.access_addr == ADDR_PARK_RESERVE:

@@ -7,9 +7,9 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from lookup_model import LookupModel  # noqa: E402
+from lookup_model import TLB_SETS, LookupModel  # noqa: E402
 from miss_model import MissHandlerModel  # noqa: E402
-from register_model import RegisterModel  # noqa: E402
+from register_model import IDENT_VALUE, RegisterModel  # noqa: E402
 from tracker_model import BatchTrackerModel  # noqa: E402
 
 MISS_QUEUE_DEPTH = 32
@@ -39,13 +39,14 @@ class ResetSync:
 
 class VtlbModel:
 
-    def __init__(self, b_stepping=False, miss_entries=MISS_ENTRIES, b1_stepping=False):
+    def __init__(self, b_stepping=False, miss_entries=MISS_ENTRIES, b1_stepping=False,
+                 tlb_sets=TLB_SETS, ident=IDENT_VALUE):
         self.b_stepping = b_stepping or b1_stepping
         self.b1_stepping = b1_stepping
-        self.lookup = LookupModel(MISS_QUEUE_DEPTH)
-        self.miss = MissHandlerModel(miss_entries, MISS_QUEUE_DEPTH, b_stepping, b1_stepping)
+        self.lookup = LookupModel(MISS_QUEUE_DEPTH, tlb_sets)
+        self.miss = MissHandlerModel(miss_entries, MISS_QUEUE_DEPTH, b_stepping, b1_stepping, tlb_sets)
         self.tracker = BatchTrackerModel()
-        self.registers = RegisterModel(b_stepping, b1_stepping)
+        self.registers = RegisterModel(b_stepping, b1_stepping, ident)
         self.core_reset = ResetSync()
         self.reg_reset = ResetSync()
         self.core_cycle = 0

@@ -16,12 +16,10 @@ module tb_maluku_vtlb;
   localparam int          VERSIONS        = 64;
   localparam int          CANDIDATES      = 4;
   localparam int          HIT_BOUND       = 10;
-  localparam int          CLEAR_CYCLES    = 128;
   localparam int          NEVER           = 32'h7fff_ffff;
   localparam int          LONG_AGO        = -1_000_000;
-  localparam int          SCAN_CYCLES     = 256;
+  localparam int          BANK_SETS       = 1024;
   localparam real         DRIVE_DELAY_NS  = 0.001;
-  localparam logic [31:0] IDENT_VALUE     = 32'h5654_0001;
   localparam logic [15:0] RESERVE_ADDR    = 16'h0008;
   localparam int          RESERVE_RESET   = 32;
   localparam int          PARK_SLOTS      = 512;
@@ -51,11 +49,21 @@ module tb_maluku_vtlb;
   // Clocks for which each set was written. A 1.0 ns set places both reg_clk
   // edges a quarter period from the clk edges, clear of the drive and
   // compare points on either side of the rising edge and of the falling edge.
-  localparam int    TRACE_SETS = 4;
-  localparam string TRACE_SET_NAMES      [TRACE_SETS] = '{"cases", "cases_b", "cases_fast", "cases_b1"};
-  localparam real   TRACE_CORE_PERIOD_NS [TRACE_SETS] = '{1.111,   1.111,     1.0,          1.111};
-  localparam real   TRACE_REG_PERIOD_NS  [TRACE_SETS] = '{5.0,     5.0,       5.0,          5.0};
-  localparam real   TRACE_REG_PHASE_NS   [TRACE_SETS] = '{2.5005,  2.5005,    2.25,         2.5005};
+  localparam int    TRACE_SETS = 5;
+  localparam string TRACE_SET_NAMES      [TRACE_SETS] = '{"cases", "cases_b", "cases_fast", "cases_b1", "cases_2k"};
+  localparam real   TRACE_CORE_PERIOD_NS [TRACE_SETS] = '{1.111,   1.111,     1.0,          1.111,      1.111};
+  localparam real   TRACE_REG_PERIOD_NS  [TRACE_SETS] = '{5.0,     5.0,       5.0,          5.0,        5.0};
+  localparam real   TRACE_REG_PHASE_NS   [TRACE_SETS] = '{2.5005,  2.5005,    2.25,         2.5005,     2.5005};
+
+  // TLB of the level that each set was written for. The clear after a core
+  // reset takes one cycle a set and an invalidate scan two. A capacity floor
+  // of 0 asserts nothing.
+  localparam int          TRACE_TLB_SETS       [TRACE_SETS] = '{128,  128,  128,  128,  256};
+  localparam int          TRACE_CLEAR_CYCLES   [TRACE_SETS] = '{128,  128,  128,  128,  256};
+  localparam int          TRACE_SCAN_CYCLES    [TRACE_SETS] = '{256,  256,  256,  256,  512};
+  localparam logic [31:0] TRACE_IDENT          [TRACE_SETS] = '{32'h5654_0001, 32'h5654_0001, 32'h5654_0001,
+                                                               32'h5654_0001, 32'h5654_0002};
+  localparam real         TRACE_CAPACITY_FLOOR [TRACE_SETS] = '{0.0,  0.0,  0.0,  0.0,  0.9};
 
   // ==========================================================================
   // Design under test
@@ -144,6 +152,11 @@ module tb_maluku_vtlb;
   bit    stepping_b;
   bit    stepping_b1;
   string trace_set;
+  int    tlb_sets;
+  int    clear_cycles;
+  int    scan_cycles;
+  logic [31:0] ident_value;
+  real   capacity_floor;
   real   period_ns;
   real   reg_period_ns;
   real   reg_phase_ns;
@@ -152,6 +165,8 @@ module tb_maluku_vtlb;
   int    fault_threshold;
   int    steady_first;
   int    steady_end;
+  int    capacity_first;
+  int    capacity_end;
   bit    drain_check;
   bit    failed;
   bit    core_finished;
@@ -215,7 +230,7 @@ module tb_maluku_vtlb;
   int          page_response [bit [34:0]];
   int          page_walk     [bit [34:0]];
   bit          page_readable [bit [34:0]];
-  int          set_installs  [512];
+  int          set_installs  [BANK_SETS];
   bit          page_answered [bit [34:0]];
 
   // invalidates
@@ -228,6 +243,9 @@ module tb_maluku_vtlb;
   int          scan_start_latest [128];
   bit          reopen_pending;
   logic [6:0]  reopen_ctx;
+
+  // pages of the capacity pass, each set once it is walked again
+  bit          capacity_walked [bit [34:0]];
 
   // figures and hazards
   int          hit_latency_max;
@@ -309,6 +327,11 @@ module tb_maluku_vtlb;
 
   function automatic int lane_count(logic [3:0] lanes);
     return int'(lanes[0]) + int'(lanes[1]) + int'(lanes[2]) + int'(lanes[3]);
+  endfunction
+
+  // set and bank of a page, VPN[1:0] being the bank
+  function automatic int bank_set(logic [27:0] vpn);
+    return int'(vpn[9:0]) % (4 * tlb_sets);
   endfunction
 
   // ==========================================================================
@@ -783,7 +806,7 @@ module tb_maluku_vtlb;
     if (page_response[key] < scan_start_latest[ctx]) begin
       return 1'b0;
     end
-    if (set_installs[vpn[8:0]] > 2) begin
+    if (set_installs[bank_set(vpn)] > 2) begin
       return 1'b0;
     end
     for (int id = 0; id < 32; id++) begin
@@ -800,8 +823,8 @@ module tb_maluku_vtlb;
   // of them to rise bounds the start of the scan from above. A fill answered
   // before that bound is taken as cleared.
   task automatic note_scan_end(logic [6:0] ctx, int cycle);
-    if (cycle - SCAN_CYCLES - 1 < scan_start_latest[ctx]) begin
-      scan_start_latest[ctx] = cycle - SCAN_CYCLES - 1;
+    if (cycle - scan_cycles - 1 < scan_start_latest[ctx]) begin
+      scan_start_latest[ctx] = cycle - scan_cycles - 1;
     end
   endtask
 
@@ -846,6 +869,56 @@ module tb_maluku_vtlb;
   endtask
 
   // ==========================================================================
+  // Capacity pass
+  // ==========================================================================
+
+  // Every page of a batch accepted in the window joins the pass. A page
+  // walked after that has missed, and the pages never walked again give the
+  // hit fraction.
+  task automatic note_capacity_batch(int slot, int k);
+    int          stream;
+    int          version;
+    logic [43:0] address;
+    stream  = int'(slot_stream[slot]);
+    version = slot_version[slot];
+    if (last_version(stream, k) != version) begin
+      fail($sformatf("core cycle %0d: capacity pass batch %0h accepted while stream %0d is rewritten",
+                     k, slot_number[slot], stream));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      address = lane_address(slot, version, lane);
+      if (slot_lanes[slot][lane] && version_enable[stream][version]
+          && !capacity_walked.exists({version_ctx[stream][version], address[43:16]})) begin
+        capacity_walked[{version_ctx[stream][version], address[43:16]}] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic finish_capacity();
+    int  walked;
+    real fraction;
+    if (capacity_end <= capacity_first) begin
+      return;
+    end
+    if (capacity_walked.size() == 0) begin
+      fail($sformatf("end of run: no page accepted in the capacity pass, core cycles %0d to %0d",
+                     capacity_first, capacity_end - 1));
+    end
+    walked = 0;
+    foreach (capacity_walked[page]) begin
+      walked += int'(capacity_walked[page]);
+    end
+    fraction = real'(capacity_walked.size() - walked) / real'(capacity_walked.size());
+    $display("FIGURE capacity_hit_fraction %0.3f", fraction);
+    $display("capacity pass: %0d pages from core cycle %0d to %0d, %0d walked again",
+             capacity_walked.size(), capacity_first, capacity_end - 1, walked);
+    if (fraction < capacity_floor) begin
+      fail($sformatf("end of run: capacity hit fraction %0.3f below the floor %0.3f of trace set %s",
+                     fraction, capacity_floor, trace_set));
+    end
+  endtask
+
+  // ==========================================================================
   // Core-side checks
   // ==========================================================================
 
@@ -857,7 +930,7 @@ module tb_maluku_vtlb;
     for (int id = 0; id < 32; id++) begin
       walk_busy[id] = 1'b0;
     end
-    for (int set = 0; set < 512; set++) begin
+    for (int set = 0; set < BANK_SETS; set++) begin
       set_installs[set] = 0;
     end
     release_order.delete();
@@ -1086,6 +1159,9 @@ module tb_maluku_vtlb;
     if (stepping_b1) begin
       check_walk_limit(k, ctx, vpn);
     end
+    if (capacity_walked.exists({ctx, vpn})) begin
+      capacity_walked[{ctx, vpn}] = 1'b1;
+    end
     walk_busy[id]  = 1'b1;
     walk_ctx[id]   = ctx;
     walk_vpn[id]   = vpn;
@@ -1106,7 +1182,7 @@ module tb_maluku_vtlb;
       page_response[key] = k;
       page_walk[key]     = walk_cycle[id];
       page_readable[key] = mmu_rsp_data[27];
-      set_installs[walk_vpn[id][8:0]]++;
+      set_installs[bank_set(walk_vpn[id])]++;
     end
   endtask
 
@@ -1165,6 +1241,9 @@ module tb_maluku_vtlb;
     slot_seen[slot]     = 1'b0;
     release_order.push_back(slot);
     classify_batch(slot, k);
+    if (k >= capacity_first && k < capacity_end) begin
+      note_capacity_batch(slot, k);
+    end
   endtask
 
   task automatic check_reset_outputs(int k);
@@ -1202,7 +1281,7 @@ module tb_maluku_vtlb;
     check_holds(k);
 
     // ports stay idle through the TLB clear
-    if (k <= core_last_low + 2 + CLEAR_CYCLES
+    if (k <= core_last_low + 2 + clear_cycles
         && (bat_ready || mmu_rsp_ready || mmu_inv_ready || rel_valid || l2_req_valid != 4'b0
             || mmu_req_valid || mmu_inv_done)) begin
       fail($sformatf("core cycle %0d: a port is active during the TLB clear after reset", k));
@@ -1347,7 +1426,7 @@ module tb_maluku_vtlb;
     if (reg_access_write && reg_rdata != 32'b0) begin
       fail($sformatf("reg cycle %0d: write to %0h acknowledged with read data %0h", j, reg_access_addr, reg_rdata));
     end
-    if (!reg_access_write && reg_access_addr == 16'h0000 && reg_rdata != IDENT_VALUE) begin
+    if (!reg_access_write && reg_access_addr == 16'h0000 && reg_rdata != ident_value) begin
       fail($sformatf("reg cycle %0d: IDENT read %0h", j, reg_rdata));
     end
     if (!reg_access_write && !address_mapped(reg_access_addr) && reg_rdata != 32'b0) begin
@@ -1485,7 +1564,7 @@ module tb_maluku_vtlb;
     end
     reopen_pending = 1'b0;
     reopen_ctx = 7'b0;
-    for (int set = 0; set < 512; set++) begin
+    for (int set = 0; set < BANK_SETS; set++) begin
       set_installs[set] = 0;
     end
     stage_base_lo = 32'b0;
@@ -1551,8 +1630,17 @@ module tb_maluku_vtlb;
     if (set < 0) begin
       fail($sformatf("testbench: unknown +traces=%s", trace_set));
     end
-    reg_period_ns = TRACE_REG_PERIOD_NS[set];
-    reg_phase_ns  = TRACE_REG_PHASE_NS[set];
+    reg_period_ns  = TRACE_REG_PERIOD_NS[set];
+    reg_phase_ns   = TRACE_REG_PHASE_NS[set];
+    tlb_sets       = TRACE_TLB_SETS[set];
+    clear_cycles   = TRACE_CLEAR_CYCLES[set];
+    scan_cycles    = TRACE_SCAN_CYCLES[set];
+    ident_value    = TRACE_IDENT[set];
+    capacity_floor = TRACE_CAPACITY_FLOOR[set];
+    if (4 * tlb_sets > BANK_SETS) begin
+      fail($sformatf("testbench: trace set %s has %0d TLB sets, more than the %0d tracked",
+                     trace_set, tlb_sets, BANK_SETS / 4));
+    end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = TRACE_CORE_PERIOD_NS[set];
     end
@@ -1572,6 +1660,8 @@ module tb_maluku_vtlb;
     steady_first    = int'(meta[3]);
     steady_end      = int'(meta[4]);
     drain_check     = meta[5][0];
+    capacity_first  = int'(meta[6]);
+    capacity_end    = int'(meta[7]);
     if (core_cycles <= 0 || core_cycles > CORE_LINES || reg_cycles <= 0 || reg_cycles > REG_LINES) begin
       fail($sformatf("testbench: trace %s missing or too long (%0d core, %0d reg cycles)",
                      test_name, core_cycles, reg_cycles));
@@ -1598,6 +1688,7 @@ module tb_maluku_vtlb;
     if (stepping_b1 && limit_written && walks_checked == 0) begin
       fail("end of run: WALK_LIMIT was set, but no walk was checked against it");
     end
+    finish_capacity();
     $display("FIGURE cycles %0d", core_cycles);
     if (steady_end > steady_first) begin
       $display("FIGURE hit_translations_per_cycle %0.3f",

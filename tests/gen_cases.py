@@ -5,6 +5,7 @@
 
 import argparse
 import bisect
+import functools
 import importlib
 import pathlib
 import random
@@ -14,6 +15,11 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # Entries of the miss-merge table, as the specification sets MISS_ENTRIES
 MISS_ENTRIES = 12
+
+# TLB of the released levels and of the 2,048-entry derivative
+TLB_SETS = 128
+TLB2K_SETS = 256
+TLB2K_IDENT = 0x5654_0002
 
 # ----------------------------------------------------------------------------
 # Time base
@@ -42,6 +48,7 @@ TIME_BASES = {
     "cases_b":    TimeBase(2222, 10000, 5001),
     "cases_fast": TimeBase(2000, 10000, 4500),
     "cases_b1":   TimeBase(2222, 10000, 5001),
+    "cases_2k":   TimeBase(2222, 10000, 5001),
 }
 
 MAX_CORE_CYCLES = 16384
@@ -366,6 +373,7 @@ class Environment:
         self.observer = observer
         self.base_checks = []
         self.notes = None
+        self.capacity = None
         self.log = {"invalidate": [], "done": [], "walk": [], "waiting": [],
                     "response": [], "line": [], "read": [], "loop": []}
         self.last_event = max([0] + [batch.at for batch in batches]
@@ -575,6 +583,8 @@ class TlbCopies:
         lookup = importlib.import_module("lookup_model")
         self.clear_idle = lookup.CLEAR_IDLE
         self.clear_drain = lookup.CLEAR_DRAIN
+        self.tlb_set = lookup.tlb_set
+        self.tlb_tag = lookup.tlb_tag
         self.name = name
         self.double_hits = 0
         self.draining_hits = 0
@@ -607,7 +617,9 @@ class TlbCopies:
             ctx = (out["mmu_req_data"] >> 28) & 0x7F
             vpn = out["mmu_req_data"] & 0xFFFFFFF
             memory = model.lookup.banks[vpn & 3].memory
-            held = any(word_page(way[(vpn >> 2) & 0x7F]) == (ctx, vpn >> 9) for way in memory)
+            sets = len(memory[0])
+            page = (ctx, self.tlb_tag(vpn, sets))
+            held = any(word_page(way[self.tlb_set(vpn, sets)]) == page for way in memory)
             if held and not (clear.state != self.clear_idle and clear.ctx == ctx):
                 self.second_walks += 1
 
@@ -616,11 +628,13 @@ class TlbCopies:
 # Simulation
 # ----------------------------------------------------------------------------
 
-def simulate(env, model_class, b_stepping=False, time_base=TIME_BASES["cases"], b1_stepping=False):
+def simulate(env, model_class, b_stepping=False, time_base=TIME_BASES["cases"], b1_stepping=False,
+             tlb=None):
+    tlb = tlb or {}
     if b1_stepping:
-        model = model_class(b1_stepping=True)
+        model = model_class(b1_stepping=True, **tlb)
     else:
-        model = model_class(b_stepping=b_stepping)
+        model = model_class(b_stepping=b_stepping, **tlb)
     env.copies = TlbCopies(env.name)
     core_lines = ([], [])
     reg_lines = ([], [])
@@ -684,6 +698,8 @@ def write_case(directory, env, core_lines, reg_lines, core_cycles, label=None):
         steady_end = env.marks["ready"] + env.steady[1]
     meta = [core_cycles, len(reg_lines[0]), env.threshold, steady_first,
             steady_end, 1]
+    if env.capacity:
+        meta += list(env.capacity.window(env))
     (directory / "meta.hex").write_text(
         header + "\n".join("%08x" % word for word in meta) + "\n")
 
@@ -764,18 +780,25 @@ def run_workload(seed):
                        steady=(steady_start + 24, steady_start + steady_length))
 
 
-def run_cold_miss(seed):
+def run_cold_miss(seed, sets=TLB_SETS, capacity=False):
     generator = random.Random(seed)
     streams = [PagedStream(2, 0x0200000, ctx=17), PagedStream(7, 0x0A00010, ctx=33)]
     batches = []
 
     # Three pages in one set of bank 2 (set 118). After fills of the first
     # two and a hit on the second, the third fill must replace the first,
-    # so the second hits again and the first is walked again.
-    same_set = PagedStream(6, 0x0E001DA, ctx=35)
-    order = [0, 512, 512, 1024, 512, 0]
-    batches += [Batch(60 * step, same_set.number, [same_set.index(page, step)], lanes=0x1)
-                for step, page in enumerate(order)]
+    # so the second hits again and the first is walked again. With 256 sets
+    # the case runs again at the end of the run in set 246, the other set
+    # whose low seven bits are 118. Bank 2 then takes no other fill, as for
+    # set 118 before the traffic starts.
+    same_sets = [PagedStream(6 + 2 * half, 0x0E001DA + 0x200 * half, ctx=35 + half)
+                 for half in range(sets // TLB_SETS)]
+    apart = 4 * sets
+    order = [0, apart, apart, 2 * apart, apart, 0]
+    for half, same_set in enumerate(same_sets):
+        batches += [Batch(LATE_SET_CASE * half + 60 * step, same_set.number,
+                          [same_set.index(page, step)], lanes=0x1)
+                    for step, page in enumerate(order)]
     at = 420
     next_page = [0, 0]
     for number in range(220):
@@ -809,21 +832,113 @@ def run_cold_miss(seed):
         at += generator.choice([1, 1, 1, 2, 3, 6])
     random_walk = random_latency(seed + 100, 12, 90)
 
+    sweep = None
+    if capacity:
+        sweep = CapacityPass(PagedStream(9, 0x0400000, ctx=37), CAPACITY_START, CAPACITY_GAP,
+                             sets, generator)
+        streams.append(sweep.stream)
+        batches += sweep.first + sweep.second
+
     def latency(walk, k, offset):
-        if walk.ctx == same_set.ctx:
+        if any(walk.ctx == same_set.ctx for same_set in same_sets):
             return k + 20
+        if sweep and walk.ctx == sweep.stream.ctx:
+            return k + CAPACITY_WALK
         return random_walk(walk, k, offset)
 
     def check(env):
-        walked = [walk.vpn - same_set.base_vpn for _, walk in env.log["walk"]
-                  if walk.ctx == same_set.ctx]
-        if walked != [0, 512, 1024, 0]:
-            raise RuntimeError("cold_miss: pages of set 118 walked in the order %s" % walked)
+        for same_set in same_sets:
+            walked = [walk.vpn - same_set.base_vpn for _, walk in env.log["walk"]
+                      if walk.ctx == same_set.ctx]
+            if walked != [0, apart, 2 * apart, 0]:
+                raise RuntimeError("cold_miss: pages of set %d walked in the order %s"
+                                   % ((same_set.base_vpn >> 2) % sets, walked))
 
     mmu = Mmu(0, latency, ReadyPattern())
-    return Environment("cold_miss", seed, batches, mmu,
-                       setup_operations(streams + [same_set]) + counter_reads(),
-                       checks=[check])
+    env = Environment("cold_miss", seed, batches, mmu,
+                      setup_operations(streams + same_sets) + counter_reads(),
+                      checks=[check])
+    if sweep:
+        env.checks.append(sweep.check)
+        env.capacity = sweep
+        env.notes = sweep.notes
+    return env
+
+
+# ----------------------------------------------------------------------------
+# Capacity pass
+# ----------------------------------------------------------------------------
+
+# The second pass starts once every walk of the first has been answered and
+# the fills are older than the testbench's residency age.
+CAPACITY_PAGES = 1536
+CAPACITY_START = 1200
+CAPACITY_GAP = 7600
+CAPACITY_WALK = 16
+
+# offset of the replacement case in set 246, after the capacity pass
+LATE_SET_CASE = 9600
+
+
+class CapacityPass:
+    """Two passes over 1,536 consecutive pages of one stream, one batch a
+    cycle with four pages in four banks. With 256 sets no set and bank takes
+    more than two of the pages, and with 128 sets each takes three."""
+
+    def __init__(self, stream, start, gap, sets, generator):
+        self.stream = stream
+        self.sets = sets
+        self.first = []
+        self.second = []
+        for number in range(CAPACITY_PAGES // 4):
+            pages = [4 * number + lane for lane in range(4)]
+            for batches, at in ((self.first, start), (self.second, start + gap)):
+                lines = [generator.randrange(1024) for _ in range(4)]
+                batches.append(Batch(at + number, stream.number, lane_indices(stream, pages, lines)))
+
+    def window(self, env):
+        accepts = [batch.accepted_at for batch in self.second]
+        return min(accepts), max(accepts) + 1
+
+    def walked_again(self, env):
+        first, _ = self.window(env)
+        return {walk.vpn for k, walk in env.log["walk"]
+                if walk.ctx == self.stream.ctx and k >= first}
+
+    def fraction(self, env):
+        return 1 - len(self.walked_again(env)) / CAPACITY_PAGES
+
+    def check(self, env):
+        first, end = self.window(env)
+        pages = sorted(self.stream.page_vpn(page) for page in range(CAPACITY_PAGES))
+        walked = sorted(walk.vpn for k, walk in env.log["walk"]
+                        if walk.ctx == self.stream.ctx and k < first)
+        answered = [k for k, walk in env.log["response"] if walk.ctx == self.stream.ctx and k < first]
+        if walked != pages or len(answered) != len(pages) or max(answered) + 64 > first:
+            raise RuntimeError("cold_miss: first capacity pass walked %d of %d pages, last answer "
+                               "in cycle %s, second pass from cycle %d"
+                               % (len(set(walked) & set(pages)), len(pages), max(answered, default=None),
+                                  first))
+        second = set(map(id, self.second))
+        others = [batch.number for batch in env.source.accepted
+                  if first <= batch.accepted_at < end and id(batch) not in second]
+        if end - first < len(self.second) or others:
+            raise RuntimeError("cold_miss: second capacity pass accepted in cycles %d to %d beside "
+                               "batches %s" % (first, end - 1, others[:8]))
+
+        # The pages fit in two ways of 256 sets, and no page may miss again.
+        # In 128 sets each set and bank takes three, and most must miss.
+        again = len(self.walked_again(env))
+        fits = CAPACITY_PAGES <= 2 * 4 * self.sets
+        if (fits and again) or (not fits and 2 * again <= CAPACITY_PAGES):
+            raise RuntimeError("cold_miss: %d of %d pages walked again in the second capacity pass "
+                               "with %d sets" % (again, CAPACITY_PAGES, self.sets))
+
+    def notes(self, env):
+        first, end = self.window(env)
+        return ("  capacity pass: second pass accepted in cycles %d to %d, %d of %d pages walked "
+                "again, hit fraction %.3f" % (first, end - 1, len(self.walked_again(env)),
+                                              CAPACITY_PAGES, self.fraction(env)))
 
 
 def run_exhaustion(seed):
@@ -1070,8 +1185,13 @@ def run_faults(seed):
                        checks=[check])
 
 
-def run_invalidate(seed):
+def run_invalidate(seed, scan_cycles=256):
     generator = random.Random(seed)
+
+    # A longer scan stretches every invalidate and the slow walks below, and
+    # each later phase moves by the cycles added before it. The traffic of
+    # the first phase ends 104 cycles before the ctx 3 phase at either length.
+    longer = scan_cycles - 256
     streams = [PagedStream(11, 0x0B00000, ctx=60), PagedStream(12, 0x0C00000, ctx=61)]
     batches = []
     at = 0
@@ -1100,7 +1220,7 @@ def run_invalidate(seed):
     # Walks of ctx 3 wait at the port when its invalidate is accepted, and
     # batches accepted just before still miss on new pages. The MMU takes
     # no walk until mmu_inv_done.
-    start = 2600
+    start = 2600 + 6 * longer
     third = PagedStream(13, 0x0F30080, ctx=3)
     streams.append(third)
     queued = [Batch(start + at, third.number, lane_indices(third, pages, [at, 1, 2, 3]))
@@ -1109,23 +1229,25 @@ def run_invalidate(seed):
 
     # A hit of ctx 3 waits in the lane 0 output register, and another in the
     # pipeline, while lane 0 is held past the end of the scan.
-    waiting_hits = [Batch(start + at, third.number,
+    waiting_hits = [Batch(start + longer + at, third.number,
                           lane_indices(third, [0, 1, 2, 3], [at, 1, 2, 3]))
                     for at in (390, 401)]
-    invalidates.append((start + 403, 3))
+    invalidates.append((start + longer + 403, 3))
 
     # Six lane 0 records on page 20 of ctx 3 are answered before the
     # invalidate. Lane 0, its skid buffer and the replay buffer hold five,
     # so the entry is still replaying at the accept and is marked stale.
     # Four lane 0 handshakes after the accept let its last record into the
     # lane, where it waits past the scan.
-    stale_records = [Batch(start + 900 + 2 * number, third.number, [third.index(20, 40 + number)],
-                           lanes=0x1)
+    third_start = start + 2 * longer
+    stale_records = [Batch(third_start + 900 + 2 * number, third.number,
+                           [third.index(20, 40 + number)], lanes=0x1)
                      for number in range(6)]
-    invalidates.append((start + 970, 3))
+    invalidates.append((third_start + 970, 3))
     batches += queued + waiting_hits + stale_records
-    lane_zero = ReadyPattern(low_windows=[(start + 398, start + 750), (start + 920, start + 976),
-                                            (start + 980, start + 1300)])
+    lane_zero = ReadyPattern(low_windows=[(start + longer + 398, third_start + 750),
+                                            (third_start + 920, third_start + 976),
+                                            (third_start + 980, third_start + longer + 1300)])
     l2_ready = [lane_zero] + [ReadyPattern() for _ in range(3)]
 
     # The walk of page 0 of ctx 4 is outstanding when its invalidate is
@@ -1134,7 +1256,7 @@ def run_invalidate(seed):
     fourth = PagedStream(14, 0x0F40100, ctx=4)
     streams.append(fourth)
     release = {}
-    outstanding_start = start + 1400
+    outstanding_start = start + 3 * longer + 1400
     outstanding = Batch(outstanding_start, fourth.number, [fourth.index(0, 3)], lanes=0x1)
     behind = Batch(outstanding_start + 16, fourth.number, [fourth.index(1, 4)], lanes=0x1)
     release[fourth.page_vpn(0)] = outstanding_start + 60
@@ -1144,20 +1266,20 @@ def run_invalidate(seed):
     # Page 12 of ctx 4 is answered while one-lane hits on page 8, in the
     # same bank, fill XB every cycle, so that its TLB write still waits
     # for a grant when the invalidate of ctx 4 is accepted.
-    pending_start = start + 1800
+    pending_start = start + 4 * longer + 1800
     answer = pending_start + 160
     warm = Batch(pending_start, fourth.number, [fourth.index(8, 1)], lanes=0x1)
     pending = Batch(pending_start + 100, fourth.number, [fourth.index(12, 2)], lanes=0x1)
     bank_hits = [Batch(at, fourth.number, [fourth.index(8, at % 1024)], lanes=0x1)
                  for at in range(answer - 10, answer + 7)]
-    again = Batch(answer + 400, fourth.number, [fourth.index(12, 9)], lanes=0x1)
+    again = Batch(answer + longer + 400, fourth.number, [fourth.index(12, 9)], lanes=0x1)
     release[fourth.page_vpn(12)] = answer
     invalidates.append((answer + 4, 4))
     batches += [warm, pending, again] + bank_hits
 
     def latency(walk, k, offset):
         if walk.vpn in slow_pages:
-            return k + slow.randint(450, 550)
+            return k + slow.randint(450, 550) + longer
         if walk.ctx == fourth.ctx and walk.vpn in release and offset is not None:
             return max(k + 4, k - offset + release[walk.vpn])
         if walk.ctx in (third.ctx, fourth.ctx):
@@ -1187,12 +1309,12 @@ def run_invalidate(seed):
                                % (walks, done[first_index]))
         lane_zero_lines = [k for k, lane, data in env.log["line"] if lane == 0 and first < k]
         held = [k for k in lane_zero_lines if second < k < done[second_index]]
-        if not held or min(held) < second + 256:
+        if not held or min(held) < second + scan_cycles:
             raise RuntimeError("invalidate: lane 0 hits taken in cycles %s" % held)
         answered = [k for k, walk in env.log["response"] if walk.ctx == third.ctx and k > second]
         stale = [k for k in lane_zero_lines if third_accept < k < done[third_index]]
         if (not answered or answered[0] > third_accept or len(stale) != 6
-                or stale[5] < third_accept + 256):
+                or stale[5] < third_accept + scan_cycles):
             raise RuntimeError("invalidate: stale records answered %s, taken %s"
                                % (answered, stale))
 
@@ -1400,7 +1522,9 @@ def observe_drain(page):
 
     def observer(env, model, k):
         bank = model.lookup.banks[vpn & 3]
-        words = tuple(way[(vpn >> 2) & 0x7F] for way in bank.memory)
+        sets = len(bank.memory[0])
+        env.log["tag"] = importlib.import_module("lookup_model").tlb_tag(vpn, sets)
+        words = tuple(way[(vpn >> 2) % sets] for way in bank.memory)
         last = env.log["set"][-1][1] if env.log["set"] else None
         if words != last:
             env.log["set"].append((k, words))
@@ -1505,7 +1629,7 @@ def run_drain_double_way(seed):
         previous = (0, 0)
         for k, words in env.log["set"]:
             for way in range(2):
-                if words[way] != previous[way] and word_page(words[way]) == (key[0], key[1] >> 9):
+                if words[way] != previous[way] and word_page(words[way]) == (key[0], env.log["tag"]):
                     fills.append("way %d in %d" % (way, k - 1))
             previous = words
         kept_answers = [k for k, walk in env.log["response"] if walk.vpn == probe.page_vpn(kept_page)]
@@ -1999,6 +2123,13 @@ B1_RUNS = {
     "walk_limit_change": (run_walk_limit_change, 15),
 }
 
+# Runs of the 2,048-entry derivative, written on its own model: every B run
+# and the B1 stepping's directed runs. The set in cold_miss and the phases of
+# invalidate follow the larger TLB, and cold_miss carries the capacity pass.
+TLB2K_RUNS = dict(B_RUNS, **B1_RUNS)
+TLB2K_RUNS["cold_miss"] = (functools.partial(run_cold_miss, sets=TLB2K_SETS, capacity=True), 2)
+TLB2K_RUNS["invalidate"] = (functools.partial(run_invalidate, scan_cycles=2 * TLB2K_SETS), 6)
+
 # Runs outside the committed traces, for either stepping. They are written
 # only when named, and only into a folder given with --out.
 NAMED_RUNS = {
@@ -2021,9 +2152,26 @@ unchanged on it with ``+stepping=b1 +traces=cases_b``.
 """
 
 
-def write_readme(directory):
+TLB2K_README = """\
+.. ===========================================================================
+.. README.rst: testbench traces of the 2,048-entry derivative
+.. ===========================================================================
+.. generated by tests/gen_cases.py (make cases-2k), do not edit
+
+The run folders here hold the twelve runs of the B stepping and the two
+directed runs of the B1 stepping, written by the reference model through
+``make cases-2k`` (``--stepping 2k``) with 256 sets per TLB way, for a
+1.111 ns ``clk`` and a 5.0 ns ``reg_clk``. The clear after a core reset
+takes 256 cycles, an invalidate scan 512 and IDENT reads 0x5654_0002, so no
+trace of ``tests/cases_b`` or ``tests/cases_b1`` replays on the derivative.
+``cold_miss`` holds the capacity pass. The testbench replays every run
+with ``+stepping=b1 +traces=cases_2k``.
+"""
+
+
+def write_readme(directory, text):
     directory.mkdir(parents=True, exist_ok=True)
-    (directory / "README.rst").write_text(B1_README)
+    (directory / "README.rst").write_text(text)
 
 
 # ----------------------------------------------------------------------------
@@ -2033,16 +2181,20 @@ def write_readme(directory):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench traces.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: every committed run)")
-    parser.add_argument("--stepping", choices=("base", "b", "b1"), default="base",
-                        help="revision whose runs are written (default: base)")
+    parser.add_argument("--stepping", choices=("base", "b", "b1", "2k"), default="base",
+                        help="revision whose runs are written, 2k for the 2,048-entry "
+                             "derivative (default: base)")
     parser.add_argument("--grade", choices=("fast",), default=None,
                         help="write the 1.0 GHz grade's traces (B stepping only)")
+    parser.add_argument("--capacity", action="store_true",
+                        help="put the capacity pass into cold_miss, as --stepping 2k always does")
     parser.add_argument("--model-dir", default=str(ROOT / "model"),
                         help="folder holding vtlb_model.py")
     parser.add_argument("--out", default=None,
                         help="folder that receives one folder per run "
                              "(default: tests/cases, tests/cases_b for the B stepping, "
-                             "tests/cases_b1 for the B1 stepping, tests/cases_fast for the grade)")
+                             "tests/cases_b1 for the B1 stepping, tests/cases_fast for the grade, "
+                             "tests/cases_2k for the 2,048-entry derivative)")
     arguments = parser.parse_args()
     if arguments.grade and arguments.stepping != "b":
         parser.error("--grade fast needs --stepping b")
@@ -2050,19 +2202,34 @@ def main():
     sys.path.insert(0, arguments.model_dir)
     model_class = importlib.import_module("vtlb_model").VtlbModel
 
+    # The derivative has the B1 function, so it is written as B1 with its
+    # own TLB and IDENT.
+    tlb2k = arguments.stepping == "2k"
     b_stepping = arguments.stepping == "b"
-    b1_stepping = arguments.stepping == "b1"
-    runs = B1_RUNS if b1_stepping else B_RUNS if b_stepping else RUNS
+    b1_stepping = arguments.stepping in ("b1", "2k")
+    tlb = {"tlb_sets": TLB2K_SETS, "ident": TLB2K_IDENT} if tlb2k else {}
+    runs = TLB2K_RUNS if tlb2k else B1_RUNS if b1_stepping else B_RUNS if b_stepping else RUNS
 
     # The B runs can be written on the B1 model too, to compare with cases_b.
-    named_runs = dict(NAMED_RUNS, **B_RUNS) if b1_stepping else NAMED_RUNS
+    named_runs = dict(NAMED_RUNS, **B_RUNS) if b1_stepping and not tlb2k else NAMED_RUNS
+    if arguments.capacity and not tlb2k:
+        if arguments.out is None:
+            parser.error("--capacity needs --out, except with --stepping 2k")
+        capacity_run = (functools.partial(run_cold_miss, capacity=True), RUNS["cold_miss"][1])
+        if "cold_miss" in runs:
+            runs = dict(runs, cold_miss=capacity_run)
+        else:
+            named_runs = dict(named_runs, cold_miss=capacity_run)
     names = arguments.runs or list(runs)
     unknown = [name for name in names if name not in runs and name not in named_runs]
     if unknown:
         parser.error("unknown run %s" % ", ".join(unknown))
     if arguments.out is None and any(name not in runs for name in names):
         parser.error("runs outside the committed set need --out")
-    if arguments.grade:
+    if tlb2k:
+        trace_set = "cases_2k"
+        label = "2,048-entry derivative"
+    elif arguments.grade:
         trace_set = "cases_fast"
         label = "B stepping, 1.0 GHz grade"
     elif b_stepping:
@@ -2081,7 +2248,7 @@ def main():
         build, seed = runs[name] if name in runs else named_runs[name]
         env = build(seed)
         core_lines, reg_lines, core_cycles = simulate(env, model_class, b_stepping, time_base,
-                                                      b1_stepping)
+                                                      b1_stepping, tlb)
         env.core_lines = core_lines[1]
         for check in env.checks:
             check(env)
@@ -2091,7 +2258,8 @@ def main():
         if env.base_checks:
             base_env = build(seed)
             b_before = b1_stepping and name in B1_RUNS
-            base_env.core_lines = simulate(base_env, model_class, b_before, time_base)[0][1]
+            base_env.core_lines = simulate(base_env, model_class, b_before, time_base,
+                                           tlb=tlb)[0][1]
             for check in env.base_checks:
                 check(env, base_env)
 
@@ -2105,7 +2273,7 @@ def main():
             print(env.notes(env))
 
     if b1_stepping and not arguments.runs:
-        write_readme(pathlib.Path(out))
+        write_readme(pathlib.Path(out), TLB2K_README if tlb2k else B1_README)
 
 
 if __name__ == "__main__":
