@@ -40,8 +40,9 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # The SRAM views have a typical corner only, so they take a double derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+# The 2,048-entry derivative has no fakeram7_128x64, which is then not read.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells -quiet */fakeram7_128x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells -quiet */fakeram7_128x64]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
