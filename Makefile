@@ -132,10 +132,13 @@ scan-shift:
 	  --first-stage '$(SYNC_FIRST_STAGE)' --timeout $(CHECK_TIMEOUT) --out $(CHECK_DIR)/scan_shift \
 	  $(foreach member,$(SCAN_MEMBERS),--member '$(member)')
 
+# The 2,048-entry derivative reads its own IDENT.
+FOUR_STATE_ARGS = $(if $(filter 2k,$(LEVEL)),+ident=56540002)
+
 four-state:
 	python3 scripts/netlist_models.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/four_state \
 	  --extra tests/four_state_tb.sv
-	$(call run_four_state,$(CHECK_DIR)/four_state/files.f,$(CHECK_DIR)/four_state/sim.log)
+	$(call run_four_state,$(CHECK_DIR)/four_state/files.f,$(CHECK_DIR)/four_state/sim.log,$(FOUR_STATE_ARGS))
 
 vt-mix:
 	python3 scripts/vt_mix.py --netlist $(CHECK_NETLIST)

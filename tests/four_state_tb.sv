@@ -19,7 +19,7 @@ module four_state_tb;
   localparam int          WALK_LATENCY      = 6;
   localparam int          BATCHES           = 6;
   localparam real         WATCHDOG_NS       = 100_000.0;
-  localparam logic [31:0] IDENT_VALUE       = 32'h5654_0001;
+  localparam logic [31:0] IDENT_RELEASED    = 32'h5654_0001;
   localparam logic [43:0] STREAM_BASE       = 44'h000_0010_0000;
   localparam logic [11:0] STREAM_STRIDE     = 12'd64;
   localparam logic [6:0]  STREAM_CONTEXT    = 7'd3;
@@ -121,6 +121,7 @@ module four_state_tb;
   // and the first reset edge have passed.
 
   int core_edges = 0;
+  logic [31:0] ident_value;
   int reg_edges = 0;
   int core_samples = 0;
   int reg_samples = 0;
@@ -287,9 +288,13 @@ module four_state_tb;
     repeat (IDLE_CYCLES) @(negedge clk);
     while (bat_ready !== 1'b1) @(negedge clk);
 
+    // The 2,048-entry derivative gives its own IDENT on +ident.
     step = "register access";
+    if (!$value$plusargs("ident=%h", ident_value)) begin
+      ident_value = IDENT_RELEASED;
+    end
     register_access(1'b0, 16'h0000, '0, read_data);
-    if (read_data !== IDENT_VALUE) begin
+    if (read_data !== ident_value) begin
       finish("FAIL", $sformatf("IDENT read %h", read_data));
     end
     register_access(1'b1, 16'h0110, STREAM_BASE[31:0], read_data);
