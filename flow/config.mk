@@ -40,6 +40,12 @@ export DENSITY_REGIONS     =
 export SEARCH_REGION       =
 export SEARCH_CELLS        = u_miss_handler.u_park.*
 export SEARCH_EXCLUDED     = u_miss_handler.u_park.write_* u_miss_handler.u_park.read_* u_miss_handler.u_park.g_sram*
+else ifeq ($(LEVEL),2k)
+export CHANNEL_MAX_DENSITY = 60
+export DENSITY_REGIONS     =
+export SEARCH_REGION       =
+export SEARCH_CELLS        =
+export SEARCH_EXCLUDED     =
 else
 export CHANNEL_MAX_DENSITY = 45
 export DENSITY_REGIONS     =
@@ -48,13 +54,32 @@ export SEARCH_CELLS        =
 export SEARCH_EXCLUDED     =
 endif
 
-# Outline at RTL freeze, kept by every level but the dense derivative
+# TLB SRAM master, the gap between a bank's two ways, and the parked pair
+# either at the north-east corner facing across its channel (corner) or
+# stacked at the east edge facing west (column). The 2,048-entry
+# derivative's ways stand 2.16 um apart, a corridor that the rows' halos
+# leave free for routing across the 84 um bank columns.
+ifeq ($(LEVEL),2k)
+export TLB_MACRO           = fakeram_256x64
+export WAY_GAP             = 2.16
+export PARK_PLACEMENT      = corner
+else
+export TLB_MACRO           = fakeram7_128x64
+export WAY_GAP             = 0.48
+export PARK_PLACEMENT      = corner
+endif
+
+# Outline at RTL freeze, kept by every level but the derivatives
 # The dense derivative's outline was derived by the floorplan stage from
-# CORE_UTILIZATION = 65 on its first netlist, and is kept from then on.
+# CORE_UTILIZATION = 65 on its first netlist, and is kept from then on. The
+# 2,048-entry derivative's was derived in the same way at 53 %.
 ifeq ($(LEVEL),dense)
 export CORE_UTILIZATION    = 65
 export DIE_AREA            = 0 0 172.260 125.280
 export CORE_AREA           = 2.160 2.970 170.100 123.120
+else ifeq ($(LEVEL),2k)
+export DIE_AREA            = 0 0 212.436 153.360
+export CORE_AREA           = 2.160 2.430 210.276 151.200
 else
 export DIE_AREA            = 0 0 190.512 138.240
 export CORE_AREA           = 2.160 3.240 188.352 136.080
@@ -70,6 +95,13 @@ export BUMP_PITCH          = 40
 export BUMP_OFFSET         = 20
 export BUMP_PAD            = 16
 export SUPPLY_VOLTAGE      = 0.70
+ifeq ($(LEVEL),2k)
+export BAND_STRAP_WIDTH    = 0.96
+export BAND_STRAP_PITCH    = 4.0
+else
+export BAND_STRAP_WIDTH    =
+export BAND_STRAP_PITCH    =
+endif
 ifeq ($(LEVEL),fast)
 export SRAM_128X64_POWER   = 0.00334
 export SRAM_256X64_POWER   = 0.00556
@@ -94,6 +126,20 @@ export ECO_PADDING_SITES   = 2
 export ECO_ROOM_PATTERNS   = u_register_file* u_miss_handler.u_table.state* u_miss_handler.u_table.allocated_last*
 export DENSE_NET_PATTERNS  = u_miss_handler.u_park.*
 export DENSE_PADDING_SITES = 1
+
+# Placement regions of each TLB bank's own logic and replacement bits,
+# between its ways' read pins on the far side of its channel
+# (flow/regions.tcl). BANK stands for the bank's number, and ? for a bracket
+# of the instance name.
+ifeq ($(LEVEL),2k)
+export CHANNEL_REGION_CELLS  = g_bank?BANK?.u_tlb_bank.* u_tlb_replacement.g_bank?BANK?.*
+export CHANNEL_REGION_WIDTH  = 12
+export CHANNEL_REGION_HEIGHT = 44.16
+else
+export CHANNEL_REGION_CELLS =
+export CHANNEL_REGION_WIDTH =
+export CHANNEL_REGION_HEIGHT =
+endif
 
 # Spare cells, in clusters on a grid of SPARE_PITCH um and beside the ECO
 # room. Clusters within SPARE_SLVT_REACH um of the miss table take SLVT
@@ -127,7 +173,13 @@ export CLOCK_MAX_SLEW      = 60
 export CLOCK_NDR           = root_only
 export SRAM_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_LEAD     = 30
+# Way 0's clock pin stands at the top of an 84 um bank column, out of 60 um
+# reach of any leaf on some placements of the 2,048-entry derivative.
+ifeq ($(LEVEL),2k)
+export SRAM_CLOCK_REACH    = 80
+else
 export SRAM_CLOCK_REACH    = 60
+endif
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -146,8 +198,14 @@ export ROUTE_ADJUSTMENTS   = M2-M7 0.20
 export ROUTE_ITERATIONS    = 100
 
 # Hot spots of the global route, reported by the congestion map: under the
-# parked pair, at the mouth of bank 2's channel, and over the l2_req pins
-ifeq ($(LEVEL),dense)
+# parked pair, at the mouth of bank 2's channel, and over the l2_req pins.
+# On the 2,048-entry derivative the pocket under the pair runs down to the
+# band's foot, and each bank channel has its own mouth.
+ifeq ($(LEVEL),2k)
+export CONGESTION_REGIONS  = parked_pair 155.45 65.04 210.28 109.20 bank0_mouth 18.88 55.04 40.26 65.04 \
+                             bank12_mouth 56.98 55.04 99.75 65.04 bank3_mouth 116.47 55.04 137.86 65.04 \
+                             l2_req_pins 72.09 2.43 165.80 15.00
+else ifeq ($(LEVEL),dense)
 export CONGESTION_REGIONS  = parked_pair 123.27 41.12 170.10 81.12 bank2_mouth 62.38 69.44 75.78 79.44 \
                              l2_req_pins 58.60 2.97 134.20 15.00
 else

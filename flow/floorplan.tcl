@@ -95,15 +95,17 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, u
 # ----------------------------------------------------------------------------
 # Bank and way come from the instance path (g_bank[2].u_tlb_bank.u_way1 and
 # the like), which follows the crossbar's bank numbering. The parked store's
-# two SRAMs are ordered by their slot bit s[0].
+# two SRAMs are ordered by their slot bit s[0]. Where the TLB ways share the
+# parked store's master, the name alone tells them apart.
+set tlb_macro   $::env(TLB_MACRO)
 set tlb_macros  [dict create]
 set park_macros [dict create]
 foreach inst $macros {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
-  if {$master eq "fakeram7_128x64"} {
-    if {![regexp {bank[^0-9]*([0-9]+)} $name -> bank] ||
-        ![regexp {way[^0-9]*([0-9]+)} $name -> way]} {
+  set indexed [expr {[regexp {bank[^0-9]*([0-9]+)} $name -> bank] && [regexp {way[^0-9]*([0-9]+)} $name -> way]}]
+  if {$master eq $tlb_macro && ($indexed || $master ne "fakeram_256x64")} {
+    if {!$indexed} {
       error "floorplan: no bank and way in the name of TLB SRAM $name"
     }
     dict set tlb_macros $bank $way $inst
@@ -120,7 +122,7 @@ if {[dict size $tlb_macros] != 4 || [dict size $park_macros] != 2} {
   error "floorplan: expected 4 TLB banks and 2 parked-store SRAMs"
 }
 
-set tlb_master  [[ord::get_db] findMaster fakeram7_128x64]
+set tlb_master  [[ord::get_db] findMaster $tlb_macro]
 set park_master [[ord::get_db] findMaster fakeram_256x64]
 set tlb_width   [um [$tlb_master getWidth]]
 set tlb_height  [um [$tlb_master getHeight]]
@@ -133,15 +135,26 @@ set park_height [um [$park_master getHeight]]
 # face east and the eastern banks face west, each toward its own logic.
 # Macros never abut. Their M4 supply rails and pins end 48 nm from their
 # edges, and M4 needs 72 nm to the next macro's obstruction, so MACRO_GAP is
-# kept between bank 3 and the parked pair and between the two ways.
+# kept between bank 3 and the parked pair, and WAY_GAP (no less) between the
+# two ways.
+# Stacked at the east edge, the parked pair makes a fifth column, and its
+# channel takes the place of the gap to bank 3.
 set macro_gap $::env(MACRO_GAP)
-set channel [expr {floor(($core_width - 4 * $tlb_width - 2 * $park_width - $macro_gap) / 5.0 / $site_step) * $site_step}]
+set park_placement $::env(PARK_PLACEMENT)
+if {$park_placement eq "corner"} {
+  set channel [expr {floor(($core_width - 4 * $tlb_width - 2 * $park_width - $macro_gap) / 5.0 / $site_step) * $site_step}]
+} elseif {$park_placement eq "column"} {
+  set channel [expr {floor(($core_width - 4 * $tlb_width - $park_width) / 5.0 / $site_step) * $site_step}]
+} else {
+  error "floorplan: PARK_PLACEMENT must be corner or column, not '$park_placement'"
+}
 if {$channel < 10.0} {
   error "floorplan: channels of $channel um are below the 10 um that the hold buffers need"
 }
 
+set way_gap     $::env(WAY_GAP)
 set band_top    $core_uy
-set band_bottom [expr {$core_uy - 2 * $tlb_height - $macro_gap}]
+set band_bottom [expr {$core_uy - 2 * $tlb_height - $way_gap}]
 set banks       [lsort -integer [dict keys $tlb_macros]]
 
 # TLB banks, west to east, way 0 above way 1
@@ -158,19 +171,28 @@ foreach bank $banks {
   }
   foreach way {0 1} {
     set inst [dict get $tlb_macros $bank $way]
-    set y    [expr {$band_top - ($way + 1) * $tlb_height - $way * $macro_gap}]
+    set y    [expr {$band_top - ($way + 1) * $tlb_height - $way * $way_gap}]
     place_macro -macro_name [$inst getName] -location [list $bank_x($bank) $y] -orientation $orientation -exact
   }
   set x [expr {$x + $tlb_width + $channel}]
 }
 
-# Parked pair at the north-east corner, pins facing across their channel
-set park_y    [expr {$band_top - $park_height}]
+# Parked pair at the north-east corner, pins facing across their channel,
+# or stacked at the east edge with slot 0 on top, pins facing west
 set east_x    [expr {$core_ux - $park_width}]
-set west_x    [expr {$east_x - $channel - $park_width}]
 set park_list [lmap index [lsort -integer [dict keys $park_macros]] {dict get $park_macros $index}]
-place_macro -macro_name [[lindex $park_list 0] getName] -location [list $west_x $park_y] -orientation MY -exact
-place_macro -macro_name [[lindex $park_list 1] getName] -location [list $east_x $park_y] -orientation R0 -exact
+if {$park_placement eq "corner"} {
+  set park_y [expr {$band_top - $park_height}]
+  set west_x [expr {$east_x - $channel - $park_width}]
+  place_macro -macro_name [[lindex $park_list 0] getName] -location [list $west_x $park_y] -orientation MY -exact
+  place_macro -macro_name [[lindex $park_list 1] getName] -location [list $east_x $park_y] -orientation R0 -exact
+} else {
+  set park_y [expr {$band_top - 2 * $park_height - $macro_gap}]
+  foreach inst $park_list slot {0 1} {
+    set y [expr {$band_top - ($slot + 1) * $park_height - $slot * $macro_gap}]
+    place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation R0 -exact
+  }
+}
 
 foreach inst $macros {
   $inst setPlacementStatus FIRM
@@ -190,7 +212,11 @@ foreach bank $banks {
   set lx $channel_x($bank)
   create_blockage -region [list $lx $band_bottom [expr {$lx + $channel}] $band_top] -max_density $channel_density
 }
-create_blockage -region [list [expr {$west_x + $park_width}] $park_y $east_x $band_top] -max_density $channel_density
+if {$park_placement eq "corner"} {
+  create_blockage -region [list [expr {$west_x + $park_width}] $park_y $east_x $band_top] -max_density $channel_density
+} else {
+  create_blockage -region [list [expr {$east_x - $channel}] $park_y $east_x $band_top] -max_density $channel_density
+}
 
 puts [format "floorplan: channels %.3f um, band %.3f to %.3f um" $channel $band_bottom $band_top]
 

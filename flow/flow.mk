@@ -37,6 +37,14 @@ route_SETTINGS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_W
                      ECO_PADDING_SITES ECO_ROOM_PATTERNS DENSE_NET_PATTERNS DENSE_PADDING_SITES SPARE_PADDING_SITES
 finish_SETTINGS    = FILL_CELLS
 
+# Settings of the 2,048-entry derivative alone, so that the other levels'
+# settings files stay as they are
+ifeq ($(LEVEL),2k)
+floorplan_SETTINGS += TLB_MACRO WAY_GAP PARK_PLACEMENT
+pdn_SETTINGS       += BAND_STRAP_WIDTH BAND_STRAP_PITCH
+place_SETTINGS     += CHANNEL_REGION_CELLS CHANNEL_REGION_WIDTH CHANNEL_REGION_HEIGHT
+endif
+
 # The file is written again only when a value has changed.
 define settings_rule
 $(BUILD_DIR)/$(1)/settings.txt: FORCE
@@ -150,7 +158,7 @@ hold-split: $(HOLD_DEF)
 
 # The congestion map bins the guides that the routing stage's own global
 # route left in its database.
-PICTURE_SUFFIX = $(if $(filter fast dense,$(LEVEL)),_$(LEVEL))
+PICTURE_SUFFIX = $(if $(filter fast dense 2k,$(LEVEL)),_$(LEVEL))
 CONGESTION_DIR = $(BUILD_DIR)/congestion
 
 route-pictures: $(FINAL_DEF) $(BUILD_DIR)/route/route.odb $(BUILD_DIR)/route/route.def

@@ -35,7 +35,35 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $core_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.16  -spacing 0.072 -pitch $core_pitch -offset 0.26
-add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $strap_pitch -offset 1.0
+if {$::env(BAND_STRAP_PITCH) eq ""} {
+  add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $strap_pitch -offset 1.0
+} else {
+  # M8 over the macro band
+  # The band's M8 straps stand at BAND_STRAP_PITCH from the first pair that
+  # clears the band's foot, and the rows below keep the core's straps. They
+  # reach M5 through the M7 straps and the M6 straps' crossings, so that they
+  # add no M6 pad over the SRAMs.
+  set block       [ord::get_db_block]
+  set dbu         [$block getDefUnits]
+  set core_ly     [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  set core_uy     [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+  set band_bottom $core_uy
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set band_bottom [expr {min($band_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+    }
+  }
+  set band_pitch [expr {double($::env(BAND_STRAP_PITCH))}]
+  set band_width $::env(BAND_STRAP_WIDTH)
+  set below      [expr {int(ceil(($band_bottom - $core_ly - 1.0) / $strap_pitch))}]
+  set band_start [expr {1.0 + $below * $strap_pitch}]
+  set band_count [expr {int(floor(($core_uy - $core_ly - $band_start - $band_pitch / 2.0 - $band_width) / $band_pitch)) + 1}]
+  add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $strap_pitch -offset 1.0 -number_of_straps $below
+  add_pdn_stripe -grid core -layer M8 -width $band_width -pitch $band_pitch -offset $band_start \
+    -number_of_straps $band_count
+  puts [format "pdn: %d M8 pairs at %.1f um below the band, %d at %.1f um from %.2f um" \
+    $below $strap_pitch $band_count $band_pitch [expr {$core_ly + $band_start}]]
+}
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset 1.0
 
 # M6 and M8 run the same way, so M8 is joined to the M5 straps by stacks

@@ -123,7 +123,9 @@ proc family {key from to} {
   if {[llength $from]} {
     lappend args -from [cells $from]
   }
-  lappend args -to [cells $to]
+  if {[llength $to]} {
+    lappend args -to [cells $to]
+  }
   set path [worst_path {*}$args]
   if {$path eq ""} {
     emit ${key}_slack NA
@@ -138,6 +140,7 @@ proc family {key from to} {
 # ----------------------------------------------------------------------------
 # Path families
 # ----------------------------------------------------------------------------
+# TRIAL_FAMILIES names a script of further families, read after these.
 set table u_miss_handler.u_table
 set join_ends [list $table.state* $table.allocated_last*]
 
@@ -147,6 +150,9 @@ family allocation {} [concat $join_ends [list $table.busy* $table.age* $table.st
                                              $table.g_entry*.u_page_gate* $table.g_entry*.u_tail_gate*]]
 family grade {u_miss_handler.u_queue.event_miss_groups*} {u_register_file.g_counter\[2\].value*}
 family counter {} {u_register_file.g_counter*}
+if {[info exists ::env(TRIAL_FAMILIES)] && $::env(TRIAL_FAMILIES) ne ""} {
+  source $::env(TRIAL_FAMILIES)
+}
 
 # ----------------------------------------------------------------------------
 # Whole design

@@ -92,3 +92,21 @@ spare-trials-table:
 	scripts/spare_trials --out $(TRIAL_TABLE) $(TRIAL_ROOT)
 
 .PHONY: spare-trial spare-trials spare-trials-table
+
+# ----------------------------------------------------------------------------
+# Paths of the macro band
+# ----------------------------------------------------------------------------
+# make 2k-band-paths [BAND_STAGE=global] reads the allocation loop and the
+# band's own families (flow/band_paths.tcl) on the placed database, or on
+# the repaired global route that ROUTE_STOP=global leaves.
+BAND_STAGE ?= place
+BAND_DIR    = $(BUILD_DIR)/$(if $(filter place,$(BAND_STAGE)),place,route/global)
+BAND_DB     = $(BAND_DIR)/$(if $(filter place,$(BAND_STAGE)),place,global).odb
+
+band-paths:
+	@test -f $(BAND_DB) || { echo "band-paths: no database $(BAND_DB)"; exit 1; }
+	TRIAL_STAGE=$(BAND_STAGE) TRIAL_OUT=$(BAND_DIR)/band_paths.txt TRIAL_FAMILIES=$(FLOW_DIR)/band_paths.tcl \
+	  INPUT_DB=$(BAND_DB) TRIAL_SPEF_SLOW=$(BAND_DIR)/global_slow.spef TRIAL_SPEF_FAST=$(BAND_DIR)/global_fast.spef \
+	  $(TRIAL_TIMING) $(BAND_DIR)/band_paths.log $(FLOW_DIR)/trial_timing.tcl
+
+.PHONY: band-paths

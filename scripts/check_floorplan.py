@@ -13,6 +13,7 @@ from collections import defaultdict
 SPARE_PREFIX = "spare_"
 SPARE_SHARE = 1.0
 SPARE_TOLERANCE = 0.2
+PARK_MASTER = "fakeram_256x64"
 
 # ----------------------------------------------------------------------------
 # Readers
@@ -277,13 +278,18 @@ def check_macros(report, layout, masters, settings):
     core = layout.core()
     halo = float(settings["MACRO_ROWS_HALO"])
     gap = float(settings.get("MACRO_GAP", 0.0))
+    way_gap = float(settings.get("WAY_GAP", gap))
     macros = {name: component for name, component in layout.components.items() if is_macro(component, masters)}
+    # Where the TLB ways share the parked store's master, the name alone
+    # tells them apart.
+    tlb_master = settings.get("TLB_MACRO", "fakeram7_128x64")
+    park_placement = settings.get("PARK_PLACEMENT", "corner")
     tlb = {}
     park = []
     for name, component in macros.items():
-        if component["master"] == "fakeram7_128x64":
+        if component["master"] == tlb_master and (tlb_master != PARK_MASTER or tlb_position(name)):
             tlb[tlb_position(name)] = name
-        elif component["master"] == "fakeram_256x64":
+        elif component["master"] == PARK_MASTER:
             park.append(name)
     report.item("macro count", len(tlb) == 8 and None not in tlb and len(park) == 2,
                 "%d TLB SRAMs by bank and way, %d parked-store SRAMs" % (len(tlb), len(park)))
@@ -298,21 +304,34 @@ def check_macros(report, layout, masters, settings):
             faults.append("%s is %s, not %s" % (name, macros[name]["orient"], wanted))
         if way == 0 and abs(boxes[name][3] - core[3]) > 0.001:
             faults.append("%s is not flush with the north edge" % name)
-        if way == 1 and abs(boxes[name][3] + gap - boxes[tlb[(bank, 0)]][1]) > 0.001:
-            faults.append("%s is not %.2f um below way 0" % (name, gap))
+        if way == 1 and abs(boxes[name][3] + way_gap - boxes[tlb[(bank, 0)]][1]) > 0.001:
+            faults.append("%s is not %.2f um below way 0" % (name, way_gap))
         if bank > 0 and boxes[name][0] <= boxes[tlb[(bank - 1, way)]][2]:
             faults.append("bank %d is not east of bank %d" % (bank, bank - 1))
-    park.sort(key=lambda name: boxes[name][0])
-    west, east = park
-    if macros[west]["orient"] != "FN" or macros[east]["orient"] != "N":
-        faults.append("parked SRAMs are %s and %s, not MY and R0" % (macros[west]["orient"], macros[east]["orient"]))
-    if abs(boxes[east][2] - core[2]) > 0.001 or abs(boxes[east][3] - core[3]) > 0.001:
-        faults.append("the parked pair is not in the north-east corner")
+    if park_placement == "column":
+        park.sort(key=lambda name: -boxes[name][3])
+        upper, lower = park
+        if macros[upper]["orient"] != "N" or macros[lower]["orient"] != "N":
+            faults.append("parked SRAMs are %s and %s, not R0" % (macros[upper]["orient"], macros[lower]["orient"]))
+        if abs(boxes[upper][2] - core[2]) > 0.001 or abs(boxes[upper][3] - core[3]) > 0.001:
+            faults.append("the parked column does not start at the north-east corner")
+        if abs(boxes[lower][0] - boxes[upper][0]) > 0.001 or abs(boxes[lower][3] + gap - boxes[upper][1]) > 0.001:
+            faults.append("the lower parked SRAM is not %.2f um below the upper one" % gap)
+        west = upper
+        placement = "parked pair stacked at the east edge facing west"
+    else:
+        park.sort(key=lambda name: boxes[name][0])
+        west, east = park
+        if macros[west]["orient"] != "FN" or macros[east]["orient"] != "N":
+            faults.append("parked SRAMs are %s and %s, not MY and R0" % (macros[west]["orient"], macros[east]["orient"]))
+        if abs(boxes[east][2] - core[2]) > 0.001 or abs(boxes[east][3] - core[3]) > 0.001:
+            faults.append("the parked pair is not in the north-east corner")
+        placement = "parked pair facing at the north-east"
     if boxes[west][0] < max(box[2] for name, box in boxes.items() if name in tlb.values()) + gap - 0.001:
         faults.append("the parked pair is not %.2f um east of the TLB banks" % gap)
     report.item("macro band", not faults, "; ".join(faults) or
-                "banks 0 to 3 west to east (0 and 1 mirrored), way 0 above way 1, parked pair facing at the north-east, "
-                "no two macros closer than %.2f um" % gap)
+                "banks 0 to 3 west to east (0 and 1 mirrored), way 0 above way 1, %s, "
+                "no two macros closer than %.2f um" % (placement, gap))
 
     # Each pin edge needs a channel of at least 10 um with no macro in it.
     channels = {}
