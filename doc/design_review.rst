@@ -374,3 +374,104 @@ record*.
        base and 13.392 um dense, a band of 43.68 um, south pitches of
        0.421 um and 0.380 um.
      - The dense derivative floorplan run record, sections 3 and 4.
+
+4 Release 1.5 plan
+==================
+
+The plan of the 2,048-entry derivative ``maluku_vtlb_2k`` was reviewed in the
+same way before the work began. Its findings, here U1 to U8, their fixes and
+the runs that close them are listed below. The bench runs are those of
+sign-off's bench, coverage and mutants checks of ``maluku_vtlb_2k``
+(*MALUKU-VTLB test plan*, section 10.10), and the floorplan is recorded in
+*MALUKU-VTLB 2,048-entry derivative floorplan run record*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - U1
+     - B1's twelve runs and a capacity run would make thirteen, and no B1
+       trace replays on a clear of 256 cycles.
+     - serious
+     - ``tests/cases_2k`` holds B's and B1's runs written by the reference
+       model with 256 sets. The design description lists twelve: B1's two
+       directed runs and ten of B's, with the capacity pass folded into
+       ``cold_miss``. ``reg_reset`` and ``reserve_low`` are replayed on the
+       derivative by ``make assertion-runs``.
+     - Sign-off's design and bench checks of ``maluku_vtlb_2k`` (12 of 12);
+       ``make assertion-runs`` (63 of 63).
+   * - U2
+     - The invalidate scan grows by 256 cycles, not 128, because a set is
+       read in one cycle and written in the next.
+     - serious
+     - The specification (section 15.1) gives a clear of 256 cycles and a
+       scan of 512, and ``mmu_inv_done`` 256 cycles later than on B1. The
+       testbench takes both lengths from its table of trace sets.
+     - The derivative's ``invalidate`` and ``core_reset`` runs against its
+       model; a scan length of 1,024 in the table fails the drain run.
+   * - U3
+     - A parameter in ``rtl/`` would rebuild the released levels from
+       changed source and move their setup by up to 80 ps.
+     - serious
+     - The derivative's RTL is ``eco/tlb2k.patch``, applied by ``make
+       2k-rtl`` to a copy of B1's patched sources. ``rtl/`` and the layout
+       inputs of the five released levels are unchanged.
+     - The record check of the five released levels in the release runs.
+   * - U4
+     - The replacement state's growth was put at 2,000 cells, but 512 bits
+       take 4,773 cells in the released netlists, and the fill-way read
+       becomes a 256:1 mux into the SRAM enables.
+     - serious
+     - The outline was derived from the derivative's own netlist (56,814
+       cells) at 53 % and 1.4:1 and kept at 212.436 x 153.360 um (32,579
+       um2). The fill-way path keeps +211.3 ps at placement, its mux held
+       in its bank's channel.
+     - Sign-off's goals and size checks of ``maluku_vtlb_2k``; the
+       floorplan check (53.00 %); the floorplan record, sections 2 and 8.
+   * - U5
+     - VSS at the north-west SRAM extrapolated to about 4 % at 5 mW a
+       macro, and a denser M8 everywhere overflowed M6 over the SRAMs
+       before.
+     - serious
+     - M8 stands at 4 um over the band only, and its stacks land on the M6
+       straps' crossings, so the grid adds no M6 pad over the SRAMs (15.7 %
+       of M6 over the band is strap). The bumps are those of the base's
+       model, generated for this die. The estimate on the first floorplan
+       gave 1.06 % on VDD and 2.00 % on VSS, 1.16 % at the north-west
+       SRAM.
+     - Sign-off's ir check and the global route's overflow of
+       ``maluku_vtlb_2k``.
+   * - U6
+     - Way 0 stands 42 um above way 1 on the same pin edge, so its read
+       data would travel the band's depth to a compare at the band's foot.
+     - minor
+     - Each bank's input flops, tag compare, hit select and replacement
+       bits are held in a region of its channel at mid-height, between the
+       two ways' pins. The hit path from way 0 keeps +138.3 ps at
+       placement.
+     - The floorplan record, sections 3 and 8.
+   * - U7
+     - The capacity contrast with B1 holds only for working sets of about
+       1,536 pages or more, and a page walked again after its entry frees
+       can evict the other page of its set.
+     - minor
+     - Two passes over 1,536 pages, at most two a set, in ``cold_miss``.
+       The second pass hits 1.000 on the derivative against 0.000 for the
+       same stimulus on B1, and the floor is 0.9.
+     - Sign-off's goals check of ``maluku_vtlb_2k``
+       (``bench_capacity_hit_fraction``); the B1 run of ``make
+       assertion-runs``.
+   * - U8
+     - Bank 3's 84 um column walls the pocket under the parked pair on the
+       west, where the base's worst gcell lay.
+     - minor
+     - Both candidates were judged at the first global route. The corner
+       pair kept +72.4 ps against +26.5 ps for the stacked column, with 12
+       overflowing edges against 22 and the same hot spot (102.4 against
+       102.7 %), so the pair stays at the corner.
+     - The floorplan record, section 4.

@@ -498,3 +498,63 @@ level, so a chip library holds one of them at a time. The derivative is
 verified as B1 is, by B1's twelve runs (``tests/cases_b``, ``tests/cases_b1``)
 and by sign-off's bench, coverage, mutants, gate-level runs, power and drop
 on its own layout.
+
+14 2,048-entry derivative
+=========================
+
+The derivative ``maluku_vtlb_2k`` is a sixth hard macro with the function
+of the B1 stepping (section 11) and a TLB of 2,048 entries in ten
+``fakeram_256x64`` (*MALUKU-VTLB specification*, section 15). It is
+synthesized and laid out anew in its own outline, 24 % larger than the
+base's. Its ports, port budgets, clocks, modes, register map with
+PARK_RESERVE and WALK_LIMIT, scan ports, the 12-entry miss table, the hit
+latency and the four translations a cycle are those of B1. What a chip sees
+differently is listed below (*MALUKU-VTLB 2,048-entry derivative floorplan
+run record*).
+
+================= ============================================================
+Item              2,048-entry derivative
+================= ============================================================
+IDENT (0x0000)    0x5654_0002, against 0x5654_0001 on every other level, so
+                  software and the chip's test programs can tell the part
+Clear after a     256 cycles of ``clk`` (128 on B1), during which
+core reset        ``bat_ready``, ``mmu_inv_ready`` and the register port wait
+Invalidate scan   512 cycles (256 on B1), so ``mmu_inv_done`` pulses 256
+                  cycles later than on B1 for the same drain and traffic, and
+                  ``bat_ready`` is low for the 512 scan cycles of each
+                  invalidate
+Die               212.436 x 153.360 um (32,579 um2), origin at the lower-left
+                  corner
+Core              (2.160, 2.430) to (210.276, 151.200) um
+Macro band        y 65.04 to 151.20 um: banks 0 to 3 from west to east, each a
+                  column of two SRAMs with way 0 above way 1, and the parked
+                  pair at the north-east corner; channels of 21.384 um
+South pins        the 442 wide-port pins in the committed order, M5 and M7
+                  alternately, at a mean pitch of 0.471 um (0.942 um on each
+                  layer) from x 2.412 to 210.064 um
+West pins         the 120 register, clock, reset and scan pins on M4 and M6
+                  at 0.513 um, from y 2.700 to 63.696 um
+Bumps             VDD on a 40 um grid from (20, 20) um, 20 bumps; VSS on a
+                  40 um grid from (40, 40) um, 15 bumps. Each bump lands on
+                  the M9 straps under its 16 um pad. Over the band M8 stands
+                  at 4 um instead of 8 um, so a bump there meets eight strap
+                  crossings instead of four.
+Netlist           its own synthesis and layout of the derivative's RTL, so
+                  cell names, clock tree, spare places and chain order differ
+                  from B1's. It is not a metal revision of B1.
+================= ============================================================
+
+A chip that uses the derivative keeps its wiring to the block in the same
+order, but the south pins spread from 0.421 um to 0.471 um and the west pins
+close up from 0.734 um to 0.513 um below the taller band. The bump grids stay aligned to
+the block's lower-left corner, so a chip grid of 40 um lands on the same
+relative places. Software that waits for ``mmu_inv_done`` or counts the
+clear after reset must allow the longer scan and clear; no port protocol
+changes.
+
+``make handoff`` writes its views into ``build/handoff/2k`` with the same
+files and read-back as section 7. The derivative is verified by its own
+twelve runs (``tests/cases_2k``, written by the reference model with 256
+sets), the runs left out of the twelve replayed by ``make assertion-runs``,
+and by sign-off's bench, coverage, mutants, gate-level runs, power and drop
+on its own layout.

@@ -15,6 +15,22 @@ maluku_vtlb,setup_slack_ns,0.06382
 maluku_vtlb,synth_cells,52225
 maluku_vtlb,timed_endpoints,53640
 maluku_vtlb,wire_length_um,438297
+maluku_vtlb_2k,bench_capacity_hit_fraction,1
+maluku_vtlb_2k,bench_cycles,3457
+maluku_vtlb_2k,bench_hit_latency_cycles,8
+maluku_vtlb_2k,bench_hit_translations_per_cycle,4
+maluku_vtlb_2k,cell_area_um2,10319.2
+maluku_vtlb_2k,core_area_um2,30961.4
+maluku_vtlb_2k,die_area_um2,32579.2
+maluku_vtlb_2k,excepted_endpoints,372
+maluku_vtlb_2k,exceptions,20
+maluku_vtlb_2k,hold_slack_ns,0.006988
+maluku_vtlb_2k,max_delays_ns,1.111
+maluku_vtlb_2k,period_ns,1.111
+maluku_vtlb_2k,setup_slack_ns,0.076822
+maluku_vtlb_2k,synth_cells,56814
+maluku_vtlb_2k,timed_endpoints,55808
+maluku_vtlb_2k,wire_length_um,561627
 maluku_vtlb_b,bench_cycles,3322
 maluku_vtlb_b,bench_hit_latency_cycles,8
 maluku_vtlb_b,bench_hit_translations_per_cycle,4
