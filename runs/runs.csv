@@ -77,3 +77,7 @@ rel14-a-release,30d40f3,release run (signoff run --release beside the lock),63.8
 rel14-b-release,30d40f3,release run (signoff run --release beside the lock),63.8,0,9.8,0,0,9654.5,52615
 rel14-b1-release,30d40f3,release run (signoff run --release beside the lock),60.8,0,9.8,0,0,9654.5,52035
 rel14-f-release,30d40f3,release run (signoff run --release beside the lock),47.7,0,9.5,0,0,9720.4,52658
+2k-A1,1d14eb3 (trial settings),global route repaired (2048-entry derivative; parked pair at the corner),72.4,0,,12,,,
+2k-B1,1d14eb3 (trial settings),global route repaired (2048-entry derivative; parked pair stacked at the east edge),26.5,0,,22,,,
+2k-final,1d14eb3,routed layout (2048-entry derivative; flow's own extraction),62.7,0,6.9,6,0,,66497
+2k-so1,1d14eb3,whole sign-off with --record on the work tree (SIGNOFF FAIL: power and ir stop on the limits' fakeram7_128x64 entry),76.8,0,7.0,,0,10319,56814

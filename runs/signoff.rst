@@ -590,3 +590,43 @@ All five levels of release 1.4 are therefore signed off.
 
 The hand-off views of the five levels were built by ``make handoff`` in the work tree
 from layouts equal to these (22 minutes), and every view read back.
+
+10 The 2,048-entry derivative
+=============================
+
+The derivative ``maluku_vtlb_2k`` was signed off once on the work tree by
+``make 2k-signoff-level`` at commit 1d14eb3 (run 2k-so1, ``--record``,
+``-j 8``), which rebuilt its layout from placement on and then ran the whole
+sign-off, the own checks and the proof. The run ended SIGNOFF FAIL with 26
+checks passed. The power and drop checks stopped before measuring, because
+the locked limits give ``fakeram7_128x64`` a power of 3 mW, copied from
+B1's, and sign-off asks every macro of that table to be in the layout,
+while all ten SRAMs of the derivative are ``fakeram_256x64``. The last
+lines are quoted below.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2293 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=3457 bench_hit_translations_per_cycle=4 bench_hit_latency_cycles=8
+            bench_capacity_hit_fraction=1 synth_cells=56814 die_area_um2=32579 ...
+            period_ns=1.111 setup_slack_ns=0.076822 hold_slack_ns=0.006988 ...
+   SIGNOFF FAIL maluku_vtlb_2k (not signed off): 26 passed; failed: power, ir;
+            not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The items of both failed checks read ``power.macro_mw: fakeram7_128x64 must
+be a macro of the layout, with a power above zero``. Both checks are listed
+in ``tb/pending`` with that reason, and the project's own drop estimate on
+the routed layout stands in (VDD 1.02 %, VSS 2.11 % at 112.0 mW with every
+SRAM at 5 mW, *MALUKU-VTLB 2,048-entry derivative floorplan run record*,
+section 7). With the rows listed, a new run would end SIGNOFF OPEN, and
+``--release`` fails until the limits are mended.
+
+The own checks after the run passed: floorplan (18 of 18), clock skew,
+hold split (SRAM ends +29.7 ps, others +6.9 ps), scan shift and Vt mix, and
+the proof of the routed netlist against the derivative's RTL ended
+EQUIVALENT. The four-state check failed, because its testbench expected the
+released IDENT; it now takes the level's IDENT on ``+ident`` and passes on
+the same routed netlist. The release run of the six levels from a clean
+checkout has not been made.
