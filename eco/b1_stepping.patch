@@ -4,7 +4,7 @@
 
 --- a/rtl/maluku_vtlb.sv
 +++ b/rtl/maluku_vtlb.sv
-@@ -229,6 +229,7 @@
+@@ -240,6 +240,7 @@
    logic             ack_level;
    logic [31:0]      ack_rdata;
    logic [8:0]       park_reserve;
@@ -12,7 +12,7 @@
  
    // counter events
    logic             event_batch;
-@@ -564,7 +565,8 @@
+@@ -576,7 +577,8 @@
      .event_walk        (event_walk),
      .event_replay      (event_replay),
      .event_rsp_drop    (event_rsp_drop),
@@ -22,7 +22,7 @@
    );
  
    // ==========================================================================
-@@ -648,7 +650,8 @@
+@@ -660,7 +662,8 @@
      .desc_read_offset  (desc_read_offset),
      .desc_read_ctx     (desc_read_ctx),
      .desc_read_enable  (desc_read_enable),
@@ -185,13 +185,13 @@
    // Event counters
    // ==========================================================================
  
-@@ -294,6 +310,9 @@
+@@ -293,6 +309,9 @@
+       end
        ADDR_RESERVE: begin
          read_value = {23'd0, park_reserve};
-       end
++      end
 +      ADDR_WALK_LIMIT: begin
 +        read_value = {28'd0, walk_limit};
-+      end
+       end
        default: begin
          if (hit_desc) begin
-           case (desc_word)

@@ -4,7 +4,7 @@
 
 --- a/rtl/maluku_vtlb.sv
 +++ b/rtl/maluku_vtlb.sv
-@@ -228,6 +228,7 @@
+@@ -239,6 +239,7 @@
    logic [31:0]      req_wdata;
    logic             ack_level;
    logic [31:0]      ack_rdata;
@@ -12,7 +12,7 @@
  
    // counter events
    logic             event_batch;
-@@ -562,7 +563,8 @@
+@@ -574,7 +575,8 @@
      .event_miss_groups (event_miss_groups),
      .event_walk        (event_walk),
      .event_replay      (event_replay),
@@ -22,7 +22,7 @@
    );
  
    // ==========================================================================
-@@ -645,7 +647,8 @@
+@@ -657,7 +659,8 @@
      .desc_read_stride  (desc_read_stride),
      .desc_read_offset  (desc_read_offset),
      .desc_read_ctx     (desc_read_ctx),
@@ -116,13 +116,13 @@
    // Event counters
    // ==========================================================================
  
-@@ -273,6 +291,9 @@
+@@ -272,6 +290,9 @@
+       end
        ADDR_STATUS: begin
          read_value = {30'd0, inv_busy, clear_busy};
-       end
++      end
 +      ADDR_RESERVE: begin
 +        read_value = {23'd0, park_reserve};
-+      end
+       end
        default: begin
          if (hit_desc) begin
-           case (desc_word)

@@ -4,7 +4,7 @@
 
 --- a/rtl/maluku_vtlb.sv
 +++ b/rtl/maluku_vtlb.sv
-@@ -153,23 +153,23 @@
+@@ -164,23 +164,23 @@
  
    // banks
    logic [3:0]       bank_read;
@@ -33,7 +33,7 @@
    logic [63:0]      fill_word;
    logic [3:0]       fill_way;
    logic             fill_grant;
-@@ -186,7 +186,7 @@
+@@ -197,7 +197,7 @@
    logic             inv_busy;
    logic             clear_read;
    logic             clear_write;
@@ -227,7 +227,7 @@
        end
 --- a/rtl/tlb_clear.sv
 +++ b/rtl/tlb_clear.sv
-@@ -35,7 +35,7 @@
+@@ -36,7 +36,7 @@
    // scan port of the banks
    output logic            clear_read,
    output logic            clear_write,
@@ -236,7 +236,7 @@
    output logic [6:0]      clear_ctx,
    input  logic [3:0][1:0] clear_match,
    output logic [3:0][1:0] clear_way_write,
-@@ -55,7 +55,7 @@
+@@ -56,7 +56,7 @@
    logic         reset_clear;
    logic         reset_clear_next;
    logic         phase;
@@ -245,7 +245,7 @@
    logic         phase_next;
    logic         old_left;
    logic         done_next;
-@@ -75,8 +75,8 @@
+@@ -84,8 +84,8 @@
      phase_next       = phase;
      done_next        = 1'b0;
      if (reset_clear) begin
@@ -256,7 +256,7 @@
          reset_clear_next = 1'b0;
        end
      end else begin
-@@ -89,15 +89,15 @@
+@@ -104,15 +104,15 @@
          DRAIN: begin
            if (!input_busy && !merge_busy) begin
              state_next = SCAN;
@@ -275,14 +275,14 @@
                state_next = WAIT;
              end
            end
-@@ -119,7 +119,7 @@
+@@ -134,7 +134,7 @@
      if (rst) begin
        state         <= IDLE;
        reset_clear   <= 1'b1;
 -      clear_set     <= 7'd0;
 +      clear_set     <= 8'd0;
        phase         <= 1'b0;
-       mmu_inv_ready <= 1'b0;
+       inv_ready_q   <= 1'b0;
        mmu_inv_done  <= 1'b0;
 --- a/rtl/sram_256x64.sv
 +++ b/rtl/sram_256x64.sv

@@ -202,6 +202,7 @@ module batch_input #(
   logic [2:0]             slots_needed;
   logic                   slots_ok;
   logic                   bat_ready_next;
+  logic                   bat_ready_q;
 
   // Both sums and their compares come from flops. Whether the last part of a
   // batch leaves RS and whether a batch is accepted arrive late and only pick.
@@ -228,14 +229,19 @@ module batch_input #(
                        && !skid_valid_next
                        && slots_ok;
 
+  // The ready flop is cleared at the first edge of the reset, so the port
+  // takes the synchronized reset through one AND gate: bat_ready is low in
+  // every cycle in which rst is high, the first included.
+  assign bat_ready = bat_ready_q && !rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credits     <= CREDIT_BITS'(MISS_QUEUE_DEPTH);
-      bat_ready   <= 1'b0;
+      bat_ready_q <= 1'b0;
       event_batch <= 1'b0;
     end else begin
       credits     <= credits_next;
-      bat_ready   <= bat_ready_next;
+      bat_ready_q <= bat_ready_next;
       event_batch <= accept;
     end
   end

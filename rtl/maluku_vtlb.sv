@@ -76,6 +76,17 @@ module maluku_vtlb (
     .reset      (reg_rst)
   );
 
+  // The register reset pin also passes a synchronizer of the core clock. A
+  // core cycle in which both resets are seen is a reset of the whole block, as
+  // at power-up, and only that forgets an invalidate that waits for its done.
+  logic reg_rst_core;
+
+  reset_sync u_reg_reset_core (
+    .clk        (clk),
+    .reset_n_in (reg_rst_n),
+    .reset      (reg_rst_core)
+  );
+
   // ==========================================================================
   // Nets between units
   // ==========================================================================
@@ -452,6 +463,7 @@ module maluku_vtlb (
   tlb_clear u_tlb_clear (
     .clk              (clk),
     .rst              (rst),
+    .reg_rst_core     (reg_rst_core),
     .mmu_inv_valid    (mmu_inv_valid),
     .mmu_inv_ready    (mmu_inv_ready),
     .mmu_inv_ctx      (mmu_inv_ctx),

@@ -5,6 +5,7 @@
 module tlb_clear (
   input  logic            clk,
   input  logic            rst,
+  input  logic            reg_rst_core,
 
   // invalidate port
   input  logic            mmu_inv_valid,
@@ -59,6 +60,14 @@ module tlb_clear (
   logic         phase_next;
   logic         old_left;
   logic         done_next;
+  logic         inv_ready_q;
+  logic         inv_owed;
+
+  // The ready flop is cleared at the first edge of the reset, so the port
+  // takes the synchronized reset through one AND gate: mmu_inv_ready is low in
+  // every cycle in which rst is high, the first included, and no invalidate is
+  // accepted in a reset cycle.
+  assign mmu_inv_ready = inv_ready_q && !rst;
 
   assign inv_accept = mmu_inv_valid && mmu_inv_ready;
 
@@ -82,7 +91,13 @@ module tlb_clear (
     end else begin
       case (state)
         IDLE: begin
-          if (inv_accept) begin
+          // inv_owed is high in IDLE only after a core reset that caught an
+          // invalidate. Its done is decided in the first cycle after the
+          // clear, while the ready is still low: the clear has removed every
+          // TLB word and the reset every stale walk and tagged request.
+          if (inv_owed) begin
+            done_next = 1'b1;
+          end else if (inv_accept) begin
             state_next = DRAIN;
           end
         end
@@ -121,7 +136,7 @@ module tlb_clear (
       reset_clear   <= 1'b1;
       clear_set     <= 7'd0;
       phase         <= 1'b0;
-      mmu_inv_ready <= 1'b0;
+      inv_ready_q   <= 1'b0;
       mmu_inv_done  <= 1'b0;
       inv_mark      <= 1'b0;
       event_inv     <= 1'b0;
@@ -130,10 +145,27 @@ module tlb_clear (
       reset_clear   <= reset_clear_next;
       clear_set     <= set_next;
       phase         <= phase_next;
-      mmu_inv_ready <= !reset_clear && (state_next == IDLE);
+      inv_ready_q   <= !reset_clear && (state_next == IDLE);
       mmu_inv_done  <= done_next;
       inv_mark      <= inv_accept;
       event_inv     <= mmu_inv_done;
+    end
+  end
+
+  // inv_owed is high from the edge after an acceptance to the edge at which
+  // the done is decided. A core reset alone keeps it, so the invalidate gets
+  // its done after the clear. A cycle in which both synchronized resets are
+  // high, as at power-up, is a reset of the whole block and clears it, so
+  // that no done follows the power-up without an accepted invalidate.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      if (reg_rst_core) begin
+        inv_owed <= 1'b0;
+      end
+    end else if (done_next) begin
+      inv_owed <= 1'b0;
+    end else if (inv_accept) begin
+      inv_owed <= 1'b1;
     end
   end
 

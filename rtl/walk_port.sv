@@ -170,14 +170,21 @@ module walk_port #(
   // Response port
   // ==========================================================================
 
-  // Responses are taken at any time except during the clear after reset.
+  // Responses are taken at any time except during a core reset and the clear
+  // after it. The ready flop is cleared at the first edge of the reset, so the
+  // port takes the synchronized reset through one AND gate and is low in every
+  // cycle in which rst is high, the first included.
+  logic mmu_rsp_ready_q;
+
+  assign mmu_rsp_ready = mmu_rsp_ready_q && !rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      mmu_rsp_ready <= 1'b0;
-      rsp_valid     <= 1'b0;
+      mmu_rsp_ready_q <= 1'b0;
+      rsp_valid       <= 1'b0;
     end else begin
-      mmu_rsp_ready <= !(clear_busy && !inv_busy);
-      rsp_valid     <= mmu_rsp_valid && mmu_rsp_ready;
+      mmu_rsp_ready_q <= !(clear_busy && !inv_busy);
+      rsp_valid       <= mmu_rsp_valid && mmu_rsp_ready;
     end
   end
 
