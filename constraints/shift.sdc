@@ -20,8 +20,10 @@ set_clock_uncertainty -hold  8   [get_clocks reg_clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode: every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# Test mode: scan_en switches between shift (1: every flop takes its scan
+# input and every clock gate is open) and capture (0: the functional paths),
+# so it is timed as a port with its budget below and holds no constant. Both
+# the scan paths and the functional paths are timed at the test clock.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -67,6 +69,13 @@ proc port_budget {edge budget ports} {
 
 port_budget $core_edge     3000 {bat_* rel_* l2_req_* mmu_*}
 port_budget $register_edge 3000 {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
+
+# scan_en reaches the scan flops and the clock gates of both clocks, so it has
+# its budget against each of them.
+set_input_delay {*}$core_edge     -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_edge     -min 0    [get_ports scan_en]
+set_input_delay {*}$register_edge -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_edge -min 0    -add_delay [get_ports scan_en]
 
 # Chains 0 to 14 hold the clk flops and chain 15 the reg_clk flops.
 set core_scan_ports {}

@@ -80,15 +80,8 @@ puts "readback: checks begin"
 if {[catch {read_sdc $out/${design}_$mode.sdc} message]} {
   fail "SDC: $message"
 }
-# In shift, scan_en holds every clock gate open, and the timer passes no
-# clock edge through a gate held so. The registers behind the gates, and the
-# scan inputs that they drive, are then left untimed here.
-if {$mode eq "shift"} {
-  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
-} else {
-  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
-    -loops -generated_clocks
-}
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
+  -loops -generated_clocks
 puts "readback: checks end"
 
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
