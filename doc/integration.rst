@@ -85,11 +85,16 @@ reg_clk  FF     90        40.1 ps          2.2 ps   1.2 ps from the mean
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is
 synchronized inside the block by two flops of its own clock. Each must be
 held low for at least two cycles of its own clock, with the clock running.
+At power-up both must be low together for at least two ``clk`` cycles,
+because a core cycle that sees both resets resets the whole block, and only
+that clears the record of an invalidate that waits for its done.
 A core reset loses every batch in flight, and those batches are never
 released, so the batch source and the crossbar stop must drop them too.
 After a core reset every stream descriptor is disabled, and software writes
 the descriptors again. The block takes no batch, walk response or
-invalidate until the 128-cycle TLB clear after the reset has ended. A
+invalidate from the first cycle of the synchronized reset until the 128-cycle
+TLB clear after the reset has ended. An invalidate accepted before a core
+reset alone gets its ``mmu_inv_done`` after that clear. A
 register reset affects only the register port. What each reset does at the
 ports is given in *MALUKU-VTLB interface*, section 7.
 
@@ -114,8 +119,11 @@ All                 12,742       12,751       12,751
 
 ``scan_en`` is high in shift and must be held low in functional operation.
 It is also the test enable of every clock gate, so gated clocks run during
-shift. Both clocks shift at 10 ns, and every scan port then has a 3.0 ns
-budget. Resets are synchronous and are scanned as data. The scan flops have
+shift. Both clocks shift and capture at 10 ns, and every scan port, with
+``scan_en`` among them, then has a 3.0 ns budget. The constraints of the mode
+``shift`` time ``scan_en`` against that budget on both clocks, to the scan
+flops and to the clock gates, so the tester may change it up to 3.0 ns after
+a clock edge and the next edge sees the new value. Resets are synchronous and are scanned as data. The scan flops have
 an inverting output only, and the chains also pass through buffers and
 inverters, so the routed netlist gives each chain's order and polarity.
 
@@ -195,7 +203,10 @@ must:
 
 The MMU may hold back new walks until ``mmu_inv_done`` pulses. After the
 pulse no request with a translation from before the invalidate leaves the
-block, so the pages that the invalidate removed may then be reused.
+block, so the pages that the invalidate removed may then be reused. A core
+reset alone does not cancel a pending invalidate: its done pulses once the
+clear after the reset has ended. After power-up no done comes until an
+invalidate has been accepted.
 
 6 Register host
 ===============

@@ -11,7 +11,10 @@ MALUKU-VTLB interface
 
 The block has one core clock domain (``clk``) for all traffic and one register
 clock domain (``reg_clk``) for the register port. Every port is registered at
-the boundary, and every output comes from a flop and is reset to zero. The
+the boundary, and every output is reset to zero. Every output comes from a
+flop, except ``bat_ready``, ``mmu_rsp_ready`` and ``mmu_inv_ready``, each of
+which is its flop ANDed with the inverted synchronized core reset, itself a
+flop output, so that it is low in the first reset cycle too. The
 ports are listed below. The budget is the part of the period used outside the
 block, as an input or output delay.
 
@@ -48,16 +51,21 @@ Port                    Dir Width Clock       Budget  Edge  Meaning
 ``reg_wdata``           in  32    ``reg_clk`` 2.0 ns  west  write data
 ``reg_ack``             out 1     ``reg_clk`` 2.0 ns  west  acknowledge level
 ``reg_rdata``           out 32    ``reg_clk`` 2.0 ns  west  read data, valid with ``reg_ack``
-``scan_en``             in  1     both        3.0 ns  west  0 in func, 1 in shift
+``scan_en``             in  1     both        3.0 ns  west  0 in func; in shift 1 to shift,
+                                                            0 to capture
 ``scan_in``             in  16    see note    3.0 ns  west  input of chain i
 ``scan_out``            out 16    see note    3.0 ns  west  output of chain i
 ======================= === ===== =========== ======= ===== ====================================
 
 Scan chain 15 runs on ``reg_clk`` and chains 0 to 14 on ``clk``. Both clocks
-are 10 ns in the mode ``shift``, and every port then has a 3.0 ns budget. The
+are 10 ns in the mode ``shift``, and every port then has a 3.0 ns budget.
+``scan_en`` is held at 0 in ``func``. In ``shift`` it switches between shift
+and capture, and it is timed against its budget on both clocks, to the scan
+flops and to the test enable of every clock gate. The
 reset inputs are asynchronous. Each is sampled by a two-flop synchronizer in
 its own domain, so an assertion or a release takes effect two rising edges of
-that clock after the pin changes.
+that clock after the pin changes. ``reg_rst_n`` also passes a synchronizer on
+``clk``, which tells a reset of both domains apart (section 7.3).
 
 2 Field layouts
 ===============
@@ -145,8 +153,9 @@ high at the rising edge that ends it. The rules below apply to both sides.
 
 - A sender raises valid without waiting for ready, and holds valid and data
   steady until the transfer.
-- The block's readies come from flops. They do not depend on the valid of the
-  same cycle, and they may fall without a transfer.
+- The block's readies come from flops and are gated only by the synchronized
+  core reset (section 7.1). They do not depend on the valid of the same cycle,
+  and they may fall without a transfer.
 - The four L2 lanes are independent. Each has its own output register and skid
   buffer. A low ``l2_req_ready[i]`` holds lane i, and it holds the pipeline
   only when RS needs lane i while its skid buffer is full.
@@ -168,9 +177,11 @@ order below.
    has seen ``reg_ack`` low.
 
 ``reg_rdata`` is valid while ``reg_ack`` is high for a read, and it reads zero
-after a write. With the core idle, ``reg_ack`` rises five ``reg_clk`` cycles
-after ``reg_req``, and it falls two cycles after ``reg_req`` falls but no
-earlier than eight cycles after the request rose. A host can therefore make
+after a write. ``reg_ack`` rises five ``reg_clk`` cycles after ``reg_req``, and
+it falls two cycles after ``reg_req`` falls but no earlier than eight cycles
+after the request rose. An access waits only for the block's own earlier
+access and for the start-up wait after a core reset (section 7.1). Batch, walk
+and invalidate traffic never delay it, so these lines hold under any traffic. A host can therefore make
 one access every eight ``reg_clk`` cycles. The cycle timing of each step is
 tabled in *MALUKU-VTLB microarchitecture and contracts*, section 11.1.
 
@@ -283,9 +294,11 @@ alone commits whatever the staging register holds.
 ------------
 
 The counters count the events below. A counter adds the number of events of
-a cycle (up to four lanes or groups) two cycles after the event. A write
-clears the counter, but the events of the cycle in which the write is
-performed still count. Counters wrap at 2^32.
+a cycle (up to four lanes or groups) two cycles after the event. With C the
+core cycle in which an access is performed (the access cycle of
+*MALUKU-VTLB microarchitecture and contracts*, section 11.2), a read returns
+the events up to cycle C-2, and a write clears those and keeps the events
+from cycle C-1 on. Counters wrap at 2^32.
 
 == ================================================================
 i  Event
@@ -296,7 +309,9 @@ i  Event
 3  a walk request was taken by the MMU
 4  lanes released as faults
 5  a parked record was taken by the L2 output
-6  a walk response named no walking entry and was dropped
+6  a walk response named no walking entry and was dropped. The drop is
+   the event, in the cycle after the response's transfer, so a read in
+   access cycle C counts the responses taken up to cycle C-3.
 7  ``mmu_inv_done`` pulsed
 == ================================================================
 
@@ -374,8 +389,8 @@ The MMU may answer walks in any order, and it may answer a walk in the cycle
 in which it takes the request. Each response is matched by its id. A response
 whose id names no walking entry (a free entry, one that has already had its
 response, or an id of ``MISS_ENTRIES`` or more) is taken, changes nothing else
-and adds one to ``COUNT[6]``. ``mmu_rsp_ready`` is low during a core reset and
-the clear after it.
+and adds one to ``COUNT[6]``. ``mmu_rsp_ready`` is low only during a core reset
+and the clear after it.
 
 6.7 Invalidate against walks
 ----------------------------
@@ -401,7 +416,8 @@ page waits until the stale entry is free and then sends a new walk.
 
 The MMU may hold back new walks until ``mmu_inv_done``. It must answer every
 walk that it has already taken, because done waits for every stale entry to
-free.
+free. An invalidate that a core reset catches before its done still gets it,
+once, after the clear that follows the reset (section 7.1).
 
 6.8 Invalidate against lookups and fills
 ----------------------------------------
@@ -481,21 +497,43 @@ domains, because its accesses are performed in the core.
 7.1 Core reset alone
 --------------------
 
-While the synchronized core reset is high and during the 128-cycle TLB scan
-that follows it, ``bat_ready``, ``mmu_rsp_ready`` and ``mmu_inv_ready`` are
-low, and ``rel_valid``, ``l2_req_valid``, ``mmu_req_valid`` and
-``mmu_inv_done`` are low. Batches in flight, parked records and outstanding
-walks are lost, and lost batches are never released. The MMU must drop this
-block's outstanding walks on the same reset, and a response that still arrives
-is dropped and counted. Registers return to their reset values, so every
-stream is disabled. The tracker starts again from slot 0.
+With ``rst_n`` low from core line j to line m-1, the synchronized core reset is
+high from cycle j+2 to cycle m+1, and the TLB clear that follows runs from cycle
+m+2 to cycle m+129 (m+257 on the 2,048-entry derivative). Let X be the first
+cycle after the clear. The outputs then behave as listed below.
+
+======================================== ====================================
+Output                                   Low
+======================================== ====================================
+``bat_ready``, ``mmu_rsp_ready``,        from cycle j+2 to cycle X, so no
+``mmu_inv_ready``                        transfer is taken in a reset cycle
+``rel_valid``, ``l2_req_valid``,         from cycle j+3 (cycle j+2 still shows
+``mmu_req_valid``, ``mmu_inv_done``      the value from before the reset) to
+                                         cycle X
+======================================== ====================================
+
+A transfer on an output valid in cycle j+2 is a real one. A ``mmu_inv_done``
+there ends its invalidate as usual. The first batch, walk response or
+invalidate after the reset is taken in cycle X+1 at the earliest. Batches in
+flight, parked records and outstanding walks are lost, and lost batches are
+never released. The MMU must drop this block's outstanding walks on the same
+reset, and a response that still arrives is dropped and counted. Registers
+return to their reset values, so every stream is disabled. The tracker starts
+again from slot 0.
+
+An invalidate that was accepted before the reset and whose ``mmu_inv_done`` had
+not pulsed, in its drain, its scan or its wait for old requests, gets one
+``mmu_inv_done`` pulse in cycle X+1, and ``mmu_inv_ready`` rises with it. The
+clear has then removed every TLB word and the reset every stale walk and
+tagged request, so the invalidate has taken effect, and the MMU may reuse the
+invalidated pages. ``COUNT[7]`` counts that pulse. A reset of both domains
+forgets the invalidate instead (section 7.3).
 
 A register access acknowledged before the reset completes with its data,
 because the read-data hold has no reset and the core-side acknowledge falls
 only once the request is low. An access not yet served waits, and it is
 performed once the reset and the scan have ended, on the reset register
-values. The first batch, walk response or invalidate after the reset is taken
-no earlier than the first cycle after the scan.
+values, in cycle X+2 at the earliest, so STATUS reads zero after a core reset.
 
 7.2 Register reset alone
 ------------------------
@@ -513,3 +551,16 @@ core cycles, so the core side is idle by then, and the first access after the
 reset is served in the usual way. What the host sees for an access caught at
 each phase of the handshake by either reset is tabled in *MALUKU-VTLB
 microarchitecture and contracts*, section 11.3.
+
+7.3 Power-up and a reset of both domains
+----------------------------------------
+
+Flop state at power-up is arbitrary, so both reset pins must be low together
+for at least two core cycles with both clocks running. ``reg_rst_n`` also
+passes a two-flop synchronizer on ``clk``, and a core cycle in which both
+synchronized resets are high resets the whole block. It forgets an invalidate
+that waits for its done, which a core reset alone keeps (section 7.1). After
+power-up, or any other reset of both domains, the MMU therefore sees no
+``mmu_inv_done`` until it has had an invalidate accepted, and ``mmu_inv_ready``
+first rises in cycle X+1 of section 7.1. The MMU is reset with the block at
+power-up and has no invalidate outstanding, so none is lost.

@@ -21,7 +21,9 @@ the specification wins and this document is corrected.
 Two clocks enter the block: ``clk`` (1.111 ns) and ``reg_clk`` (5.0 ns,
 asynchronous). ``rst_n`` and ``reg_rst_n`` are sampled by ``reset_sync`` in
 their own domain, and every flop resets synchronously on the synchronized,
-active-high ``rst`` or ``reg_rst``. Clocks run during reset.
+active-high ``rst`` or ``reg_rst``. ``reg_rst_n`` is also sampled on ``clk``
+(``reg_rst_core``), which only ``tlb_clear`` reads (section 9.8). Clocks run
+during reset.
 
 Cycle *k* of a clock is the interval between its rising edges *k* and *k+1*.
 A register written at edge *k+1* holds its new value during cycle *k+1*. A
@@ -30,9 +32,13 @@ the receiver's registers and the sender's registered valid and data, never on
 another ready, so every unit can be evaluated in a fixed order: registered
 outputs first, then grants, then the register updates.
 
-Every port output is a register output and is reset to zero, and an output
-data register loads only with a new transfer, so every output is defined in
-every cycle after reset and the testbench compares all of them every cycle.
+Every port output is reset to zero and is a register output, except the
+three readies ``bat_ready``, ``mmu_rsp_ready`` and ``mmu_inv_ready``. Each of
+these is its ready flop ANDed with ``!rst``, because the flop is cleared only at
+the first edge with ``rst`` high and would otherwise show 1 in the first reset
+cycle. An output data register loads only with a new transfer, so every output
+is defined in every cycle after reset and the testbench compares all of them
+every cycle.
 
 3 Pipeline
 ==========
@@ -169,7 +175,9 @@ Signal                Width Event
 ``event_walk``        1     a walk request was taken by the MMU
 ``event_fault_lanes`` 3     lanes given a fault mark (``fault_hit`` or ``fault_rep``)
 ``event_replay``      1     a parked record was taken by the L2 output
-``event_rsp_drop``    1     a walk response named a free entry
+``event_rsp_drop``    1     a walk response named no walking entry (a free,
+                            queued or answered entry, or an id of
+                            ``MISS_ENTRIES`` or more) and was dropped
 ``event_inv``         1     ``mmu_inv_done`` pulsed
 ===================== ===== =========================================================
 
@@ -482,6 +490,14 @@ skid buffers is tagged, lookups that enter TC while the invalidate drains are
 tagged, and a replay is tagged when ``rep_stale`` is set. ``bat_ready`` is low
 from the cycle after the accept to the cycle after the last scan cycle.
 
+``inv_owed`` is set at the edge of an accept and cleared at the edge at which a
+done is decided. A core reset clears every other flop of ``tlb_clear`` but
+keeps ``inv_owed``. In the first cycle of idle after the clear, ``inv_owed``
+decides the done of the invalidate that the reset caught, so ``mmu_inv_done``
+and ``mmu_inv_ready`` rise together in the next cycle. A cycle in which ``rst``
+and ``reg_rst_core`` are both high, as at power-up, clears ``inv_owed``, so no
+done follows a reset of both domains.
+
 ``reset_clear`` is high from reset until the write of set 127, and
 ``clear_busy`` is high while it or an invalidate scan runs. ``inv_busy`` is high
 from the cycle after an accept until ``mmu_inv_done`` has pulsed. The miss
@@ -719,8 +735,9 @@ read-data hold. ``reg_ack`` falls once the boundary flop of ``reg_req`` and the
 synchronized acknowledge are both low.
 
 In ``clk`` the level passes ``u_req_sync``. In the first cycle in which the
-synchronized level is high and the core is idle and out of its start-up wait
-(11.3), the request words are copied into core flops. The access is performed
+synchronized level is high, no earlier access is in progress and the core is
+out of its start-up wait (11.3), the request words are copied into core flops.
+Batch, walk and invalidate traffic never hold an access. The access is performed
 in the following cycle (the access cycle), and the core acknowledge level
 (``ack_level``) and the read-data hold (``ack_rdata``) load at its end. The
 acknowledge falls in the cycle after the synchronized level is seen low. Only
@@ -729,7 +746,7 @@ the synchronized request, and ``reg_rdata`` under the synchronized acknowledge.
 Both are steady for at least two ``clk`` periods before they are sampled, so a
 maximum delay of one ``clk`` period on these data paths is sufficient.
 
-The table below gives the timing of one access with the core idle. Line numbers
+The table below gives the timing of one access under any traffic. Line numbers
 are those of ``reg_in.hex`` and ``reg_out.hex`` (section 8), and K is the first
 ``clk`` edge after ``reg_clk`` edge j+2.
 
@@ -757,8 +774,8 @@ low.
 ----------------------
 
 All 16 address bits are decoded, and an address with bits [1:0] not zero is
-unmapped. The rules below refer to the access cycle C (C = K+2 with the core
-idle).
+unmapped. The rules below refer to the access cycle C (C = K+2 with no earlier
+access in progress).
 
 * A read returns the register as it stands in cycle C. STATUS returns
   ``clear_busy`` and ``inv_busy`` of cycle C, and COUNT[i] includes every event
@@ -779,7 +796,9 @@ idle).
 
 Each reset pin passes a two-flop synchronizer. With the pin low from line j to
 line m-1, the domain is in reset (``rst`` or ``reg_rst`` high) from cycle j+2
-to cycle m+1, and its flops are cleared from edge j+3 on.
+to cycle m+1, and its flops are cleared from edge j+3 on. In a core reset
+the three readies, gated by ``rst``, are low from cycle j+2 and the other core
+outputs from cycle j+3.
 
 A core reset clears the capture, the counters, the staging register and
 ``desc_commit``, and starts the start-up wait. It clears ``ack_level`` only in

@@ -284,7 +284,7 @@ with more free slots and its reserved tail from the other one, or from the
 same SRAM when the other has none free. An allocation needs two free slots and
 an append one.
 
-The store can run short. At most 128 batches are in flight, and each can park
+The store can run short. At most 128 batches hold a tracker slot, and each can park
 four records, so 512 records and one reserved tail per entry compete for the
 512 slots. Batches whose lanes fall on four missing pages, behind slow walks,
 fill it. The group at the queue head is then held until replays free slots,
@@ -395,8 +395,10 @@ The MMU must answer every walk it has taken while an invalidate is pending.
 The batch tracker holds 128 slots. A batch takes a slot in DS, in arrival
 order, so the slot is the count of accepted batches modulo 128. The slot is the
 tag on every L2 request of the batch, and it is unique because at most 128
-batches are in flight. The tracker keeps the batch number of each slot for the
-release.
+batches hold a slot. A slot is freed when its batch enters the release output
+register or the skid buffer behind it, so up to 130 batches can be in flight,
+that is accepted and not yet released. The tracker keeps the batch number of
+each slot for the release.
 
 A lane is done when an L2 request that covers it is taken, or when it faults. A
 slot is complete when all its valid lanes are done. The oldest slot is released
@@ -445,14 +447,16 @@ Clock       Port        func                       shift    Setup / hold
                         ``clk``
 =========== =========== ========================== ======== ==============
 
-The mode ``func`` holds ``scan_en`` at 0 by case analysis, and the mode
-``shift`` holds it at 1. In ``shift`` every port has a budget of 3.0 ns.
+The mode ``func`` holds ``scan_en`` at 0 by case analysis. The mode ``shift``
+covers the tester's shift and capture, so ``scan_en`` switches there and is
+timed like every other port, with a budget of 3.0 ns on both clocks.
 
 9.2 Resets
 ----------
 
 Each domain samples its own reset input through a two-flop synchronizer, and
-every other flop resets synchronously, because no ASAP7 scan flop has an
+``clk`` also samples ``reg_rst_n`` through one. Every other flop resets
+synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Clocks run during reset. The effect of each reset alone is
 listed below.
 
@@ -470,9 +474,12 @@ Work lost            batches in flight, parked       the handshake of an access 
                                                      has done stands)
 Ports held           ``bat_ready``,                  ``reg_ack`` low
                      ``mmu_rsp_ready`` and
-                     ``mmu_inv_ready`` low, output
-                     valids low, until the scan
-                     ends
+                     ``mmu_inv_ready`` low from the
+                     first reset cycle, output
+                     valids low from the second,
+                     until the scan ends
+Invalidate           a pending one gets its done     not affected
+                     once the scan has ended
 Register port        an acknowledged access          the core side returns to idle
                      completes with its data, an     once it sees the request low
                      unserved one waits for the
@@ -486,7 +493,10 @@ side follows the handshake back to idle. Walks outstanding at a core reset are
 lost, so the MMU must drop this block's outstanding walks on the same reset. A
 response that still arrives names a free entry and is dropped and counted.
 Batches in flight at a core reset are never released, so the batch source and
-the L2 crossbar stop must treat them as lost.
+the L2 crossbar stop must treat them as lost. A core cycle in which both
+synchronized resets are high, as at power-up, resets the whole block and
+forgets a pending invalidate, so no done follows it. The cycle of each port's
+change is given in *MALUKU-VTLB interface*, section 7.
 
 9.3 Scan
 --------
