@@ -372,12 +372,34 @@ proc value_of {name net target} {
   return $value
 }
 
-proc make_again {name net target message} {
+proc design_driver {net} {
   set driver [driver_of $net]
-  if {$driver ne "" && ![string match spare_* [$driver getName]]
-      && [string match INV* [[$driver getMaster] getName]]} {
+  if {$driver eq "" || [string match spare_* [$driver getName]]} {
+    return ""
+  }
+  return $driver
+}
+
+# Repair's inverter pairs are looked through, and a simple gate whose output
+# has no low copy is made again from its inputs with a spare of its kind.
+proc make_again {name net target message} {
+  set driver [design_driver $net]
+  if {$driver ne "" && [string match INV* [[$driver getMaster] getName]]} {
+    set input  [pin_net $driver A]
+    set before [design_driver $input]
+    if {$before ne "" && [string match INV* [[$before getMaster] getName]]} {
+      puts "metal: [$net getName] is taken from the input of the inverter pair [$before getName], [$driver getName]"
+      return [value_of $name [pin_net $before A] $target]
+    }
     puts "metal: [$net getName] is made again from the input of [$driver getName]"
-    return [gate ${name}_again INV [list [pin_net $driver A]] $target]
+    return [gate ${name}_again INV [list $input] $target]
+  }
+  if {$driver ne "" && [regexp {^(NAND2|NOR2|AND2|OR2|XOR2|XNOR2|AO21|AO22)x} \
+        [[$driver getMaster] getName] -> kind]} {
+    set pins [dict get {NAND2 {A B} NOR2 {A B} AND2 {A B} OR2 {A B} XOR2 {A B} XNOR2 {A B}
+      AO21 {A1 A2 B} AO22 {A1 A2 B1 B2}} $kind]
+    puts "metal: [$net getName] is made again as a $kind of the inputs of [$driver getName]"
+    return [gate ${name}_again $kind [lmap pin $pins {pin_net $driver $pin}] $target]
   }
   set complement [design_inverter $net $target inf]
   if {$complement eq ""} {
@@ -550,31 +572,38 @@ for {set bit 0} {$bit < 4} {incr bit} {
 # The B change's allocation gate feeds one gate that joins the other terms
 # of the allocation (no hit, a free entry); its output is high when no entry
 # is allocated. The held walks join there, and every load of that net moves
-# to the joined one.
+# to the joined one. Timing repair may have remapped the join into an
+# inverter and a NAND of complements, so inverters are followed with their
+# polarity, and a NAND reached through one inverter counts as the OR.
 set prefix u_miss_handler.u_table.b1
 set held [pin_net [find_inst u_miss_handler.u_table.eco_gate_allocation_held] Y]
 set joins {}
-set pending_nets [list $held]
+set pending_nets [list [list $held 1]]
 while {[llength $pending_nets]} {
-  set pending_nets [lassign $pending_nets net]
+  set pending_nets [lassign $pending_nets pending]
+  lassign $pending net polarity
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     if {[is_repeater $inst]} {
-      lappend pending_nets [pin_net $inst Y]
-    } elseif {$inst ni $joins} {
-      lappend joins $inst
+      lappend pending_nets [list [pin_net $inst Y] $polarity]
+    } elseif {[regexp {^INV} [[$inst getMaster] getName]]} {
+      lappend pending_nets [list [pin_net $inst Y] [expr {!$polarity}]]
+    } elseif {[lsearch -exact -index 0 $joins $inst] < 0} {
+      lappend joins [list $inst $polarity]
     }
   }
 }
 if {[llength $joins] != 1} {
   error "metal: the allocation gate feeds [llength $joins] gates, one expected"
 }
-set join [lindex $joins 0]
-if {![regexp {^(OR|AO)} [[$join getMaster] getName]]} {
-  error "metal: the allocation join [$join getName] is a [[$join getMaster] getName], an OR-type gate expected"
+lassign [lindex $joins 0] join polarity
+set join_type [expr {$polarity ? {^(OR|AO)} : {^NAND}}]
+if {![regexp $join_type [[$join getMaster] getName]]} {
+  error "metal: the allocation join [$join getName] is a [[$join getMaster] getName]\
+    reached with polarity $polarity, an OR-type gate expected"
 }
 set no_allocation [[$join getFirstOutput] getNet]
 set loads {}
@@ -608,7 +637,7 @@ foreach name {limit_near_q limit_reached_q limit_passed_q allocated_q answered_q
 # event_rsp_drop runs to the register file's counter on the upper layers, so
 # dropped_q repeats it beside the join: a spare flop on the same next value.
 set drop_next [pin_net [find_register u_miss_handler.u_table.event_rsp_drop] D]
-move_pin [[loop_flop dropped_q] findITerm D] [tap $drop_next [center [loop_flop dropped_q]]]
+move_pin [[loop_flop dropped_q] findITerm D] [value_of ${prefix}_drop_next $drop_next [center [loop_flop dropped_q]]]
 set rsp_valid_low [register_output u_miss_handler.u_walk.rsp_valid]
 set answered_next [invert ${prefix}_answered_next $rsp_valid_low [center [loop_flop answered_q]]]
 move_pin [[loop_flop answered_q] findITerm D] $answered_next
