@@ -60,7 +60,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases_reset"
     ],
     "seconds": 40,
     "timescale": "1ns/1fs",
@@ -74,7 +75,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=reset_invalidate +traces=cases_reset"
     ]
   },
   "spec": "doc/specification.rst",

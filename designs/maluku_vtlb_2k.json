@@ -58,7 +58,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases_2k"
+      "tests/cases_2k",
+      "tests/cases_reset_2k"
     ],
     "seconds": 40,
     "timescale": "1ns/1fs",
@@ -71,7 +72,7 @@
       "+test=replay +stepping=b1 +traces=cases_2k",
       "+test=faults +stepping=b1 +traces=cases_2k",
       "+test=invalidate +stepping=b1 +traces=cases_2k",
-      "+test=core_reset +stepping=b1 +traces=cases_2k",
+      "+test=core_reset +stepping=b1 +traces=cases_2k +then=reset_invalidate +then_traces=cases_reset_2k",
       "+test=registers +stepping=b1 +traces=cases_2k",
       "+test=backpressure +stepping=b1 +traces=cases_2k",
       "+test=reserve +stepping=b1 +traces=cases_2k"

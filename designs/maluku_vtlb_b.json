@@ -60,7 +60,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases_b"
+      "tests/cases_b",
+      "tests/cases_reset_b"
     ],
     "seconds": 40,
     "timescale": "1ns/1fs",
@@ -71,7 +72,7 @@
       "+test=replay +stepping=b",
       "+test=faults +stepping=b",
       "+test=invalidate +stepping=b",
-      "+test=core_reset +stepping=b",
+      "+test=core_reset +stepping=b +then=reset_invalidate +then_traces=cases_reset_b",
       "+test=reg_reset +stepping=b",
       "+test=registers +stepping=b",
       "+test=backpressure +stepping=b",

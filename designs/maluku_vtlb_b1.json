@@ -61,7 +61,8 @@
     "inc": [],
     "data": [
       "tests/cases_b",
-      "tests/cases_b1"
+      "tests/cases_b1",
+      "tests/cases_reset_b"
     ],
     "seconds": 40,
     "timescale": "1ns/1fs",
@@ -74,7 +75,7 @@
       "+test=replay +stepping=b1 +traces=cases_b",
       "+test=faults +stepping=b1 +traces=cases_b",
       "+test=invalidate +stepping=b1 +traces=cases_b",
-      "+test=core_reset +stepping=b1 +traces=cases_b",
+      "+test=core_reset +stepping=b1 +traces=cases_b +then=reset_invalidate +then_traces=cases_reset_b",
       "+test=registers +stepping=b1 +traces=cases_b",
       "+test=backpressure +stepping=b1 +traces=cases_b",
       "+test=reserve +stepping=b1 +traces=cases_b"

@@ -60,7 +60,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases_fast"
+      "tests/cases_fast",
+      "tests/cases_reset_fast"
     ],
     "seconds": 40,
     "timescale": "1ns/1fs",
@@ -71,7 +72,7 @@
       "+test=replay +stepping=b +traces=cases_fast",
       "+test=faults +stepping=b +traces=cases_fast",
       "+test=invalidate +stepping=b +traces=cases_fast",
-      "+test=core_reset +stepping=b +traces=cases_fast",
+      "+test=core_reset +stepping=b +traces=cases_fast +then=reset_invalidate +then_traces=cases_reset_fast",
       "+test=reg_reset +stepping=b +traces=cases_fast",
       "+test=registers +stepping=b +traces=cases_fast",
       "+test=backpressure +stepping=b +traces=cases_fast",

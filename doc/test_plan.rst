@@ -41,12 +41,24 @@ Plusarg              Meaning
                      always named.
 ``+period_ns=P``     ``clk`` period in ns, which must be the trace set's
                      ``clk`` period within 1%, default that period
+``+then=NAME``       after the first trace has passed, replay run NAME as
+                     well, on the same design and in the same simulation
+``+then_traces=SET`` trace set of the second run, default the first one's
 ==================== =======================================================
+
+The second trace of a run starts on the first common edge of ``clk`` and
+``reg_clk`` after the first trace has ended, so that both keep the phase of
+their set. Its power-up lines reset the design, whose state is otherwise kept,
+and the checker starts again with no batch, walk or invalidate open. The run
+prints ``FIGURE cycles`` once, with the cycles of both traces. Sign-off
+accepts at most twelve runs for a level, and the levels whose lists are full
+replay the reset run of section 6.4 this way.
 
 The runs are given to the sign-off command as ``+test=workload``,
 ``+test=cold_miss``, ``+test=exhaustion``, ``+test=replay``, ``+test=faults``,
 ``+test=invalidate``, ``+test=core_reset``, ``+test=reg_reset``,
-``+test=registers`` and ``+test=backpressure``. The B stepping, the
+``+test=registers``, ``+test=backpressure`` and
+``+test=reset_invalidate +traces=cases_reset``. The B stepping, the
 1.0 GHz grade, the B1 stepping and the 2,048-entry derivative have their own
 lists (sections 10.1, 10.5, 10.6 and 10.10).
 
@@ -84,8 +96,8 @@ testbench reads a missing word as 0.
 The traces are written by ``tests/gen_cases.py``, which runs the environment of
 section 3 against ``VtlbModel`` and is deterministic (fixed seeds). They are
 committed, and they are written again with ``make cases``, ``make cases-b``,
-``make cases-fast``, ``make cases-b1`` and ``make cases-2k`` whenever the
-model changes. Every file begins with a
+``make cases-fast``, ``make cases-b1``, ``make cases-2k`` and
+``make cases-reset`` whenever the model changes. Every file begins with a
 comment line that names the script and the run.
 
 The script logs the handshakes of the model's ports. Runs that carry a
@@ -105,15 +117,23 @@ clocks of each set in one table, listed below, and runs ``reg_clk`` from it.
 A run stops with ``BENCH FAIL`` when ``+period_ns`` is not the set's ``clk``
 period within 1%, and the message names the set and its period.
 
-============== ============= ======== =========== ========= ===================
-Set            Level         ``clk``  ``reg_clk`` Phase     Written by
-============== ============= ======== =========== ========= ===================
-``cases``      base, 900 MHz 1.111 ns 5.0 ns      2.5005 ns ``make cases``
-``cases_b``    B, 900 MHz    1.111 ns 5.0 ns      2.5005 ns ``make cases-b``
-``cases_fast`` 1.0 GHz grade 1.0 ns   5.0 ns      2.25 ns   ``make cases-fast``
-``cases_b1``   B1, 900 MHz   1.111 ns 5.0 ns      2.5005 ns ``make cases-b1``
-``cases_2k``   2,048-entry   1.111 ns 5.0 ns      2.5005 ns ``make cases-2k``
-============== ============= ======== =========== ========= ===================
+==================== ============= ======== =========== ========= ===================
+Set                  Level         ``clk``  ``reg_clk`` Phase     Written by
+==================== ============= ======== =========== ========= ===================
+``cases``            base, 900 MHz 1.111 ns 5.0 ns      2.5005 ns ``make cases``
+``cases_b``          B, 900 MHz    1.111 ns 5.0 ns      2.5005 ns ``make cases-b``
+``cases_fast``       1.0 GHz grade 1.0 ns   5.0 ns      2.25 ns   ``make cases-fast``
+``cases_b1``         B1, 900 MHz   1.111 ns 5.0 ns      2.5005 ns ``make cases-b1``
+``cases_2k``         2,048-entry   1.111 ns 5.0 ns      2.5005 ns ``make cases-2k``
+``cases_reset``      base, 900 MHz 1.111 ns 5.0 ns      2.5005 ns ``make cases-reset``
+``cases_reset_b``    B and B1      1.111 ns 5.0 ns      2.5005 ns ``make cases-reset``
+``cases_reset_fast`` 1.0 GHz grade 1.0 ns   5.0 ns      2.25 ns   ``make cases-reset``
+``cases_reset_2k``   2,048-entry   1.111 ns 5.0 ns      2.5005 ns ``make cases-reset``
+==================== ============= ======== =========== ========= ===================
+
+The four ``cases_reset`` sets hold the run of section 6.4, written by
+``python3 tests/gen_cases.py --resets`` with the level's ``--stepping`` and
+``--grade``. The B1 stepping replays the B set, in which WALK_LIMIT stays 0.
 
 At 1.0 ns, ``reg_clk`` spans exactly five ``clk`` cycles, so its edges keep
 one place relative to ``clk``. The phase of 2.25 ns puts its rising edges
@@ -125,16 +145,20 @@ A second table of the testbench holds the TLB of the level for which each
 set was written, listed below. The checks of sections 5.2, 5.3 and 10.11
 read it by the set that the run replays. A floor of 0 asserts nothing.
 
-============== ======== =============== ============== ============ ========
-Set            TLB sets Clear after     Invalidate     IDENT        Capacity
-               per way  reset (cycles)  scan (cycles)               floor
-============== ======== =============== ============== ============ ========
-``cases``      128      128             256            0x5654_0001  0
-``cases_b``    128      128             256            0x5654_0001  0
-``cases_fast`` 128      128             256            0x5654_0001  0
-``cases_b1``   128      128             256            0x5654_0001  0
-``cases_2k``   256      256             512            0x5654_0002  0.9
-============== ======== =============== ============== ============ ========
+==================== ======== =============== ============== ============ ========
+Set                  TLB sets Clear after     Invalidate     IDENT        Capacity
+                     per way  reset (cycles)  scan (cycles)               floor
+==================== ======== =============== ============== ============ ========
+``cases``            128      128             256            0x5654_0001  0
+``cases_b``          128      128             256            0x5654_0001  0
+``cases_fast``       128      128             256            0x5654_0001  0
+``cases_b1``         128      128             256            0x5654_0001  0
+``cases_2k``         256      256             512            0x5654_0002  0.9
+``cases_reset``      128      128             256            0x5654_0001  0
+``cases_reset_b``    128      128             256            0x5654_0001  0
+``cases_reset_fast`` 128      128             256            0x5654_0001  0
+``cases_reset_2k``   256      256             512            0x5654_0002  0
+==================== ======== =============== ============== ============ ========
 
 The testbench keeps the installs of at most 1,024 sets and banks, and it
 stops with ``BENCH FAIL`` on a set with more than 256 sets per way.
@@ -184,9 +208,14 @@ with perm 0 (read permission clear) if h[4] is 0. Otherwise it answers status 0
 with perm 1.
 
 From the first cycle of a core reset until two cycles after its last one, the
-MMU offers no response and forgets every walk it has taken. A response that
-names no walk (a dropped-response test) is offered only while no batch is in
-flight.
+MMU offers no response and forgets every walk it has taken. It still waits
+for the done of an invalidate accepted before the reset, which comes after
+the clear (*MALUKU-VTLB interface*, section 7.1). On a reset of both domains
+the MMU is reset too and forgets that invalidate, from the first cycle in
+which the block can no longer pulse ``mmu_inv_done``. A response that names
+no walk (a dropped-response test) is offered only while no batch is in
+flight, except that a run may offer one for a single cycle inside a core
+reset window.
 
 3.4 Register host
 -----------------
@@ -205,6 +234,18 @@ Every run starts with ``rst_n`` low for 16 core cycles and ``reg_rst_n`` low
 for 4 register cycles. The host then reads IDENT and programs the streams of
 the run, and traffic starts once it has finished.
 
+A core reset holds ``rst_n`` low from the core line at its offset. A register
+reset holds ``reg_rst_n`` low from the next register line that the script has
+not yet written. A reset of both domains is the two from the same offset. The
+model samples ``reg_rst_n`` at each ``clk`` edge as the testbench drives it,
+the line whose drive point (1 ps after its edge) lies before that edge. A
+register reset can start on a line that earlier ``clk`` edges have already
+sampled high, because the script decides a register line only when it
+writes it. The model's ``clk`` view of that reset then starts up to one
+``reg_clk`` cycle late. The script stops with an error where this happens
+within eight cycles of a core reset while an invalidate is open, because the
+model could then part from the RTL.
+
 4 Trace comparison
 ==================
 
@@ -213,7 +254,9 @@ reset low and ends two cycles after the last such cycle, when the synchronizer
 has released the domain. Outputs are compared in every cycle after the first
 reset window, and in no cycle inside a window. The cycles from the fourth cycle
 of a window to its end are checked instead: every output of the domain must be
-zero there, because the reset has acted.
+zero there, because the reset has acted. In the third cycle of a core window,
+the first in which the synchronized reset is high, the three readies must be
+low (section 5.2).
 
 5 Port checks
 =============
@@ -223,7 +266,16 @@ keeps its own copy of the descriptors written on the register port, the
 batches in flight by tracker slot, the outstanding walks by id, and the
 invalidates accepted per ctx with the cycle of each one's ``mmu_inv_done``. A
 core reset clears all but the invalidate history, and every stream is then
-disabled. An invalidate that was pending at the reset is never done.
+disabled.
+
+The first two cycles of a core reset window are ordinary cycles of the block,
+and the third still shows the valids of the cycle before. Where the window
+follows compared cycles, the bench therefore counts the invalidates accepted
+and the ``mmu_inv_done`` pulses of these three cycles, although it compares
+no output there. An invalidate still pending in the third cycle is owed one
+done after the clear. The bench keeps its own two-flop copies of ``rst_n``
+and ``reg_rst_n`` sampled at each ``clk`` edge, and a core cycle in which
+both hold their reset closes every pending invalidate with no done.
 
 5.1 Descriptors
 ---------------
@@ -266,14 +318,19 @@ tracker         No batch is accepted while its slot (accept count modulo 128)
                 still holds a batch.
 holds           A valid L2 lane, release or walk request not taken keeps its
                 valid and data in the next cycle.
-reset           In the clear cycles of the trace set (section 2.1) after a core
-                reset window, ``bat_ready``, ``mmu_rsp_ready``,
-                ``mmu_inv_ready``, ``rel_valid``, ``l2_req_valid``,
-                ``mmu_req_valid`` and ``mmu_inv_done`` are low.
+reset           In the third cycle of a core reset window, ``bat_ready``,
+                ``mmu_rsp_ready`` and ``mmu_inv_ready`` are 0. In the clear
+                cycles of the trace set (section 2.1) after the window and in
+                the cycle after them, cycle X of *MALUKU-VTLB interface*,
+                section 7.1, these three and ``rel_valid``, ``l2_req_valid``,
+                ``mmu_req_valid`` and ``mmu_inv_done`` are low. In cycle X+1
+                ``mmu_inv_ready`` is high.
 invalidate      ``mmu_inv_done`` pulses only while an accepted invalidate has
                 not yet been answered, and it answers the oldest one. A line
                 request taken in a cycle after the done of an invalidate of
-                its ctx must fit a generation that counts that invalidate.
+                its ctx must fit a generation that counts that invalidate. An
+                invalidate owed a done by a core reset gets it in cycle X+1.
+                At most one invalidate is pending when rst rises.
 registers       IDENT reads the value of the trace set (section 2.1), an
                 unmapped address reads zero and a write is acknowledged with
                 ``reg_rdata`` zero.
@@ -319,72 +376,78 @@ model, as ``python3 tests/gen_cases.py`` prints them and the bench reports
 them (``FIGURE cycles``). The last column names the findings of the two plan
 reviews (R1 to R10 and S1 to S4) that each run covers.
 
-============== ==== ====== ============================================ ==========
-Run            Seed Cycles Stimulus                                     Findings
-============== ==== ====== ============================================ ==========
-workload       1    3322   Two streams, 16 pages warmed, then 2,100     R3
-                           batches, one a cycle, each with four lanes
-                           on resident pages in four banks. L2 and
-                           release always ready. Counter reads after,
-                           with ``COUNT[0]`` past 2,048.
-cold_miss      2    4596   Three pages in set 118 of bank 2, where the  R5
-                           third fill must replace the least recently
-                           used page. Then batches of four new pages in
-                           four banks or one bank, lanes merging on
-                           shared lines, revisits and partial lane
-                           masks, walks of 12 to 90 cycles.
-exhaustion     3    4632   Three four-page miss batches and a hit       R4, S1
-                           batch in consecutive cycles, on an idle
-                           table and with all 12 entries walking. 64
-                           pages behind 150 to 250 cycle walks fill the
-                           miss-merge table. Then 300 four-page batches
-                           on 12 pages behind 700 to 900 cycle walks
-                           fill the parked store and all 128 tracker
-                           slots, with the S1 batches again once the
-                           store is full.
-replay         4    2143   24 trials park 2 to 6 records on a page      R1, R3
-                           (faulting or good), answer the walk at a
-                           known cycle and send late batches on that
-                           page at a distance swept over the replay,
-                           so one lands in the cycle the replay ends.
-                           Clean hits are accepted while replays run.
-faults         5    2779   Threshold 6. First access to an unreadable   R1, S4
-                           page, alone, beside good lanes and as three
-                           batches parked behind an 80-cycle walk, then
-                           hits on these pages, faulting pages again, a
-                           disabled stream and random traffic. Last,
-                           600 batches of the disabled stream take
-                           ``COUNT[4]`` past 2,048.
-invalidate     6    5774   Traffic on 14 pages, five invalidates, one   R2, S2, S3
-                           offered while another is pending, walks held
-                           by ``mmu_req_ready`` until done, and walks
-                           of four pages outlasting the clear so that
-                           later batches meet stale entries. Then
-                           three invalidates of ctx 3 and two of ctx 4
-                           (sections 6.1 and 6.2).
-core_reset     7    4168   Five core resets in mid-traffic with L2      R6
-                           back-pressure, a batch waiting through each,
-                           register reads caught at several phases of
-                           the handshake, descriptors written again.
-                           Before two resets the L2 lanes are held low,
-                           so that replayed records wait in the replay
-                           buffer when the reset comes.
-reg_reset      8    2349   Six register resets of 2 to 4 cycles in      R6
-                           mid-traffic at several handshake phases,
-                           with an access in the first line after.
-registers      9    2872   Eight streams with random 44-bit bases,      R8
-                           strides and offsets, read-back, unmapped
-                           addresses, counters read and cleared,
-                           stream 3 rewritten while its batches are in
-                           flight, disabled streams, two responses that
-                           name no walk.
-backpressure   10   4357   Random ready on L2 lanes (0.55), release     R2, R5, S3
-                           (0.5) and walks (0.6) with low windows,
-                           threshold 3, walks of 4 to 120 cycles, two
-                           invalidates without a walk hold.
-============== ==== ====== ============================================ ==========
+================ ==== ====== ============================================ ==========
+Run              Seed Cycles Stimulus                                     Findings
+================ ==== ====== ============================================ ==========
+workload         1    3322   Two streams, 16 pages warmed, then 2,100     R3
+                             batches, one a cycle, each with four lanes
+                             on resident pages in four banks. L2 and
+                             release always ready. Counter reads after,
+                             with ``COUNT[0]`` past 2,048.
+cold_miss        2    4596   Three pages in set 118 of bank 2, where the  R5
+                             third fill must replace the least recently
+                             used page. Then batches of four new pages in
+                             four banks or one bank, lanes merging on
+                             shared lines, revisits and partial lane
+                             masks, walks of 12 to 90 cycles.
+exhaustion       3    4632   Three four-page miss batches and a hit       R4, S1
+                             batch in consecutive cycles, on an idle
+                             table and with all 12 entries walking. 64
+                             pages behind 150 to 250 cycle walks fill the
+                             miss-merge table. Then 300 four-page batches
+                             on 12 pages behind 700 to 900 cycle walks
+                             fill the parked store and all 128 tracker
+                             slots, with the S1 batches again once the
+                             store is full.
+replay           4    2143   24 trials park 2 to 6 records on a page      R1, R3
+                             (faulting or good), answer the walk at a
+                             known cycle and send late batches on that
+                             page at a distance swept over the replay,
+                             so one lands in the cycle the replay ends.
+                             Clean hits are accepted while replays run.
+faults           5    2779   Threshold 6. First access to an unreadable   R1, S4
+                             page, alone, beside good lanes and as three
+                             batches parked behind an 80-cycle walk, then
+                             hits on these pages, faulting pages again, a
+                             disabled stream and random traffic. Last,
+                             600 batches of the disabled stream take
+                             ``COUNT[4]`` past 2,048.
+invalidate       6    5774   Traffic on 14 pages, five invalidates, one   R2, S2, S3
+                             offered while another is pending, walks held
+                             by ``mmu_req_ready`` until done, and walks
+                             of four pages outlasting the clear so that
+                             later batches meet stale entries. Then
+                             three invalidates of ctx 3 and two of ctx 4
+                             (sections 6.1 and 6.2).
+core_reset       7    4168   Five core resets in mid-traffic with L2      R6
+                             back-pressure, a batch waiting through each,
+                             register reads caught at several phases of
+                             the handshake, descriptors written again.
+                             Before two resets the L2 lanes are held low,
+                             so that replayed records wait in the replay
+                             buffer when the reset comes.
+reg_reset        8    2349   Six register resets of 2 to 4 cycles in      R6
+                             mid-traffic at several handshake phases,
+                             with an access in the first line after.
+registers        9    2872   Eight streams with random 44-bit bases,      R8
+                             strides and offsets, read-back, unmapped
+                             addresses, counters read and cleared,
+                             stream 3 rewritten while its batches are in
+                             flight, disabled streams, two responses that
+                             name no walk.
+backpressure     10   4357   Random ready on L2 lanes (0.55), release     R2, R5, S3
+                             (0.5) and walks (0.6) with low windows,
+                             threshold 3, walks of 4 to 120 cycles, two
+                             invalidates without a walk hold.
+reset_invalidate 16   5567   Core resets in the drain, scan and wait of   \-
+                             an invalidate, a reset of both domains and
+                             a register reset during one, and a core
+                             reset whose first rst cycle is offered a
+                             batch, a walk response and an invalidate
+                             (section 6.4). From ``tests/cases_reset``.
+================ ==== ====== ============================================ ==========
 
-All ten runs together take 2.8 s of simulation on the RTL in the sign-off
+All eleven runs together take 1.4 s of simulation on the RTL in the sign-off
 bench check.
 
 6.1 Directed cases
@@ -595,12 +658,96 @@ drain exception. Since the 1.0 GHz grade has its own traces,
 and the twelve runs of the B1 stepping with the two replays of section 10.6
 that its own list leaves out. The 2,048-entry derivative adds its twelve
 runs, its two replays and the capacity pass on the B1 RTL (section 10.10),
-63 runs in all. Each level's runs and ``clk`` period are read from its
-design file. All 63 runs and the three directed runs pass. A copy of the
+64 runs in all. Each level's runs and ``clk`` period are read from its
+design file. All 64 runs and the three directed runs pass. A copy of the
 RTL whose fill into way 1 inverts perm[1] fails the ``faults``,
 ``invalidate`` and ``core_reset`` runs with::
 
     ERROR: tlb_bank.sv:138: double-way hit, set 5 ctx 51: perm and ppn 0ea5a3a9 and 1ea5a3a9
+
+6.4 Invalidates caught by resets
+--------------------------------
+
+A core reset alone keeps an invalidate that it catches before its done, and
+the block pulses ``mmu_inv_done`` for it in cycle X+1 after the clear, with
+``mmu_inv_ready`` rising in the same cycle. A reset of both domains forgets
+it. No ready is high in a cycle in which the synchronized core reset is high
+(*MALUKU-VTLB interface*, sections 7.1 and 7.3). The run ``reset_invalidate``
+tests these rules on two streams, ``hold`` (stream 0, ctx 60) and ``probe``
+(stream 1, ctx 61). Every invalidate is of ctx 61, and the MMU takes no walk
+while one is pending. Each phase starts with a batch that warms a lane 0 page
+of ``hold`` and a lane 2 page of ``probe``, and four batches of four new
+``probe`` pages. Walks take 20 cycles. The phases are listed below with
+their offsets at 900 MHz.
+
+========= ====== ============================================================
+Phase     Offset Stimulus
+========= ====== ============================================================
+drain     300    Lane 0 is held low from offset 290 to 340. Six lane 0 hits
+                 and a hit on the ``probe`` page fill the lane and stop the
+                 pipeline, so the invalidate accepted at 307 stays in its
+                 drain. The core reset follows at 312.
+scan      996    The core reset follows the invalidate by 60 cycles.
+wait      1740   A new page of ``probe`` is walked for 768 cycles. The
+                 invalidate follows 30 cycles later, and the core reset 80
+                 cycles after the scan, while the stale entry still waits.
+both      2790   Both resets follow the invalidate by 60 cycles, ``rst_n``
+                 for 20 core cycles and ``reg_rst_n`` for 4 register cycles.
+register  3534   A register reset of 3 cycles falls 60 cycles after the
+                 invalidate.
+offer     4090   A batch, a walk response that names no walk and the
+                 invalidate are first offered in cycle j+2 of a core reset,
+                 when the ready flops behind the three ports are high.
+========= ====== ============================================================
+
+Core resets last 6 cycles except in the ``both`` phase. A phase begins 300
+cycles after the clear and scan that follow the previous reset, and both
+streams are written again 40 cycles after each clear. After the drain
+phase's done the host reads the eight counters, so that ``COUNT[7]`` shows the
+owed pulse.
+
+The script checks that the model's clear is in the phase named at the first
+cycle of each reset with the invalidate owed, and idle with none owed in the
+``offer`` phase, where the three ports are offered and their ready flops are
+high. It checks that ``mmu_inv_done`` pulses in cycle X+1 after the drain,
+scan and wait phases and in no cycle from the reset to X+1 after the
+``both`` phase, and that ``probe`` pages are walked after each clear. The
+invalidate of the ``register`` phase must be done within 356 cycles of its
+accept, and the invalidate of the ``offer`` phase must be accepted in cycle
+X+1. The testbench checks the rules of sections 4, 5 and 5.2 on the same
+run. The offered batch is accepted after the clear and released with the
+fault flag, because a core reset disables every stream.
+
+The run is written for each level's model and clocks, with the lengths
+listed below.
+
+==================== ====== ===================================
+Set                  Cycles Levels
+==================== ====== ===================================
+``cases_reset``      5,567  base
+``cases_reset_b``    5,567  B stepping, B1 stepping, dense
+``cases_reset_fast`` 5,636  1.0 GHz grade
+``cases_reset_2k``   8,133  2,048-entry derivative
+==================== ====== ===================================
+
+A copy of the RTL in which the three readies are their flops alone and a
+core reset clears the invalidate fails the new checks on every level. In the
+simulator the base run stops with::
+
+    core cycle 777: a ready is high in the first cycle of the core reset from cycle 775 (bat_ready 0, mmu_rsp_ready 1, mmu_inv_ready 0)
+
+With the ready check taken out of a copy of the testbench, it stops at the
+owed done instead::
+
+    core cycle 912: invalidate accepted in cycle 770 and caught by the core reset from cycle 775 has no mmu_inv_done in the second cycle after the TLB clear
+
+On the other levels ``core_reset``, with the reset run after it, stops with
+the first message in cycle 521 (reset from cycle 519) on B, B1 and the dense
+derivative, in cycle 542 (from 540) on the grade and in cycle 652 (from 650)
+on the 2,048-entry derivative, where all three readies are high. Without the
+ready check its second trace stops with the second message, in cycle 912
+(accept 770, reset from 775) on B, B1 and dense, in cycle 949 (807, 812) on
+the grade and in cycle 1,171 (901, 906) on the derivative.
 
 7 Figures
 =========
@@ -708,8 +855,10 @@ traces, which the B stepping does not change.
 ---------
 
 The B stepping has the twelve runs listed below, each given as
-``+test=NAME +stepping=b``. Together they take 4.3 s of simulation on the RTL
-in the sign-off bench check.
+``+test=NAME +stepping=b``. ``core_reset`` is given as
+``+test=core_reset +stepping=b +then=reset_invalidate +then_traces=cases_reset_b``,
+so that it also replays the reset run of section 6.4 from ``cases_reset_b``. Together
+they take 1.9 s of simulation on the RTL in the sign-off bench check.
 
 ============== ==== ====== =====================================================
 Run            Seed Cycles Stimulus
@@ -837,8 +986,10 @@ The grade ``maluku_vtlb_fast`` has the RTL of the B stepping and a 1.0 ns
 ``cases_fast`` of section 2.1, written by ``make cases-fast``
 (``python3 tests/gen_cases.py --stepping b --grade fast``). They hold the
 twelve runs of section 10.1 with the same names, seeds and stimulus, and each
-run is given as ``+test=NAME +stepping=b +traces=cases_fast``. The script
-refuses ``--grade fast`` without ``--stepping b``.
+run is given as ``+test=NAME +stepping=b +traces=cases_fast``. ``core_reset``
+is followed by the reset run of ``cases_reset_fast`` (section 6.4), with
+``+then=reset_invalidate +then_traces=cases_reset_fast``. The script refuses
+``--grade fast`` without ``--stepping b``.
 
 A ``reg_clk`` cycle spans five core cycles instead of 4.5, so the host's
 accesses take more core cycles and every run is 37 to 189 cycles longer, as
@@ -924,8 +1075,11 @@ open walks, and the lift lets more than six open. WALK_LIMIT reads 7, 0, 3,
 The runs of the B1 stepping are given to the sign-off command as
 ``+test=walk_limit +stepping=b1``, ``+test=walk_limit_change +stepping=b1``
 and ten replays, ``+test=NAME +stepping=b1 +traces=cases_b`` for every run of
-section 10.1 except ``reg_reset`` and ``reserve_low``. ``make assertion-runs``
-replays those two as well, so every B run is seen on the B1 RTL.
+section 10.1 except ``reg_reset`` and ``reserve_low``. The ``core_reset``
+replay is followed by the reset run of ``cases_reset_b`` (section 6.4), with
+``+then=reset_invalidate +then_traces=cases_reset_b``, and the dense
+derivative has the same list. ``make assertion-runs`` replays the two left
+out as well, so every B run is seen on the B1 RTL.
 
 10.7 B1 checks
 --------------
@@ -1098,15 +1252,17 @@ core reset takes 256 cycles, an invalidate scan takes 512, and IDENT reads
 own trace set ``cases_2k``, written by ``make cases-2k``
 (``python3 tests/gen_cases.py --stepping 2k``) against the B1 model at 256
 sets with the derivative's IDENT. The model takes the set count as a
-parameter with a default of 128, and at the default it writes every
-released set byte for byte as before.
+parameter with a default of 128.
 
 The set holds the twelve B runs and the two directed runs of section 10.6,
 with their names and seeds. The design file gives the twelve runs listed
 below to the sign-off command, each as
-``+test=NAME +stepping=b1 +traces=cases_2k``. As on B1, ``reg_reset`` and
-``reserve_low`` are left out of that list and replayed by
-``make assertion-runs``. The last column gives the length of the same run
+``+test=NAME +stepping=b1 +traces=cases_2k``. ``core_reset`` is followed by
+the reset run of ``cases_reset_2k`` (section 6.4), with
+``+then=reset_invalidate +then_traces=cases_reset_2k``, and
+``make assertion-runs`` also gives the B replays on the derivative that set.
+As on B1, ``reg_reset`` and ``reserve_low`` are left out of that list and
+replayed by ``make assertion-runs``. The last column gives the length of the same run
 for B1.
 
 ================= ====== ====== ===============================================
@@ -1293,10 +1449,10 @@ The derivative's configuration gives the results below on its patched RTL
 =========== ==================================================================
 Check       Result
 =========== ==================================================================
-bench       12 of 12 runs pass in 5.2 s of simulation, 4.000 translations a
+bench       12 of 12 runs pass in 2.9 s of simulation, 4.000 translations a
             cycle and a hit latency of 8 cycles on ``workload``, and a
             capacity hit fraction of 1.000 on ``cold_miss``
-coverage    1,057 of 1,057 lines and 386 of 386 branches
+coverage    1,067 of 1,067 lines and 393 of 393 branches
 mutants     30 of 30 over all modules and 18 of 20 in control logic, with two
             more proved equivalent
 =========== ==================================================================
@@ -1312,25 +1468,23 @@ other fill, the case catches the mutant with::
 
     core cycle 10874: l2_req_valid expected 1 actual 0
 
-The released configurations, run beside it with the same checks, still pass
-as listed below. The base ran as ``make ci-bench`` with its own
-``BENCH_OUT``, and the others as the sign-off command of
-``make ci-bench-b`` with their own configuration and output folder.
+The released configurations, run one after another with the same checks,
+pass as listed below, each with the reset run of section 6.4.
 
 ================ ======== ========== ============== ========== ======== ========
 Configuration    Bench    Simulation Lines          Branches   Mutants, Mutants,
                           (s)                                  all      control
 ================ ======== ========== ============== ========== ======== ========
-base             10 of 10 2.8        1,032 of 1,032 378 of 378 30 of 30 18 of 20
-B                12 of 12 4.9        1,039 of 1,039 382 of 382 30 of 30 18 of 20
-B1               12 of 12 4.2        1,057 of 1,057 386 of 386 30 of 30 18 of 20
-1.0 GHz grade    12 of 12 4.0        1,039 of 1,039 382 of 382 30 of 30 18 of 20
-dense derivative 12 of 12 4.8        1,057 of 1,057 386 of 386 30 of 30 18 of 20
+base             11 of 11 1.4        1,042 of 1,042 385 of 385 30 of 30 18 of 20
+B                12 of 12 1.9        1,049 of 1,049 389 of 389 30 of 30 18 of 20
+B1               12 of 12 2.0        1,067 of 1,067 393 of 393 30 of 30 18 of 20
+1.0 GHz grade    12 of 12 2.8        1,049 of 1,049 389 of 389 30 of 30 18 of 20
+dense derivative 12 of 12 1.9        1,067 of 1,067 393 of 393 30 of 30 18 of 20
 ================ ======== ========== ============== ========== ======== ========
 
-``make assertion-runs`` passes all 63 runs in about 45 s, and
+``make assertion-runs`` passes all 64 runs in about 22 s, and
 ``make drain-test`` passes its three directed runs. ``signoff lock`` prints
-``LOCK PASS`` after the four released trace sets are written again.
+``LOCK PASS``, with the released trace sets as committed (section 11).
 
 10.14 Changes since release 1.4
 -------------------------------
@@ -1492,4 +1646,26 @@ mutant draw              set's recent-way bit only when bank 2 takes no other fi
                          (section 10.13). The recent-way bits of the other 1,022 sets
                          and banks are covered by the traces and the capacity pass
                          alone.
+Released traces and the  The model's three readies are 0 in the first cycle of a core
+model                    reset, and the released sets hold the ready flops there. The
+                         script therefore writes ``core_reset``, ``reserve`` and
+                         ``walk_limit_change`` of ``cases``, ``cases_b``,
+                         ``cases_fast`` and ``cases_b1`` differently from the released
+                         files, which stay as they are. ``reserve`` and
+                         ``walk_limit_change`` differ in that one line. In
+                         ``core_reset`` the batch offered in that cycle is accepted
+                         after the clear instead of being dropped by the source, so
+                         the stimulus moves from there on. The bench compares no
+                         output in that cycle, and the released files still pass.
+                         ``cases_2k`` holds what the script writes now.
+Register reset seen late The model's ``clk`` view of a register reset can start up to
+by the model             one ``reg_clk`` cycle late (section 3.5). The script refuses
+                         that case near a core reset with an invalidate open, and
+                         ``reset_invalidate`` starts both resets of its ``both``
+                         phase together, 20 core cycles long, so the overlap is
+                         never in doubt.
+Transfers in the first   The bench checks the three readies in the first cycle of
+reset cycle              every core reset, but only ``core_reset`` (a batch) and the
+                         ``offer`` phase of ``reset_invalidate`` (all three ports)
+                         offer a transfer there.
 ======================== ===============================================================

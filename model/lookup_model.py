@@ -613,6 +613,7 @@ class TlbClearModel:
 
     def __init__(self, sets=TLB_SETS):
         self.last_set = sets - 1
+        self.owed = 0
         self.reset()
 
     def reset(self):
@@ -646,7 +647,7 @@ class TlbClearModel:
         }
 
     def comb(self, ins):
-        return {"inv_accept": ins["mmu_inv_valid"] & self.inv_ready}
+        return {"inv_accept": ins["mmu_inv_valid"] & self.inv_ready & (1 - ins["rst"])}
 
     def way_writes(self, banks):
         if self.reset_clear:
@@ -656,7 +657,11 @@ class TlbClearModel:
         return [[0, 0] for _ in range(4)]
 
     def clock(self, ins):
+        # An invalidate caught by a core reset alone is still owed its done.
+        # A cycle with both synchronized resets high forgets it.
         if ins["rst"]:
+            if ins["reg_rst_core"]:
+                self.owed = 0
             self.reset()
             return
         self.event_inv = self.inv_done
@@ -670,7 +675,9 @@ class TlbClearModel:
             else:
                 self.set += 1
         elif self.state == CLEAR_IDLE:
-            if ins["inv_accept"]:
+            if self.owed:
+                self.inv_done = 1
+            elif ins["inv_accept"]:
                 self.ctx = ins["mmu_inv_ctx"]
                 self.state = CLEAR_DRAIN
         elif self.state == CLEAR_DRAIN:
@@ -692,6 +699,10 @@ class TlbClearModel:
             if not old and not ins["stale_any"]:
                 self.state = CLEAR_IDLE
                 self.inv_done = 1
+        if self.inv_done:
+            self.owed = 0
+        elif ins["inv_accept"]:
+            self.owed = 1
         self.inv_ready = int(not was_reset_clear and self.state == CLEAR_IDLE)
 
 

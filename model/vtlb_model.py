@@ -49,6 +49,7 @@ class VtlbModel:
         self.registers = RegisterModel(b_stepping, b1_stepping, ident)
         self.core_reset = ResetSync()
         self.reg_reset = ResetSync()
+        self.reg_reset_core = ResetSync()
         self.core_cycle = 0
         self.reg_cycle = 0
 
@@ -57,7 +58,7 @@ class VtlbModel:
     # ------------------------------------------------------------------------
 
     def core_regs(self):
-        values = {"rst": self.core_reset.active()}
+        values = {"rst": self.core_reset.active(), "reg_rst_core": self.reg_reset_core.active()}
         values.update(self.lookup.regs())
         values.update(self.miss.regs())
         values.update(self.tracker.regs())
@@ -66,16 +67,20 @@ class VtlbModel:
 
     def core_outputs(self):
         values = self.core_regs()
+
+        # Each ready is its flop gated by the synchronized reset, so it is low
+        # in the first reset cycle too.
+        running = 1 - values["rst"]
         return {
-            "bat_ready": values["bat_ready"],
+            "bat_ready": values["bat_ready"] & running,
             "rel_valid": values["rel_valid"],
             "rel_data": values["rel_data"],
             "l2_req_valid": values["l2_req_valid"],
             "l2_req_data": values["l2_req_data"],
             "mmu_req_valid": values["mmu_req_valid"],
             "mmu_req_data": values["mmu_req_data"],
-            "mmu_rsp_ready": values["mmu_rsp_ready"],
-            "mmu_inv_ready": values["mmu_inv_ready"],
+            "mmu_rsp_ready": values["mmu_rsp_ready"] & running,
+            "mmu_inv_ready": values["mmu_inv_ready"] & running,
             "mmu_inv_done": values["mmu_inv_done"],
             "scan_out": 0,
         }
@@ -91,13 +96,16 @@ class VtlbModel:
         values.update(self.registers.core_comb(values))
         return values
 
-    def core_edge(self, inputs):
+    def core_edge(self, inputs, reg_rst_n):
+        """One clk edge. reg_rst_n is the register reset pin as it stands at
+        this edge, which the core clock's own synchronizer samples."""
         values = self.core_values(inputs)
         self.lookup.clock(values)
         self.miss.clock(values)
         self.tracker.clock(values)
         self.registers.core_clock(values)
         self.core_reset.clock(values["rst_n"])
+        self.reg_reset_core.clock(reg_rst_n)
         self.core_cycle += 1
 
     # ------------------------------------------------------------------------

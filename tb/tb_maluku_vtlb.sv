@@ -49,21 +49,27 @@ module tb_maluku_vtlb;
   // Clocks for which each set was written. A 1.0 ns set places both reg_clk
   // edges a quarter period from the clk edges, clear of the drive and
   // compare points on either side of the rising edge and of the falling edge.
-  localparam int    TRACE_SETS = 5;
-  localparam string TRACE_SET_NAMES      [TRACE_SETS] = '{"cases", "cases_b", "cases_fast", "cases_b1", "cases_2k"};
-  localparam real   TRACE_CORE_PERIOD_NS [TRACE_SETS] = '{1.111,   1.111,     1.0,          1.111,      1.111};
-  localparam real   TRACE_REG_PERIOD_NS  [TRACE_SETS] = '{5.0,     5.0,       5.0,          5.0,        5.0};
-  localparam real   TRACE_REG_PHASE_NS   [TRACE_SETS] = '{2.5005,  2.5005,    2.25,         2.5005,     2.5005};
+  localparam int    TRACE_SETS = 9;
+  localparam string TRACE_SET_NAMES      [TRACE_SETS] = '{"cases", "cases_b", "cases_fast", "cases_b1", "cases_2k",
+                                                          "cases_reset", "cases_reset_b", "cases_reset_fast",
+                                                          "cases_reset_2k"};
+  localparam real   TRACE_CORE_PERIOD_NS [TRACE_SETS] = '{1.111,   1.111,     1.0,          1.111,      1.111,
+                                                          1.111,   1.111,     1.0,          1.111};
+  localparam real   TRACE_REG_PERIOD_NS  [TRACE_SETS] = '{5.0,     5.0,       5.0,          5.0,        5.0,
+                                                          5.0,     5.0,       5.0,          5.0};
+  localparam real   TRACE_REG_PHASE_NS   [TRACE_SETS] = '{2.5005,  2.5005,    2.25,         2.5005,     2.5005,
+                                                          2.5005,  2.5005,    2.25,         2.5005};
 
   // TLB of the level that each set was written for. The clear after a core
   // reset takes one cycle a set and an invalidate scan two. A capacity floor
   // of 0 asserts nothing.
-  localparam int          TRACE_TLB_SETS       [TRACE_SETS] = '{128,  128,  128,  128,  256};
-  localparam int          TRACE_CLEAR_CYCLES   [TRACE_SETS] = '{128,  128,  128,  128,  256};
-  localparam int          TRACE_SCAN_CYCLES    [TRACE_SETS] = '{256,  256,  256,  256,  512};
+  localparam int          TRACE_TLB_SETS       [TRACE_SETS] = '{128,  128,  128,  128,  256,  128,  128,  128,  256};
+  localparam int          TRACE_CLEAR_CYCLES   [TRACE_SETS] = '{128,  128,  128,  128,  256,  128,  128,  128,  256};
+  localparam int          TRACE_SCAN_CYCLES    [TRACE_SETS] = '{256,  256,  256,  256,  512,  256,  256,  256,  512};
   localparam logic [31:0] TRACE_IDENT          [TRACE_SETS] = '{32'h5654_0001, 32'h5654_0001, 32'h5654_0001,
-                                                               32'h5654_0001, 32'h5654_0002};
-  localparam real         TRACE_CAPACITY_FLOOR [TRACE_SETS] = '{0.0,  0.0,  0.0,  0.0,  0.9};
+                                                               32'h5654_0001, 32'h5654_0002, 32'h5654_0001,
+                                                               32'h5654_0001, 32'h5654_0001, 32'h5654_0002};
+  localparam real         TRACE_CAPACITY_FLOOR [TRACE_SETS] = '{0.0,  0.0,  0.0,  0.0,  0.9,  0.0,  0.0,  0.0,  0.0};
 
   // ==========================================================================
   // Design under test
@@ -148,6 +154,8 @@ module tb_maluku_vtlb;
   logic [31:0]  meta           [META_WORDS];
 
   string test_name;
+  string then_name;
+  string then_set;
   string stepping;
   bit    stepping_b;
   bit    stepping_b1;
@@ -160,6 +168,7 @@ module tb_maluku_vtlb;
   real   period_ns;
   real   reg_period_ns;
   real   reg_phase_ns;
+  real   time_origin_ns;
   int    core_cycles;
   int    reg_cycles;
   int    fault_threshold;
@@ -244,6 +253,16 @@ module tb_maluku_vtlb;
   bit          reopen_pending;
   logic [6:0]  reopen_ctx;
 
+  // Accept cycle of the invalidate that a core reset caught before its done,
+  // or -1. The cycles of a reset window before rst is high are live when
+  // the window follows compared cycles.
+  int          owed_accept;
+  bit          reset_live;
+
+  // rst_n and reg_rst_n as sampled at the last two clk edges
+  logic [1:0]  core_pin_samples;
+  logic [1:0]  reg_pin_samples;
+
   // pages of the capacity pass, each set once it is walked again
   bit          capacity_walked [bit [34:0]];
 
@@ -251,6 +270,8 @@ module tb_maluku_vtlb;
   int          hit_latency_max;
   int          clean_hits;
   longint      steady_lanes;
+  int          cycles_replayed;
+  real         steady_rate;
   int          last_l2_stall;
   int          last_conflict;
 
@@ -305,15 +326,15 @@ module tb_maluku_vtlb;
   endtask
 
   function automatic real core_edge_ns(int k);
-    return (k + 1) * period_ns;
+    return time_origin_ns + (k + 1) * period_ns;
   endfunction
 
   function automatic real reg_edge_ns(int j);
-    return j * reg_period_ns + reg_phase_ns;
+    return time_origin_ns + j * reg_period_ns + reg_phase_ns;
   endfunction
 
   function automatic int core_cycle_at(real time_ns);
-    return int'($floor(time_ns / period_ns)) - 1;
+    return int'($floor((time_ns - time_origin_ns) / period_ns)) - 1;
   endfunction
 
   function automatic int lowest_lane(logic [3:0] lanes);
@@ -940,15 +961,6 @@ module tb_maluku_vtlb;
     page_readable.delete();
     page_answered.delete();
     accepted_count = 0;
-    invalidates_pending = 0;
-    oldest_pending = invalidate_cycle.size();
-
-    // A pending invalidate ends here, and the TLB clear after the reset
-    // leaves no fill for its scan.
-    if (reopen_pending) begin
-      scan_start_latest[reopen_ctx] = cycle;
-      reopen_pending = 1'b0;
-    end
     previous_valid = 1'b0;
     for (int stream = 0; stream < 16; stream++) begin
       add_version(stream, 44'b0, 12'b0, 12'b0, 7'b0, 1'b0, cycle, cycle);
@@ -1255,6 +1267,69 @@ module tb_maluku_vtlb;
     end
   endtask
 
+  // An invalidate still open when rst rises is owed exactly one done, and
+  // at most one can be open in the block.
+  task automatic note_core_reset(int k);
+    if (bat_ready !== 1'b0 || mmu_rsp_ready !== 1'b0 || mmu_inv_ready !== 1'b0) begin
+      fail($sformatf({"core cycle %0d: a ready is high in the first cycle of the core reset from cycle %0d ",
+                      "(bat_ready %b, mmu_rsp_ready %b, mmu_inv_ready %b)"},
+                     k, core_first_low, bat_ready, mmu_rsp_ready, mmu_inv_ready));
+    end
+    if (invalidates_pending > 1) begin
+      fail($sformatf("core cycle %0d: %0d invalidates pending at a core reset", k, invalidates_pending));
+    end
+    if (invalidates_pending == 1) begin
+      owed_accept = invalidate_cycle[oldest_pending];
+    end
+  endtask
+
+  // A cycle in which both synchronized resets are high resets the whole
+  // block, which forgets an invalidate waiting for its done.
+  task automatic note_block_reset();
+    if (!core_pin_samples[1] && !reg_pin_samples[1]) begin
+      invalidates_pending = 0;
+      oldest_pending = invalidate_cycle.size();
+      owed_accept = -1;
+    end
+  endtask
+
+  // mmu_inv_ready rises in the second cycle after the clear, and the done of
+  // an owed invalidate pulses with it.
+  task automatic check_clear_end(int k);
+    if (owed_accept >= 0 && mmu_inv_done !== 1'b1) begin
+      fail($sformatf({"core cycle %0d: invalidate accepted in cycle %0d and caught by the core reset ",
+                      "from cycle %0d has no mmu_inv_done in the second cycle after the TLB clear"},
+                     k, owed_accept, core_first_low));
+    end
+    if (mmu_inv_ready !== 1'b1) begin
+      fail($sformatf("core cycle %0d: mmu_inv_ready low in the second cycle after the TLB clear", k));
+    end
+    owed_accept = -1;
+  endtask
+
+  task automatic note_invalidates(int k);
+    // A done in the cycle of an accept belongs to the earlier invalidate.
+    if (mmu_inv_done) begin
+      if (invalidates_pending == 0) begin
+        fail($sformatf("core cycle %0d: mmu_inv_done with no invalidate pending", k));
+      end
+      invalidate_done[oldest_pending] = k;
+      note_scan_end(invalidate_ctx[oldest_pending], k);
+      oldest_pending++;
+      invalidates_pending--;
+    end
+    if (mmu_inv_valid && mmu_inv_ready) begin
+      invalidate_cycle.push_back(k);
+      invalidate_ctx.push_back(mmu_inv_ctx);
+      invalidate_done.push_back(NEVER);
+      last_invalidate[mmu_inv_ctx] = k;
+      scan_start_latest[mmu_inv_ctx] = NEVER;
+      reopen_pending = 1'b1;
+      reopen_ctx = mmu_inv_ctx;
+      invalidates_pending++;
+    end
+  endtask
+
   task automatic core_cycle_checks(int k);
     logic [187:0] inputs;
     bit           compared;
@@ -1263,25 +1338,36 @@ module tb_maluku_vtlb;
     // reset window
     if (!inputs[184]) begin
       if (core_last_low < 0 || core_last_low != k - 1) begin
+        reset_live = core_last_low >= 0 && k > core_last_low + 3;
         core_first_low = k;
         clear_core_state(k);
       end
       core_last_low = k;
     end
+    note_block_reset();
     compared = core_last_low >= 0 && k >= core_last_low + 3;
     if (!compared) begin
+      if (reset_live && k <= core_first_low + 2) begin
+        note_invalidates(k);
+      end
+      if (k == core_first_low + 2) begin
+        note_core_reset(k);
+      end
       if (core_last_low >= 0 && k >= core_first_low + 3) begin
         check_reset_outputs(k);
       end
       return;
+    end
+    if (k == core_last_low + 4 + clear_cycles) begin
+      check_clear_end(k);
     end
 
     // trace
     compare_core(k);
     check_holds(k);
 
-    // ports stay idle through the TLB clear
-    if (k <= core_last_low + 2 + clear_cycles
+    // ports stay idle through the TLB clear and the cycle after it
+    if (k <= core_last_low + 3 + clear_cycles
         && (bat_ready || mmu_rsp_ready || mmu_inv_ready || rel_valid || l2_req_valid != 4'b0
             || mmu_req_valid || mmu_inv_done)) begin
       fail($sformatf("core cycle %0d: a port is active during the TLB clear after reset", k));
@@ -1320,27 +1406,7 @@ module tb_maluku_vtlb;
       note_accept(k);
     end
 
-    // invalidates
-    // A done in the cycle of an accept belongs to the earlier invalidate.
-    if (mmu_inv_done) begin
-      if (invalidates_pending == 0) begin
-        fail($sformatf("core cycle %0d: mmu_inv_done with no invalidate pending", k));
-      end
-      invalidate_done[oldest_pending] = k;
-      note_scan_end(invalidate_ctx[oldest_pending], k);
-      oldest_pending++;
-      invalidates_pending--;
-    end
-    if (mmu_inv_valid && mmu_inv_ready) begin
-      invalidate_cycle.push_back(k);
-      invalidate_ctx.push_back(mmu_inv_ctx);
-      invalidate_done.push_back(NEVER);
-      last_invalidate[mmu_inv_ctx] = k;
-      scan_start_latest[mmu_inv_ctx] = NEVER;
-      reopen_pending = 1'b1;
-      reopen_ctx = mmu_inv_ctx;
-      invalidates_pending++;
-    end
+    note_invalidates(k);
 
     // hit bound
     check_clean_deadlines(k);
@@ -1500,6 +1566,8 @@ module tb_maluku_vtlb;
     drive_core(0);
     for (int k = 0; k < core_cycles; k++) begin
       wait_until(core_edge_ns(k));
+      core_pin_samples = {core_pin_samples[0], rst_n};
+      reg_pin_samples  = {reg_pin_samples[0], reg_rst_n};
       clk = 1'b1;
       wait_until(core_edge_ns(k) + DRIVE_DELAY_NS);
       drive_core(k);
@@ -1536,14 +1604,9 @@ module tb_maluku_vtlb;
   // Start
   // ==========================================================================
 
-  task automatic initialize();
-    failed = 1'b0;
-    core_finished = 1'b0;
-    reg_finished = 1'b0;
-    clk = 1'b0;
-    reg_clk = 1'b0;
-    scan_en = 1'b0;
-    scan_in = 16'b0;
+  // Checker state of one trace. A second trace of the same run starts from
+  // here too, while the design keeps its state until the trace resets it.
+  task automatic clear_checker();
     for (int word = 0; word < META_WORDS; word++) begin
       meta[word] = 32'b0;
     end
@@ -1564,17 +1627,33 @@ module tb_maluku_vtlb;
     end
     reopen_pending = 1'b0;
     reopen_ctx = 7'b0;
+    owed_accept = -1;
+    reset_live = 1'b0;
     for (int set = 0; set < BANK_SETS; set++) begin
       set_installs[set] = 0;
     end
+    reserve_value.delete();
+    reserve_from.delete();
+    reserve_until.delete();
+    limit_value.delete();
+    limit_from.delete();
+    limit_certain.delete();
+    release_order.delete();
+    clean_order.delete();
+    invalidate_cycle.delete();
+    invalidate_ctx.delete();
+    invalidate_done.delete();
+    page_response.delete();
+    page_walk.delete();
+    page_readable.delete();
+    page_answered.delete();
+    capacity_walked.delete();
     stage_base_lo = 32'b0;
     stage_base_hi = 32'b0;
     stage_shape = 32'b0;
     accepted_count = 0;
     invalidates_pending = 0;
     oldest_pending = 0;
-    hit_latency_max = -1;
-    clean_hits = 0;
     steady_lanes = 0;
     last_l2_stall = LONG_AGO;
     last_conflict = LONG_AGO;
@@ -1590,8 +1669,6 @@ module tb_maluku_vtlb;
     reg_access_addr = 16'b0;
     reg_access_stream = -1;
     reg_access_from = 0;
-    stepping_b = 1'b0;
-    stepping_b1 = 1'b0;
     limit_access = -1;
     limit_written = 1'b0;
     walk_port_idle = LONG_AGO;
@@ -1600,9 +1677,29 @@ module tb_maluku_vtlb;
     walks_peak = 0;
   endtask
 
+  task automatic initialize();
+    failed = 1'b0;
+    core_finished = 1'b0;
+    reg_finished = 1'b0;
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'b0;
+    time_origin_ns = 0.0;
+
+    // Both synchronizers are taken to start in reset, as at power-up.
+    core_pin_samples = 2'b00;
+    reg_pin_samples = 2'b00;
+    hit_latency_max = -1;
+    clean_hits = 0;
+    cycles_replayed = 0;
+    steady_rate = -1.0;
+    stepping_b = 1'b0;
+    stepping_b1 = 1'b0;
+    clear_checker();
+  endtask
+
   task automatic load_traces();
-    string folder;
-    int    set;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("testbench: no +test=NAME given");
     end
@@ -1621,6 +1718,18 @@ module tb_maluku_vtlb;
     if (!$value$plusargs("traces=%s", trace_set)) begin
       trace_set = stepping_b1 ? "cases_b1" : stepping_b ? "cases_b" : "cases";
     end
+    if (!$value$plusargs("then=%s", then_name)) begin
+      then_name = "";
+    end
+    if (!$value$plusargs("then_traces=%s", then_set)) begin
+      then_set = trace_set;
+    end
+    read_trace(0.0);
+  endtask
+
+  task automatic read_trace(real origin_ns);
+    string folder;
+    int    set;
     set = -1;
     for (int index = 0; index < TRACE_SETS; index++) begin
       if (TRACE_SET_NAMES[index] == trace_set) begin
@@ -1648,6 +1757,7 @@ module tb_maluku_vtlb;
       fail($sformatf("testbench: clk period %f ns is not the %0.3f ns of trace set %s within 1%%",
                      period_ns, TRACE_CORE_PERIOD_NS[set], trace_set));
     end
+    time_origin_ns = origin_ns;
     folder = {"tests/", trace_set, "/", test_name, "/"};
     $readmemh({folder, "meta.hex"}, meta);
     $readmemh({folder, "core_in.hex"}, core_in_trace);
@@ -1668,7 +1778,32 @@ module tb_maluku_vtlb;
     end
   endtask
 
-  task automatic finish_run();
+  // The second trace of a run starts on a common edge of both clocks after
+  // the first has ended, so that the two keep the phase of its trace set.
+  task automatic read_then_trace();
+    longint core_fs;
+    longint reg_fs;
+    longint common_fs;
+    longint divisor;
+    longint remainder;
+    longint spare;
+    core_fs = longint'(period_ns * 1.0e6 + 0.5);
+    reg_fs = longint'(reg_period_ns * 1.0e6 + 0.5);
+    divisor = core_fs;
+    remainder = reg_fs;
+    while (remainder != 0) begin
+      spare = divisor % remainder;
+      divisor = remainder;
+      remainder = spare;
+    end
+    common_fs = core_fs / divisor * reg_fs;
+    clear_checker();
+    test_name = then_name;
+    trace_set = then_set;
+    read_trace(real'(longint'($realtime * 1.0e6) / common_fs + 1) * real'(common_fs) / 1.0e6);
+  endtask
+
+  task automatic finish_trace();
     if (failed) begin
       return;
     end
@@ -1689,19 +1824,25 @@ module tb_maluku_vtlb;
       fail("end of run: WALK_LIMIT was set, but no walk was checked against it");
     end
     finish_capacity();
-    $display("FIGURE cycles %0d", core_cycles);
+    cycles_replayed += core_cycles;
     if (steady_end > steady_first) begin
-      $display("FIGURE hit_translations_per_cycle %0.3f",
-               real'(steady_lanes) / real'(steady_end - steady_first));
-    end
-    if (clean_hits > 0) begin
-      $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+      steady_rate = real'(steady_lanes) / real'(steady_end - steady_first);
     end
     $display("run %s (%s, %s): %0d core cycles, %0d clean hits checked against the bound", test_name,
              stepping, trace_set, core_cycles, clean_hits);
     if (stepping_b1) begin
       $display("walk limit: %0d walks checked, at most %0d outstanding, %0d over all walks",
                walks_checked, walks_checked_peak, walks_peak);
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycles_replayed);
+    if (steady_rate >= 0.0) begin
+      $display("FIGURE hit_translations_per_cycle %0.3f", steady_rate);
+    end
+    if (clean_hits > 0) begin
+      $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     end
     $display("BENCH PASS");
     $finish;
@@ -1710,29 +1851,63 @@ module tb_maluku_vtlb;
   // Separate processes rather than fork-join, which the simulator's split
   // build does not compile.
   bit traces_loaded;
+  bit core_go;
+  bit reg_go;
+  int trace_number;
+
+  task automatic start_trace();
+    core_finished = 1'b0;
+    reg_finished = 1'b0;
+    trace_number++;
+    traces_loaded = 1'b1;
+    core_go = 1'b1;
+    reg_go = 1'b1;
+  endtask
 
   initial begin : main
+    trace_number = 0;
     initialize();
     load_traces();
-    traces_loaded = 1'b1;
+    start_trace();
     wait (core_finished && reg_finished);
-    finish_run();
+    finish_trace();
+    if (then_name != "") begin
+      read_then_trace();
+      start_trace();
+      wait (core_finished && reg_finished);
+      finish_trace();
+    end
+    if (!failed) begin
+      finish_run();
+    end
   end
 
   initial begin : watchdog
+    int trace;
     wait (traces_loaded);
-    wait_until(core_edge_ns(core_cycles + 200));
-    fail("watchdog: the run did not end");
+    forever begin
+      trace = trace_number;
+      wait_until(core_edge_ns(core_cycles + 200));
+      if (trace_number == trace) begin
+        fail("watchdog: the run did not end");
+      end
+    end
   end
 
   initial begin : core_side
-    wait (traces_loaded);
-    run_core();
+    forever begin
+      wait (core_go);
+      core_go = 1'b0;
+      run_core();
+    end
   end
 
   initial begin : reg_side
-    wait (traces_loaded);
-    run_reg();
+    forever begin
+      wait (reg_go);
+      reg_go = 1'b0;
+      run_reg();
+    end
   end
 
 endmodule

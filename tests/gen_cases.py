@@ -49,6 +49,10 @@ TIME_BASES = {
     "cases_fast": TimeBase(2000, 10000, 4500),
     "cases_b1":   TimeBase(2222, 10000, 5001),
     "cases_2k":   TimeBase(2222, 10000, 5001),
+    "cases_reset":      TimeBase(2222, 10000, 5001),
+    "cases_reset_b":    TimeBase(2222, 10000, 5001),
+    "cases_reset_fast": TimeBase(2000, 10000, 4500),
+    "cases_reset_2k":   TimeBase(2222, 10000, 5001),
 }
 
 MAX_CORE_CYCLES = 16384
@@ -57,6 +61,9 @@ TAIL_CYCLES = 40
 
 INITIAL_CORE_RESET = 16
 INITIAL_REG_RESET = 4
+
+# The testbench drives an input line 1 ps (two half picoseconds) after its edge.
+DRIVE_DELAY = 2
 
 
 # ----------------------------------------------------------------------------
@@ -220,7 +227,7 @@ class Mmu:
     """Walk port, page table and invalidate source of the MMU."""
 
     def __init__(self, threshold, latency, ready, hold_on_invalidate=True,
-                 invalidates=(), stray_responses=()):
+                 invalidates=(), stray_responses=(), reset_responses=()):
         self.threshold = threshold
         self.latency = latency
         self.ready = ready
@@ -232,11 +239,18 @@ class Mmu:
         self.invalidate_offer = None
         self.invalidates_pending = 0
         self.stray_responses = sorted(stray_responses)
+        self.reset_responses = set(reset_responses)
         self.walk_count = 0
 
+    # A core reset alone drops the walks. An invalidate it catches still gets
+    # its done after the clear, so the MMU keeps waiting for it.
     def drop_all(self):
         self.walks = []
         self.response = None
+
+    # The MMU is reset with the whole block and forgets its invalidates too.
+    def forget(self):
+        self.drop_all()
         self.invalidates_pending = 0
 
     def idle(self):
@@ -257,6 +271,14 @@ class Mmu:
         status, perm, ppn = page_table(walk.ctx, walk.vpn, generation,
                                        self.threshold)
         return (walk.walk_id << 35) | (status << 31) | (perm << 27) | ppn
+
+    def reset_response(self, offset):
+        """A response naming no walk, offered for one cycle inside a core
+        reset window."""
+        if offset not in self.reset_responses:
+            return None
+        _, perm, ppn = page_table(0, 0, 0, 0)
+        return (None, (perm << 27) | ppn)
 
     def choose_response(self, k, offset, quiet):
         if self.response is not None:
@@ -350,7 +372,8 @@ def write_stream(stream):
 class Environment:
     def __init__(self, name, seed, batches, mmu, host_operations,
                  l2_ready=None, release_ready=None, core_resets=(),
-                 reg_resets=(), threshold=0, steady=None, checks=(), observer=None):
+                 reg_resets=(), threshold=0, steady=None, checks=(), observer=None,
+                 block_resets=()):
         self.name = name
         self.seed = seed
         self.source = BatchSource(batches)
@@ -359,8 +382,14 @@ class Environment:
         self.host = Host(host_operations)
         self.l2_ready = l2_ready or [ReadyPattern() for _ in range(4)]
         self.release_ready = release_ready or ReadyPattern()
-        self.core_resets = sorted(core_resets)
-        self.reg_resets = sorted(reg_resets)
+        # A block reset holds both pins low from the same offset, for its
+        # own core and register lengths.
+        self.core_resets = sorted(list(core_resets) + [(at, core) for at, core, _ in block_resets])
+        self.reg_resets = sorted(list(reg_resets) + [(at, reg) for at, _, reg in block_resets])
+        self.block_offsets = {at for at, _, _ in block_resets}
+        self.forget_cycles = set()
+        self.reg_line_seen = 0
+        self.late_pin = False
         self.steady = steady
         self.marks = {}
         self.core_cycle = 0
@@ -377,7 +406,7 @@ class Environment:
         self.log = {"invalidate": [], "done": [], "walk": [], "waiting": [],
                     "response": [], "line": [], "read": [], "loop": []}
         self.last_event = max([0] + [batch.at for batch in batches]
-                              + [at + length for at, length in core_resets])
+                              + [at + length for at, length in self.core_resets])
 
     # marks and offsets
 
@@ -391,14 +420,27 @@ class Environment:
 
     def schedule_resets(self, offset):
         while self.core_resets and offset is not None and self.core_resets[0][0] <= offset:
-            _, length = self.core_resets.pop(0)
+            at, length = self.core_resets.pop(0)
             first = self.core_cycle
             self.core_reset_lines.update(range(first, first + length))
             self.core_reset_window.update(range(first, first + length + 2))
+
+            # The MMU forgets from the first cycle after the last real done.
+            if at in self.block_offsets:
+                self.forget_cycles.update(range(first + 3, first + length + 2))
+
+        # A reset may start on a register line that clk edges have already
+        # sampled high. The model's clk view of the pin is then late by up to
+        # one reg_clk cycle, which simulate() refuses where it could matter.
         while self.reg_resets and offset is not None and self.reg_resets[0][0] <= offset:
             _, length = self.reg_resets.pop(0)
             first = self.reg_cycle + 1
             self.reg_reset_lines.update(range(first, first + length))
+            self.late_pin = self.late_pin or first <= self.reg_line_seen
+
+    def reg_reset_pin(self, line):
+        self.reg_line_seen = max(self.reg_line_seen, line)
+        return 0 if line in self.reg_reset_lines else 1
 
     # core domain
 
@@ -412,6 +454,8 @@ class Environment:
         if in_reset:
             mmu.drop_all()
             self.in_flight = 0
+        if k in self.forget_cycles:
+            mmu.forget()
 
         batch = self.source.offer(offset)
         l2_ready = 0
@@ -422,7 +466,7 @@ class Environment:
 
         if not in_reset:
             mmu.choose_response(k, offset, self.in_flight == 0)
-        response = mmu.response if not in_reset else None
+        response = mmu.response if not in_reset else mmu.reset_response(offset)
         invalidate_valid, invalidate_ctx = mmu.invalidate_inputs(offset)
 
         inputs = {
@@ -464,19 +508,23 @@ class Environment:
                 mmu.walks.remove(response[0])
                 self.log["response"].append((k, response[0]))
             mmu.response = None
+        # Transfers in the cycles before rst is high are real ones.
         if invalidate_valid and out["mmu_inv_ready"]:
             mmu.generation[invalidate_ctx] = mmu.generation.get(invalidate_ctx, 0) + 1
             mmu.invalidate_offer = None
-            if not in_reset:
-                mmu.invalidates_pending += 1
+            mmu.invalidates_pending += 1
             self.log["invalidate"].append((k, invalidate_ctx))
-        if out["mmu_inv_done"] and mmu.invalidates_pending and not in_reset:
+        if out["mmu_inv_done"]:
+            if not mmu.invalidates_pending:
+                raise RuntimeError("%s: core cycle %d: mmu_inv_done with no invalidate pending"
+                                   % (self.name, k))
             mmu.invalidates_pending -= 1
             self.log["done"].append(k)
         for lane in range(4):
             if (out["l2_req_valid"] >> lane) & 1 and (l2_ready >> lane) & 1:
                 request = (out["l2_req_data"] >> (48 * lane)) & ((1 << 48) - 1)
                 self.log["line"].append((k, lane, request))
+        self.inputs = inputs
         return inputs
 
     # register domain
@@ -636,6 +684,7 @@ def simulate(env, model_class, b_stepping=False, time_base=TIME_BASES["cases"], 
     else:
         model = model_class(b_stepping=b_stepping, **tlb)
     env.copies = TlbCopies(env.name)
+    clear_idle = importlib.import_module("lookup_model").CLEAR_IDLE
     core_lines = ([], [])
     reg_lines = ([], [])
     k = 0
@@ -652,12 +701,22 @@ def simulate(env, model_class, b_stepping=False, time_base=TIME_BASES["cases"], 
         if time_base.core_edge(k + 1) < time_base.reg_edge(j + 1):
             out = port_values(model.core_outputs(), CORE_OUTPUTS)
             inputs = env.core_inputs(k, out)
+            if env.late_pin:
+                env.late_pin = False
+                clear = model.lookup.clear
+                recent = any(line in env.core_reset_lines for line in range(k - 8, k))
+                if recent and (clear.owed or clear.state != clear_idle):
+                    raise RuntimeError("%s: core cycle %d: register reset starts on a line already "
+                                       "sampled by clk while an invalidate is open" % (env.name, k))
             core_lines[0].append(pack_core_inputs(inputs))
             core_lines[1].append(pack_core_outputs(out))
             if env.observer:
                 env.observer(env, model, k)
             env.copies.observe(model, k, out, inputs)
-            model.core_edge(inputs)
+
+            # register line that the testbench drives at this clk edge
+            line = j if time_base.reg_edge(j) + DRIVE_DELAY < time_base.core_edge(k + 1) else j - 1
+            model.core_edge(inputs, env.reg_reset_pin(max(line, 0)))
             k += 1
         else:
             out = port_values(model.reg_outputs(), REG_OUTPUTS)
@@ -1513,6 +1572,171 @@ def run_backpressure(seed):
 
 
 # ----------------------------------------------------------------------------
+# Invalidates caught by resets
+# ----------------------------------------------------------------------------
+
+def observe_resets(env, model, k):
+    """Log the state of the clear at the first cycle of each core reset and
+    the first cycle after each clear."""
+    clear = model.lookup.clear
+    rst = model.core_reset.active()
+    busy = rst or clear.reset_clear
+    if rst and not env.log["was_rst"]:
+        readies = (model.lookup.batch_input.bat_ready, clear.inv_ready,
+                   int(model.miss.state.rsp_ready))
+        offers = (env.inputs["bat_valid"], env.inputs["mmu_rsp_valid"], env.inputs["mmu_inv_valid"])
+        env.log["reset"].append((k, clear.state, clear.owed, readies, offers))
+    if env.log["was_busy"] and not busy:
+        env.log["clear_end"].append(k)
+    env.log["was_rst"] = rst
+    env.log["was_busy"] = busy
+
+
+def run_reset_invalidate(seed, sets=TLB_SETS):
+    generator = random.Random(seed)
+    clear = sets
+    scan = 2 * sets
+    hold = PagedStream(0, 0x0D50000, ctx=60)
+    probe = PagedStream(1, 0x0D60000, ctx=61)
+    streams = [hold, probe]
+    hold_page = hold.page_in_bank(0)
+    probe_page = probe.page_in_bank(2)
+    slow_page = probe.page_in_bank(1, 40)
+    operations = setup_operations(streams)
+    batches = []
+    invalidates = []
+    core_resets = []
+    reg_resets = []
+    block_resets = []
+    reset_responses = []
+    held = []
+
+    def one_lane(at, stream, lane, page, line):
+        indices = [0] * 4
+        indices[lane] = stream.index(page, line)
+        return Batch(at, stream.number, indices, 1 << lane)
+
+    def rewrite(at):
+        return [("wait", at + clear + 40)] + write_stream(hold) + write_stream(probe)
+
+    # Each phase starts once the streams are written again and the
+    # invalidate before has ended. Its traffic warms the pages of the drain
+    # phase and walks new pages of the invalidated ctx.
+    phases = ("drain", "scan", "wait", "both", "register", "offer")
+    starts = {}
+    start = 300
+    for number, kind in enumerate(phases):
+        starts[kind] = start
+        batches.append(one_lane(start - 200, hold, 0, hold_page, number))
+        batches.append(one_lane(start - 198, probe, 2, probe_page, number))
+        for extra in range(4):
+            pages = [16 * (number + 1) + 4 * extra + lane for lane in range(4)]
+            lines = [generator.randrange(1024) for _ in range(4)]
+            batches.append(Batch(start - 150 + 3 * extra, probe.number,
+                                 lane_indices(probe, pages, lines)))
+
+        if kind == "drain":
+            # Lane 0 hits fill the lane's output register, its skid buffer
+            # and RS, and the last batch waits before XB, so the invalidate
+            # cannot leave its drain before the reset.
+            held.append((start - 10, start + 40))
+            batches += [one_lane(start + n, hold, 0, hold_page, 10 + n) for n in range(6)]
+            batches.append(one_lane(start + 6, probe, 2, probe_page, 20))
+            invalidates.append((start + 7, probe.ctx))
+            reset_at = start + 12
+        elif kind == "scan":
+            invalidates.append((start, probe.ctx))
+            reset_at = start + 60
+        elif kind == "wait":
+            # the walk of a new page is still out at the end of the scan
+            batches.append(one_lane(start, probe, 0, slow_page, 1))
+            invalidates.append((start + 30, probe.ctx))
+            reset_at = start + 30 + scan + 80
+        elif kind == "both":
+            invalidates.append((start, probe.ctx))
+            reset_at = start + 60
+        elif kind == "register":
+            invalidates.append((start, probe.ctx))
+            reset_at = None
+            reg_resets.append((start + 60, 3))
+        else:
+            # A batch, a walk response and an invalidate arrive in the first
+            # cycle of the synchronized reset.
+            reset_at = start
+            batches.append(one_lane(start + 2, probe, 1, probe_page, 30))
+            invalidates.append((start + 2, probe.ctx))
+            reset_responses.append(start + 2)
+
+        if kind == "both":
+            block_resets.append((reset_at, 20, 4))
+        elif reset_at is not None:
+            core_resets.append((reset_at, 6))
+        if reset_at is not None:
+            operations += rewrite(reset_at)
+            if kind == "drain":
+                operations += [("wait", reset_at + clear + 300)] + counter_reads()
+            start = reset_at + clear + scan + 300
+        else:
+            start += scan + 300
+    operations += [("wait", start)] + counter_reads()
+
+    def latency(walk, k, offset):
+        if walk.vpn == probe.page_vpn(slow_page):
+            return k + 3 * scan
+        return k + 20
+
+    l2_ready = [ReadyPattern(low_windows=held)] + [ReadyPattern() for _ in range(3)]
+    mmu = Mmu(0, latency, ReadyPattern(), hold_on_invalidate=True, invalidates=invalidates,
+              reset_responses=reset_responses)
+
+    def check(env):
+        names = dict(zip((lookup.CLEAR_IDLE, lookup.CLEAR_DRAIN, lookup.CLEAR_SCAN,
+                          lookup.CLEAR_WAIT), ("idle", "drain", "scan", "wait")))
+        resets = env.log["reset"][1:]
+        ends = env.log["clear_end"][1:]
+        kinds = [kind for kind in phases if kind != "register"]
+        if len(resets) != len(kinds) or len(ends) != len(kinds):
+            raise RuntimeError("reset_invalidate: %d core resets and %d clears"
+                               % (len(resets), len(ends)))
+        ready = env.marks["ready"]
+        for kind, (k, state, owed, readies, offers), end in zip(kinds, resets, ends):
+            expected = "idle" if kind == "offer" else "scan" if kind == "both" else kind
+            if names[state] != expected or owed != (kind != "offer"):
+                raise RuntimeError("reset_invalidate: %s phase reset in cycle %d finds the "
+                                   "clear in %s, owed %d" % (kind, k, names[state], owed))
+            dones = [cycle for cycle in env.log["done"] if k <= cycle <= end + 1]
+            later = [cycle for cycle, walk in env.log["walk"]
+                     if walk.ctx == probe.ctx and end < cycle < end + scan + 300]
+            if kind == "offer":
+                accepts = [cycle for cycle, _ in env.log["invalidate"] if cycle > k]
+                if readies != (1, 1, 1) or offers != (1, 1, 1) or accepts[:1] != [end + 1]:
+                    raise RuntimeError("reset_invalidate: offers %s against ready flops %s in "
+                                       "cycle %d, invalidate accepted in %s"
+                                       % (offers, readies, k, accepts[:1]))
+            elif dones != ([] if kind == "both" else [end + 1]) or not later:
+                raise RuntimeError("reset_invalidate: %s phase done in %s after the clear "
+                                   "ending in %d, later walks %s" % (kind, dones, end, later[:4]))
+
+        accept = ready + starts["register"]
+        done = [cycle for cycle in env.log["done"] if cycle > accept]
+        if not done or done[0] > accept + scan + 100:
+            raise RuntimeError("reset_invalidate: invalidate across the register reset "
+                               "done in %s" % done[:1])
+
+    def notes(env):
+        return "  core resets at %s, clears ending in %s, done in %s" % (
+            [entry[0] for entry in env.log["reset"]], env.log["clear_end"], env.log["done"])
+
+    lookup = importlib.import_module("lookup_model")
+    env = Environment("reset_invalidate", seed, batches, mmu, operations, l2_ready=l2_ready,
+                      core_resets=core_resets, reg_resets=reg_resets, block_resets=block_resets,
+                      checks=[check], observer=observe_resets)
+    env.log.update({"reset": [], "clear_end": [], "was_rst": 0, "was_busy": 0})
+    env.notes = notes
+    return env
+
+
+# ----------------------------------------------------------------------------
 # Directed runs
 # ----------------------------------------------------------------------------
 
@@ -2130,6 +2354,14 @@ TLB2K_RUNS = dict(B_RUNS, **B1_RUNS)
 TLB2K_RUNS["cold_miss"] = (functools.partial(run_cold_miss, sets=TLB2K_SETS, capacity=True), 2)
 TLB2K_RUNS["invalidate"] = (functools.partial(run_invalidate, scan_cycles=2 * TLB2K_SETS), 6)
 
+# Runs of the reset trace sets, written for every level with --resets
+RESET_RUNS = {
+    "reset_invalidate": (run_reset_invalidate, 16),
+}
+TLB2K_RESET_RUNS = {
+    "reset_invalidate": (functools.partial(run_reset_invalidate, sets=TLB2K_SETS), 16),
+}
+
 # Runs outside the committed traces, for either stepping. They are written
 # only when named, and only into a folder given with --out.
 NAMED_RUNS = {
@@ -2186,6 +2418,8 @@ def main():
                              "derivative (default: base)")
     parser.add_argument("--grade", choices=("fast",), default=None,
                         help="write the 1.0 GHz grade's traces (B stepping only)")
+    parser.add_argument("--resets", action="store_true",
+                        help="write the reset runs into the level's tests/cases_reset set")
     parser.add_argument("--capacity", action="store_true",
                         help="put the capacity pass into cold_miss, as --stepping 2k always does")
     parser.add_argument("--model-dir", default=str(ROOT / "model"),
@@ -2194,7 +2428,8 @@ def main():
                         help="folder that receives one folder per run "
                              "(default: tests/cases, tests/cases_b for the B stepping, "
                              "tests/cases_b1 for the B1 stepping, tests/cases_fast for the grade, "
-                             "tests/cases_2k for the 2,048-entry derivative)")
+                             "tests/cases_2k for the 2,048-entry derivative, and the same names "
+                             "with cases_reset for --resets)")
     arguments = parser.parse_args()
     if arguments.grade and arguments.stepping != "b":
         parser.error("--grade fast needs --stepping b")
@@ -2209,6 +2444,10 @@ def main():
     b1_stepping = arguments.stepping in ("b1", "2k")
     tlb = {"tlb_sets": TLB2K_SETS, "ident": TLB2K_IDENT} if tlb2k else {}
     runs = TLB2K_RUNS if tlb2k else B1_RUNS if b1_stepping else B_RUNS if b_stepping else RUNS
+    if arguments.resets:
+        if arguments.stepping == "b1":
+            parser.error("--resets writes B's set, which the B1 stepping replays")
+        runs = TLB2K_RESET_RUNS if tlb2k else RESET_RUNS
 
     # The B runs can be written on the B1 model too, to compare with cases_b.
     named_runs = dict(NAMED_RUNS, **B_RUNS) if b1_stepping and not tlb2k else NAMED_RUNS
@@ -2241,6 +2480,8 @@ def main():
     else:
         trace_set = "cases"
         label = None
+    if arguments.resets:
+        trace_set = trace_set.replace("cases", "cases_reset")
     time_base = TIME_BASES[trace_set]
     out = arguments.out or str(ROOT / "tests" / trace_set)
 
@@ -2272,7 +2513,7 @@ def main():
         if env.notes:
             print(env.notes(env))
 
-    if b1_stepping and not arguments.runs:
+    if b1_stepping and not arguments.runs and not arguments.resets:
         write_readme(pathlib.Path(out), TLB2K_README if tlb2k else B1_README)
 
 

@@ -2,7 +2,7 @@
 # sim.mk: bench runs with assertions, traces and the drain trace
 # ============================================================================
 
-.PHONY: cases-fast cases-b1 cases-2k
+.PHONY: cases-fast cases-b1 cases-2k cases-reset
 
 cases-fast:
 	python3 tests/gen_cases.py --stepping b --grade fast
@@ -12,6 +12,13 @@ cases-b1:
 
 cases-2k:
 	python3 tests/gen_cases.py --stepping 2k
+
+# Reset runs of every level: B's set also serves B1, whose limit is 0 there.
+cases-reset:
+	python3 tests/gen_cases.py --resets
+	python3 tests/gen_cases.py --resets --stepping b
+	python3 tests/gen_cases.py --resets --stepping b --grade fast
+	python3 tests/gen_cases.py --resets --stepping 2k
 
 # Command that prints the clk period of a design file.
 # $$($(call clk_period,DESIGN_JSON))
@@ -61,9 +68,10 @@ ASSERTION_LEVELS := $(TOP) $(TOP)_b $(TOP)_b1 $(TOP)_fast $(TOP)_2k
 B1_REPLAY      := $(TOP)_b_on_b1
 B1_REPLAY_ARGS := +stepping=b1 +traces=cases_b
 
-# B runs on the derivative
+# B runs on the derivative, whose reset runs have a set of their own
 TLB2K_REPLAY      := $(TOP)_b_on_2k
 TLB2K_REPLAY_ARGS := +stepping=b1 +traces=cases_2k
+TLB2K_THEN_ARGS   := +then_traces=cases_reset_2k
 
 # The derivative's capacity pass, written on B1's model and run on B1's RTL,
 # where most of its pages miss. Its trace is reached through ../../ as the
@@ -87,7 +95,8 @@ assertion-runs: eco-rtl b1-rtl 2k-rtl
 	grep -vxF -f $(ASSERTION_DIR)/$(TOP)_b1.runs $(ASSERTION_DIR)/$(B1_REPLAY).all > $(ASSERTION_DIR)/$(B1_REPLAY).runs; test $$? -le 1
 	cp $(ASSERTION_DIR)/$(TOP)_2k.f $(ASSERTION_DIR)/$(TLB2K_REPLAY).f
 	cp $(ASSERTION_DIR)/$(TOP)_2k.period $(ASSERTION_DIR)/$(TLB2K_REPLAY).period
-	sed -E 's/\+stepping=b( |$$)/$(TLB2K_REPLAY_ARGS)\1/' $(ASSERTION_DIR)/$(TOP)_b.runs > $(ASSERTION_DIR)/$(TLB2K_REPLAY).all
+	sed -E -e 's/\+stepping=b( |$$)/$(TLB2K_REPLAY_ARGS)\1/' -e 's/\+then_traces=[a-z_0-9]+/$(TLB2K_THEN_ARGS)/' \
+	  $(ASSERTION_DIR)/$(TOP)_b.runs > $(ASSERTION_DIR)/$(TLB2K_REPLAY).all
 	test "$$(grep -c -- '$(TLB2K_REPLAY_ARGS)' $(ASSERTION_DIR)/$(TLB2K_REPLAY).all)" = "$$(wc -l < $(ASSERTION_DIR)/$(TOP)_b.runs)"
 	grep -vxF -f $(ASSERTION_DIR)/$(TOP)_2k.runs $(ASSERTION_DIR)/$(TLB2K_REPLAY).all > $(ASSERTION_DIR)/$(TLB2K_REPLAY).runs; test $$? -le 1
 	python3 tests/gen_cases.py --stepping b1 --capacity cold_miss --out $(ASSERTION_DIR)/$(CAPACITY_B1)
