@@ -77,6 +77,12 @@ set_input_delay {*}$core_edge     -min 0    [get_ports scan_en]
 set_input_delay {*}$register_edge -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_edge -min 0    -add_delay [get_ports scan_en]
 
+# Each budget holds at the flops of its own clock only. The tester times
+# scan_en to the edges of each clock, and the two clocks stay asynchronous in
+# shift, so the delay against one clock says nothing at the other's flops.
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+
 # Chains 0 to 14 hold the clk flops and chain 15 the reg_clk flops.
 set core_scan_ports {}
 for {set chain 0} {$chain < 15} {incr chain} {

@@ -13,8 +13,10 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Sign-off wants a buffer between every switching port and its logic. Clock
 # and constant ports are left out, and the legalization below places the new
-# buffers.
+# buffers. scan_en switches in shift, so its case is lifted while they go in.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Clock wires
@@ -219,6 +221,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 repair_sram_hold -setup_margin $::env(SETUP_MARGIN)
+repair_scan_enable_hold -setup_margin $::env(SETUP_MARGIN)
 set hold_buffers [expr {[count_buffers] - $buffers_before}]
 
 # ----------------------------------------------------------------------------

@@ -47,6 +47,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 repair_sram_hold -setup_margin $::env(SETUP_MARGIN)
+repair_scan_enable_hold -setup_margin $::env(SETUP_MARGIN)
 set hold_buffers [expr {[count_buffers] - $buffers_before}]
 puts "buffers: global route setup and design repair $setup_buffers, hold $hold_buffers"
 

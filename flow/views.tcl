@@ -87,6 +87,20 @@ proc repair_sram_hold {args} {
   unset_path_exceptions -hold -to $others
 }
 
+# scan_en is held at 0 in func, so hold repair never sees its paths, which
+# the mode shift times from a port delay of zero. With the case lifted and
+# the minimum port delays of shift, its paths are repaired like the others.
+# No maximum delay is set, so setup from the port stays untimed here, and
+# once the case is set again the port delays have no effect.
+proc repair_scan_enable_hold {args} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set_input_delay {*}[at_mean_arrival clk] -min 0 $port
+  set_input_delay {*}[at_mean_arrival reg_clk] -min 0 -add_delay $port
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$args
+  set_case_analysis 0 $port
+}
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
