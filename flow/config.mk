@@ -103,6 +103,11 @@ export BAND_STRAP_WIDTH    =
 export BAND_STRAP_PITCH    =
 endif
 ifeq ($(LEVEL),fast)
+export KEEP_PORT_BUFFERS   = 1
+else
+export KEEP_PORT_BUFFERS   = 0
+endif
+ifeq ($(LEVEL),fast)
 export SRAM_128X64_POWER   = 0.00334
 export SRAM_256X64_POWER   = 0.00556
 else

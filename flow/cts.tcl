@@ -18,6 +18,29 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports
 set_case_analysis 0 [get_ports scan_en]
 
+# Setup repair removes buffers that it finds idle, and on the 1.0 GHz grade
+# it took the one on bat_valid. KEEP_PORT_BUFFERS keeps every port buffer
+# from here on.
+if {$::env(KEEP_PORT_BUFFERS)} {
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]] && [lsearch -exact $port_buffers $inst] < 0} {
+        lappend port_buffers $inst
+      }
+    }
+  }
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+  }
+  puts "cts: [llength $port_buffers] port buffers kept"
+}
+
 # ----------------------------------------------------------------------------
 # Clock wires
 # ----------------------------------------------------------------------------

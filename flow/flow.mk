@@ -45,6 +45,11 @@ pdn_SETTINGS       += BAND_STRAP_WIDTH BAND_STRAP_PITCH
 place_SETTINGS     += CHANNEL_REGION_CELLS CHANNEL_REGION_WIDTH CHANNEL_REGION_HEIGHT
 endif
 
+# The grade's setup repair at 1.0 ns removes a port buffer unless it is kept.
+ifeq ($(LEVEL),fast)
+cts_SETTINGS       += KEEP_PORT_BUFFERS
+endif
+
 # The file is written again only when a value has changed.
 define settings_rule
 $(BUILD_DIR)/$(1)/settings.txt: FORCE
