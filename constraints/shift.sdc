@@ -77,11 +77,16 @@ set_input_delay {*}$core_edge     -min 0    [get_ports scan_en]
 set_input_delay {*}$register_edge -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_edge -min 0    -add_delay [get_ports scan_en]
 
-# Each budget holds at the flops of its own clock only. The tester times
-# scan_en to the edges of each clock, and the two clocks stay asynchronous in
-# shift, so the delay against one clock says nothing at the other's flops.
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# Each budget is meant for the flops of its own clock. The two clocks stay
+# asynchronous in shift, so at the other clock's flops scan_en crosses, and
+# the crossing bound of func below would count the 3.0 ns budget into one
+# core period. There it is bounded by one test clock period from the
+# change, the same as the budget within its own clock, and hold is left to
+# the false paths between the clocks.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] \
+  -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] \
+  -to [get_clocks reg_clk]
 
 # Chains 0 to 14 hold the clk flops and chain 15 the reg_clk flops.
 set core_scan_ports {}
