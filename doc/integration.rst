@@ -420,7 +420,8 @@ registers and four beside the miss table's allocation. The clusters within
 every spare with its type, Vt and place, and draws them (``doc/spares.png``).
 The base layout and the B and B1 layouts, which keep its cells, hold the
 spares listed below, 616 cells with the tie cells, about 1.1 % of the placed
-cells and 70 um2. The grade holds 570 in 29 clusters.
+cells and 70 um2. The grade holds 616 as well and the dense derivative 534, as
+counted by the floorplan check of their layouts of release 1.5.
 
 ============ ===== ===== ===================================================
 Cell         RVT   SLVT  Use in a fix
@@ -529,7 +530,9 @@ Item              2,048-entry derivative
 IDENT (0x0000)    0x5654_0002, against 0x5654_0001 on every other level, so
                   software and the chip's test programs can tell the part
 Clear after a     256 cycles of ``clk`` (128 on B1), during which
-core reset        ``bat_ready``, ``mmu_inv_ready`` and the register port wait
+core reset        ``bat_ready``, ``mmu_rsp_ready``, ``mmu_inv_ready`` and the
+                  register port wait, and a pending invalidate gets its
+                  ``mmu_inv_done`` after it
 Invalidate scan   512 cycles (256 on B1), so ``mmu_inv_done`` pulses 256
                   cycles later than on B1 for the same drain and traffic, and
                   ``bat_ready`` is low for the 512 scan cycles of each

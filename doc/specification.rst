@@ -102,8 +102,10 @@ Scan             ``scan_en``, ``scan_in[15:0]``,          west  both, shift
 ================ ======================================== ===== ===========
 
 Every port is registered at the boundary. Inputs go straight into a flop or
-skid buffer placed near the pin, outputs and ``*_ready`` outputs come straight
-from flops, and an incoming ready reaches only its output skid buffer. The
+skid buffer placed near the pin, outputs come straight from flops, and an
+incoming ready reaches only its output skid buffer. The three ``*_ready``
+outputs come from flops through one AND gate with the inverted synchronized
+core reset, so that they are low in the first reset cycle too. The
 time left inside the block for each port path is derived below from the period,
 the setup uncertainty and the budget. Sign-off adds a 5% on-chip variation on
 top.

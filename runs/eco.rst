@@ -503,8 +503,10 @@ Splice and checks            the routed nets' wires replace theirs in the
 
 An old net whose wires reach M5 or above is never tapped, because the router
 would route it anew with its new branch. The stage takes a buffered copy of
-such a net, an inverter of the design that reads it, or rebuilds the value
-with a spare inverter from the input of the inverter that drives it. A spare
+such a net, an inverter of the design that reads it, the input of an
+inverter pair that drives it, or rebuilds the value with a spare of its
+driver's kind (an inverter, or a two-input gate, AO21 or AO22) from the
+driver's inputs. A spare
 whose pin the held wires shut in (DRT-0073), or the used spare nearest a
 violation that the route leaves, is left out and the stage runs again, at
 most four times.
@@ -610,7 +612,35 @@ The first route of attempt 4                 violations beside ``spare_c28_ao22x
                                              clean
 ============================================ ================================================
 
-15.4 Open items
+15.4 Rebuilt B layout
+---------------------
+
+Release 1.5 changed the base RTL (the readies in the first reset cycle and
+the done of an invalidate caught by a core reset), so the base, the B ECO
+and the metal-only stage were all run again. Synthesis and timing repair
+of the new base left two places where the stage's structural search no
+longer held. Each stopped the stage with its own error, and each search
+was widened as listed below.
+
+============================ ============================== ==============================
+Stop of the stage            Cause                          Change
+============================ ============================== ==============================
+the allocation join is an    repair had remapped the join   inverters are followed with
+inverter, an OR-type gate    into an inverter and a NAND2   their polarity, and a NAND
+expected                     of complements                 reached through one counts as
+                                                            the OR
+no copy of the next value    that value is an inverter      the value is taken through the
+of ``event_rsp_drop`` keeps  pair on M5 and M6 behind a     stage's rebuild, which looks
+its wires on the lower       NOR2 whose inputs stay on M3   through the pair and makes the
+layers                                                      NOR2 again from a spare
+============================ ============================== ==============================
+
+With both, the stage used 146 of 584 spares on the B layout of release 1.5
+(one left out after the first route) and passed its own checks. The
+connections that it made are proved by the B1 netlist's equivalence with the
+B1 RTL, and the frozen check of sign-off holds the rest.
+
+15.5 Open items
 ---------------
 
 The tie nets of the spare clusters run from pin to pin, so a cut that frees
