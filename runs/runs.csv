@@ -81,3 +81,11 @@ rel14-f-release,30d40f3,release run (signoff run --release beside the lock),47.7
 2k-B1,1d14eb3 (trial settings),global route repaired (2048-entry derivative; parked pair stacked at the east edge),26.5,0,,22,,,
 2k-final,1d14eb3,routed layout (2048-entry derivative; flow's own extraction),62.7,0,6.9,6,0,,66497
 2k-so1,1d14eb3,whole sign-off with --record on the work tree (SIGNOFF FAIL: power and ir stop on the limits' fakeram7_128x64 entry),76.8,0,7.0,,0,10319,56814
+dry-a,3556a83,whole sign-off of the rebuilt base before scan_en's constraints and flow were mended (SIGNOFF FAIL: crossings slack electrical; setup in shift -3373 ps hold in shift -40.4 ps),-3372.6,,-40.4,1,,9611.4,52093
+q-se-f,fe02f8e,slack and electrical on the rebuilt grade (FAIL: bat_valid met logic with no port buffer),48.1,0,10.1,14,,,
+rel15-a,9ab7cbc,whole sign-off with --record (make signoff in the work tree),97.0,0,9.2,1,0,9617.8,52030
+rel15-b,9ab7cbc,whole sign-off with --record (make signoff in the work tree),97.1,0,9.2,1,0,9629.6,52150
+rel15-b1,9ab7cbc,whole sign-off with --record (make signoff in the work tree),70.4,0,9.2,1,0,9629.6,52364
+rel15-f,9ab7cbc,whole sign-off with --record (make signoff in the work tree),48.1,0,10.1,14,0,9633.2,52443
+rel15-d,9ab7cbc,whole sign-off with --record (make signoff in the work tree),54.9,0,6.8,1,0,9660.3,52364
+rel15-2k,9ab7cbc,whole sign-off with --record (make signoff in the work tree),153.0,0,10.2,9,0,10288.3,56678

@@ -630,3 +630,97 @@ EQUIVALENT. The four-state check failed, because its testbench expected the
 released IDENT; it now takes the level's IDENT on ``+ident`` and passes on
 the same routed netlist. The release run of the six levels from a clean
 checkout has not been made.
+
+11 Release 1.5 runs
+===================
+
+Release 1.5 changed the RTL of every level (the readies in the first reset
+cycle and the done of an invalidate caught by a core reset) and the
+constraints of the mode ``shift`` (``scan_en`` timed against its budget), so
+all six layouts were built again and signed off again.
+
+11.1 First run with scan_en timed
+---------------------------------
+
+The first whole run of the rebuilt base (dry-a) had ``scan_en`` timed in
+``shift`` for the first time and failed four checks on it. Each failure, its
+cause and the change made are listed below.
+
+============== ================================ ================================
+Check          Failure and cause                Change
+============== ================================ ================================
+slack          setup in ``shift`` -3.37 ns at   a bound of one test clock period
+               13,050 ends: the delay against   (10 ns) from each clock through
+               ``reg_clk`` reached ``clk``      ``scan_en`` to the other, over
+               flops through the 1.111 ns       the crossing bound
+               crossing bound
+slack          hold in ``shift`` -40.4 ps at SS hold repair with the case lifted
+               at spare flops on the port net:  and the minimum port delays of
+               the flow held ``scan_en`` at 0   ``shift``, after the tree and
+               and never repaired its paths     after global route
+electrical     ``scan_en`` met logic with no    the case lifted while
+               port buffer, since port buffers  ``buffer_ports`` runs
+               skip constant ports
+crossings      the reset pins reach their       the reset crossing lists both
+               synchronizers in ``shift`` too   modes
+============== ================================ ================================
+
+A first try with false paths instead of the 10 ns bound failed the check
+``constrained`` on the base (12,960 crossing paths with no bound), because
+sign-off wants every crossing bounded. A check of ``slack`` and
+``electrical`` on all six rebuilt layouts then found the grade's port buffer
+on ``bat_valid`` removed by its setup repair. The grade now keeps every port
+buffer (``KEEP_PORT_BUFFERS``), and its rebuilt layout passed both.
+
+11.2 Record runs
+----------------
+
+``make signoff`` ran in the work tree at 9ab7cbc, beside the lock, with every
+layout up to date. It ran the whole sign-off of each level with
+``--record``, one at a time at ``-j 12``, and the project's own checks and
+the equivalence proof after each, in 83 minutes. All six ended SIGNOFF PASS,
+and every routed netlist was proved EQUIVALENT to its RTL. The last lines of
+the base run and the verdicts of all six are quoted below.
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles=3322 ... synth_cells=52093 die_area_um2=26336
+            cell_area_um2=9617.8 power_mw=69.924 period_ns=1.111
+            setup_slack_ns=0.09698 hold_slack_ns=0.009238 ...
+   SIGNOFF PASS maluku_vtlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS maluku_vtlb_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS maluku_vtlb_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS maluku_vtlb_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS maluku_vtlb_dense: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS maluku_vtlb_2k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures of the six runs are listed below, against release 1.4 where
+the level was released then.
+
+=========== ============ ============ ============ ======== ==================
+Level       Setup at SS  Hold at FF   Setup in     Power    Drop VDD / VSS
+            (1.4)        (1.4)        shift at SS
+=========== ============ ============ ============ ======== ==================
+Base        +97.0 ps     +9.2 ps      +809.8 ps    69.9 mW  1.18 % / 2.38 %
+            (+63.8 ps)   (+9.8 ps)
+B           +97.1 ps     +9.2 ps      +810.9 ps    69.9 mW  1.18 % / 2.38 %
+            (+63.8 ps)   (+9.8 ps)
+B1          +70.4 ps     +9.2 ps      +809.4 ps    69.9 mW  1.18 % / 2.38 %
+            (+60.8 ps)   (+9.8 ps)
+Grade       +48.1 ps     +10.1 ps     +827.9 ps    77.6 mW  1.31 % / 2.64 %
+            (+47.7 ps)   (+9.5 ps)
+Dense       +54.9 ps     +6.8 ps      +812.4 ps    70.0 mW  1.29 % / 2.37 %
+            (+64.3 ps)   (+8.9 ps)
+2,048       +153.0 ps    +10.2 ps     +806.7 ps    86.5 mW  0.88 % / 1.64 %
+entries     (not         (not
+            released)    released)
+=========== ============ ============ ============ ======== ==================
+
+The derivative's power and drop checks, which stopped on the limits in run
+2k-so1 (section 10), ran on the mended limits and passed, and its two rows
+left ``tb/pending``. The last global route before detailed routing left
+one-track overflows (1 on the base and the dense derivative, 14 on the
+grade, 9 on the derivative), which detailed routing cleared on every level.
+These were not traced and stand as an open item.
+
