@@ -89,3 +89,9 @@ rel15-b1,9ab7cbc,whole sign-off with --record (make signoff in the work tree),70
 rel15-f,9ab7cbc,whole sign-off with --record (make signoff in the work tree),48.1,0,10.1,14,0,9633.2,52443
 rel15-d,9ab7cbc,whole sign-off with --record (make signoff in the work tree),54.9,0,6.8,1,0,9660.3,52364
 rel15-2k,9ab7cbc,whole sign-off with --record (make signoff in the work tree),153.0,0,10.2,9,0,10288.3,56678
+rel15-a-release,cb4cd88,release run (signoff run --release beside the lock),97.0,0,9.2,1,0,9617.8,52030
+rel15-b-release,cb4cd88,release run (signoff run --release beside the lock),97.1,0,9.2,1,0,9629.6,52150
+rel15-b1-release,cb4cd88,release run (signoff run --release beside the lock),70.4,0,9.2,1,0,9629.6,52364
+rel15-f-release,cb4cd88,release run (signoff run --release beside the lock),48.1,0,10.1,14,0,9633.2,52443
+rel15-d-release,cb4cd88,release run (signoff run --release beside the lock),54.9,0,6.8,1,0,9660.3,52364
+rel15-2k-release,cb4cd88,release run (signoff run --release beside the lock),153.0,0,10.2,9,0,10288.3,56678

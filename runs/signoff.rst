@@ -724,3 +724,25 @@ one-track overflows (1 on the base and the dense derivative, 14 on the
 grade, 9 on the derivative), which detailed routing cleared on every level.
 These were not traced and stand as an open item.
 
+11.3 Release runs
+-----------------
+
+``signoff run --release`` ran on each of the six layouts in the work tree at
+cb4cd88, which holds the records of section 11.2, beside the lock, one at a
+time at ``-j 12`` and each with its own output folder. Every run compared
+the lock and the record and ended SIGNOFF PASS, as quoted below.
+
+.. code-block:: text
+
+   SIGNOFF PASS maluku_vtlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS maluku_vtlb_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS maluku_vtlb_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS maluku_vtlb_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS maluku_vtlb_dense: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS maluku_vtlb_2k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A clean clone of 9ab7cbc rebuilt the six layouts by ``make layouts gds
+eco-gds``. Every DEF and routed netlist equalled the one signed off byte
+for byte, and every GDS equalled it record for record but for the time
+stamps of its library and structure headers.
+
