@@ -389,8 +389,8 @@ The MMU may answer walks in any order, and it may answer a walk in the cycle
 in which it takes the request. Each response is matched by its id. A response
 whose id names no walking entry (a free entry, one that has already had its
 response, or an id of ``MISS_ENTRIES`` or more) is taken, changes nothing else
-and adds one to ``COUNT[6]``. ``mmu_rsp_ready`` is low only during a core reset
-and the clear after it.
+and adds one to ``COUNT[6]``. ``mmu_rsp_ready`` is low only from the first cycle
+of a core reset to cycle X of section 7.1.
 
 6.7 Invalidate against walks
 ----------------------------
@@ -398,7 +398,8 @@ and the clear after it.
 An invalidate is accepted when no TLB clear runs and no earlier invalidate
 waits for its done, so only one invalidate is pending at a time.
 ``mmu_inv_ready`` is low from the cycle after acceptance until
-``mmu_inv_done`` pulses, and it rises with the pulse.
+``mmu_inv_done`` pulses, and it rises with the pulse, unless the pulse falls in
+a core reset (section 7.1).
 
 With acceptance in cycle n, the entries of the ctx are marked stale in cycle
 n+1. Every entry that is walking, ready or replaying at the start of cycle n+1
